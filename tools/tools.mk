@@ -1,0 +1,22 @@
+# Tool commands of the flow. Only this file and the scripts beside it name
+# the tools; the Makefile calls them through these variables.
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+OPENROAD ?= openroad
+
+# synthesis: $(SYNTHESIZE) KEY=VALUE.. -- SOURCES..
+SYNTHESIZE = $(GATESYN) tools/synth.tcl
+
+# equivalence reference of the RTL: $(REFERENCE) TOP OUT REMOVED_PORTS SOURCES..
+REFERENCE = tools/reference.sh $(GATESYN)
+
+# one layout stage: $(LAYOUT) SCRIPT
+LAYOUT = $(LAYPNR) -exit
+
+# equivalence job in a folder: $(EQUIVALENCE) FOLDER JOB
+EQUIVALENCE = tools/equivalence.sh $(EQCHECK)
+
+# pictures, from a DEF
+PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit
