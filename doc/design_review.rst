@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it (normal operation, limits, errors and mode changes)
+and recomputing its budgets. Every finding below showed a failing case, and
+the plan was changed to remove it. The last column names the test or run that
+covers the fix, and whether it is in place yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A packet taken at hop count 0 left with hop 0, so every copy north of
+       it took it again: a write to copy 1 landed in copies 1 to 3, and a read
+       of copy 0 returned copy 3's value.
+     - serious
+     - Every copy decreases the hop count of every header; a taken packet
+       leaves with 15.
+     - Bench run ``test=registers`` (hop 0, 1, 3 and 15 through one copy);
+       ``make chain`` (four copies, each written and read through the chain).
+   * - 2
+     - With one fourth-power sample per beat both the FFT and the beat-spaced
+       product were ambiguous beyond +-Rs/256 (133 MHz at 34 GBd). At 500 MHz
+       the loop settled on -31 MHz, and at 1.0625 GHz both estimates read
+       zero.
+     - serious
+     - Tiles ``2i`` and ``2i+1`` raise adjacent symbols (``est_last``), the
+       top sums the lag-1 product ``a``, and acquisition on its angle covers
+       +-Rs/8. The coarse stage takes the FFT alias nearest the acquisition
+       estimate.
+     - Model analysis of settling across +-Rs/8 including every multiple of
+       Rs/32 and a point outside (``make model-check``); bench run
+       ``test=acquire`` from 1 GHz.
+   * - 3
+     - The update from one accumulation period used captures taken with the
+       old ``freq``. With M = 1 and unit gain the residual cycled with a
+       period of six updates, and with M = 0 it diverged. A packet write of
+       ``freq`` could split a capture into two tones.
+     - serious
+     - A new ``freq`` applies only at a frame start; windows taken with an
+       older word are discarded and the period restarts. The loop delay is
+       ``2^M + 2`` frames and the gains are chosen with it.
+     - Model step responses at every M and gain (``make model-check``); bench
+       run ``test=freq_write`` (a write in mid-window and one colliding with
+       a loop update).
+   * - 4
+     - A copy reset in the middle of a packet dropped its data word, and the
+       next packet's last word completed the first packet's header, so the
+       next copy wrote the wrong register.
+     - serious
+     - Words outside a frame are dropped, a gap ends a packet as malformed, a
+       write applies only on a complete packet, and a copy leaving reset drops
+       its input until the next first word.
+     - Bench runs ``test=reset`` (reset in each cycle of a packet) and
+       ``test=malformed`` (every malformed form, each followed by a good
+       packet).
+   * - 5
+     - ``|X|^2 + |Y|^2`` of 16-bit FFT outputs reaches 2^32 in one frame, so
+       the saturating power sum clipped after a few frames, and three clipped
+       bins gave a zero interpolation denominator.
+     - serious
+     - Each frame adds ``(|X|^2 + |Y|^2) >> (M + 1)``; a zero denominator
+       gives an offset of 0; a tie takes the lowest bin.
+     - Model analysis of a full-scale tone at M = 7; bench run
+       ``test=max_m``.
+   * - 6
+     - The 8 um register strips beside the tiles formed rows shorter than the
+       stock tap rule fills, so 2,048 port registers had no well tap within
+       30 um.
+     - serious
+     - The floorplan script places taps in every row segment and the
+       floorplan check counts them. Strips are 10 um.
+     - Early sign-off on the placed top in CI, and ``scripts/check_floorplan.py``.
+   * - 7
+     - Feeder and tile boundary registers face each other with no logic. With
+       the tile 85 ps late, all 1,025 input pairs missed hold by about 77 ps
+       at FF, about 6,000 delay cells.
+     - serious
+     - Port registers within 30 ps of their mean, each tile's boundary
+       registers and the strip next to it within 20 ps, the top's tree
+       allows for the tile's insertion delay, and remaining hold buffers are
+       counted in the top's cells.
+     - Flat timing script (boundary skew and hold per tile at every corner)
+       and sign-off's clocks check at the top. Open: needs the clock trees.
+   * - 8
+     - The 595 ps insertion limit was not split. A stock tile tree of 400 to
+       480 ps plus about 231 ps in the top came to 631 to 711 ps.
+     - serious
+     - Tile tree 280 ps, top to tile pin 270 ps, both at SS; the tile clock
+       pin sits at the middle of the north edge and an NDR M7 trunk runs up
+       the column.
+     - Flat timing script (insertion to every register at SS, per level).
+       Open: needs the clock trees.
+   * - 9
+     - The tile's run fed its M5 pins along their whole length and the top's
+       run put the tile's current on those pins, so the drop along M5
+       between M6 crossings was counted by neither (about 2.3%).
+     - serious
+     - M6 straps cross the tiles at 10 um pitch or less, the tile's run is fed
+       only at those crossings, the split is 0.3% tile and 1.7% top, and the
+       top is fed under bump-sized areas at 50 um pitch or less.
+     - Sign-off ``ir`` at both levels with those feed points. Open: needs
+       routed layouts.
+   * - 10
+     - Broadcast registers in the channels, which the pipeline table left out,
+       would derotate each beat with the previous beat's phase or add a tenth
+       stage.
+     - minor
+     - No pipeline stage in the channels; the band drives the tile pins
+       directly. Latency stays 9.
+     - Bench run ``test=workload`` (latency figure, equal on every lane) and
+       ``test=gaps``.
+   * - 11
+     - Every fakeram has its pins on its west edge, so in one row four SRAMs
+       faced the blocked side of a neighbour.
+     - minor
+     - Mirrored pairs around shared 8 um pin channels open to the logic.
+     - ``scripts/check_floorplan.py`` (orientations); global route of the top
+       without overflow at the channels (open).
+   * - 12
+     - The fakeram Liberty views are typical only, so sign-off derates them
+       10%, leaving about 600 ps after a read.
+     - minor
+     - SRAM read data is registered in the wrapper before logic; SRAM timing
+       at SS and FF is marked as an estimate.
+     - Sign-off timing at both corners (open: needs the routed top);
+       placement timing of the top in runs/.

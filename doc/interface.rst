@@ -1,0 +1,217 @@
+Alpheratz-CFO interface
+=======================
+
+This document gives what is seen at the ports and registers of both levels,
+in enough detail to verify the block from it. The arithmetic behind the data
+and the estimates is in :doc:`plan`. Cycle counts refer to rising edges of
+``clk``: a value "sampled at edge e" is the value on the pin just before edge
+``e``, and "cycle n" is the time between edges ``n`` and ``n + 1``.
+
+Macro ports
+-----------
+
+``S = 8 * LANES`` (64). Every port is registered next to its pin.
+
+=====================  =====  ======  =====  ========================================================
+Port                   Dir    Width   Edge   Function
+=====================  =====  ======  =====  ========================================================
+``clk``                in     1       south  the only clock
+``rst_n``              in     1       south  synchronous reset, active low
+``in_valid``           in     1       west   beat valid
+``in_data``            in     16*S    west   symbol k in bits 16k+15..16k, Q high byte, I low byte
+``out_valid``          out    1       east   ``in_valid`` 9 cycles later
+``out_data``           out    16*S    east   derotated symbols, same layout, each bit at its input's y
+``pkt_in_valid``       in     1       south  packet word valid
+``pkt_in_first``       in     1       south  first word of a packet (header)
+``pkt_in_last``        in     1       south  last word of a packet
+``pkt_in_data``        in     32      south  packet word
+``pkt_out_*``          out    as in   north  the chain's output, each above its input
+``scan_en``            in     1       south  scan shift enable, 0 in mode ``func``
+``scan_in``            in     16      south  scan chain inputs
+``scan_out``           out    16      south  scan chain outputs (inverted data, QN cells)
+=====================  =====  ======  =====  ========================================================
+
+Port budgets in ``func``: data in and out 330 ps each, packet chain and
+``rst_n`` 376 ps, all counted from the mean clock arrival at the port
+registers. In ``shift`` every port has 35% of the 10 ns period.
+
+Data stream
+-----------
+
+A beat presented with ``in_valid`` high in cycle ``n`` leaves with
+``out_valid`` high in cycle ``n + 9``. The output repeats the input's valid
+pattern exactly, with no gaps added or removed. ``out_data`` in a cycle with
+``out_valid`` low is not specified. The stream has no back-pressure: every
+beat presented outside reset is taken.
+
+Symbol ``m`` of a polarization (``m = 0..S/2-1``; X is symbols 0 to
+``S/2-1``, Y the rest) in valid beat ``n`` is rotated by
+``phase(n) + m * freq``, where ``phase(n)`` is the NCO's phase when the beat
+passes it. ``phase`` is 0 after reset and advances by ``(S/2) * freq`` on every
+valid beat. The rotation is ``(I + jQ) * exp(-j * 2*pi * lane_phase / 2^24)``
+with the table, rounding and saturation of :doc:`plan` (section Lane
+arithmetic).
+
+Reset
+-----
+
+``rst_n`` reaches every register through a tree three edges deep. A register
+updated at edge ``e`` is in reset when ``rst_n`` was sampled low at edge
+``e - 3``. The minimum assertion is 16 consecutive edges; shorter pulses are
+not supported.
+
+================================  ======================================================================
+Item                              Behaviour
+================================  ======================================================================
+data stream                       A beat sampled at edge ``e`` is taken when ``rst_n`` was high at edge ``e - 3``. It reaches the east pins only if ``rst_n`` was high at every edge from ``e - 3`` to ``e + 5``; otherwise it is lost and no ``out_valid`` is given for it.
+``out_valid``, ``pkt_out_valid``  0 in the cycle after every edge at which their register is in reset, and 0 until the first beat or word taken after reset arrives.
+NCO                               ``phase`` and ``freq`` are 0; the frame counter is 0 in the first cycle after the last edge in reset.
+estimator                         as a restart (below); counters are 0
+registers                         the reset values of the register map
+packet node                       drops its input until the next first word; a packet in flight is cut short and not sent on
+================================  ======================================================================
+
+The first beat or packet word that can be taken after reset is the one sampled
+at edge ``r + 3``, where ``r`` is the first edge at which ``rst_n`` is sampled
+high.
+
+The estimator restart (``CONTROL.RESTART``) is a second, narrower reset: it
+stops the spectrum engine and clears the period and window sums, the
+integrator, the stage and the estimate registers (``EST_*``, ``PEAK_POWER``,
+``STATUS``). ``freq``, the configuration registers, ``FRAMES``, ``DISCARDS``,
+the packet counters and the data stream are untouched. It acts at the edge at
+which the write is applied, and the first window after it is that of the next
+frame start. A restart while ``rst_n`` is low has no effect beyond the reset.
+
+Packets
+-------
+
+Configuration and status travel in packets on a 32-bit chain that enters on
+the south edge and leaves on the north edge, passing through the four stacked
+copies of the macro. A word presented in cycle ``n`` leaves in cycle
+``n + 2``, unless it is dropped, in which case ``pkt_out_valid`` is 0 in that
+cycle. The chain has no back-pressure.
+
+Every packet is two words, a header and a data word:
+
+=========  =========  ==========================================================
+Word       Bits       Content
+=========  =========  ==========================================================
+header     31..28     opcode: 1 read, 2 write, others unknown
+header     27..24     hop count
+header     23..16     register address
+header     15..0      tag, passed on unchanged
+data       31..0      write data; for a read, replaced by the register's value
+=========  =========  ==========================================================
+
+Hop count. Every copy decreases the hop count of every header it passes. A copy
+takes a packet whose hop count arrives as 0, and sends it on with the hop
+count 15 (all ones). A header arriving with a hop count of ``h > 0`` leaves
+with ``h - 1``, so a packet for copy ``c`` is sent with hop count ``c``, and a
+packet with a hop count of 15 is taken by none of the four copies.
+
+Framing. A frame opens with a word that has ``pkt_in_first`` high and closes
+with a word that has ``pkt_in_last`` high (a word with both is a one-word
+frame). Only words inside a frame are passed on. A word outside a frame is
+dropped and counted in ``PKT_ERRORS.DROPPED``. A frame also ends, as
+malformed, when a cycle with ``pkt_in_valid`` low falls inside it (a gap), or
+when a new first word arrives before its last word; the words already passed
+on stay passed on, and the next copy sees the same gap or restart. A copy
+that leaves reset is outside a frame.
+
+Taking a packet. For a taken read, the copy replaces the data word by the
+value of the addressed register at the edge at which the data word enters the
+copy's output register. For a taken write, the copy applies the write at the
+edge at which the last word enters its output register, and only if the packet
+is well formed: first to last with no gap, exactly two words, a known opcode
+and a writable address. A malformed taken packet is never applied, is counted
+in ``PKT_ERRORS.MALFORMED``, and its cause is recorded in ``PKT_CAUSE``:
+
+=====  ===================================  =========================================================
+Cause  Form                                 Outcome at the taking copy
+=====  ===================================  =========================================================
+1      gap inside the packet                frame ends; later words are dropped until the next first
+2      new first word before the last       the old packet ends, the new one is framed normally
+3      wrong length (one, or three or more) not applied; a read's second word is still replaced
+4      unknown opcode                       passed on unchanged apart from the hop count
+5      bad address                          unknown address, or a write to a read-only register; a read returns 0
+=====  ===================================  =========================================================
+
+Where a packet has several faults, the lowest cause number is recorded.
+Packets that a copy only passes on are not judged by it, apart from the
+framing and the hop count.
+
+Register map
+------------
+
+Registers are 32 bits; bits not listed read 0 and ignore writes.
+
+=======  ===============  ======  ==============  ============================================================
+Address  Name             Access  Reset           Fields
+=======  ===============  ======  ==============  ============================================================
+0x00     ``ID``           RO      ``0xCF0A0108``  [31:16] 0xCF0A, [15:8] revision 1, [7:0] ``LANES``
+0x01     ``CONTROL``      RW      0               [0] ``MODE`` (0 manual, 1 loop), [1] ``RESTART`` (write 1; reads 0)
+0x02     ``FREQ_MANUAL``  RW      0               [23:0] frequency word, applied at the next frame start
+0x03     ``GAINS``        RW      ``0x00000141``  [1:0] ``KP``, [6:4] ``KI``, [8] ``KI_EN``
+0x04     ``ACCUM``        RW      0               [2:0] ``M``, period of ``2^M`` windows
+0x05     ``FREQ``         RO      0               [23:0] frequency word in use
+0x06     ``EST_ACQUIRE``  RO      0               acquisition estimate, two's complement, sign-extended
+0x07     ``EST_COARSE``   RO      0               coarse estimate after the alias choice, sign-extended
+0x08     ``EST_FINE``     RO      0               fine estimate, sign-extended
+0x09     ``PEAK_POWER``   RO      0               accumulated power of the peak bin
+0x0A     ``STATUS``       RO      0               [7:0] peak bin, [9:8] stage (0 none, 1 ACQUIRE, 2 COARSE, 3 TRACK), [10] manual word pending, [31:16] updates applied (wraps)
+0x0B     ``FRAMES``       RO      0               frames started since reset (wraps)
+0x0C     ``DISCARDS``     RO      0               incomplete windows since reset (wraps)
+0x0D     ``PKT_ERRORS``   RO      0               [15:0] ``MALFORMED`` taken packets, [31:16] ``DROPPED`` words, both saturating
+0x0E     ``PKT_CAUSE``    RO      0               [2:0] cause of the last malformed packet
+0x0F     ``INTEGRATOR``   RO      0               loop integrator ``acc``
+=======  ===============  ======  ==============  ============================================================
+
+The estimate registers are written at the end of every period. ``EST_FINE``
+and ``EST_ACQUIRE`` are in frequency-word units; ``EST_COARSE`` is the alias
+that the loop would use. ``STATUS`` bits [9:0] and the estimates are those of
+the last period.
+
+Where requests meet
+-------------------
+
+====================================================  ==========================================================
+Case                                                  Outcome
+====================================================  ==========================================================
+``FREQ_MANUAL`` written; loop update due at the       The written word is applied and the loop update is
+same frame start                                      dropped. The period restarts and the integrator clears.
+``FREQ_MANUAL`` written twice before a frame start    The last value is applied.
+``MODE`` written during a period                      Read at the end of the period, when the update is decided.
+``GAINS`` written during a period                     Read when the update is computed.
+``ACCUM.M`` written during a period                   Read at the start of each period; the running period keeps its ``M``.
+``RESTART`` written in the cycle of a frame start     The restart wins; the first window is the next frame's.
+``RESTART`` while the spectrum engine runs            The engine stops; SRAM contents are left and never used.
+read of ``FREQ`` in the cycle the word changes        The value at the edge named above (before or after is exact by that rule).
+a packet through a copy in reset                      Cut short; the next copy sees a gap and counts the packet malformed if taken.
+====================================================  ==========================================================
+
+Tile ports
+----------
+
+The tile ``cfo_tile`` is verified where it stands, inside the macro. Its
+ports are registered next to their pins. Edges are counted as in the plan's
+pipeline (edge 1 is the macro's west register).
+
+===============  =====  ===========  ======================================================
+Port             Dir    Width        Function and timing
+===============  =====  ===========  ======================================================
+``clk``          in     1            clock
+``rst_n``        in     1            reset from the top's tree (level 2), registered in the tile
+``in_data``      in     16*LANES     lane data, sampled at edge 2
+``in_valid``     in     1            beat valid, sampled at edge 3 (one edge after the data)
+``tile_phase``   in     24           start phase of lane 0, sampled at edge 3
+``freq``         in     24           frequency word, sampled at edge 3
+``est_en``       in     1            window tag, sampled at edge 3
+``est_last``     in     1            static: 1 takes lane ``LANES-1`` for the estimator, 0 lane 0
+``out_data``     out    16*LANES     derotated lanes, driven from edge 8
+``est_p``        out    32           ``{p_Q, p_I}`` of the beat, driven from edge 10; valid for window beats
+``est_d``        out    48           ``{dQ_sum, dI_sum}``, updated within 16 cycles after a window ends
+``scan_en``      in     1            scan shift enable
+``scan_in``      in     2            chain inputs
+``scan_out``     out    2            chain outputs
+===============  =====  ===========  ======================================================

@@ -1,0 +1,513 @@
+Alpheratz-CFO specification
+===========================
+
+Alpheratz-CFO removes the carrier frequency offset from one channel of a
+dual-polarization coherent receiver. Every symbol is rotated by a phase that
+advances with a frequency word, and the residual offset is estimated on the
+block's own output to correct that word. The block is one ASAP7 macro with two
+levels: the derotator tile ``cfo_tile``, hardened once and placed eight times,
+and the top ``alpheratz_cfo``, which holds the feeder registers, the
+numerically controlled oscillator (NCO), the estimator with its five SRAMs and
+the configuration packet node. One clock, ``clk``, runs everything at
+1.0625 GHz (941 ps).
+
+The ports, registers and packets are specified in :doc:`interface`. This
+document gives the data path, the arithmetic, the estimator, the floorplan and
+the clocking.
+
+Sizes
+-----
+
+``LANES`` is the number of lanes in one tile. The symbols per clock are
+``S = 8 * LANES``, half per polarization, and the data buses are ``16 * S``
+bits wide. ``LANES`` is a parameter of both levels with the legal range 6 to 8.
+It is set once from the first synthesis of both levels (runs/cell_counts.rst),
+to the value at which eight tiles plus the top come nearest the planned
+227,000 cells. With ``LANES = 8`` the block carries 64 symbols per clock, 32 per
+polarization, which is 34 GBd per polarization at 1.0625 GHz.
+
+=========================  =========================================
+Quantity                   Value at ``LANES = 8``
+=========================  =========================================
+Symbols per clock ``S``    64 (32 per polarization)
+Data bus                   1,024 bits in, 1,024 bits out
+Symbol rate                34 GBd per polarization
+Latency                    9 cycles, west pins to east pins
+Frame                      2,048 cycles
+Capture window             256 valid beats per frame
+=========================  =========================================
+
+Data path
+---------
+
+Symbol ``k`` sits in ``in_data[16k+15:16k]`` with I in the low byte and Q in
+the high byte, both two's complement. Symbols 0 to ``S/2-1`` are polarization X
+in time order and the rest are polarization Y. Tile ``t`` takes symbols
+``t*LANES`` to ``t*LANES+LANES-1``, so tiles 0 to 3 carry X and tiles 4 to 7
+carry Y, and lane ``j`` of tile ``t`` is symbol ``t*LANES+j``. The stream has
+no back-pressure. ``in_valid`` marks a beat, and ``out_valid`` repeats the
+input's valid pattern 9 cycles later. Output data of a beat that was not valid
+is not specified.
+
+Pipeline
+~~~~~~~~
+
+The table counts rising edges of ``clk`` after the edge at which the west pins
+are sampled (edge 1). A beat presented in cycle ``n`` leaves on the east pins
+in cycle ``n + 9``, on every lane and in every configuration.
+
+====  ===========================================================================
+Edge  Stage
+====  ===========================================================================
+1     west input registers in the top's west strip; ``in_valid`` register beside the NCO
+2     tile input registers (data); NCO: tile phases, ``freq``, ``in_valid`` and ``est_en`` registered in the band
+3     tile control-pin registers (``tile_phase``, ``freq``, ``in_valid``, ``est_en``); data delay
+4     lane phase ``tile_phase + j * freq``; data delay
+5     sine and cosine from the quarter-wave table; data delay
+6     four products per lane
+7     sums, rounding half-to-even, saturation
+8     tile output registers
+9     east output registers in the top's east strip, ``out_valid``
+====  ===========================================================================
+
+No pipeline stage sits in the channels between tiles. The band's registers
+drive the tile control pins directly, so every lane of one beat uses one
+(``phase``, ``freq``) pair.
+
+NCO
+~~~
+
+The NCO holds a 24-bit base phase ``phase`` (a full turn is 2^24) and the
+24-bit two's complement frequency word ``freq`` in phase units per symbol. At
+edge 2 the band registers, for every tile ``t``::
+
+    tile_phase[t] = phase + (t mod 4) * LANES * freq      (mod 2^24)
+
+and, if the beat is valid, advances ``phase`` by ``(S/2) * freq``. On a beat
+that is not valid ``phase`` holds. Inside the tile, lane ``j`` uses
+``lane_phase = tile_phase + j * freq``, so symbol ``m`` of a polarization in
+valid beat ``n`` is rotated by ``phase(n) + m * freq``. Phase is continuous
+when ``freq`` changes. ``freq`` changes only at a frame start (see Estimator).
+``phase`` resets to 0.
+
+Lane arithmetic
+~~~~~~~~~~~~~~~
+
+The quarter-wave table holds 256 entries of 9 bits::
+
+    T[i] = round(256 * sin(pi/2 * (i + 0.5) / 256)),   i = 0..255
+
+so ``T[0] = 2`` and ``T[255] = 256``. The table address comes from the top 10
+bits of the lane phase, ``u = lane_phase[23:14]``, with quadrant
+``q = u[9:8]`` and index ``i = u[7:0]``. The angle used is
+``2*pi*(u + 0.5)/1024``, and sine and cosine are
+
+=====  ============  ============
+``q``  sine          cosine
+=====  ============  ============
+0      ``T[i]``      ``T[255-i]``
+1      ``T[255-i]``  ``-T[i]``
+2      ``-T[i]``     ``-T[255-i]``
+3      ``-T[255-i]`` ``T[i]``
+=====  ============  ============
+
+The lane forms ``x = I*cos + Q*sin`` and ``y = Q*cos - I*sin`` exactly (18-bit
+two's complement), which is ``(I + jQ) * exp(-j*angle)`` scaled by 256. Each
+result is divided by 256 and rounded half-to-even: with ``v`` the 18-bit sum,
+``r = v[7:0]`` and ``f = v >>> 8``, the result is ``f + 1`` if ``r > 128`` or
+if ``r = 128`` and ``f`` is odd, else ``f``. It is then saturated to -128..127
+and forms the output symbol, I in the low byte.
+
+Error budget. The table trades area against the error that it adds to the
+8-bit output. The reference model (``model/``) measures, over 400,000 random
+symbols and phases, the output against the exact rotation by
+``2*pi*lane_phase/2^24``. The budget is 1 LSB at most against the exact
+rotation rounded to nearest, and 0.35 LSB RMS against the exact value, where
+rounding alone gives 0.29 LSB. The measured figures are in
+``model/README.rst``. A table of 10 phase bits and 9 amplitude bits is the
+smallest that holds the budget: with 9 phase bits the RMS error rises to
+0.40 LSB (the same measurement on 200,000 symbols).
+
+Estimator
+---------
+
+The estimator works on the fourth power of the derotated symbols, which
+removes QPSK and 16-QAM modulation. Three estimates are formed from it, with
+different ranges of the residual offset ``f`` (``Rs`` is the symbol rate per
+polarization).
+
+==============  ===========================================  =========  ==============
+Estimate        Formed from                                  Range      Use
+==============  ===========================================  =========  ==============
+acquisition     lag-1 product ``a`` of adjacent symbols      +-Rs/8     large offsets
+coarse          FFT peak of the captured fourth powers       +-Rs/256   medium offsets
+fine            beat-spaced product ``d``                    +-Rs/256   tracking
+==============  ===========================================  =========  ==============
+
+All three are converted to frequency-word units (2^-24 turn per symbol), in
+which ``Rs/256`` is 2^16 and ``Rs/8`` is 2^21.
+
+Fourth power in the tile
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each tile takes one output symbol of every beat: lane 0, or lane
+``LANES-1`` when the tile's static input ``est_last`` is 1. The top ties
+``est_last`` to 1 on even tiles and 0 on odd tiles, so tiles ``2i`` and
+``2i+1`` give adjacent symbols. With ``(I, Q)`` the 8-bit output symbol::
+
+    a = I*I - Q*Q          b = 2*I*Q                    (exact)
+    p_I = sat16((a*a - b*b) >>> 15)
+    p_Q = sat16((2*a*b) >>> 15)
+
+where ``>>>`` is an arithmetic shift (floor) and ``sat16`` saturates to
+-32768..32767. ``est_p = {p_Q, p_I}`` is presented every cycle.
+
+The tile also forms the beat-spaced differential product of consecutive
+window beats (see Capture window)::
+
+    d_I = (p_I(n)*p_I(n-1) + p_Q(n)*p_Q(n-1)) >>> 17
+    d_Q = (p_Q(n)*p_I(n-1) - p_I(n)*p_Q(n-1)) >>> 17
+
+and sums it in two 24-bit accumulators over the window. A beat adds ``d`` only
+if it and the previous valid beat are both in the window, so a window of 256
+beats sums 255 products. When the window ends, the sums are copied to
+``est_d = {dQ_sum, dI_sum}``, which then holds until the next window ends.
+``|d|`` is below 2^15, so the sums cannot overflow.
+
+Frames and the capture window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame is 2,048 cycles, counted at the NCO stage (edge 2) by a free-running
+counter that starts at 0 when reset ends. The capture window of a frame is
+the first 256 valid beats at the NCO stage in frame cycles 0 to 2,046. The
+band drives ``est_en`` high for every cycle from frame cycle 0 up to and
+including the cycle of the window's 256th valid beat, and low otherwise;
+frame cycle 2,047 is always low, so each window ends with a falling
+``est_en``. A beat is in the window if ``in_valid`` and ``est_en`` are both
+high. ``est_en`` travels with the beat through the tile. A window that has not
+reached 256 beats when the frame ends is incomplete: it is discarded and
+counted in ``DISCARDS``.
+
+For every window beat the top:
+
+* sums the fourth powers of each polarization,
+  ``X = (p0 + p1 + p2 + p3) >>> 2`` and ``Y = (p4 + p5 + p6 + p7) >>> 2``
+  for each of I and Q, and writes ``{Y_Q, Y_I, X_Q, X_I}`` to the capture SRAM
+  at the beat's index in the window;
+* forms the lag-1 product of the four tile pairs with each ``p`` reduced to
+  10 bits, ``p' = p >>> 6``::
+
+      a_I += sum over i of p'_I(2i+1)*p'_I(2i) + p'_Q(2i+1)*p'_Q(2i)
+      a_Q += sum over i of p'_Q(2i+1)*p'_I(2i) - p'_I(2i+1)*p'_Q(2i)
+
+  in two 32-bit window accumulators.
+
+At frame cycle 32 the top reads ``est_d`` of all eight tiles and sums them
+into a 32-bit window sum of ``d``. The two capture SRAMs alternate between
+frames: frame ``g`` writes capture SRAM ``g mod 2`` and, if complete, the
+window is processed during frame ``g+1``, starting at frame cycle 16.
+
+Spectrum
+~~~~~~~~
+
+The spectrum engine processes one complete window in four steps.
+
+Window load (256 cycles). Each captured word ``n`` is multiplied by the Hann
+window ``w[n] = round(32768 * 0.5 * (1 - cos(2*pi*n/256)))`` (0 to 32768,
+a table built as logic) as ``x * w[n] >>> 15`` for each of the four 16-bit
+components, and written to the FFT SRAMs as point ``n``: bank ``n mod 2``,
+address ``n >> 1``.
+
+FFT (about 1,090 cycles). A 256-point radix-2 decimation-in-frequency FFT
+runs in place on X and Y together. Stage ``s`` (0 to 7) has span
+``h = 128 >> s``. For every pair of points ``(b + k, b + k + h)`` with ``b`` a
+multiple of ``2h`` and ``0 <= k < h``, with ``u`` and ``v`` the two points and
+``e = k << s``::
+
+    top    = (u + v) >>> 1
+    t      = (u - v) >>> 1
+    bottom = sat16((t * W[e]) >>> 14)        per component
+
+where ``W[e] = C[e] - j*S[e]`` with ``C[e] = round(16384*cos(2*pi*e/256))``
+and ``S[e] = round(16384*sin(2*pi*e/256))``, ``0 <= e < 128``. The complex
+product is ``(t_I*C + t_Q*S) + j*(t_Q*C - t_I*S)``, each part shifted and
+saturated to 16 bits. Each stage halves the scale, so the output is the DFT
+divided by 256, in bit-reversed order: point ``n`` holds bin
+``bitrev8(n)``. Two stages are done for every pass through the memories
+(groups of four points ``b, b+h/2, b+h, b+3h/2``), so the FFT takes four
+passes of 256 cycles plus the pipeline's drain between passes. In the first
+three passes a group lies in one bank and the two banks work on two groups at
+once; in the last pass a group spans both banks. The order of operations
+within a pass is free, the arithmetic above is exact.
+
+Power accumulation (512 cycles). For each bin ``k``::
+
+    P = (X_I^2 + X_Q^2 + Y_I^2 + Y_Q^2) >> (M + 1)
+    pow[k] = P                      in the first frame of a period
+    pow[k] = sat32(pow[k] + P)      otherwise (unsigned)
+
+``M`` (0 to 7) sets the period to ``2^M`` complete windows. Each square is at
+most 2^30, so ``P`` is below 2^(31-M) and a period of ``2^M`` frames stays
+below 2^31. A full-scale tone never reaches the saturation, which stays as a
+guard.
+
+Peak search and interpolation. After the last window of a period the power
+SRAM is read in bin order. The peak ``k`` is the largest ``pow[k]``, the
+lowest bin on a tie. With neighbours taken modulo 256::
+
+    num = pow[k-1] - pow[k+1]
+    den = pow[k-1] - 2*pow[k] + pow[k+1]           (never positive)
+    q   = 0 if den = 0, else trunc(256 * num / den)  (towards zero, |q| <= 256)
+
+``q / 512`` is the interpolated fraction of a bin. The signed bin index is
+``kb = k`` for ``k < 128`` and ``k - 256`` otherwise. The coarse estimate is::
+
+    coarse = ((kb * 512 + q) * K_C) >>> 12,    K_C = round(2^12 * 8 / LANES)
+
+(512 frequency units per bin at ``LANES = 8``). The spectrum is periodic in
+``A = round(2^20 / LANES)`` units (2^17 at ``LANES = 8``, that is Rs/128),
+and the coarse stage takes the alias ``coarse + n*A`` nearest the acquisition
+estimate, the lower one on a tie.
+
+Schedule in the frame after a window (cycles from frame start):
+
+================================  =================
+Step                              Cycles
+================================  =================
+start                             16
+window load                       16 to about 280
+FFT, four passes                  about 280 to 1,370
+power accumulation                about 1,370 to 1,890
+peak search and interpolation     about 1,890 to 2,200 (into the next frame)
+================================  =================
+
+The peak search runs only after the last window of a period and overlaps the
+next frame's load and FFT, which do not use the power SRAM.
+
+Angles
+~~~~~~
+
+The period sums are ``A_sum = sum(a_window >>> M)`` and
+``D_sum = sum(d_window >>> M)`` over the ``2^M`` windows of the period, each
+32-bit. A vectoring CORDIC turns each into its angle ``theta`` in 16-bit
+two's complement, 2^16 to a turn: inputs with ``x < 0`` are first rotated by
+half a turn, then 16 iterations ``i = 0..15`` rotate towards ``y = 0`` with
+``atan(2^-i)`` from a table of ``round(2^16 * atan(2^-i) / (2*pi))``. The
+internal width is 35 bits, so no input overflows. Then::
+
+    acquisition = theta_A * 64
+    fine        = (theta_D * K_F) >>> 12,     K_F = round(2^12 * 16 / LANES)
+
+because ``a`` spans one symbol at four times the phase (Rs/8 range), and ``d``
+spans ``S/2`` symbols at four times the phase (Rs/256 range at
+``LANES = 8``).
+
+Loop filter
+~~~~~~~~~~~
+
+At the end of every period the stage and the error ``e`` are chosen from the
+three estimates, without history:
+
+===================================================  ===========  ===========
+Condition                                            Stage        Error ``e``
+===================================================  ===========  ===========
+``abs(acquisition) >= 2^15``                         ACQUIRE      acquisition
+otherwise ``abs(coarse alias) >= 2^11``              COARSE       coarse alias
+otherwise                                            TRACK        fine
+===================================================  ===========  ===========
+
+In ACQUIRE and COARSE the whole error is applied, ``freq += e``. In TRACK a
+proportional-integral update applies, with ``KP`` (0 to 3) and ``KI``
+(0 to 7) from the ``GAINS`` register and the integrator ``acc`` held with 8
+fraction bits in 32 bits::
+
+    acc  = acc + ((e << 8) >>> KI)       if KI_EN, else acc is held at 0
+    freq = freq + (e >>> KP) + (acc >>> 8)
+
+``freq`` wraps modulo 2^24. The integrator tracks a drifting offset. Leaving
+TRACK clears ``acc``. The loop is stable for every setting: with the error
+taken from a period at the current word, the residual obeys
+``x' = (1-a-b) x - acc`` and ``acc' = acc + b x`` with ``a = 2^-KP`` and
+``b = 2^-KI``, whose roots lie inside the unit circle for ``0 < a <= 1`` and
+``0 < b <= 1``. The reference model steps every setting and every ``M`` from
+offsets across the range and finds no limit cycle (``model/README.rst``).
+
+Loop delay. A new ``freq`` applies only at a frame start. The period's last
+window is processed in the next frame, its peak search and angles end early in
+the frame after, and the update applies at the start of the frame after that.
+An update from windows ``f`` to ``f + 2^M - 1`` therefore applies at frame
+``f + 2^M + 2``. Windows taken with an older ``freq`` are discarded, so the
+next period starts with the window of the frame at which the update applies.
+In loop mode every period ends in an update, and one update takes
+``2^M + 2`` frames.
+
+In manual mode (``CONTROL.MODE = 0``) the loop computes and reports its
+estimates but never changes ``freq``. A write of ``FREQ_MANUAL`` is applied at
+the next frame start in either mode, and wins over a loop update due at the
+same frame start, which is then dropped. It restarts the period and clears the
+integrator.
+
+Capture range. Offsets within +-Rs/8 (+-2^21 units) settle. Outside that
+range the acquisition estimate aliases by Rs/4 (2^22 units), so the loop
+settles at ``freq = f - 2^22`` (or ``+``) with the residual still rotating by
+a quarter turn per symbol. This is undetectable in the fourth power and is
+left to the outer receiver. The reference model shows the loop settling from
+offsets across the range, including every multiple of Rs/32, and the alias
+just outside it.
+
+Estimator restart
+~~~~~~~~~~~~~~~~~
+
+Writing 1 to ``CONTROL.RESTART`` restarts the estimator alone: the spectrum
+engine stops, the period and window sums, the integrator and the stage are
+cleared, and the estimates, peak and stage registers read 0. ``freq``, the
+configuration registers, the frame and discard counters and the data path are
+not touched. The first window after a restart is that of the next frame start.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous. It is registered at its pin and
+sent through a register tree of equal depth to every unit and tile: a register
+sees the reset three edges after ``rst_n`` is sampled low. The minimum
+assertion is 16 cycles, which covers the tree (3), the data pipeline (9), the
+packet chain (2) and the estimator's SRAM handshakes (1 cycle each). What a
+reset does at the ports is in :doc:`interface`.
+
+Clocks, scan and clock gating
+-----------------------------
+
+``clk`` is the only clock, in mode ``func`` at 941 ps and in mode ``shift`` at
+10 ns with ``scan_en`` high. Scan is full mux-D with ``SDFHx*`` cells, which
+have only QN, so the chains invert. No register has an asynchronous reset.
+The tile has two chains and the macro sixteen; chain ``c`` of the macro runs
+through tile ``c/2``'s chain ``c mod 2`` and a balanced share of the top's
+registers near that tile. Scan ports are in the RTL of both levels; the RTL
+ties ``scan_out`` low and the chains are stitched after placement.
+
+The estimator units and the tile's fourth-power unit are clock gated through
+``cfo_clock_gate``, which wraps an ``ICGx*`` cell with its test enable on
+``scan_en``. The tile gates its fourth-power and ``d`` registers with the
+window tag, and the top gates the spectrum engine, the CORDIC and the loop
+filter when they are idle.
+
+SRAMs
+-----
+
+=================  ===================  ========  ==========================================
+Instance           Macro                Words     Use
+=================  ===================  ========  ==========================================
+``u_cap0/1``       ``fakeram_256x64``   256 x 64  captures, ping-pong, ``{Y_Q, Y_I, X_Q, X_I}``
+``u_fft0/1``       ``fakeram7_128x64``  128 x 64  FFT store, bank = parity of the point
+``u_pow``          ``fakeram7_256x32``  256 x 32  accumulated power per bin, unsigned
+=================  ===================  ========  ==========================================
+
+Every SRAM is single-port and sits behind a wrapper (``cfo_sram_256x64``,
+``cfo_sram_128x64``, ``cfo_sram_256x32``). A read returns the addressed word
+after the next edge, and the wrapper registers it again before any logic, so
+read data is used two cycles after the address. The enable is low on idle
+cycles. The SRAM Liberty views are typical only, so timing at SS and FF
+derates them by 10% and figures that rest on them are estimates. Synthesis
+must keep the stores as these macros; the reference document "Yosys 数组展开成
+寄存器：memory_map 后的 stat 排查" (section 三) shows how an inferred array
+turns into flops and read muxes instead, which is why the RTL instantiates
+the macros through the wrappers and infers no array.
+
+RTL structure
+-------------
+
+One module per file in ``rtl/``.
+
+=======================  ==================================================================
+Module                   Contents
+=======================  ==================================================================
+``alpheratz_cfo``        top: west and east strips, ``in_valid``/``out_valid`` pipeline, tiles
+``cfo_reset_tree``       reset pin register and tree
+``cfo_nco``              phase accumulator, tile phase, ``freq``, ``in_valid`` and ``est_en`` band registers
+``cfo_packet_node``      packet framing, hop count, read substitution, write apply, errors
+``cfo_regfile``          configuration and status registers
+``cfo_estimator``        frame counter, windows, capture writer, sums of ``a`` and ``d``, period control
+``cfo_pair_product``     lag-1 products of the four tile pairs
+``cfo_spectrum``         window load, FFT, power accumulation, peak search, interpolation
+``cfo_hann_table``       Hann window table
+``cfo_twiddle_table``    FFT twiddle table
+``cfo_fft_butterfly``    radix-2 butterfly with twiddle multiply
+``cfo_peak_search``      peak search and interpolation divider
+``cfo_cordic``           vectoring CORDIC
+``cfo_loop_filter``      stage choice, alias choice, PI update
+``cfo_tile``             tile: control-pin registers, lanes, fourth power, ``d`` sum
+``cfo_lane``             one lane: phase, table, products, rounding, saturation
+``cfo_sincos_table``     quarter-wave sine and cosine
+``cfo_fourth_power``     fourth power of the estimator sample
+``cfo_diff_product``     beat-spaced product and its window sum
+``cfo_sram_*``           SRAM wrappers
+``cfo_clock_gate``       ICG wrapper
+=======================  ==================================================================
+
+Floorplan
+---------
+
+The tile is about 3:1, wide, at 60% utilization, routed on M1 to M5 with its
+supply pins on M5. At about 0.14 um2 a cell, 26,000 cells need about
+3,640 um2, and at 60% a core of about 6,070 um2, that is roughly 135 x 45 um.
+The lanes run as horizontal bands from the west pins (M4) to the east pins
+(M4) in lane order, with the fourth-power unit by lane 0 and the control pins
+at the middle of the north edge.
+
+The macro is a column of about 160 x 520 um. From south to north it holds a
+south margin with the clock, reset, scan and packet-input registers, tiles 0
+to 3, the estimator band, tiles 4 to 7, and a north margin with the
+packet-output registers. All tiles are placed R0, so the west pins stay in
+lane order. The height adds up as 8 tiles of 45 um, 9 channels of 10 um and a
+band of 55 um, with the margins taking the rest.
+
+Channels between neighbouring blocks are 10 um (12 at most) and carry
+routing, repeaters and hold buffers but no pipeline stage. A west strip of
+10 um holds the input registers at the height of their tile and an east strip
+the output registers at the same heights. The strips and channels are rows
+shorter than the stock tap rule fills, so the floorplan script places well
+taps in every row segment. The band holds the NCO and ``in_valid`` register at
+its west end, the packet node at its middle and the FFT logic at its east side
+among the SRAMs. Every fakeram has its pins on its west edge on M4, so the
+SRAMs stand as mirrored pairs around shared pin channels of 8 um: ``u_cap0``
+MY beside ``u_cap1`` R0 (16.72 + 8 + 16.72 um wide), and the stacked
+``u_fft0`` and ``u_fft1`` MY beside ``u_pow`` R0 (16.72 + 8 + 8.36 um).
+Macro pins on the west and east edges are on M4, on the south and north edges
+on M5. Top signals use M2 to M7 and cross the tiles on M6 and M7.
+
+Power grid
+----------
+
+The tile uses M1 and M2 rails and M5 straps, the top M5 to M9, with M6 straps
+crossing the tiles at 10 um pitch or less to reach the tiles' M5 pins and the
+supply entering on M9. The static drop limit of 2% per rail is shared as 0.3%
+in the tile and 1.7% at the top, each SRAM counted at 2 mW. The tile's own
+analysis feeds its M5 pins only at the M6 crossing points, and the top's feeds
+its M9 straps under bump-sized areas at 50 um pitch or less per rail.
+
+Clock tree
+----------
+
+The clock enters at the middle of the south edge and runs north on a
+non-default-rule M7 trunk up the column, with a tap for each tile and its strip
+segments. Of the 595 ps allowed from ``clk`` to any register at SS, the tile's
+own tree gets 280 ps and the top's path to the tile clock pin 270 ps, leaving
+45 ps for derates. Skew is within 100 ps over both levels, the top's port
+registers stay within 30 ps of their mean at every corner, and each tile's
+boundary registers and the strip registers facing them stay within 20 ps of
+each other. The top's tree allows for the tile's own insertion delay from its
+timing view.
+
+Timing budget
+-------------
+
+=================================================  ===============================
+Budget                                             Value
+=================================================  ===============================
+Period, uncertainty                                941 ps, 28 ps setup, 8 ps hold
+Derates                                            5% early and late; 10% on SRAMs
+Logic per stage after clock-to-Q, setup and mux    about 750 ps
+Logic after an SRAM read                           about 600 ps
+Clock insertion at SS                              tile 280 ps, top 270 ps, at most 595 ps
+SLVT share                                         at most 32% of cells (synthesis maps to LVT)
+=================================================  ===============================
