@@ -1,0 +1,148 @@
+# Alpheratz-CFO build: synthesis and placement of the tile and the top
+
+include tools/tools.mk
+include flow/cfo_tile.mk flow/alpheratz_cfo.mk
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+THREADS ?= 8
+
+TILE := build/cfo_tile
+TOP := build/alpheratz_cfo
+
+.PHONY: all synth place tile-synth top-synth tile-place top-place tile-views \
+        tile-report top-report tile-image top-image tile-early top-early \
+        tile-eqcheck check-floorplan test-floorplan-check FORCE
+.DELETE_ON_ERROR:
+
+all: place
+synth: tile-synth top-synth
+place: tile-place top-place
+FORCE:
+
+stamp = $(PYTHON) flow/stamp.py
+sources = $(shell $(PYTHON) flow/design_files.py designs/$(1).json)
+
+# Synthesis
+
+tile-synth: $(TILE)/synth/cfo_tile.v
+top-synth: $(TOP)/synth/alpheratz_cfo.v
+
+$(TILE)/synth.stamp: FORCE
+	@$(PYTHON) flow/design_files.py designs/cfo_tile.json > /dev/null
+	@$(stamp) $@ designs/cfo_tile.json $(call sources,cfo_tile) constraints/cfo_tile.func.sdc \
+	    tools/synth.tcl =threads$(THREADS)
+$(TILE)/synth/cfo_tile.v: $(TILE)/synth.stamp
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(SYNTHESIZE) top=cfo_tile sdc=constraints/cfo_tile.func.sdc out=$(@D) threads=$(THREADS) \
+	    -- $(call sources,cfo_tile) > $(@D)/synth.log 2>&1
+
+# The top is synthesized with the tile as a hardened block, timed by its view.
+$(TOP)/synth.stamp: $(TILE)/cfo_tile_ss.lib FORCE
+	@$(PYTHON) flow/design_files.py designs/alpheratz_cfo.json > /dev/null
+	@$(stamp) $@ designs/alpheratz_cfo.json $(call sources,alpheratz_cfo) constraints/alpheratz_cfo.func.sdc \
+	    tools/synth.tcl $(TILE)/cfo_tile_ss.lib =threads$(THREADS)
+$(TOP)/synth/alpheratz_cfo.v: $(TOP)/synth.stamp
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(SYNTHESIZE) top=alpheratz_cfo sdc=constraints/alpheratz_cfo.func.sdc out=$(@D) threads=$(THREADS) \
+	    blackbox=cfo_tile macro_lib=$(TILE)/cfo_tile_ss.lib -- $(call sources,alpheratz_cfo) > $(@D)/synth.log 2>&1
+
+# Layout stages. Each stage reads the database of the one before and saves
+# its own; a stage is redone when the hash of its inputs changes.
+#   $(1) level (tile, top), $(2) design, $(3) build folder, $(4) settings
+define stages
+$(1)-floorplan: $(3)/1_floorplan.odb
+$(1)-pins: $(3)/2_pins.tcl
+$(1)-grid: $(3)/2_grid.odb
+$(1)-swap: $(3)/3_swap.odb
+$(1)-gplace: $(3)/4_gplace.odb
+$(1)-stitch: $(3)/5_stitch.odb
+$(1)-dplace: $(3)/6_place.odb
+$(1)-place: $(3)/6_place.odb
+$(1)-report: $(3)/reports/summary.txt
+.PHONY: $(1)-floorplan $(1)-pins $(1)-grid $(1)-swap $(1)-gplace $(1)-stitch $(1)-dplace
+
+$(3)/1_floorplan.stamp: $(3)/synth/$(2).v FORCE
+	@$$(stamp) $$@ $$< flow/setup.tcl flow/floorplan_$(1).tcl constraints/$(2).func.sdc '=$(4)'
+$(3)/1_floorplan.odb: $(3)/1_floorplan.stamp
+	@mkdir -p $(3)/logs
+	$(4) $$(LAYOUT) flow/floorplan_$(1).tcl > $(3)/logs/1_floorplan.log 2>&1
+
+$(3)/2_pins.stamp: $(3)/1_floorplan.odb FORCE
+	@$$(stamp) $$@ $(3)/1_floorplan.def flow/pins.py $(if $(filter top,$(1)),$(TILE)/cfo_tile.lef)
+$(3)/2_pins.tcl: $(3)/2_pins.stamp
+	$$(PYTHON) flow/pins.py $(1) $(3)/1_floorplan.def $$@ $(if $(filter top,$(1)),--tile-lef $(TILE)/cfo_tile.lef)
+
+$(3)/2_grid.stamp: $(3)/1_floorplan.odb $(3)/2_pins.tcl FORCE
+	@$$(stamp) $$@ $(3)/1_floorplan.odb $(3)/2_pins.tcl flow/setup.tcl flow/taps.tcl flow/grid_$(1).tcl '=$(4)'
+$(3)/2_grid.odb: $(3)/2_grid.stamp
+	$(4) $$(LAYOUT) flow/grid_$(1).tcl > $(3)/logs/2_grid.log 2>&1
+
+$(3)/3_swap.stamp: $(3)/2_grid.odb FORCE
+	@$$(stamp) $$@ $$< flow/setup.tcl flow/scan_swap.tcl '=$(4)'
+$(3)/3_swap.odb: $(3)/3_swap.stamp
+	$(4) $$(LAYOUT) flow/scan_swap.tcl > $(3)/logs/3_swap.log 2>&1
+
+$(3)/4_gplace.stamp: $(3)/3_swap.odb FORCE
+	@$$(stamp) $$@ $$< flow/setup.tcl flow/global_place.tcl '=$(4)'
+$(3)/4_gplace.odb: $(3)/4_gplace.stamp
+	$(4) $$(LAYOUT) flow/global_place.tcl > $(3)/logs/4_gplace.log 2>&1
+
+$(3)/5_stitch.stamp: $(3)/4_gplace.odb FORCE
+	@$$(stamp) $$@ $$< flow/setup.tcl flow/scan_stitch.tcl '=$(4)'
+$(3)/5_stitch.odb: $(3)/5_stitch.stamp
+	$(4) $$(LAYOUT) flow/scan_stitch.tcl > $(3)/logs/5_stitch.log 2>&1
+
+$(3)/6_place.stamp: $(3)/5_stitch.odb FORCE
+	@$$(stamp) $$@ $$< flow/setup.tcl flow/detail_place.tcl '=$(4)'
+$(3)/6_place.odb: $(3)/6_place.stamp
+	$(4) $$(LAYOUT) flow/detail_place.tcl > $(3)/logs/6_place.log 2>&1
+
+$(3)/reports/summary.txt: $(3)/6_place.odb flow/report.tcl
+	$(4) $$(LAYOUT) flow/report.tcl > $(3)/logs/report.log 2>&1
+
+$(1)-image: runs/$(2)_placed.png
+runs/$(2)_placed.png: $(3)/6_place.odb flow/image.tcl
+	DEF=$(3)/6_place.def IMAGE=$$@ $$(PICTURE) flow/image.tcl > $(3)/logs/image.log 2>&1
+
+$(1)-early: $(3)/6_place.odb
+	$$(SIGNOFF) run signoff/$(2).toml --early $(3)/6_place.def --out $(3)/early
+endef
+
+tile_settings = DESIGN=cfo_tile BUILD=$(TILE) LEVEL=tile FLOW_DIR=flow THREADS=$(THREADS) \
+    NETLIST=$(TILE)/synth/cfo_tile.v SDC=constraints/cfo_tile.func.sdc TOP_LAYER=$(cfo_tile_TOP_LAYER) PLACE_DENSITY=$(cfo_tile_PLACE_DENSITY)
+top_settings = DESIGN=alpheratz_cfo BUILD=$(TOP) LEVEL=top FLOW_DIR=flow THREADS=$(THREADS) \
+    NETLIST=$(TOP)/synth/alpheratz_cfo.v SDC=constraints/alpheratz_cfo.func.sdc TOP_LAYER=$(alpheratz_cfo_TOP_LAYER) PLACE_DENSITY=$(alpheratz_cfo_PLACE_DENSITY) \
+    TILE_LEF=$(TILE)/cfo_tile.lef TILE_LIB=$(TILE)/cfo_tile_ss.lib
+
+$(eval $(call stages,tile,cfo_tile,$(TILE),$(tile_settings)))
+$(eval $(call stages,top,alpheratz_cfo,$(TOP),$(top_settings)))
+
+# Tile views for the top: the abstract and the SS model, from constraints
+# without the port drivers.
+tile-views: $(TILE)/cfo_tile_ss.lib
+$(TILE)/views.stamp: $(TILE)/6_place.odb FORCE
+	@$(stamp) $@ $< constraints/cfo_tile.func.sdc flow/setup.tcl flow/views.tcl
+$(TILE)/cfo_tile_ss.lib $(TILE)/cfo_tile.lef &: $(TILE)/views.stamp
+	grep -v set_driving_cell constraints/cfo_tile.func.sdc > $(TILE)/view.sdc
+	$(tile_settings) VIEW_SDC=$(TILE)/view.sdc $(LAYOUT) flow/views.tcl > $(TILE)/logs/views.log 2>&1
+
+# Floorplan and scan targets of the placed design
+check-floorplan: $(TILE)/6_place.odb $(TOP)/6_place.odb
+	$(PYTHON) scripts/check_floorplan.py tile $(TILE)/6_place.def flow/cfo_tile.mk
+	$(PYTHON) scripts/check_floorplan.py top $(TOP)/6_place.def flow/alpheratz_cfo.mk --lef $(TILE)/cfo_tile.lef
+
+# The check must fail on a pin that is off its input's track.
+test-floorplan-check:
+	@mkdir -p build/flowtest
+	! $(PYTHON) scripts/check_floorplan.py tile tests/cases/floorplan_bad_tile.def flow/cfo_tile.mk \
+	    > build/flowtest/floorplan_bad_tile.txt
+	grep -q 'FAIL: out_data\[1\] is 0.096 um from the height of in_data\[1\]' build/flowtest/floorplan_bad_tile.txt
+
+# Equivalence of the tile's last netlist through global placement (scan
+# chains stitched) with its RTL, scan_en held low
+tile-eqcheck: $(TILE)/5_stitch.odb
+	@mkdir -p $(TILE)/reference
+	$(REFERENCE) cfo_tile $(TILE)/reference/ref.v $(call sources,cfo_tile) > $(TILE)/logs/reference.log 2>&1
+	$(EQUIVALENCE) $(TILE)/eqcheck tools/eqcheck_tile.yaml $(TILE)/reference/ref.v $(TILE)/5_stitch.v \
+	    $(TILE)/synth/stages > $(TILE)/logs/eqcheck.log 2>&1

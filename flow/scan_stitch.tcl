@@ -1,0 +1,163 @@
+# Scan chains stitched by location after the first global placement, and a
+# buffer tree on scan_en. SDFH has only QN, so every link inverts.
+
+source $::env(FLOW_DIR)/setup.tcl
+load_stage 4_gplace
+
+set block [ord::get_db_block]
+set strip [ord::microns_to_dbu 5.4]
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Order cells along horizontal strips, turning at each strip's end, from
+# the north (-decreasing) or from the south.
+proc serpentine {insts from_north} {
+    set keyed [lmap inst $insts { list {*}[centre $inst] $inst }]
+    set strips [dict create]
+    foreach item $keyed {
+        dict lappend strips [expr {[lindex $item 1] / $::strip}] $item
+    }
+    set order [lsort -integer [dict keys $strips]]
+    if {$from_north} { set order [lreverse $order] }
+    set result {}
+    set eastward 1
+    foreach key $order {
+        set row [lsort -integer -index 0 [dict get $strips $key]]
+        if {!$eastward} { set row [lreverse $row] }
+        lappend result {*}[lmap item $row { lindex $item 2 }]
+        set eastward [expr {!$eastward}]
+    }
+    return $result
+}
+
+# Split cells into parts of equal size along one axis.
+proc split_by {insts axis parts} {
+    set keyed [lsort -integer -index 0 [lmap inst $insts { list [lindex [centre $inst] $axis] $inst }]]
+    set result {}
+    set count [llength $keyed]
+    for {set i 0} {$i < $parts} {incr i} {
+        set first [expr {$i * $count / $parts}]
+        set last [expr {($i + 1) * $count / $parts - 1}]
+        lappend result [lmap item [lrange $keyed $first $last] { lindex $item 1 }]
+    }
+    return $result
+}
+
+proc output_net {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set inst [$iterm getInst]
+        set net [odb::dbNet_create $::block "scan_link_[$inst getName]"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# The old driver of a scan output is cut off, and removed with whatever
+# fed only it (tie cells, the RTL's placeholder logic).
+proc drive_port {port net} {
+    set bterm [$::block findBTerm $port]
+    set old [$bterm getNet]
+    $bterm connect $net
+    if {$old ne "NULL" && [llength [$old getITerms]] + [llength [$old getBTerms]] <= 1} {
+        foreach iterm [$old getITerms] {
+            if {[$iterm isOutputSignal]} { odb::dbInst_destroy [$iterm getInst] }
+        }
+        odb::dbNet_destroy $old
+    }
+}
+
+# Links a chain: head net, then the cells in order; returns the tail net.
+proc link_chain {head cells} {
+    set net $head
+    foreach cell $cells {
+        [$cell findITerm SI] connect $net
+        set net [output_net [$cell findITerm QN]]
+    }
+    return $net
+}
+
+proc port_net {port} {
+    [$::block findBTerm $port] getNet
+}
+
+set flops [lsearch -all -inline -exact -index 1 \
+    [lmap inst [$block getInsts] { list $inst [regexp {^SDFH} [[$inst getMaster] getName]] }] 1]
+set flops [lmap item $flops { lindex $item 0 }]
+set lengths {}
+
+if {$::env(LEVEL) eq "tile"} {
+    # two chains, the west and the east half, each from the north pins
+    foreach half [split_by $flops 0 2] chain {0 1} {
+        set cells [serpentine $half 1]
+        set tail [link_chain [port_net "scan_in\[$chain\]"] $cells]
+        drive_port "scan_out\[$chain\]" $tail
+        lappend lengths [llength $cells]
+    }
+} else {
+    # Sixteen chains. Chain c runs through a share of the top's registers
+    # near tile c/2, then through that tile's chain c mod 2.
+    set tiles [lsort -integer -index 0 [lmap inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "cfo_tile"} continue
+        list [lindex [centre $inst] 1] $inst
+    }]]
+    set tiles [lmap item $tiles { lindex $item 1 }]
+    if {[llength $tiles] != 8} { error "expected 8 tiles, found [llength $tiles]" }
+    foreach group [split_by $flops 1 8] tile $tiles {
+        set index [regsub {^u_tile} [$tile getName] {}]
+        foreach half [split_by $group 0 2] side {0 1} {
+            set chain [expr {2 * $index + $side}]
+            set cells [serpentine $half 0]
+            set tail [link_chain [port_net "scan_in\[$chain\]"] $cells]
+            set tile_in [$tile findITerm "scan_in\[$side\]"]
+            set old [$tile_in getNet]
+            $tile_in connect $tail
+            set tile_out [$tile findITerm "scan_out\[$side\]"]
+            drive_port "scan_out\[$chain\]" [output_net $tile_out]
+            lappend lengths [llength $cells]
+        }
+    }
+}
+puts "scan chains: [llength $lengths], register counts $lengths"
+
+# scan_en tree: groups of nearby sinks get a buffer each, level by level,
+# until the port drives at most a few.
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set group_size 24
+set level 0
+while 1 {
+    set net [port_net scan_en]
+    set sinks [lmap iterm [$net getITerms] { $iterm getInst }]
+    if {[llength $sinks] <= $group_size} break
+    incr level
+    set ordered [serpentine $sinks 1]
+    set index 0
+    for {set first 0} {$first < [llength $ordered]} {incr first $group_size} {
+        set members [lrange $ordered $first [expr {$first + $group_size - 1}]]
+        set name scan_en_l${level}_[incr index]
+        set buffer [odb::dbInst_create $block $buffer_master $name]
+        set branch [odb::dbNet_create $block $name]
+        set x 0
+        set y 0
+        foreach inst $members {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] eq $net} { $iterm connect $branch }
+            }
+            lassign [centre $inst] cx cy
+            incr x $cx
+            incr y $cy
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $branch
+        $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+        $buffer setPlacementStatus PLACED
+    }
+    puts "scan_en tree: level $level, $index buffers"
+}
+global_connect
+
+write_verilog $build/5_stitch.v
+save_stage 5_stitch

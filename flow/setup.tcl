@@ -1,0 +1,50 @@
+# Libraries, parasitics and settings shared by every layout stage
+
+set design $::env(DESIGN)
+set build $::env(BUILD)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set_thread_count $::env(THREADS)
+
+# technology and cells
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach macro {fakeram_256x64 fakeram7_128x64 fakeram7_256x32} {
+    read_lef $platform/lef/$macro.lef
+}
+
+# Timing at the slow corner. LVT is the cell set until the Vt swaps after
+# the clock tree, and the RVT buffers only give the port drivers.
+set libs $platform/lib/NLDM
+foreach vt {LVT} {
+    foreach group {AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz
+                   OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz
+                   SEQ_${vt}_SS_nldm_220123.lib} {
+        read_liberty $libs/asap7sc7p5t_[subst $group]
+    }
+}
+read_liberty $libs/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+foreach macro {fakeram_256x64 fakeram7_128x64 fakeram7_256x32} {
+    read_liberty $libs/$macro.lib
+}
+
+# hardened tile views at the top
+if {[info exists ::env(TILE_LEF)] && $::env(TILE_LEF) ne ""} {
+    read_lef $::env(TILE_LEF)
+    read_liberty $::env(TILE_LIB)
+}
+
+# DFFHQx4 has no scan twin, and the weak xp cells crowd the pins.
+set_dont_use {*_ASAP7_75t_R DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*
+              *x1p*_ASAP7* *xp*_ASAP7*}
+
+proc load_stage {name} {
+    read_db $::build/$name.odb
+    read_sdc $::env(SDC)
+    source $::platform/setRC.tcl
+}
+
+proc save_stage {name {def 0}} {
+    write_db $::build/$name.odb
+    if {$def} { write_def $::build/$name.def }
+}
