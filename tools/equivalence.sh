@@ -1,0 +1,25 @@
+#!/bin/sh
+# Proves a layout netlist against the RTL reference:
+#   equivalence.sh EQCHECK FOLDER JOB REFERENCE NETLIST STAGES
+# eqcheck refuses paths through links and inputs in its working folder, so
+# the inputs are copied one folder below the real path of FOLDER.
+set -e
+eqcheck=$1
+folder=$2
+job=$3
+reference=$4
+netlist=$5
+stages=$6
+rm -rf "$folder" && mkdir -p "$folder/in"
+cp "$reference" "$folder/in/ref.v"
+cp "$reference.boxes" "$folder/in/ref.v.boxes"
+python3 flow/remove_port.py "$netlist" "$folder/in/net.v" scan_out
+cp -r "$stages" "$folder/in/stages"
+libs=$FLOW_HOME/platforms/asap7/lib/NLDM
+for group in AO_LVT_SS_nldm_211120 INVBUF_LVT_SS_nldm_220122 OA_LVT_SS_nldm_211120 SIMPLE_LVT_SS_nldm_211120; do
+    gunzip -c "$libs/asap7sc7p5t_$group.lib.gz" > "$folder/in/$group.lib"
+done
+cp "$libs/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib" "$folder/in/SEQ_LVT_SS_nldm_220123.lib"
+cp "$job" "$folder/job.yaml"
+cd "$(realpath "$folder")"
+exec $eqcheck --config job.yaml
