@@ -49,7 +49,8 @@ $(TOP)/synth/alpheratz_cfo.v: $(TOP)/synth.stamp
 
 # Layout stages. Each stage reads the database of the one before and saves
 # its own; a stage is redone when the hash of its inputs changes.
-#   $(1) level (tile, top), $(2) design, $(3) build folder, $(4) settings
+#   $(1) level (tile, top), $(2) design, $(3) build folder, $(4) settings,
+#   $(5) microns per pixel of the picture
 define stages
 $(1)-floorplan: $(3)/1_floorplan.odb
 $(1)-pins: $(3)/2_pins.tcl
@@ -103,7 +104,7 @@ $(3)/reports/summary.txt: $(3)/6_place.odb flow/report.tcl
 
 $(1)-image: runs/$(2)_placed.png
 runs/$(2)_placed.png: $(3)/6_place.odb flow/image.tcl
-	DEF=$(3)/6_place.def IMAGE=$$@ $$(PICTURE) flow/image.tcl > $(3)/logs/image.log 2>&1
+	DEF=$(3)/6_place.def IMAGE=$$@ RESOLUTION=$(5) $(if $(filter top,$(1)),TILE_LEF=$(TILE)/cfo_tile.lef) $$(PICTURE) flow/image.tcl > $(3)/logs/image.log 2>&1
 
 $(1)-early: $(3)/6_place.odb
 	$$(SIGNOFF) run signoff/$(2).toml --early $(3)/6_place.def --out $(3)/early
@@ -115,8 +116,8 @@ top_settings = DESIGN=alpheratz_cfo BUILD=$(TOP) LEVEL=top FLOW_DIR=flow THREADS
     NETLIST=$(TOP)/synth/alpheratz_cfo.v SDC=constraints/alpheratz_cfo.func.sdc TOP_LAYER=$(alpheratz_cfo_TOP_LAYER) PLACE_DENSITY=$(alpheratz_cfo_PLACE_DENSITY) \
     TILE_LEF=$(TILE)/cfo_tile.lef TILE_LIB=$(TILE)/cfo_tile_ss.lib
 
-$(eval $(call stages,tile,cfo_tile,$(TILE),$(tile_settings)))
-$(eval $(call stages,top,alpheratz_cfo,$(TOP),$(top_settings)))
+$(eval $(call stages,tile,cfo_tile,$(TILE),$(tile_settings),0.1))
+$(eval $(call stages,top,alpheratz_cfo,$(TOP),$(top_settings),0.4))
 
 # Tile views for the top: the abstract and the SS model, from constraints
 # without the port drivers.

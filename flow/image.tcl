@@ -10,4 +10,4 @@ if {[info exists ::env(TILE_LEF)] && $::env(TILE_LEF) ne ""} {
     read_lef $::env(TILE_LEF)
 }
 read_def $::env(DEF)
-save_image -resolution 0.05 $::env(IMAGE)
+save_image -resolution $::env(RESOLUTION) $::env(IMAGE)
