@@ -38,7 +38,7 @@ if {[dict exists $options macro_lib]} {
 
 # DFFHQx4 has no scan twin, so every register must map to DFFHQN for the
 # swap to SDFH after the floorplan. RVT is read for the port drivers only.
-set_dont_use {*_ASAP7_75t_R DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*
+set_dont_use {*_ASAP7_75t_R DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF*
               *x1p*_ASAP7* *xp*_ASAP7*}
 
 # Registers pair by name with the RTL, keep their polarity and stay even
@@ -46,6 +46,7 @@ set_dont_use {*_ASAP7_75t_R DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+set_reset_inputs rst_n
 
 # sources
 set blackboxes [expr {[dict exists $options blackbox] ? [dict get $options blackbox] : {}}]
