@@ -1,0 +1,179 @@
+Layout flow
+===========
+
+Alpheratz-CFO is laid out in two levels. The tile ``cfo_tile`` is
+synthesized, floorplanned and placed on its own, and the top
+``alpheratz_cfo`` is then built around eight copies of it, using the tile's
+abstract and its Liberty model at SS. Both levels run the same stages from
+``make``, each stage reading the database of the one before and saving its
+own under ``build/cfo_tile/`` or ``build/alpheratz_cfo/``.
+
+Which tool runs each step is given in ``tools/README.rst``.
+
+Stages
+------
+
+=========  =====================  ================================================  ==================
+Target     Script                 Work                                              Result
+=========  =====================  ================================================  ==================
+synth      ``tools/synth.tcl``    LVT mapping at SS, SRAMs and tiles as cells        ``synth/NAME.v``
+floorplan  ``floorplan_*.tcl``    die, rows, tracks; at the top tiles and SRAMs      ``1_floorplan.odb``
+pins       ``pins.py``            pin plan, written as ``place_pin`` commands        ``2_pins.tcl``
+grid       ``grid_*.tcl``         pins, well taps, power grid                        ``2_grid.odb``
+swap       ``scan_swap.tcl``      every ``DFFHQN`` to the ``SDFH`` of its drive      ``3_swap.odb``
+gplace     ``global_place.tcl``   timing-driven global placement, slew repair        ``4_gplace.odb``
+stitch     ``scan_stitch.tcl``    chains by location, ``scan_en`` buffer tree        ``5_stitch.odb``
+dplace     ``detail_place.tcl``   legalization, setup repair, detailed placement     ``6_place.odb``
+report     ``report.tcl``         timing at SS in ``func``, size and utilization     ``reports/``
+=========  =====================  ================================================  ==================
+
+The targets are ``make tile-STAGE`` and ``make top-STAGE``, and ``make
+tile-place`` or ``make top-place`` runs a level through detailed placement.
+A stage is redone when the content of its inputs changes, not their dates:
+each stage has a stamp file that holds the hash of its scripts, settings and
+input database, and ``flow/stamp.py`` rewrites the stamp only when that hash
+changes. A DEF is written beside the floorplan, grid and placed databases,
+for the pin plan, the pictures and the early sign-off run.
+
+The scan swap runs after the floorplan because the core is sized with the
+``SDFH`` areas already counted (``SDFHx1`` is 1.35 um wide against 1.08 um
+for ``DFFHQNx1``). The chains are stitched after the first global placement,
+so that they follow the placed registers, and the netlist written at that
+point (``5_stitch.v``) is the one that ``make tile-eqcheck`` proves against
+the RTL.
+
+Tile
+----
+
+The tile's core is sized from its own cell area at 60% utilization and a
+3:1 aspect. The plan's estimate of 26,000 cells at about 0.14 um2 needs
+3,640 um2 of cells, a core of 6,070 um2 and so about 135 x 45 um. The
+floorplan script measures the synthesized netlist instead, with each
+register counted at its scan size, and rounds the height to an even number
+of 0.27 um rows. The die adds four rows and twenty sites of margin on every
+side, which keeps the first rows clear of the pins.
+
+The lanes run west to east. ``in_data`` is spread evenly over the west edge
+on M4, bit 0 at the south, and every ``out_data`` bit sits on the east edge
+on the same M4 track as its input. The control pins sit on M5 at the middle
+of the north edge, ``clk`` at the centre, the control inputs and scan pins
+to its west and the estimator outputs to its east.
+
+The grid has M1 and M2 rails under the rows and M5 straps of 0.12 um at
+4.32 um pitch, which are also the supply pins. The top's M6 straps cross
+them at 8.64 um. Signals are routed on M2 to M5.
+
+The tile has two scan chains. The registers are split into a west and an
+east half of equal count, and each half is linked in strips of 5.4 um from
+the north edge down, turning at each strip's end. ``SDFH`` has only QN, so
+each link inverts.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+The tile's port budgets are not part of the specification's locked limits.
+They follow from what drives the tile in the top: every tile port is
+registered next to its pin, and the top's registers on the other side face
+it with no logic between, so the budget of a port is the time that the top
+needs to reach it.
+
+==============================================  ====  =======  ==================================================
+Ports                                           Dir   Budget   Top side
+==============================================  ====  =======  ==================================================
+``in_data``                                     in    330 ps   west strip register beside the tile edge
+``out_data``                                    out   330 ps   east strip register beside the tile edge
+``in_valid``, ``tile_phase``, ``freq``,         in    560 ps   band registers up to 300 um away
+``est_en``, ``est_last``, ``rst_n``
+``est_p``, ``est_d``                            out   560 ps   band registers up to 300 um away
+``scan_en``, ``scan_in``, ``scan_out``          both  376 ps   as the macro's own scan ports in ``func``
+every port in ``shift``                         both  35%      of the 10 ns period, as at the macro
+==============================================  ====  =======  ==================================================
+
+All minimum delays are 0. The strip registers are a few microns from the
+tile's pins, so clock-to-Q at SS (about 60 ps), the wire and the hold
+buffers that the channels may need fit in 330 ps, which is the budget of the
+macro's own data ports. A band register 300 um away needs about 60 ps of
+clock-to-Q, about 180 ps of repeated wire and some margin for detours and
+derates, so we give those ports 560 ps. That leaves the tile 941 - 28 - 560
+= 353 ps from the pin to its register, which sits next to the pin. The
+drivers and loads are those of the macro's ports (``BUFx4_ASAP7_75t_R``,
+4 fF).
+
+The tile's sign-off configuration needs these as ``[[timing.port]]``
+entries, since its limits file gives none.
+
+Top
+---
+
+The top is a column. From south to north it holds a 15 um south margin for
+the clock, reset, scan and packet-input registers, tiles 0 to 3, the 55 um
+estimator band, tiles 4 to 7 and a 10 um north margin with the
+packet-output registers. Neighbouring blocks are 10 um apart. The tiles all
+stand R0 at the same x, so their west pins keep the lane order, and a 10 um
+strip on each side of every tile, 2.5 um from the die edge, holds the port
+registers at that tile's height. With the plan's 135 x 45 um tile this
+gives the column of about 160 x 520 um::
+
+    width  = 10 + 135 + 10 + 2 x 2.5                       = 160 um
+    height = 15 + 8 x 45 + 6 x 10 + 2 x 10 + 55 + 10       = 520 um
+
+The floorplan script takes the tile's size from its abstract, so the column
+follows the tile.
+
+The SRAMs stand at the east side of the band, where the spectrum logic sits,
+found by their masters. Every fakeram has its pins on its west edge, so
+they form mirrored pairs around shared 8 um pin channels: ``u_cap0`` MY
+beside ``u_cap1`` R0 (16.72 + 8 + 16.72 um), and ``u_fft0`` and ``u_fft1``
+stacked MY beside ``u_pow`` R0 (16.72 + 8 + 8.36 um). The pairs are 10 um
+apart and 6 um from the east edge, and are centred in the band's height.
+Rows are cut one row around every block.
+
+Pins follow the tiles. Symbol ``k`` of ``in_data`` enters on the west edge
+on the M4 track of its tile's own pin, so the wire to the strip register and
+on to the tile runs straight, and ``out_data`` leaves on the east edge on
+the same track. ``in_valid`` and ``out_valid`` sit at the band's height.
+``clk`` is at the middle of the south edge, with the reset and scan pins to
+its west and the packet inputs to its east, all on M5, and every
+``pkt_out`` pin is on the north edge above its input.
+
+The strips, channels and margins are rows far shorter than the stock tap
+rule fills, so ``flow/taps.tcl`` walks every row segment and places a tap at
+both ends and at most 20 um apart (the kit allows 30 um).
+
+The grid has M1 and M2 rails, M5 straps at 4.32 um in the logic and over the
+SRAMs (whose M4 supply pins they meet), M6 straps at 8.64 um across the
+whole column, tiles included, where they meet the tiles' M5 pins, then M7 at
+21.6 um and M8 and M9 at 43.2 um, with the supply pins on M9. The vias
+between M6 and M7 and between M8 and M9 use wider cut pitches (0.078 and
+0.114 um), because pdngen's default arrays break the kit's spacing there.
+Signals are routed on M2 to M7.
+
+There are sixteen chains. The top's registers are split by height into
+eight groups of equal count, one for each tile in the order of the tiles,
+and each group into a west and an east half. Chain ``c`` runs from
+``scan_in[c]`` through the half ``c mod 2`` of group ``c/2``, then through
+that tile's chain ``c mod 2``, whose ``scan_out`` drives the macro's
+``scan_out[c]``.
+
+Clock budget
+------------
+
+The clock tree is not built by this flow yet, and the placement timing uses
+ideal clocks. The budget that it will follow is 595 ps from ``clk`` to any
+register at SS: 280 ps for the tile's own tree, 270 ps for the top's path
+to the tile clock pin and 45 ps for derates. The tile's Liberty model is
+written from the placed tile, so it carries no insertion delay until the
+tile has a tree.
+
+Checks
+------
+
+``make check-floorplan`` runs ``scripts/check_floorplan.py`` on both placed
+DEFs. It checks the utilization of the tile, the keep-out around every
+block, the side and layer of every pin, each output on its input's track
+and the lane order, the orientation and channels of the SRAM pairs, a tap in
+every row segment and every cell within 30 um of one, the scan chains from
+``scan_in`` to ``scan_out`` with their register counts, and the routing
+layers of the settings in ``flow/NAME.mk``. ``make test-floorplan-check``
+runs it on ``tests/cases/floorplan_bad_tile.def``, whose ``out_data[1]`` is
+two tracks off its input, and passes only if the check fails there.
