@@ -99,7 +99,9 @@ $(3)/6_place.stamp: $(3)/5_stitch.odb FORCE
 $(3)/6_place.odb: $(3)/6_place.stamp
 	$(4) $$(LAYOUT) flow/detail_place.tcl > $(3)/logs/6_place.log 2>&1
 
-$(3)/reports/summary.txt: $(3)/6_place.odb flow/report.tcl
+$(3)/report.stamp: $(3)/6_place.odb FORCE
+	@$$(stamp) $$@ $$< flow/setup.tcl flow/report.tcl '=$(4)'
+$(3)/reports/summary.txt: $(3)/report.stamp
 	$(4) $$(LAYOUT) flow/report.tcl > $(3)/logs/report.log 2>&1
 
 $(1)-image: runs/$(2)_placed.png
