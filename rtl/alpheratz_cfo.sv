@@ -320,12 +320,13 @@ module alpheratz_cfo #(
   );
 
   // packet node and registers
+  logic [7:0]  header_address;
+  logic        header_known;
+  logic        header_writable;
   logic [7:0]  register_address;
   logic        write_enable;
   logic [23:0] write_data;
   logic [31:0] read_data;
-  logic        address_known;
-  logic        address_writable;
   logic [15:0] malformed_count;
   logic [15:0] dropped_count;
   logic [2:0]  malformed_cause;
@@ -341,12 +342,13 @@ module alpheratz_cfo #(
     .pkt_out_first    (pkt_out_first),
     .pkt_out_last     (pkt_out_last),
     .pkt_out_data     (pkt_out_data),
+    .header_address   (header_address),
+    .header_known     (header_known),
+    .header_writable  (header_writable),
     .address          (register_address),
     .write_enable     (write_enable),
     .write_data       (write_data),
     .read_data        (read_data),
-    .address_known    (address_known),
-    .address_writable (address_writable),
     .malformed_count  (malformed_count),
     .dropped_count    (dropped_count),
     .malformed_cause  (malformed_cause)
@@ -357,12 +359,13 @@ module alpheratz_cfo #(
   ) u_registers (
     .clk               (clk),
     .rst_n             (register_rst_n),
+    .header_address    (header_address),
+    .header_known      (header_known),
+    .header_writable   (header_writable),
     .address           (register_address),
     .write_enable      (write_enable),
     .write_data        (write_data),
     .read_data         (read_data),
-    .address_known     (address_known),
-    .address_writable  (address_writable),
     .malformed_count   (malformed_count),
     .dropped_count     (dropped_count),
     .malformed_cause   (malformed_cause),

@@ -20,12 +20,13 @@ module cfo_packet_node (
   output logic [31:0] pkt_out_data,
 
   // register file access
+  output logic [7:0]  header_address,
+  input  logic        header_known,
+  input  logic        header_writable,
   output logic [7:0]  address,
   output logic        write_enable,
   output logic [23:0] write_data,
   input  logic [31:0] read_data,
-  input  logic        address_known,
-  input  logic        address_writable,
 
   // error registers
   output logic [15:0] malformed_count,
@@ -100,15 +101,20 @@ module cfo_packet_node (
   end
 
   // header of the open packet
+  // The register file decodes the address as the header arrives, so that
+  // the ends of the packet see registered flags only.
   logic [3:0] hop;
   logic       taken;
   logic       packet_taken;
   logic       packet_read;
   logic       packet_write;
+  logic       packet_known;
+  logic       packet_writable;
 
   always_comb begin
     hop = input_data[27:24];
     taken = hop == 4'd0;
+    header_address = input_data[23:16];
   end
 
   always_ff @(posedge clk) begin
@@ -116,6 +122,8 @@ module cfo_packet_node (
       packet_taken <= taken;
       packet_read <= input_data[31:28] == OPCODE_READ;
       packet_write <= input_data[31:28] == OPCODE_WRITE;
+      packet_known <= header_known;
+      packet_writable <= header_writable;
       address <= input_data[23:16];
     end
   end
@@ -125,7 +133,7 @@ module cfo_packet_node (
 
   always_comb begin
     substitute = follower & second_word & packet_taken & packet_read;
-    write_enable = follower & second_word & input_last & packet_taken & packet_write & address_writable;
+    write_enable = follower & second_word & input_last & packet_taken & packet_write & packet_writable;
     write_data = input_data[23:0];
   end
 
@@ -137,7 +145,6 @@ module cfo_packet_node (
   logic       open_malformed;
   logic [2:0] open_cause;
   logic       single_malformed;
-  logic [1:0] malformed_step;
 
   always_comb begin
     open_end = packet_taken & in_frame & (~input_valid | input_first | input_last);
@@ -149,23 +156,26 @@ module cfo_packet_node (
       open_cause = CAUSE_LENGTH;
     end else if (!packet_read && !packet_write) begin
       open_cause = CAUSE_OPCODE;
-    end else if (packet_read ? !address_known : !address_writable) begin
+    end else if (packet_read ? !packet_known : !packet_writable) begin
       open_cause = CAUSE_ADDRESS;
     end else begin
       open_cause = 3'd0;
     end
     open_malformed = open_end & (open_cause != 3'd0);
     single_malformed = header & input_last & taken;
-    malformed_step = {1'b0, open_malformed} + {1'b0, single_malformed};
   end
 
   // error registers, saturating
-  logic [16:0] malformed_sum;
-  logic [16:0] dropped_sum;
+  // The incremented counts are formed from the counters alone and picked
+  // late, because the events come from the south pin registers.
+  logic [15:0] malformed_plus_one;
+  logic [15:0] malformed_plus_two;
+  logic [15:0] dropped_plus_one;
 
   always_comb begin
-    malformed_sum = {1'b0, malformed_count} + {15'd0, malformed_step};
-    dropped_sum = {1'b0, dropped_count} + {16'd0, stray};
+    malformed_plus_one = (malformed_count == 16'hFFFF) ? malformed_count : malformed_count + 16'd1;
+    malformed_plus_two = (malformed_count >= 16'hFFFE) ? 16'hFFFF : malformed_count + 16'd2;
+    dropped_plus_one = (dropped_count == 16'hFFFF) ? dropped_count : dropped_count + 16'd1;
   end
 
   always_ff @(posedge clk) begin
@@ -174,8 +184,14 @@ module cfo_packet_node (
       dropped_count <= '0;
       malformed_cause <= '0;
     end else begin
-      malformed_count <= malformed_sum[16] ? 16'hFFFF : malformed_sum[15:0];
-      dropped_count <= dropped_sum[16] ? 16'hFFFF : dropped_sum[15:0];
+      if (open_malformed && single_malformed) begin
+        malformed_count <= malformed_plus_two;
+      end else if (open_malformed || single_malformed) begin
+        malformed_count <= malformed_plus_one;
+      end
+      if (stray) begin
+        dropped_count <= dropped_plus_one;
+      end
       if (single_malformed) begin
         malformed_cause <= CAUSE_LENGTH;
       end else if (open_malformed) begin

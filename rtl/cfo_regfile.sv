@@ -7,12 +7,13 @@ module cfo_regfile #(
   input  logic        rst_n,
 
   // packet node access
+  input  logic [7:0]  header_address,
+  output logic        header_known,
+  output logic        header_writable,
   input  logic [7:0]  address,
   input  logic        write_enable,
   input  logic [23:0] write_data,
   output logic [31:0] read_data,
-  output logic        address_known,
-  output logic        address_writable,
 
   // packet errors
   input  logic [15:0] malformed_count,
@@ -69,10 +70,10 @@ module cfo_regfile #(
     reset_n <= rst_n;
   end
 
-  // address decode
+  // address decode of an arriving header
   always_comb begin
-    address_known = address <= ADDRESS_INTEGRATOR;
-    address_writable = address >= ADDRESS_CONTROL && address <= ADDRESS_ACCUM;
+    header_known = header_address <= ADDRESS_INTEGRATOR;
+    header_writable = header_address >= ADDRESS_CONTROL && header_address <= ADDRESS_ACCUM;
   end
 
   // configuration registers
