@@ -39,13 +39,24 @@ module cfo_fourth_power (
   end
 
   // products, edge 9
-  logic [28:0]        real_product;
-  logic [28:0]        imaginary_product;
+  // p_I keeps a*a - b*b from 2^15 up, so only those bits of a*a and of
+  // b*b = 4*c*c are registered, with the borrow out of the bits below.
+  logic [28:0]        real_full;
+  logic [28:0]        imaginary_full;
+  logic [13:0]        real_product;
+  logic [15:0]        imaginary_product;
+  logic               borrow;
   logic signed [15:0] mixed_product;
 
+  always_comb begin
+    real_full = 29'(square_real) * 29'(square_real);
+    imaginary_full = 29'(square_imaginary) * 29'(square_imaginary);
+  end
+
   always_ff @(posedge stage_clk[9]) begin
-    real_product <= 29'(square_real) * 29'(square_real);
-    imaginary_product <= 29'(square_imaginary) * 29'(square_imaginary);
+    real_product <= real_full[28:15];
+    imaginary_product <= imaginary_full[28:13];
+    borrow <= real_full[14:0] < {imaginary_full[12:0], 2'b00};
     mixed_product <= 16'((29'(square_real) * 29'(square_imaginary)) >>> 13);
   end
 
@@ -55,7 +66,7 @@ module cfo_fourth_power (
   // acts and is left out.
   always_ff @(posedge stage_clk[10]) begin
     power[31:16] <= mixed_product;
-    power[15:0] <= 16'((31'(real_product) - 31'({imaginary_product, 2'b00})) >> 15);
+    power[15:0] <= 16'(real_product) - imaginary_product - 16'(borrow);
   end
 
 endmodule
