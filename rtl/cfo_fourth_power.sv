@@ -34,8 +34,8 @@ module cfo_fourth_power (
   end
 
   always_ff @(posedge stage_clk[8]) begin
-    square_real <= 16'(sample_i) * 16'(sample_i) - 16'(sample_q) * 16'(sample_q);
-    square_imaginary <= 16'(sample_i) * 16'(sample_q);
+    square_real <= sample_i * sample_i - sample_q * sample_q;
+    square_imaginary <= sample_i * sample_q;
   end
 
   // products, edge 9
@@ -49,8 +49,8 @@ module cfo_fourth_power (
   logic signed [15:0] mixed_product;
 
   always_comb begin
-    real_full = 29'(square_real) * 29'(square_real);
-    imaginary_full = 29'(square_imaginary) * 29'(square_imaginary);
+    real_full = square_real * square_real;
+    imaginary_full = square_imaginary * square_imaginary;
   end
 
   always_ff @(posedge stage_clk[9]) begin

@@ -65,10 +65,10 @@ module cfo_lane #(
   end
 
   always_ff @(posedge clk) begin
-    i_cosine <= 17'(symbol_i) * 17'(cosine);
-    q_sine <= 17'(symbol_q) * 17'(sine);
-    q_cosine <= 17'(symbol_q) * 17'(cosine);
-    i_sine <= 17'(symbol_i) * 17'(sine);
+    i_cosine <= symbol_i * cosine;
+    q_sine <= symbol_q * sine;
+    q_cosine <= symbol_q * cosine;
+    i_sine <= symbol_i * sine;
   end
 
   // sums, rounding and saturation, edge 7
