@@ -97,7 +97,7 @@ The quarter-wave table holds 256 entries of 9 bits::
 
     T[i] = round(256 * sin(pi/2 * (i + 0.5) / 256)),   i = 0..255
 
-so ``T[0] = 2`` and ``T[255] = 256``. The table address comes from the top 10
+so ``T[0] = 1`` and ``T[255] = 256`` (rounding half away from zero). The table address comes from the top 10
 bits of the lane phase, ``u = lane_phase[23:14]``, with quadrant
 ``q = u[9:8]`` and index ``i = u[7:0]``. The angle used is
 ``2*pi*(u + 0.5)/1024``, and sine and cosine are
