@@ -5,7 +5,7 @@ from dataclasses import dataclass, field
 import numpy as np
 
 import cfo_model as cm
-from stimulus import test_symbols
+from stimulus import exact_symbols, test_symbols
 
 SAMPLE_CYCLE = 1536
 
@@ -24,6 +24,9 @@ class Scenario:
     restarts: tuple = (0,)
     # valid flags per NCO-stage cycle, None for full rate from cycle 1
     valid: np.ndarray = None
+    amplitude: int = 90
+    # exact rotation instead of the table in the input, for analysis only
+    exact_input: bool = False
 
 
 @dataclass
@@ -84,25 +87,29 @@ class Block:
         beats = self.next_beat + np.arange(count)
         phases = (self.phase + cm.HALF * self.freq * np.arange(count)) % cm.TURN
         in_window = np.flatnonzero(cycles % cm.FRAME <= cm.FRAME - 2)[:cm.WINDOW]
+        complete = len(in_window) == cm.WINDOW
+        used = complete and self.period is not None and frame >= self.period.start
 
+        source = exact_symbols if self.scenario.exact_input else test_symbols
         if self.all_lanes:
-            i_in, q_in = test_symbols(self.scenario.offset, self.scenario.seed, beats)
+            i_in, q_in = source(self.scenario.offset, self.scenario.seed, beats,
+                                      amplitude=self.scenario.amplitude)
             positions = np.arange(cm.SYMBOLS) % cm.HALF
             i_out, q_out = cm.derotate(i_in, q_in, cm.lane_phases(phases, self.freq, positions))
             self.last_output = (beats, i_out, q_out)
             i_est = i_out[in_window][:, cm.ESTIMATOR_SYMBOLS]
             q_est = q_out[in_window][:, cm.ESTIMATOR_SYMBOLS]
-        else:
-            i_in, q_in = test_symbols(self.scenario.offset, self.scenario.seed, beats[in_window],
-                                      cm.ESTIMATOR_SYMBOLS)
+        elif used:
+            i_in, q_in = source(self.scenario.offset, self.scenario.seed, beats[in_window],
+                                      cm.ESTIMATOR_SYMBOLS, self.scenario.amplitude)
             positions = cm.ESTIMATOR_SYMBOLS % cm.HALF
             i_est, q_est = cm.derotate(i_in, q_in, cm.lane_phases(phases[in_window], self.freq, positions))
 
         self.phase = (self.phase + cm.HALF * self.freq * count) % cm.TURN
         self.next_beat += count
 
-        if len(in_window) < cm.WINDOW:
-            return Window(frame, False)
+        if not used:
+            return Window(frame, complete)
         p_i, p_q = cm.fourth_power(i_est, q_est)
         d_i, d_q = cm.diff_window_sum(p_i, p_q)
         return Window(frame, True, cm.capture_words(p_i, p_q), cm.lag_product_sum(p_i, p_q),
@@ -123,7 +130,7 @@ class Block:
 
     def add_window(self, window):
         period = self.period
-        if period is None or window.frame < period.start:
+        if period is None or window.frame < period.start or window.words is None:
             return
         m = period.m
         bins = cm.spectrum(window.words)
@@ -134,7 +141,9 @@ class Block:
         period.windows += 1
         if period.windows == 1 << m:
             self.pending_decisions.append((window.frame + 2, period))
-            self.period = Period(window.frame + 1, self.accum_m())
+            # in loop mode the next two windows are taken with the word that the update replaces
+            delay = 3 if self.scenario.mode & 1 else 1
+            self.period = Period(window.frame + delay, self.accum_m())
 
     def decide(self, frame, period):
         peak, q, coarse = cm.peak_search(period.power)
@@ -144,9 +153,9 @@ class Block:
         stage, error = cm.choose_stage(acquisition, coarse_alias, fine)
         self.registers = dict(acquisition=acquisition, coarse=coarse_alias, fine=fine,
                               peak_power=int(period.power[peak]), peak=peak, stage=stage)
-        self.decisions.append(dict(frame=frame, period_start=period.start, m=period.m, peak=peak,
-                                   q=q, acquisition=acquisition, coarse=coarse_alias, fine=fine,
-                                   stage=stage, error=error, freq=self.freq))
+        self.decisions.append(dict(frame=frame, period_start=period.start, m=period.m, peak=peak, q=q,
+                                   peak_power=int(period.power[peak]), acquisition=acquisition,
+                                   coarse=coarse_alias, fine=fine, stage=stage, error=error, freq=self.freq))
         if self.scenario.mode & 1:
             freq, self.acc = cm.loop_filter(stage, error, self.freq, self.acc, self.scenario.gains)
             self.pending_update = (frame + 1, freq)

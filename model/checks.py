@@ -10,7 +10,7 @@ import numpy as np
 
 import cfo_model as cm
 from block import Scenario, simulate
-from stimulus import AMPLITUDE, test_symbols
+from stimulus import AMPLITUDE, exact_symbols, test_symbols
 
 results = []
 
@@ -101,6 +101,10 @@ def check_stimulus():
     i_out, q_out = cm.derotate(i_in, q_in, lane)
     worst = max(np.abs(np.abs(i_out) - AMPLITUDE).max(), np.abs(np.abs(q_out) - AMPLITUDE).max())
     check("test signal undone by a lane at freq = F", worst <= 2, f"worst {worst} LSB from +-{AMPLITUDE}")
+
+    exact_i, exact_q = exact_symbols(offset, 1, beats)
+    worst = max(np.abs(exact_i - i_in).max(), np.abs(exact_q - q_in).max())
+    check("exactly rotated input within 2 LSB of the test signal", worst <= 2, f"worst {worst} LSB")
 
 
 # Fourth power and products

@@ -33,3 +33,19 @@ def test_symbols(offset, seed, beats, symbols=None, amplitude=AMPLITUDE):
     i_in = saturate(round_half_even_256(i_data * cosine - q_data * sine), 8)
     q_in = saturate(round_half_even_256(q_data * cosine + i_data * sine), 8)
     return i_in, q_in
+
+
+def exact_symbols(offset, seed, beats, symbols=None, amplitude=AMPLITUDE):
+    """The same data rotated exactly, without the table, for analysis only."""
+    beats = np.asarray(beats, dtype=np.int64)
+    symbols = np.arange(SYMBOLS, dtype=np.int64) if symbols is None else np.asarray(symbols, dtype=np.int64)
+    h = data_hash(beats, symbols, seed)
+    i_data = np.where(h & 1, -amplitude, amplitude)
+    q_data = np.where(h & 2, -amplitude, amplitude)
+
+    polarization = symbols // HALF
+    tau = beats[:, None] * HALF + (symbols % HALF)[None, :]
+    angle = ((offset * tau + polarization[None, :] * (1 << 22)) % TURN) * (2 * np.pi / TURN)
+    i_in = np.clip(np.round(i_data * np.cos(angle) - q_data * np.sin(angle)), -128, 127)
+    q_in = np.clip(np.round(q_data * np.cos(angle) + i_data * np.sin(angle)), -128, 127)
+    return i_in.astype(np.int64), q_in.astype(np.int64)
