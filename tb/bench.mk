@@ -1,0 +1,88 @@
+# Testbench targets: bench, chain, xprop, bench-random-start, bench-verilator
+
+include tools/sim.mk
+
+PYTHON ?= python3
+VERILATOR ?= verilator
+BENCH_BUILD := build/tb
+BENCH_PERIOD := 0.941
+
+# runs as test/seed
+BENCH_RUNS := workload gaps/1 gaps/2 registers malformed manual_write acquire track period_m7 \
+              arithmetic reset restart
+RANDOM_START_RUNS := reset/1 restart/1 registers/1
+RANDOM_START_SEEDS := 1 2 3
+
+ifneq ($(wildcard designs/alpheratz_cfo.json),)
+BENCH_RTL = $(shell $(PYTHON) flow/design_files.py designs/alpheratz_cfo.json)
+else
+BENCH_RTL = $(wildcard rtl/*.sv)
+endif
+BENCH_SOURCES = $(wildcard tb/models/*.sv) $(BENCH_RTL)
+
+run_test = $(word 1,$(subst /, ,$(1)))
+run_seed = $(or $(word 2,$(subst /, ,$(1))),1)
+run_args = +test=$(call run_test,$(1)) +seed=$(call run_seed,$(1)) +period_ns=$(BENCH_PERIOD)
+run_name = $(subst /,_,$(1))
+
+# a run passes when its last line is BENCH PASS
+pass_check = tail -n 1 $(1) | grep -qx 'BENCH PASS'
+
+.PHONY: bench chain xprop bench-random-start bench-verilator
+
+$(BENCH_BUILD)/files.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(BENCH_SOURCES) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# every run in the simulator
+define bench_run
+$(BENCH_BUILD)/logs/$(call run_name,$(1)).log: $(BENCH_BUILD)/files.f tb/alpheratz_cfo_tb.sv $(BENCH_SOURCES)
+	@mkdir -p $$(@D)
+	$$(SIMULATE) alpheratz_cfo_tb -f $(BENCH_BUILD)/files.f tb/alpheratz_cfo_tb.sv $(call run_args,$(1)) > $$@.run 2>&1; \
+	    mv $$@.run $$@; $$(call pass_check,$$@)
+endef
+$(foreach run,$(BENCH_RUNS),$(eval $(call bench_run,$(run))))
+
+bench: $(foreach run,$(BENCH_RUNS),$(BENCH_BUILD)/logs/$(call run_name,$(run)).log)
+
+# four copies on one packet chain
+chain: $(BENCH_BUILD)/files.f
+	@mkdir -p $(BENCH_BUILD)/logs
+	$(SIMULATE) chain_tb -f $(BENCH_BUILD)/files.f tests/chain_tb.sv +period_ns=$(BENCH_PERIOD) \
+	    > $(BENCH_BUILD)/logs/chain.log 2>&1; $(call pass_check,$(BENCH_BUILD)/logs/chain.log)
+
+# unknown start, four states
+xprop: $(BENCH_BUILD)/files.f
+	@mkdir -p $(BENCH_BUILD)/logs
+	$(SIMULATE) xprop_tb -f $(BENCH_BUILD)/files.f tests/xprop_tb.sv +period_ns=$(BENCH_PERIOD) \
+	    > $(BENCH_BUILD)/logs/xprop.log 2>&1; $(call pass_check,$(BENCH_BUILD)/logs/xprop.log)
+
+# reset runs from random register values in the design
+define random_start_run
+$(BENCH_BUILD)/logs/random_$(call run_name,$(1))_$(2).log: $(BENCH_BUILD)/files.f tb/alpheratz_cfo_tb.sv $(BENCH_SOURCES)
+	@mkdir -p $$(@D)
+	$$(SIMULATE) alpheratz_cfo_tb $$(call RANDOM_START,$(2),alpheratz_cfo) -f $(BENCH_BUILD)/files.f tb/alpheratz_cfo_tb.sv \
+	    $(call run_args,$(1)) > $$@.run 2>&1; mv $$@.run $$@; $$(call pass_check,$$@)
+endef
+$(foreach run,$(RANDOM_START_RUNS),$(foreach start,$(RANDOM_START_SEEDS),$(eval $(call random_start_run,$(run),$(start)))))
+
+bench-random-start: $(foreach run,$(RANDOM_START_RUNS),$(foreach start,$(RANDOM_START_SEEDS),$(BENCH_BUILD)/logs/random_$(call run_name,$(run))_$(start).log))
+
+# the runs as sign-off times them: one Verilator build, every run in turn
+bench-verilator: $(BENCH_BUILD)/files.f
+	$(VERILATOR) --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module alpheratz_cfo_tb \
+	    -f $(BENCH_BUILD)/files.f tb/alpheratz_cfo_tb.sv --Mdir $(BENCH_BUILD)/verilator -o bench > $(BENCH_BUILD)/verilator.log 2>&1
+	@mkdir -p $(BENCH_BUILD)/logs
+	@failed=0; start=$$(date +%s.%N); \
+	for run in $(BENCH_RUNS); do \
+	    test=$${run%%/*}; seed=$${run#*/}; [ "$$seed" = "$$run" ] && seed=1; \
+	    log=$(BENCH_BUILD)/logs/verilator_$${test}_$${seed}.log; \
+	    t0=$$(date +%s.%N); \
+	    $(BENCH_BUILD)/verilator/bench +test=$$test +seed=$$seed +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    t1=$$(date +%s.%N); \
+	    if tail -n 1 $$log | grep -qx 'BENCH PASS'; then result=pass; else result=FAIL; failed=1; fi; \
+	    printf '%-14s %-5s %6.2f s\n' "$$test/$$seed" $$result $$(echo "$$t1 - $$t0" | bc); \
+	done; \
+	printf 'all runs %6.2f s\n' $$(echo "$$(date +%s.%N) - $$start" | bc); \
+	exit $$failed
