@@ -1,0 +1,36 @@
+// Wrapper of the fakeram7_128x64 SRAM with its read data registered
+
+module cfo_sram_128x64 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [6:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  logic [63:0] ram_data;
+  logic        read_pending;
+
+  fakeram7_128x64 u_ram (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (ram_data)
+  );
+
+  // The macro output is unknown after a cycle without a read, so the
+  // register loads only behind a read and holds the word until the next one.
+  always_ff @(posedge clk) begin
+    read_pending <= enable & ~write;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      read_data <= ram_data;
+    end
+  end
+
+endmodule
