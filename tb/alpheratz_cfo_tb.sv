@@ -1165,56 +1165,58 @@ module alpheratz_cfo_tb;
     end
   endfunction
 
-  // each applied update follows the loop filter from the estimates read
-  // in the frame before it
-  task automatic audit_loop(int first_frame, int period, logic [31:0] gain_word);
+  // an update applied at frame f follows the loop filter from the estimates
+  // of the period, the word of frame f-1 and the integrator of the last update
+  function automatic void check_update(string where, record_t previous, record_t current, logic [31:0] gain_word,
+                                       longint integrator_before);
     int kp;
     int ki;
-    bit ki_enable;
     int stage;
     int error_word;
-    longint integrator_before;
     longint integrator_expected;
     logic [23:0] freq_expected;
-    int updates;
     kp = int'(gain_word[1:0]);
     ki = int'(gain_word[6:4]);
-    ki_enable = gain_word[8];
+    stage = int'(current.status[9:8]);
+    case (stage)
+      1: error_word = int'(current.acquire);
+      2: error_word = int'(current.coarse);
+      3: error_word = int'(current.fine);
+      default: begin
+        fail($sformatf("%s: update applied with stage 0", where));
+        error_word = 0;
+      end
+    endcase
+    if (stage == 3) begin
+      integrator_expected = gain_word[8] ? integrator_before + ((longint'(error_word) <<< 8) >>> ki) : 0;
+      freq_expected = previous.freq[23:0] + 24'(error_word >>> kp) + 24'(integrator_expected >>> 8);
+    end else begin
+      integrator_expected = 0;
+      freq_expected = previous.freq[23:0] + 24'(error_word);
+    end
+    if (int'(current.integrator) != int'(integrator_expected)) begin
+      fail($sformatf("%s: INTEGRATOR %0d, loop filter gives %0d", where, int'(current.integrator), integrator_expected));
+    end
+    if (current.freq[23:0] != freq_expected) begin
+      fail($sformatf("%s: FREQ 0x%06h, loop filter gives 0x%06h (stage %0d, error %0d)", where, current.freq[23:0],
+                     freq_expected, stage, error_word));
+    end
+  endfunction
+
+  // updates every period + 2 frames from the first window, none between
+  task automatic audit_loop(int first_frame, int period, logic [31:0] gain_word);
+    int updates;
+    longint integrator_before;
     integrator_before = 0;
     for (int f = 1; f < records.size(); f++) begin
       updates = int'(records[f].status[31:16]) - int'(records[f-1].status[31:16]);
       if ((f - first_frame) % (period + 2) == 0 && f > first_frame) begin
         if (updates != 1) fail($sformatf("frame %0d: %0d updates applied, one due", f, updates));
-        stage = int'(records[f].status[9:8]);
-        case (stage)
-          1: error_word = int'(records[f].acquire);
-          2: error_word = int'(records[f].coarse);
-          3: error_word = int'(records[f].fine);
-          default: begin
-            fail($sformatf("frame %0d: update applied with stage 0", f));
-            error_word = 0;
-          end
-        endcase
-        if (stage == 3) begin
-          integrator_expected = ki_enable ? integrator_before + ((longint'(error_word) <<< 8) >>> ki) : 0;
-          freq_expected = records[f-1].freq[23:0] + 24'(error_word >>> kp) + 24'(integrator_expected >>> 8);
-        end else begin
-          integrator_expected = 0;
-          freq_expected = records[f-1].freq[23:0] + 24'(error_word);
-        end
-        if (int'(records[f].integrator) != int'(integrator_expected)) begin
-          fail($sformatf("frame %0d: INTEGRATOR %0d, loop filter gives %0d", f, int'(records[f].integrator), integrator_expected));
-        end
-        if (records[f].freq[23:0] != freq_expected) begin
-          fail($sformatf("frame %0d: FREQ 0x%06h, loop filter gives 0x%06h (stage %0d, error %0d)", f, records[f].freq[23:0],
-                         freq_expected, stage, error_word));
-        end
+        check_update($sformatf("frame %0d", f), records[f-1], records[f], gain_word, integrator_before);
         integrator_before = int'(records[f].integrator);
       end else begin
         if (updates != 0) fail($sformatf("frame %0d: update applied out of turn", f));
-        if (records[f].freq != records[f-1].freq && f != first_frame) begin
-          fail($sformatf("frame %0d: FREQ changed without an update", f));
-        end
+        if (records[f].freq != records[f-1].freq) fail($sformatf("frame %0d: FREQ changed without an update", f));
       end
     end
   endtask
@@ -1494,13 +1496,12 @@ module alpheratz_cfo_tb;
     logic [23:0] offset;
     logic [23:0] first_word;
     logic [23:0] second_word;
-    logic [23:0] third_word;
     logic [31:0] value;
     int tag;
     offset = 24'd300000;
     first_word = offset - 24'd1000;
     second_word = offset + 24'd1500;
-    watchdog_cycles = 22 * FRAME;
+    watchdog_cycles = 28 * FRAME;
     traffic_kind = TRAFFIC_SIGNAL;
     traffic_density = 1000;
     signal_offset = offset;
@@ -1533,36 +1534,66 @@ module alpheratz_cfo_tb;
       else check_estimates($sformatf("frame %0d", f), record, int'(signed'(offset - first_word)));
     end
 
-    // loop mode from frame 7 (windows 7 and 8, update at frame 11), then
-    // a manual word that meets the update due at frame 15
+    // loop mode from frame 7: windows 7 and 8 give the update at frame 11,
+    // windows 11 and 12 the one due at frame 15, where a manual word meets it
     wait_frame_cycle(6, 1700);
     write_register(REG_CONTROL, 32'h0000_0003);
     records.delete();
-    for (int f = 7; f < 21; f++) begin
+    for (int f = 7; f < 27; f++) begin
       observe_frame(f, record);
       records.push_back(record);
-      if (f == 14) begin
-        wait_frame_cycle(14, 1800);
-        write_register(REG_FREQ_MANUAL, {8'h00, second_word});
-      end
+      case (f)
+        // the manual word restarts the period: windows 15 and 16
+        14: begin
+          wait_frame_cycle(14, 1800);
+          write_register(REG_FREQ_MANUAL, {8'h00, second_word});
+        end
+        // M = 0 from the next period on; windows 15 and 16 keep M = 1
+        16: begin
+          wait_frame_cycle(16, 1600);
+          write_register(REG_ACCUM, 32'd0);
+        end
+        // gains while window 19 is processed, read when its update is formed
+        20: begin
+          wait_frame_cycle(20, 1600);
+          write_register(REG_GAINS, 32'h0000_0120);
+        end
+        // manual mode before window 22's update is decided
+        23: begin
+          wait_frame_cycle(23, 1600);
+          write_register(REG_CONTROL, 32'h0000_0000);
+        end
+        default: ;
+      endcase
     end
+
     // records[0] is frame 7
-    if (records[4].status[31:16] != 1) fail($sformatf("frame 11: %0d updates applied, one due", records[4].status[31:16]));
-    if (records[4].freq[23:0] == first_word) fail("frame 11: loop update did not apply");
-    if (records[4].integrator == 0) fail("frame 11: TRACK update left the integrator at 0");
-    for (int f = 15; f < 19; f++) begin
-      if (records[f-7].freq[23:0] != second_word) fail($sformatf("frame %0d: FREQ 0x%06h, manual word 0x%06h", f, records[f-7].freq[23:0], second_word));
-      if (f < 18 && records[f-7].integrator != 0) fail($sformatf("frame %0d: INTEGRATOR %0d after the manual word", f, int'(records[f-7].integrator)));
-      if (records[f-7].status[31:16] != records[7].status[31:16]) fail($sformatf("frame %0d: the dropped update was counted", f));
+    for (int f = 8; f < 27; f++) begin
+      int updates;
+      updates = int'(records[f-7].status[31:16]) - int'(records[f-8].status[31:16]);
+      case (f)
+        11, 19, 22: begin
+          if (updates != 1) fail($sformatf("frame %0d: STATUS counts %0d updates, one due", f, updates));
+        end
+        15: begin
+          if (records[f-7].freq[23:0] != second_word) fail($sformatf("frame 15: FREQ 0x%06h, manual word 0x%06h", records[f-7].freq[23:0], second_word));
+          if (updates != 0) fail($sformatf("frame 15: STATUS counts %0d updates where the loop update was dropped for the manual word", updates));
+        end
+        default: begin
+          if (updates != 0) fail($sformatf("frame %0d: STATUS counts %0d updates, none due", f, updates));
+          if (records[f-7].freq != records[f-8].freq) fail($sformatf("frame %0d: FREQ changed from 0x%06h to 0x%06h without an update", f,
+                                                                      records[f-8].freq, records[f-7].freq));
+        end
+      endcase
     end
-    third_word = records[12].freq[23:0];
-    if (third_word == second_word) fail("frame 19: no update after the restarted period");
-    if (records[12].status[31:16] != records[11].status[31:16] + 1) fail("frame 19: update count");
-    if (records[12].status[9:8] == 3 &&
-        int'(records[12].integrator) != ((int'(records[12].fine) <<< 8) >>> 4)) begin
-      fail($sformatf("frame 19: INTEGRATOR %0d, expected a fresh sum from EST_FINE %0d", int'(records[12].integrator), int'(records[12].fine)));
+    check_update("frame 11", records[3], records[4], GAINS_RESET, 0);
+    if (records[4].status[9:8] != 3) fail("frame 11: TRACK expected for a residual of 1000");
+    for (int f = 15; f < 18; f++) begin
+      if (records[f-7].integrator != 0) fail($sformatf("frame %0d: INTEGRATOR %0d after the manual word", f, int'(records[f-7].integrator)));
     end
+    check_update("frame 19", records[11], records[12], GAINS_RESET, 0);
     check_estimates("frame 19", records[12], int'(signed'(offset - second_word)));
+    check_update("frame 22", records[14], records[15], 32'h0000_0120, int'(records[12].integrator));
     finish_run();
   endtask
 
@@ -1776,12 +1807,18 @@ module alpheratz_cfo_tb;
     traffic_density = 1000;
     signal_offset = 24'd120000;
     signal_seed = 32'd41;
+    // a sparse frame 0 leaves an incomplete window, and stray words count
+    // in PKT_ERRORS, so that the restarts have counters to keep
+    traffic_density = 50;
     start_reset();
     write_register(REG_GAINS, 32'h0000_0052);
     write_register(REG_FREQ_MANUAL, 32'd100000);
+    push_word(1'b1, 1'b0, 1'b1, 32'h0);
+    push_word(1'b1, 1'b1, 1'b1, header_word(OP_READ, 0, REG_ID, take_tag()));
     // windows from frame 1 on carry a residual of 20000
-
     observe_frame(0, record);
+    wait_frame_cycle(1, 0);
+    traffic_density = 1000;
     observe_frame(1, record);
     observe_frame(2, record);
     observe_frame(3, record);
@@ -1797,6 +1834,11 @@ module alpheratz_cfo_tb;
     read_register(REG_FREQ_MANUAL, value);
     read_register(REG_FRAMES, value);
     read_register(REG_DISCARDS, value);
+    read_register(REG_PKT_ERRORS, value);
+    read_register(REG_PKT_CAUSE, value);
+    read_register(REG_ACCUM, value);
+    read_register(REG_CONTROL, value);
+    if (value != 0) fail("CONTROL.RESTART reads 1");
     for (int f = 4; f < 8; f++) begin
       observe_frame(f, record);
       if (f < 7) check_quiet($sformatf("frame %0d, restart in the FFT", f), record);
