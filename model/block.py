@@ -7,8 +7,6 @@ import numpy as np
 import cfo_model as cm
 from stimulus import exact_symbols, test_symbols
 
-SAMPLE_CYCLE = 1536
-
 
 @dataclass
 class Scenario:
@@ -37,6 +35,7 @@ class Period:
     a_sum: tuple = (0, 0)
     d_sum: tuple = (0, 0)
     power: np.ndarray = None
+    loop: bool = False
 
 
 @dataclass
@@ -88,12 +87,12 @@ class Block:
         phases = (self.phase + cm.HALF * self.freq * np.arange(count)) % cm.TURN
         in_window = np.flatnonzero(cycles % cm.FRAME <= cm.FRAME - 2)[:cm.WINDOW]
         complete = len(in_window) == cm.WINDOW
-        used = complete and self.period is not None and frame >= self.period.start
+        used = complete and frame >= self.period.start
 
         source = exact_symbols if self.scenario.exact_input else test_symbols
         if self.all_lanes:
             i_in, q_in = source(self.scenario.offset, self.scenario.seed, beats,
-                                      amplitude=self.scenario.amplitude)
+                                amplitude=self.scenario.amplitude)
             positions = np.arange(cm.SYMBOLS) % cm.HALF
             i_out, q_out = cm.derotate(i_in, q_in, cm.lane_phases(phases, self.freq, positions))
             self.last_output = (beats, i_out, q_out)
@@ -101,7 +100,7 @@ class Block:
             q_est = q_out[in_window][:, cm.ESTIMATOR_SYMBOLS]
         elif used:
             i_in, q_in = source(self.scenario.offset, self.scenario.seed, beats[in_window],
-                                      cm.ESTIMATOR_SYMBOLS, self.scenario.amplitude)
+                                cm.ESTIMATOR_SYMBOLS, self.scenario.amplitude)
             positions = cm.ESTIMATOR_SYMBOLS % cm.HALF
             i_est, q_est = cm.derotate(i_in, q_in, cm.lane_phases(phases[in_window], self.freq, positions))
 
@@ -130,7 +129,7 @@ class Block:
 
     def add_window(self, window):
         period = self.period
-        if period is None or window.frame < period.start or window.words is None:
+        if window.frame < period.start or window.words is None:
             return
         m = period.m
         bins = cm.spectrum(window.words)
@@ -140,9 +139,10 @@ class Block:
         period.d_sum = tuple(int(cm.wrap(s + (w >> m), 32)) for s, w in zip(period.d_sum, window.d))
         period.windows += 1
         if period.windows == 1 << m:
+            period.loop = bool(self.scenario.mode & 1)
             self.pending_decisions.append((window.frame + 2, period))
             # in loop mode the next two windows are taken with the word that the update replaces
-            delay = 3 if self.scenario.mode & 1 else 1
+            delay = 3 if period.loop else 1
             self.period = Period(window.frame + delay, self.accum_m())
 
     def decide(self, frame, period):
@@ -156,7 +156,7 @@ class Block:
         self.decisions.append(dict(frame=frame, period_start=period.start, m=period.m, peak=peak, q=q,
                                    peak_power=int(period.power[peak]), acquisition=acquisition,
                                    coarse=coarse_alias, fine=fine, stage=stage, error=error, freq=self.freq))
-        if self.scenario.mode & 1:
+        if period.loop:
             freq, self.acc = cm.loop_filter(stage, error, self.freq, self.acc, self.scenario.gains)
             self.pending_update = (frame + 1, freq)
 

@@ -2,7 +2,6 @@
 """Checks of the model's parts against independent computations."""
 
 import math
-import random
 import sys
 from fractions import Fraction
 
@@ -10,7 +9,7 @@ import numpy as np
 
 import cfo_model as cm
 from block import Scenario, simulate
-from stimulus import AMPLITUDE, exact_symbols, test_symbols
+from stimulus import AMPLITUDE, data_hash, exact_symbols, test_symbols
 
 results = []
 
@@ -46,6 +45,8 @@ def check_tables():
     fractions = [abs(256 * math.sin(math.pi / 2 * (i + 0.5) / 256) % 1 - 0.5) for i in range(256)]
     fractions += [abs(16384 * math.cos(2 * math.pi * e / 256) % 1 - 0.5) for e in range(128)]
     fractions += [abs(16384 * (1 - math.cos(2 * math.pi * n / 256)) % 1 - 0.5) for n in range(256)]
+    fractions += [abs(16384 * math.sin(2 * math.pi * e / 256) % 1 - 0.5) for e in range(128)]
+    fractions += [abs(2 ** 16 * math.atan(2.0 ** -i) / (2 * math.pi) % 1 - 0.5) for i in range(16)]
     check("no table value near a rounding tie", min(fractions) > 1e-6, f"closest {min(fractions):.2e}")
 
 
@@ -87,7 +88,6 @@ def check_stimulus():
             h = (h * 2246822519) % 2 ** 32
             h ^= h >> 13
             h_reference.append(h)
-    from stimulus import data_hash
     h_model = data_hash(beats.astype(np.int64), np.arange(64, dtype=np.int64), 7).ravel()
     check("test signal hash against scalar arithmetic", list(h_model) == h_reference)
 
@@ -293,7 +293,6 @@ def check_block():
 
 
 def main():
-    random.seed(1)
     for step in (check_tables, check_rounding, check_lane, check_stimulus, check_fourth_power,
                  check_products, check_fft, check_peak_search, check_alias, check_cordic,
                  check_loop_filter, check_block):
