@@ -522,12 +522,11 @@ module cfo_estimator #(
   end
 
   // counters
+  // loop updates only, cleared by a restart with the rest of the status
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n || restart) begin
       update_count <= '0;
-    end else if (restart) begin
-      update_count <= 16'(manual_apply);
-    end else if (manual_apply || loop_apply) begin
+    end else if (loop_apply) begin
       update_count <= update_count + 16'd1;
     end
   end

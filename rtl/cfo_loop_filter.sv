@@ -135,7 +135,7 @@ module cfo_loop_filter #(
       est_coarse <= '0;
       est_fine <= '0;
       stage <= '0;
-    end else if (deciding) begin
+    end else if (deciding && !abort) begin
       est_acquire <= 24'(acquisition);
       est_coarse <= candidate;
       est_fine <= fine;
