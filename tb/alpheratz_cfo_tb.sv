@@ -685,7 +685,8 @@ module alpheratz_cfo_tb;
   // events at an edge: reset, frame start, a write
   function automatic void advance_edge(longint at_edge);
     bit in_reset;
-    in_reset = !rst_at(at_edge - 4);
+    // rst_n is sampled from the first edge on; before that the state is unknown
+    in_reset = at_edge >= 4 && !rst_at(at_edge - 4);
     if (in_reset) begin
       if (!previous_in_reset && model_live) epoch++;
       if (!model_live) live_from = at_edge;
@@ -1287,7 +1288,7 @@ module alpheratz_cfo_tb;
     int address;
     logic [31:0] value;
     densities = '{1000, 500, 90, 950, 200, 30, 700, 120};
-    watchdog_cycles = 7 * FRAME + 2000;
+    watchdog_cycles = 10 * FRAME;
     traffic_kind = TRAFFIC_RANDOM;
     start_reset();
     for (int f = 0; f < 6; f++) begin
@@ -1318,6 +1319,20 @@ module alpheratz_cfo_tb;
       read_register(REG_FRAMES, value);
       read_register(REG_PKT_ERRORS, value);
       read_register(REG_FREQ, value);
+    end
+
+    // the 256th beat at frame cycle 2046 completes a window, at 2047 it
+    // does not; a beat presented in frame cycle n is counted at n + 1
+    wait_frame_cycle(6, 0);
+    traffic_kind = TRAFFIC_QUEUE;
+    for (int last = FRAME - 3; last <= FRAME - 2; last++) begin
+      for (int n = 0; n < FRAME; n++) begin
+        beat_queue.push_back({n < WINDOW - 1 || n == last, random_beat()});
+      end
+    end
+    for (int f = 6; f < 9; f++) begin
+      wait_frame_cycle(f, 1000);
+      read_register(REG_DISCARDS, value);
     end
     finish_run();
   endtask
@@ -1400,7 +1415,7 @@ module alpheratz_cfo_tb;
   task automatic run_malformed();
     logic [31:0] value;
     int tag;
-    watchdog_cycles = 4 * FRAME;
+    watchdog_cycles = 140000;
     traffic_kind = TRAFFIC_RANDOM;
     traffic_density = 20;
     start_reset();
@@ -1487,6 +1502,15 @@ module alpheratz_cfo_tb;
       drain_packets();
       tick(20);
     end
+
+    // both counts stop at 65535
+    for (int n = 0; n < 65600; n++) push_word(1'b1, 1'b0, n % 2, n);
+    drain_packets();
+    read_register(REG_PKT_ERRORS, value);
+    for (int n = 0; n < 65600; n++) push_word(1'b1, 1'b1, 1'b1, header_word(OP_READ, 0, REG_ID, n));
+    drain_packets();
+    read_register(REG_PKT_ERRORS, value);
+    if (value != 32'hFFFF_FFFF) fail($sformatf("PKT_ERRORS 0x%08h after 65600 dropped words and malformed packets", value));
     finish_run();
   endtask
 

@@ -25,10 +25,14 @@ run_seed = $(or $(word 2,$(subst /, ,$(1))),1)
 run_args = +test=$(call run_test,$(1)) +seed=$(call run_seed,$(1)) +period_ns=$(BENCH_PERIOD)
 run_name = $(subst /,_,$(1))
 
-# a run passes when its last line is BENCH PASS
-pass_check = tail -n 1 $(1) | grep -qx 'BENCH PASS'
+# a run passes when its last line is BENCH PASS and nothing failed before it
+pass_check = tail -n 1 $(1) | grep -qx 'BENCH PASS' && ! grep -qE '^(ERROR|%Error|BENCH FAIL)' $(1)
+summary = failed=0; for log in $(1); do \
+	    if $(call pass_check,$$log); then echo "pass  $$log"; else echo "FAIL  $$log"; failed=1; fi; \
+	done; exit $$failed
 
-.PHONY: bench chain xprop bench-random-start bench-verilator
+.PHONY: bench chain xprop bench-random-start bench-verilator FORCE
+FORCE:
 
 $(BENCH_BUILD)/files.f: FORCE
 	@mkdir -p $(@D)
@@ -39,12 +43,14 @@ $(BENCH_BUILD)/files.f: FORCE
 define bench_run
 $(BENCH_BUILD)/logs/$(call run_name,$(1)).log: $(BENCH_BUILD)/files.f tb/alpheratz_cfo_tb.sv $(BENCH_SOURCES)
 	@mkdir -p $$(@D)
-	$$(SIMULATE) alpheratz_cfo_tb -f $(BENCH_BUILD)/files.f tb/alpheratz_cfo_tb.sv $(call run_args,$(1)) > $$@.run 2>&1; \
-	    mv $$@.run $$@; $$(call pass_check,$$@)
+	-$$(SIMULATE) alpheratz_cfo_tb -f $(BENCH_BUILD)/files.f tb/alpheratz_cfo_tb.sv $(call run_args,$(1)) > $$@.run 2>&1
+	mv $$@.run $$@
 endef
 $(foreach run,$(BENCH_RUNS),$(eval $(call bench_run,$(run))))
 
-bench: $(foreach run,$(BENCH_RUNS),$(BENCH_BUILD)/logs/$(call run_name,$(run)).log)
+bench_logs = $(foreach run,$(BENCH_RUNS),$(BENCH_BUILD)/logs/$(call run_name,$(run)).log)
+bench: $(bench_logs)
+	@$(call summary,$(bench_logs))
 
 # four copies on one packet chain
 chain: $(BENCH_BUILD)/files.f
@@ -62,14 +68,18 @@ xprop: $(BENCH_BUILD)/files.f
 define random_start_run
 $(BENCH_BUILD)/logs/random_$(call run_name,$(1))_$(2).log: $(BENCH_BUILD)/files.f tb/alpheratz_cfo_tb.sv $(BENCH_SOURCES)
 	@mkdir -p $$(@D)
-	$$(SIMULATE) alpheratz_cfo_tb $$(call RANDOM_START,$(2),alpheratz_cfo) -f $(BENCH_BUILD)/files.f tb/alpheratz_cfo_tb.sv \
-	    $(call run_args,$(1)) > $$@.run 2>&1; mv $$@.run $$@; $$(call pass_check,$$@)
+	-$$(SIMULATE) alpheratz_cfo_tb $$(call RANDOM_START,$(2),alpheratz_cfo) -f $(BENCH_BUILD)/files.f tb/alpheratz_cfo_tb.sv \
+	    $(call run_args,$(1)) > $$@.run 2>&1
+	mv $$@.run $$@
 endef
 $(foreach run,$(RANDOM_START_RUNS),$(foreach start,$(RANDOM_START_SEEDS),$(eval $(call random_start_run,$(run),$(start)))))
 
-bench-random-start: $(foreach run,$(RANDOM_START_RUNS),$(foreach start,$(RANDOM_START_SEEDS),$(BENCH_BUILD)/logs/random_$(call run_name,$(run))_$(start).log))
+random_start_logs = $(foreach run,$(RANDOM_START_RUNS),$(foreach start,$(RANDOM_START_SEEDS),$(BENCH_BUILD)/logs/random_$(call run_name,$(run))_$(start).log))
+bench-random-start: $(random_start_logs)
+	@$(call summary,$(random_start_logs))
 
-# the runs as sign-off times them: one Verilator build, every run in turn
+# the runs as sign-off times them: one Verilator build, every run in turn.
+# Verilator ends each log with its own report lines, which start with '- '.
 bench-verilator: $(BENCH_BUILD)/files.f
 	$(VERILATOR) --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module alpheratz_cfo_tb \
 	    -f $(BENCH_BUILD)/files.f tb/alpheratz_cfo_tb.sv --Mdir $(BENCH_BUILD)/verilator -o bench > $(BENCH_BUILD)/verilator.log 2>&1
@@ -81,7 +91,8 @@ bench-verilator: $(BENCH_BUILD)/files.f
 	    t0=$$(date +%s.%N); \
 	    $(BENCH_BUILD)/verilator/bench +test=$$test +seed=$$seed +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	    t1=$$(date +%s.%N); \
-	    if tail -n 1 $$log | grep -qx 'BENCH PASS'; then result=pass; else result=FAIL; failed=1; fi; \
+	    if grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -qE '^(ERROR|%Error|BENCH FAIL)' $$log; \
+	    then result=pass; else result=FAIL; failed=1; fi; \
 	    printf '%-14s %-5s %6.2f s\n' "$$test/$$seed" $$result $$(echo "$$t1 - $$t0" | bc); \
 	done; \
 	printf 'all runs %6.2f s\n' $$(echo "$$(date +%s.%N) - $$start" | bc); \
