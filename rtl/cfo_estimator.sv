@@ -204,6 +204,13 @@ module cfo_estimator #(
       spectrum_first <= window_first;
       spectrum_last <= window_last;
       spectrum_m <= window_m;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      engine_sram <= 1'b0;
+    end else if (window_start) begin
       engine_sram <= window_sram;
     end
   end
