@@ -181,7 +181,7 @@ Case                                                  Outcome
 ``FREQ_MANUAL`` written; loop update due at the       The written word is applied and the loop update is
 same frame start                                      dropped. The period restarts and the integrator clears.
 ``FREQ_MANUAL`` written twice before a frame start    The last value is applied.
-``MODE`` written during a period                      Read at the end of the period, when the update is decided.
+``MODE`` written during a period                      Read when the period's last window completes (the frame start after it); a later write acts from the next period.
 ``GAINS`` written during a period                     Read when the update is computed.
 ``ACCUM.M`` written during a period                   Read at the start of each period; the running period keeps its ``M``.
 ``RESTART`` written in the cycle of a frame start     The restart wins; the first window is the next frame's.

@@ -330,7 +330,15 @@ taken from a period at the current word, the residual obeys
 ``x' = (1-a-b) x - acc`` and ``acc' = acc + b x`` with ``a = 2^-KP`` and
 ``b = 2^-KI``, whose roots lie inside the unit circle for ``0 < a <= 1`` and
 ``0 < b <= 1``. The reference model steps every setting and every ``M`` from
-offsets across the range and finds no limit cycle (``model/README.rst``).
+offsets across the range (``model/README.rst``). With the quantization of
+the shifts, four settings (``KP`` 2 or 3 with ``KI`` 0 or 1 and ``KI_EN`` set)
+never rest on one word and cycle within +-3 to +-6 units (at most 12 kHz at
+34 GBd) with periods of 6 to 11 updates. Every other setting ends on a fixed
+word. The default ``GAINS`` (``KP = 1``, ``KI = 4``) is not among the four.
+
+The fine estimate reads about 5 units low on average, because ``d`` is
+floored when it is shifted by 17 bits. The settled residual in the model lies
+between -3 and +21 units (-6 to +43 kHz at 34 GBd).
 
 Loop delay. A new ``freq`` applies only at a frame start. The period's last
 window is processed in the next frame, its peak search and angles end early in
@@ -347,7 +355,9 @@ the next frame start in either mode, and wins over a loop update due at the
 same frame start, which is then dropped. It restarts the period and clears the
 integrator.
 
-Capture range. Offsets within +-Rs/8 (+-2^21 units) settle. Outside that
+Capture range. Offsets within +-Rs/8 (+-2^21 units) settle, except the last
+2^14 units below +2^21, where the lag-1 phase of the fourth power reaches half
+a turn and the CORDIC reads it as -2^21. Outside that
 range the acquisition estimate aliases by Rs/4 (2^22 units), so the loop
 settles at ``freq = f - 2^22`` (or ``+``) with the residual still rotating by
 a quarter turn per symbol. This is undetectable in the fourth power and is
