@@ -1,7 +1,8 @@
 // Peak search and interpolation over the power SRAM. The 256 bins are read
 // in order and the largest is kept (the lowest bin on a tie), then its two
 // neighbours are read again and a restoring divider forms
-// q = trunc(256 * num / den), one quotient bit per cycle.
+// |q| = floor(256 * |num| / |den|), one quotient bit per cycle. Since
+// |num| <= |den|, the remainder stays below twice the divisor.
 
 module cfo_peak_search (
   input  logic              clk,
@@ -76,22 +77,26 @@ module cfo_peak_search (
     end
   end
 
-  // divider operands: |num| * 256 and |den|, with den = left - 2 * peak + right
+  // divider operands |num| and |den|, with den = left - 2 * peak + right
   // never positive because the peak is the largest bin
   logic [31:0] left;
   logic [32:0] difference;
+  logic [32:0] numerator;
   logic [33:0] denominator;
-  logic [39:0] remainder;
-  logic [41:0] divisor;
+  logic [34:0] remainder;
+  logic [33:0] divisor;
   logic [8:0]  quotient;
   logic        negative;
   logic        flat;
   logic        fits;
+  logic [33:0] reduced;
 
   always_comb begin
     difference = 33'(left) - 33'(power_data);
+    numerator = difference[32] ? -difference : difference;
     denominator = {1'b0, peak_power, 1'b0} - 34'(left) - 34'(power_data);
-    fits = 42'(remainder) >= divisor;
+    fits = remainder >= 35'(divisor);
+    reduced = fits ? 34'(remainder - 35'(divisor)) : remainder[33:0];
   end
 
   always_ff @(posedge clk) begin
@@ -100,20 +105,12 @@ module cfo_peak_search (
     end
     if (count == RIGHT_ARRIVAL) begin
       negative <= !difference[32] && difference != '0;
-      if (difference[32]) begin
-        remainder <= {32'(-difference), 8'd0};
-      end else begin
-        remainder <= {difference[31:0], 8'd0};
-      end
-      divisor <= {denominator, 8'd0};
+      remainder <= 35'(numerator);
+      divisor <= denominator;
       flat <= denominator == '0;
-      quotient <= '0;
     end else if (count > RIGHT_ARRIVAL && count <= LAST_DIVIDE) begin
-      if (fits) begin
-        remainder <= remainder - divisor[39:0];
-      end
+      remainder <= {reduced, 1'b0};
       quotient <= {quotient[7:0], fits};
-      divisor <= divisor >> 1;
     end
   end
 

@@ -45,7 +45,7 @@ module cfo_spectrum (
   );
 
   // Steps and their lengths in cycles. A pass reads its 256 points at counts
-  // 0 to 255 and writes the last one back at 267 or 268, before the next
+  // 0 to 255 and writes the last one back at 266 or 267, before the next
   // pass reads. The accumulation reads a bin every other cycle and writes its
   // power six cycles after the read.
   typedef enum logic [1:0] {
@@ -56,7 +56,7 @@ module cfo_spectrum (
   } step_type;
 
   localparam logic [9:0] LOAD_END = 10'd260;
-  localparam logic [9:0] PASS_END = 10'd268;
+  localparam logic [9:0] PASS_END = 10'd267;
   localparam logic [9:0] ACCUMULATE_END = 10'd516;
 
   step_type   step;
@@ -178,7 +178,7 @@ module cfo_spectrum (
 
   // FFT bank writes. The window load writes point n at count n + 5. A pass
   // writes a group's results 12 cycles after its first read (q0 to q3 in
-  // order), or 13 in the last pass (q1, q0, q2, q3) so that each bank is
+  // order), or 11 in the last pass (q0, q1, q3, q2) so that each bank is
   // written only in cycles it is not read.
   logic [9:0] write_count;
   logic [1:0] write_slot;
@@ -189,7 +189,7 @@ module cfo_spectrum (
     if (step == STEP_LOAD) begin
       write_count = count - 10'd5;
     end else if (last_pass) begin
-      write_count = count - 10'd13;
+      write_count = count - 10'd11;
     end else begin
       write_count = count - 10'd12;
     end
@@ -198,7 +198,7 @@ module cfo_spectrum (
     if (step == STEP_LOAD) begin
       write_point = write_count[7:0];
     end else if (last_pass) begin
-      write_point = place(pass, write_count[7:2], {write_slot[1], write_slot[0] ^ !write_slot[1]});
+      write_point = place(pass, write_count[7:2], {write_slot[1], write_slot[1] ^ write_slot[0]});
     end else begin
       write_point = place(pass, write_count[7:2], write_slot);
     end
@@ -262,26 +262,35 @@ module cfo_spectrum (
   //   4g+5   stage s   on p1, p3   e = m + 64     result at 4g+8
   //   4g+8   stage s+1 on p0', p1' e = 2m         result at 4g+11
   //   4g+10  stage s+1 on p2', p3' e = 2m         result at 4g+13
-  // first_hold keeps p0' and then p3', second_hold keeps p2'.
+  // The results pass through two delay registers, from which the second
+  // stage takes p0' and p3' and the banks take q0 to q3. Only p2' waits
+  // longer, in its own register.
   logic [63:0]  unit_upper;
   logic [63:0]  unit_lower;
   logic [63:0]  unit_top;
   logic [63:0]  unit_bottom;
   logic [32:0]  unit_power;
-  logic [63:0]  first_hold;
-  logic [63:0]  second_hold;
-  logic [127:0] upper_results;
-  logic [127:0] lower_results;
+  logic [127:0] result_delay;
+  logic [127:0] result_second_delay;
+  logic [63:0]  held_bottom;
+
+  always_ff @(posedge engine_clk) begin
+    result_delay <= {unit_top, unit_bottom};
+    result_second_delay <= result_delay;
+    if (count[1:0] == 2'd2) begin
+      held_bottom <= unit_bottom;
+    end
+  end
 
   always_comb begin
     case (count[1:0])
       2'd0: begin
-        unit_upper = first_hold;
+        unit_upper = result_second_delay[127:64];
         unit_lower = unit_top;
       end
       2'd2: begin
-        unit_upper = second_hold;
-        unit_lower = first_hold;
+        unit_upper = held_bottom;
+        unit_lower = result_second_delay[63:0];
       end
       default: begin
         unit_upper = previous_point;
@@ -290,34 +299,19 @@ module cfo_spectrum (
     endcase
   end
 
-  always_ff @(posedge engine_clk) begin
-    case (count[1:0])
-      2'd0: begin
-        first_hold <= unit_bottom;
-      end
-      2'd1: begin
-        lower_results <= {unit_top, unit_bottom};
-      end
-      2'd2: begin
-        first_hold <= unit_top;
-        second_hold <= unit_bottom;
-      end
-      default: begin
-        upper_results <= {unit_top, unit_bottom};
-      end
-    endcase
-  end
-
-  // results to the banks, q0 to q3 (q1, q0, q2, q3 in the last pass)
+  // results to the banks: q0 to q3 one and two cycles after the unit, or in
+  // the last pass q0 and q3 as they leave it and q1 and q2 a cycle later
   always_comb begin
     if (step == STEP_LOAD) begin
       bank_write_data = unit_bottom;
+    end else if (!last_pass) begin
+      bank_write_data = write_slot[0] ? result_second_delay[63:0] : result_delay[127:64];
     end else begin
       case (write_slot)
-        2'd0: bank_write_data = last_pass ? upper_results[63:0] : upper_results[127:64];
-        2'd1: bank_write_data = last_pass ? upper_results[127:64] : upper_results[63:0];
-        2'd2: bank_write_data = lower_results[127:64];
-        default: bank_write_data = lower_results[63:0];
+        2'd0: bank_write_data = unit_top;
+        2'd1: bank_write_data = result_delay[63:0];
+        2'd2: bank_write_data = unit_bottom;
+        default: bank_write_data = result_delay[127:64];
       endcase
     end
   end
