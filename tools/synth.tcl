@@ -55,6 +55,10 @@ foreach box $blackboxes { lappend read_options -blackbox $box }
 read_rtl {*}$read_options {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
+# Synthesis aims 5% beyond the layout's late derate. At 5% it built ripple
+# adders that the placed top missed by 48 ps, and at 10% it missed by 17.
+set_timing_derate -late 1.10
+
 synthesize -stages $out/stages
 report_results > $out/results.rpt
 report_cell_usage > $out/cells.rpt
