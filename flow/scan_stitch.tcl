@@ -12,9 +12,9 @@ proc centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Order cells along horizontal strips, turning at each strip's end, from
-# the north (-decreasing) or from the south.
-proc serpentine {insts from_north} {
+# Order cells along horizontal strips, turning at each strip's end, from the
+# south (or the north) so that the last strip runs towards the pins.
+proc serpentine {insts from_north last_eastward} {
     set keyed [lmap inst $insts { list {*}[centre $inst] $inst }]
     set strips [dict create]
     foreach item $keyed {
@@ -22,8 +22,8 @@ proc serpentine {insts from_north} {
     }
     set order [lsort -integer [dict keys $strips]]
     if {$from_north} { set order [lreverse $order] }
+    set eastward [expr {$last_eastward ^ (([llength $order] - 1) % 2)}]
     set result {}
-    set eastward 1
     foreach key $order {
         set row [lsort -integer -index 0 [dict get $strips $key]]
         if {!$eastward} { set row [lreverse $row] }
@@ -90,9 +90,11 @@ set flops [lmap item $flops { lindex $item 0 }]
 set lengths {}
 
 if {$::env(LEVEL) eq "tile"} {
-    # two chains, the west and the east half, each from the north pins
+    # Two chains, the west and the east half. Each runs from the south up
+    # and ends next to the scan pins at the middle of the north edge, since
+    # its last register drives scan_out in every mode.
     foreach half [split_by $flops 0 2] chain {0 1} {
-        set cells [serpentine $half 1]
+        set cells [serpentine $half 0 [expr {$chain == 0}]]
         set tail [link_chain [port_net "scan_in\[$chain\]"] $cells]
         drive_port "scan_out\[$chain\]" $tail
         lappend lengths [llength $cells]
@@ -110,7 +112,7 @@ if {$::env(LEVEL) eq "tile"} {
         set index [regsub {^u_tile} [$tile getName] {}]
         foreach half [split_by $group 0 2] side {0 1} {
             set chain [expr {2 * $index + $side}]
-            set cells [serpentine $half 0]
+            set cells [serpentine $half 0 [expr {$side == 0}]]
             set tail [link_chain [port_net "scan_in\[$chain\]"] $cells]
             set tile_in [$tile findITerm "scan_in\[$side\]"]
             set old [$tile_in getNet]
@@ -133,7 +135,7 @@ while 1 {
     set sinks [lmap iterm [$net getITerms] { $iterm getInst }]
     if {[llength $sinks] <= $group_size} break
     incr level
-    set ordered [serpentine $sinks 1]
+    set ordered [serpentine $sinks 1 1]
     set index 0
     for {set first 0} {$first < [llength $ordered]} {incr first $group_size} {
         set members [lrange $ordered $first [expr {$first + $group_size - 1}]]
