@@ -117,6 +117,7 @@ module alpheratz_cfo_tb;
   // run bookkeeping
   string test_name = "workload";
   int seed = 1;
+  bit trace_reads = 1'b0;
   int errors = 0;
   longint watchdog_cycles = 200000;
 
@@ -368,7 +369,6 @@ module alpheratz_cfo_tb;
   int cause;
   logic [31:0] errors_history [4];
   logic [31:0] cause_history [4];
-  bit allow_late_manual = 1'b0;
 
   logic [23:0] frame_freq [2][FRAMES_KEPT];
   bit frame_freq_known [2][FRAMES_KEPT];
@@ -448,7 +448,6 @@ module alpheratz_cfo_tb;
   // state exported to the sequencer, for the cycle just ended
   int seen_frame = 0;
   int seen_frame_cycle = 0;
-  int seen_epoch = 0;
 
   // output figures
   longint out_symbols = 0;
@@ -498,7 +497,7 @@ module alpheratz_cfo_tb;
     frame_freq_known[epoch & 1][0] = 1'b1;
   endfunction
 
-  function automatic void restart_estimator(longint at_edge);
+  function automatic void restart_estimator();
     estimates_quiet = 1'b1;
     first_complete_frame = -1;
     complete_windows = 0;
@@ -547,10 +546,10 @@ module alpheratz_cfo_tb;
       REG_CONTROL: begin
         mode = data[0];
         if (data[0]) loop_armed = 1'b1;
-        if (data[1]) restart_estimator(at_edge);
+        if (data[1]) restart_estimator();
       end
       REG_FREQ_MANUAL: begin
-        if (!allow_late_manual && (frame_cycle >= FRAME - 4 || frame_cycle <= 2)) begin
+        if (frame_cycle >= FRAME - 4 || frame_cycle <= 2) begin
           fail($sformatf("bench schedule: FREQ_MANUAL write lands at frame cycle %0d", frame_cycle));
         end
         freq_manual = data[23:0];
@@ -641,6 +640,9 @@ module alpheratz_cfo_tb;
     bit matched;
     int expected_frames;
     reads_checked++;
+    if (trace_reads) begin
+      $display("read 0x%02h = 0x%08h in frame %0d cycle %0d", entry.address, value, entry.read_frame, entry.read_frame_cycle);
+    end
     case (entry.kind)
       READ_UNKNOWN: ;
       READ_LEARN_FREQ: begin
@@ -981,7 +983,6 @@ module alpheratz_cfo_tb;
     retire_beats();
     seen_frame <= frame;
     seen_frame_cycle <= frame_cycle;
-    seen_epoch <= epoch;
     if (cycle > watchdog_cycles) begin
       fail($sformatf("watchdog: run %s passed %0d cycles", test_name, watchdog_cycles));
       $display("BENCH FAIL");
@@ -1292,6 +1293,7 @@ module alpheratz_cfo_tb;
     traffic_kind = TRAFFIC_RANDOM;
     start_reset();
     for (int f = 0; f < 6; f++) begin
+      if (f > 0) wait_frame_cycle(f, 0);
       traffic_density = densities[(f + seed) % 8];
       for (int step = 0; step < 12; step++) begin
         wait_frame_cycle(f, 100 + step * 150 + ($urandom % 40));
@@ -1708,7 +1710,6 @@ module alpheratz_cfo_tb;
     int i_value;
     int q_value;
     int choice;
-    int missing;
     words = '{24'h000000, 24'h080400, 24'h0007C0, 24'hF80C00};
     watchdog_cycles = 6 * FRAME;
     traffic_kind = TRAFFIC_QUEUE;
@@ -1736,12 +1737,10 @@ module alpheratz_cfo_tb;
     end
     while (beat_queue.size() > 0) tick();
     tick(40);
-    missing = 0;
     for (int k = 0; k < SYMBOLS; k++) begin
       if (tie_even[k] == 0 || tie_odd[k] == 0 || input_min[k] == 0 || saturate_high[k] == 0 || saturate_low[k] == 0) begin
         fail($sformatf("symbol %0d: ties %0d even %0d odd, -128 inputs %0d, saturations %0d high %0d low", k,
                        tie_even[k], tie_odd[k], input_min[k], saturate_high[k], saturate_low[k]));
-        missing++;
       end
     end
     finish_run();
@@ -1911,6 +1910,7 @@ module alpheratz_cfo_tb;
     for (int i = 0; i < 4; i++) packet_expect[i].for_cycle = -1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    trace_reads = $test$plusargs("trace_reads");
     void'($urandom(seed));
     for (int k = 0; k < SYMBOLS; k++) begin
       tie_even[k] = 0;
