@@ -3,8 +3,8 @@
 // of the running period goes to the spectrum engine and into the period sums
 // of a and d. After the last window of a period the CORDIC and the loop filter
 // turn the sums and the spectrum peak into the estimates, and in loop mode
-// freq takes the update at the frame start after that. A new word, from the
-// loop or written, or a restart drops every period in flight.
+// freq takes the update at the frame start after that. A manual word or a
+// restart drops every period in flight.
 
 module cfo_estimator #(
   parameter int LANES = 8
@@ -103,10 +103,11 @@ module cfo_estimator #(
   );
 
   // Frame start. A manual word wins over a loop update due at the same
-  // edge. The window that ends at the edge joins the running period unless a
-  // new word or a restart lands with it, and the next period starts with the
-  // next window. MODE is read when the update is decided, so the windows
-  // after a period always start the next one, which a loop update then drops.
+  // edge. The window that ends at the edge joins the running period only if
+  // neither a word nor a restart lands with it. MODE is read at the edge
+  // that ends a period's last window: in manual mode the next period starts
+  // there, in loop mode with the update.
+  logic       period_open;
   logic       period_restart;
   logic [6:0] period_count;
   logic [2:0] period_m;
@@ -122,25 +123,30 @@ module cfo_estimator #(
     manual_apply = frame_end && (manual_pending || freq_manual_write);
     loop_apply = frame_end && update_ready && !restart && !manual_apply;
     period_full = period_count == 7'((8'd1 << period_m) - 8'd1);
-    window_join = window_complete && !period_restart && !restart && !manual_apply && !loop_apply;
-    period_start = restart || period_restart || manual_apply || loop_apply || (window_join && period_full);
-    abort = restart || manual_apply || loop_apply;
+    window_join = window_complete && period_open && !restart && !manual_apply;
+    period_start = restart || period_restart || manual_apply || loop_apply || (window_join && period_full && !mode);
+    abort = restart || manual_apply;
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      period_open <= 1'b1;
       period_restart <= 1'b0;
       period_count <= '0;
       period_m <= '0;
     end else if (frame_end) begin
       period_restart <= 1'b0;
       if (period_start) begin
+        period_open <= 1'b1;
         period_count <= '0;
         period_m <= accum_m;
+      end else if (window_join && period_full) begin
+        period_open <= 1'b0;
       end else if (window_join) begin
         period_count <= period_count + 7'd1;
       end
     end else if (restart) begin
+      period_open <= 1'b0;
       period_restart <= 1'b1;
     end
   end
@@ -150,6 +156,7 @@ module cfo_estimator #(
   logic       window_first;
   logic       window_last;
   logic [2:0] window_m;
+  logic       window_update;
   logic       window_sram;
 
   always_ff @(posedge clk) begin
@@ -167,6 +174,7 @@ module cfo_estimator #(
       window_first <= period_count == 7'd0;
       window_last <= period_full;
       window_m <= period_m;
+      window_update <= mode;
       window_sram <= frame_parity;
     end
   end
@@ -333,6 +341,8 @@ module cfo_estimator #(
 
   angle_state_t       angle_state;
   logic               sums_ready;
+  logic               sums_update;
+  logic               angles_update;
   logic               peak_ready;
   logic               cordic_start;
   logic               cordic_done;
@@ -342,7 +352,6 @@ module cfo_estimator #(
   logic signed [15:0] acquire_angle;
   logic               filter_start;
   logic               filter_done;
-  logic               filter_update;
 
   always_comb begin
     cordic_start = (angle_state == ANGLE_IDLE && sums_ready) || (angle_state == ANGLE_ACQUIRE && cordic_done);
@@ -358,6 +367,12 @@ module cfo_estimator #(
       sums_ready <= 1'b1;
     end else if (angle_state == ANGLE_ACQUIRE && cordic_done) begin
       sums_ready <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (differential_add && window_last) begin
+      sums_update <= window_update;
     end
   end
 
@@ -408,6 +423,12 @@ module cfo_estimator #(
   end
 
   always_ff @(posedge clk) begin
+    if (angle_state == ANGLE_IDLE && sums_ready) begin
+      angles_update <= sums_update;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (angle_state == ANGLE_ACQUIRE && cordic_done) begin
       acquire_angle <= cordic_angle;
     end
@@ -452,38 +473,38 @@ module cfo_estimator #(
   cfo_loop_filter #(
     .LANES (LANES)
   ) u_loop (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .scan_en          (scan_en),
-    .peak_valid       (peak_valid),
-    .peak_bin         (spectrum_peak_bin),
-    .peak_fraction    (peak_fraction),
-    .start            (filter_start),
-    .acquire_angle    (acquire_angle),
-    .fine_angle       (cordic_angle),
-    .mode             (mode),
-    .kp               (kp),
-    .ki               (ki),
-    .ki_en            (ki_en),
-    .abort            (abort),
-    .integrator_clear (restart || manual_apply),
-    .restart          (restart),
-    .done             (filter_done),
-    .update           (filter_update),
-    .est_acquire      (est_acquire),
-    .est_coarse       (est_coarse),
-    .est_fine         (est_fine),
-    .stage            (stage),
-    .proportional     (proportional),
-    .integrator       (integrator)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .peak_valid    (peak_valid),
+    .peak_bin      (spectrum_peak_bin),
+    .peak_fraction (peak_fraction),
+    .start         (filter_start),
+    .acquire_angle (acquire_angle),
+    .fine_angle    (cordic_angle),
+    .update        (angles_update),
+    .kp            (kp),
+    .ki            (ki),
+    .ki_en         (ki_en),
+    .abort         (abort),
+    .restart       (restart),
+    .done          (filter_done),
+    .est_acquire   (est_acquire),
+    .est_coarse    (est_coarse),
+    .est_fine      (est_fine),
+    .stage         (stage),
+    .proportional  (proportional),
+    .integrator    (integrator)
   );
 
   // A due update leaves at the next frame start, applied or dropped.
   always_ff @(posedge clk) begin
     if (!reset_n || abort) begin
       update_ready <= 1'b0;
-    end else if (filter_done && filter_update) begin
+    end else if (filter_done && angles_update) begin
       update_ready <= 1'b1;
+    end else if (frame_end) begin
+      update_ready <= 1'b0;
     end
   end
 

@@ -1,10 +1,9 @@
 // Loop filter: estimates, alias choice, stage and the proportional-integral
 // step of one period. The coarse estimate is formed when the peak arrives,
 // then moved by whole aliases, one a cycle, to the alias nearest the
-// acquisition estimate. The next cycle chooses the stage and error, writes
-// the estimate registers and reads MODE and GAINS, and in loop mode the last
-// one updates the integrator and the step that freq takes at the next frame
-// start.
+// acquisition estimate. The next cycle chooses the stage and error and writes
+// the estimate registers, and the last one updates the integrator and the
+// proportional step that freq takes at the next frame start.
 
 module cfo_loop_filter #(
   parameter int LANES = 8
@@ -18,15 +17,13 @@ module cfo_loop_filter #(
   input  logic               start,
   input  logic signed [15:0] acquire_angle,
   input  logic signed [15:0] fine_angle,
-  input  logic               mode,
+  input  logic               update,
   input  logic [1:0]         kp,
   input  logic [2:0]         ki,
   input  logic               ki_en,
   input  logic               abort,
-  input  logic               integrator_clear,
   input  logic               restart,
   output logic               done,
-  output logic               update,
   output logic [23:0]        est_acquire,
   output logic [23:0]        est_coarse,
   output logic [23:0]        est_fine,
@@ -77,7 +74,7 @@ module cfo_loop_filter #(
 
   cfo_clock_gate u_gate (
     .clk       (clk),
-    .enable    (peak_valid || searching || deciding || stepping || abort || integrator_clear || !reset_n),
+    .enable    (peak_valid || searching || deciding || stepping || abort || !reset_n),
     .scan_en   (scan_en),
     .gated_clk (filter_clk)
   );
@@ -152,8 +149,8 @@ module cfo_loop_filter #(
     end
   end
 
-  // MODE and the gains are taken with the error, so the step sees one
-  // setting and the shift does not follow a path from the register file.
+  // The gains are taken with the error, so the step sees one setting and
+  // the shift does not follow a path from the register file.
   logic signed [23:0] error;
   logic [1:0]         error_kp;
   logic [2:0]         error_ki;
@@ -161,7 +158,6 @@ module cfo_loop_filter #(
 
   always_ff @(posedge filter_clk) begin
     if (deciding) begin
-      update <= mode;
       error_kp <= kp;
       error_ki <= ki;
       error_ki_en <= ki_en;
@@ -191,7 +187,7 @@ module cfo_loop_filter #(
   end
 
   always_ff @(posedge filter_clk) begin
-    if (!reset_n || integrator_clear) begin
+    if (!reset_n || abort) begin
       integrator <= '0;
     end else if (stepping && update) begin
       integrator <= track && error_ki_en ? integrator + increment : '0;
