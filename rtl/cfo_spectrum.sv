@@ -44,10 +44,10 @@ module cfo_spectrum (
     .gated_clk (engine_clk)
   );
 
-  // Steps and their lengths in cycles. A pass reads its 256 points at counts
-  // 0 to 255 and writes the last one back at 266 or 267, before the next
-  // pass reads. The accumulation reads a bin every other cycle and writes its
-  // power six cycles after the read.
+  // Steps, each counted from 0 to its last count. A pass reads its 256
+  // points at counts 0 to 255 and writes the last one back at 266 or 267,
+  // before the next pass reads. The accumulation reads a bin every other
+  // cycle and writes its power six cycles after the read.
   typedef enum logic [1:0] {
     STEP_IDLE,
     STEP_LOAD,
