@@ -121,14 +121,17 @@ top_settings = DESIGN=alpheratz_cfo BUILD=$(TOP) LEVEL=top FLOW_DIR=flow THREADS
 $(eval $(call stages,tile,cfo_tile,$(TILE),$(tile_settings),0.1))
 $(eval $(call stages,top,alpheratz_cfo,$(TOP),$(top_settings),0.4))
 
-# Tile views for the top: the abstract and the SS model, from constraints
-# without the port drivers.
-tile-views: $(TILE)/cfo_tile_ss.lib
+# Tile views for the top: the abstract and a model at each corner, from
+# constraints without the port drivers
+tile-views: $(TILE)/cfo_tile_ss.lib $(TILE)/cfo_tile_tt.lib $(TILE)/cfo_tile_ff.lib
 $(TILE)/views.stamp: $(TILE)/6_place.odb FORCE
 	@$(stamp) $@ $< constraints/cfo_tile.func.sdc flow/setup.tcl flow/views.tcl
 $(TILE)/cfo_tile_ss.lib $(TILE)/cfo_tile.lef &: $(TILE)/views.stamp
 	grep -v set_driving_cell constraints/cfo_tile.func.sdc > $(TILE)/view.sdc
-	$(tile_settings) VIEW_SDC=$(TILE)/view.sdc $(LAYOUT) flow/views.tcl > $(TILE)/logs/views.log 2>&1
+	$(tile_settings) VIEW_SDC=$(TILE)/view.sdc CORNER=SS $(LAYOUT) flow/views.tcl > $(TILE)/logs/views_ss.log 2>&1
+$(TILE)/cfo_tile_tt.lib $(TILE)/cfo_tile_ff.lib: $(TILE)/cfo_tile_%.lib: $(TILE)/cfo_tile_ss.lib
+	$(tile_settings) VIEW_SDC=$(TILE)/view.sdc CORNER=$(shell echo $* | tr a-z A-Z) $(LAYOUT) flow/views.tcl \
+	    > $(TILE)/logs/views_$*.log 2>&1
 
 # Floorplan and scan targets of the placed design
 check-floorplan: $(TILE)/6_place.odb $(TOP)/6_place.odb

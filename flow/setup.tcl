@@ -13,17 +13,16 @@ foreach macro {fakeram_256x64 fakeram7_128x64 fakeram7_256x32} {
     read_lef $platform/lef/$macro.lef
 }
 
-# Timing at the slow corner. LVT is the cell set until the Vt swaps after
-# the clock tree, and the RVT buffers only give the port drivers.
+# Timing at the slow corner unless a view of another is written. LVT is the
+# cell set until the Vt swaps after the clock tree, and the RVT buffers only
+# give the port drivers.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set libs $platform/lib/NLDM
-foreach vt {LVT} {
-    foreach group {AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz
-                   OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz
-                   SEQ_${vt}_SS_nldm_220123.lib} {
-        read_liberty $libs/asap7sc7p5t_[subst $group]
-    }
+foreach group {AO_LVT_${corner}_nldm_211120.lib.gz INVBUF_LVT_${corner}_nldm_220122.lib.gz
+               OA_LVT_${corner}_nldm_211120.lib.gz SIMPLE_LVT_${corner}_nldm_211120.lib.gz
+               SEQ_LVT_${corner}_nldm_220123.lib INVBUF_RVT_${corner}_nldm_220122.lib.gz} {
+    read_liberty $libs/asap7sc7p5t_[subst $group]
 }
-read_liberty $libs/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 foreach macro {fakeram_256x64 fakeram7_128x64 fakeram7_256x32} {
     read_liberty $libs/$macro.lib
 }
