@@ -1438,6 +1438,11 @@ module alpheratz_cfo_tb;
       push_word(1'b1, 1'b0, 1'b1, 32'h0000_0012);
       read_register(REG_GAINS, value);
       read_register(REG_PKT_CAUSE, value);
+      // the new first word is a one-word packet: two malformed, cause 3 last
+      push_word(1'b1, 1'b1, 1'b0, header_word(OP_WRITE, hop, REG_GAINS, take_tag()));
+      push_word(1'b1, 1'b1, 1'b1, header_word(OP_READ, hop, REG_GAINS, take_tag()));
+      read_register(REG_PKT_CAUSE, value);
+      read_register(REG_PKT_ERRORS, value);
 
       // gap inside the packet
       push_word(1'b1, 1'b1, 1'b0, header_word(OP_WRITE, hop, REG_GAINS, take_tag()));
@@ -1707,11 +1712,13 @@ module alpheratz_cfo_tb;
   task automatic run_arithmetic();
     logic [23:0] words [4];
     logic [BUS-1:0] beat;
+    record_t record;
+    int coarse_expected;
     int i_value;
     int q_value;
     int choice;
     words = '{24'h000000, 24'h080400, 24'h0007C0, 24'hF80C00};
-    watchdog_cycles = 6 * FRAME;
+    watchdog_cycles = 9 * FRAME;
     traffic_kind = TRAFFIC_QUEUE;
     start_reset();
     for (int step = 0; step < 4; step++) begin
@@ -1736,6 +1743,18 @@ module alpheratz_cfo_tb;
       end
     end
     while (beat_queue.size() > 0) tick();
+
+    // a window of zero symbols: flat spectrum, peak at bin 0 with no power,
+    // coarse estimate on the alias of bin 0 nearest the acquisition estimate
+    wait_frame_cycle(5, 0);
+    for (int n = 0; n < 400; n++) beat_queue.push_back({1'b1, {BUS{1'b0}}});
+    observe_frame(7, record);
+    coarse_expected = wrap_signed((longint'(int'(record.acquire)) + (1 << 16) - 1) >>> 17 << 17, 24);
+    if (record.peak != 0 || record.status[7:0] != 0 || int'(record.coarse) != coarse_expected ||
+        int'(record.status[9:8]) != expected_stage(record)) begin
+      fail($sformatf("zero window: PEAK_POWER %0d, STATUS 0x%08h, EST_ACQUIRE %0d, EST_COARSE %0d (alias expected %0d)",
+                     record.peak, record.status, int'(record.acquire), int'(record.coarse), coarse_expected));
+    end
     tick(40);
     for (int k = 0; k < SYMBOLS; k++) begin
       if (tie_even[k] == 0 || tie_odd[k] == 0 || input_min[k] == 0 || saturate_high[k] == 0 || saturate_low[k] == 0) begin
@@ -1835,17 +1854,17 @@ module alpheratz_cfo_tb;
     traffic_density = 50;
     start_reset();
     write_register(REG_GAINS, 32'h0000_0052);
-    write_register(REG_FREQ_MANUAL, 32'd100000);
+    write_register(REG_FREQ_MANUAL, 32'd400000);
     push_word(1'b1, 1'b0, 1'b1, 32'h0);
     push_word(1'b1, 1'b1, 1'b1, header_word(OP_READ, 0, REG_ID, take_tag()));
-    // windows from frame 1 on carry a residual of 20000
+    // windows from frame 1 on carry a residual of -280000
     observe_frame(0, record);
     wait_frame_cycle(1, 0);
     traffic_density = 1000;
     observe_frame(1, record);
     observe_frame(2, record);
     observe_frame(3, record);
-    check_estimates("frame 3", record, 20000);
+    check_estimates("frame 3", record, -280000);
 
     // in the FFT of window 3: the estimates clear at once, window 5 is
     // the first after it
@@ -1865,7 +1884,7 @@ module alpheratz_cfo_tb;
     for (int f = 4; f < 8; f++) begin
       observe_frame(f, record);
       if (f < 7) check_quiet($sformatf("frame %0d, restart in the FFT", f), record);
-      else check_estimates("frame 7", record, 20000);
+      else check_estimates("frame 7", record, -280000);
     end
 
     // in the capture of window 8: window 9 is the first after it
@@ -1874,7 +1893,7 @@ module alpheratz_cfo_tb;
     for (int f = 8; f < 12; f++) begin
       observe_frame(f, record);
       if (f < 11) check_quiet($sformatf("frame %0d, restart in the window", f), record);
-      else check_estimates("frame 11", record, 20000);
+      else check_estimates("frame 11", record, -280000);
     end
 
     // applied in the cycle of the frame start of frame 12: window 13 is
@@ -1884,7 +1903,7 @@ module alpheratz_cfo_tb;
     for (int f = 12; f < 16; f++) begin
       observe_frame(f, record);
       if (f < 15) check_quiet($sformatf("frame %0d, restart at the frame start", f), record);
-      else check_estimates("frame 15", record, 20000);
+      else check_estimates("frame 15", record, -280000);
     end
 
     // both together: the restart falls on the first edge in reset, then
