@@ -8,7 +8,7 @@ module cfo_peak_search (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              start,
-  input  logic              abort,
+  input  logic              cancel,
   output logic              busy,
   output logic              power_read,
   output logic [7:0]        power_address,
@@ -33,7 +33,7 @@ module cfo_peak_search (
   logic [8:0] count;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || abort) begin
+    if (!rst_n || cancel) begin
       busy <= 1'b0;
       count <= '0;
     end else if (start) begin
@@ -48,7 +48,7 @@ module cfo_peak_search (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || abort) begin
+    if (!rst_n || cancel) begin
       peak_valid <= 1'b0;
     end else begin
       peak_valid <= busy && count == RESULT;

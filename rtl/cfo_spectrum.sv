@@ -434,7 +434,7 @@ module cfo_spectrum (
     .clk           (engine_clk),
     .rst_n         (reset_n),
     .start         (peak_start),
-    .abort         (abort),
+    .cancel        (abort),
     .busy          (peak_busy),
     .power_read    (peak_read),
     .power_address (peak_address),
