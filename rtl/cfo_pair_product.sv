@@ -23,9 +23,8 @@ module cfo_pair_product (
     );
   end
 
-  // top ten bits, p' = p >>> 6
-  // Elements of a packed array read as unsigned, so every use below casts
-  // them back to signed.
+  // Top ten bits of each power, p' = p >>> 6. Elements of a packed array
+  // read as unsigned, so every use below casts them back to signed.
   logic [7:0][9:0] reduced_i;
   logic [7:0][9:0] reduced_q;
 
@@ -36,7 +35,7 @@ module cfo_pair_product (
     end
   end
 
-  // real products, edge 12
+  // products of the components, edge 12
   logic [3:0][19:0] product_ii;
   logic [3:0][19:0] product_qq;
   logic [3:0][19:0] product_qi;
