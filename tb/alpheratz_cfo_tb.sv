@@ -1532,7 +1532,7 @@ module alpheratz_cfo_tb;
     offset = 24'd300000;
     first_word = offset - 24'd1000;
     second_word = offset + 24'd1500;
-    watchdog_cycles = 28 * FRAME;
+    watchdog_cycles = 29 * FRAME;
     traffic_kind = TRAFFIC_SIGNAL;
     traffic_density = 1000;
     signal_offset = offset;
@@ -1570,7 +1570,7 @@ module alpheratz_cfo_tb;
     wait_frame_cycle(6, 1700);
     write_register(REG_CONTROL, 32'h0000_0003);
     records.delete();
-    for (int f = 7; f < 27; f++) begin
+    for (int f = 7; f < 28; f++) begin
       observe_frame(f, record);
       records.push_back(record);
       case (f)
@@ -1589,7 +1589,8 @@ module alpheratz_cfo_tb;
           wait_frame_cycle(20, 1600);
           write_register(REG_GAINS, 32'h0000_0120);
         end
-        // manual mode before window 22's update is decided
+        // manual mode during the period of window 23; the period of window 22
+        // read MODE at the frame start of frame 23 and still updates at 25
         23: begin
           wait_frame_cycle(23, 1600);
           write_register(REG_CONTROL, 32'h0000_0000);
@@ -1599,11 +1600,11 @@ module alpheratz_cfo_tb;
     end
 
     // records[0] is frame 7
-    for (int f = 8; f < 27; f++) begin
+    for (int f = 8; f < 28; f++) begin
       int updates;
       updates = int'(records[f-7].status[31:16]) - int'(records[f-8].status[31:16]);
       case (f)
-        11, 19, 22: begin
+        11, 19, 22, 25: begin
           if (updates != 1) fail($sformatf("frame %0d: STATUS counts %0d updates, one due", f, updates));
         end
         15: begin
@@ -1625,6 +1626,7 @@ module alpheratz_cfo_tb;
     check_update("frame 19", records[11], records[12], GAINS_RESET, 0);
     check_estimates("frame 19", records[12], int'(signed'(offset - second_word)));
     check_update("frame 22", records[14], records[15], 32'h0000_0120, int'(records[12].integrator));
+    check_update("frame 25", records[17], records[18], 32'h0000_0120, int'(records[15].integrator));
     finish_run();
   endtask
 
