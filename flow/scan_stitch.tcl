@@ -127,6 +127,7 @@ puts "scan chains: [llength $lengths], register counts $lengths"
 
 # scan_en tree: groups of nearby sinks get a buffer each, level by level,
 # until the port drives at most a few.
+unset_dont_touch [get_nets scan_en]
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set group_size 24
 set level 0

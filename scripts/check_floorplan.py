@@ -12,6 +12,7 @@ TRACK = {"M4": 0.048, "M5": 0.048}
 TAP_REACH = 30.0
 HALO = 0.5
 UTILIZATION = (0.55, 0.68)
+SCAN_ENABLE_FANOUT = 24
 
 
 class Layout:
@@ -225,6 +226,12 @@ def follow_chains(check, layout, chains, level):
                 net = by_pin.get((owner, pin.replace("scan_in", "scan_out")))
         check.expect(ended, f"chain {chain} does not reach scan_out[{chain}]")
         lengths.append(count)
+    # scan_en reaches the registers through a buffer tree
+    enable = by_pin.get(("PIN", "scan_en"))
+    loads = [o for o, p in layout.nets.get(enable, []) if o != "PIN"]
+    check.expect(0 < len(loads) <= SCAN_ENABLE_FANOUT,
+                 f"scan_en drives {len(loads)} pins straight, more than {SCAN_ENABLE_FANOUT}: no buffer tree")
+
     unchained = flops - seen
     check.expect(not unchained, f"{len(unchained)} scan registers are in no chain")
     check.note(f"scan chains {len(lengths)}, registers {lengths}")

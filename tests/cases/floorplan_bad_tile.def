@@ -44,11 +44,12 @@ PINS 16 ;
     - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
       + PORT + LAYER M5 ( -12 -12 ) ( 12 12 ) + PLACED ( 2316 2160 ) N ;
 END PINS
-NETS 6 ;
+NETS 7 ;
     - scan_in[0] ( PIN scan_in[0] ) ( lane_q_0 SI ) + USE SIGNAL ;
     - scan_in[1] ( PIN scan_in[1] ) ( lane_q_1 SI ) + USE SIGNAL ;
     - scan_out[0] ( PIN scan_out[0] ) ( lane_q_0 QN ) ( lane_inv A ) + USE SIGNAL ;
     - scan_out[1] ( PIN scan_out[1] ) ( lane_q_1 QN ) + USE SIGNAL ;
+    - scan_en ( PIN scan_en ) ( lane_q_0 SE ) ( lane_q_1 SE ) + USE SIGNAL ;
     - in_data[0] ( PIN in_data[0] ) ( lane_q_0 D ) + USE SIGNAL ;
     - in_data[1] ( PIN in_data[1] ) ( lane_q_1 D ) + USE SIGNAL ;
 END NETS
