@@ -1,7 +1,7 @@
 // Lag-1 products p(2i+1) * conj(p(2i)) of the four tile pairs on the top ten
-// bits of each fourth power. Edge 12 registers the sixteen component products and
-// edge 13 sums them into the two parts, each stage clocked only by a window
-// beat.
+// bits of each fourth power. Edge 12 registers the sixteen component
+// products and edge 13 sums them into the two parts, each stage clocked only
+// by a window beat.
 
 module cfo_pair_product (
   input  logic               clk,
