@@ -106,7 +106,9 @@ $(3)/reports/summary.txt: $(3)/report.stamp
 
 $(1)-image: runs/$(2)_placed.png
 runs/$(2)_placed.png: $(3)/6_place.odb flow/image.tcl
+	@mkdir -p runs
 	DEF=$(3)/6_place.def IMAGE=$$@ RESOLUTION=$(5) $(if $(filter top,$(1)),TILE_LEF=$(TILE)/cfo_tile.lef) $$(PICTURE) flow/image.tcl > $(3)/logs/image.log 2>&1
+	@test -s $$@ || { echo "no picture written, see $(3)/logs/image.log"; exit 1; }
 
 $(1)-early: $(3)/6_place.odb
 	$$(SIGNOFF) run signoff/$(2).toml --early $(3)/6_place.def --out $(3)/early
