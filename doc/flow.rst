@@ -51,7 +51,10 @@ The tile's core is sized from its own cell area at 60% utilization and a
 floorplan script measures the synthesized netlist instead, with each
 register counted at its scan size, and rounds the height to an even number
 of 0.27 um rows. The die adds four rows and twenty sites of margin on every
-side, which keeps the first rows clear of the pins.
+side, which keeps the first rows clear of the pins. The first synthesis gave
+18,020 cells of 2,334 um2 (0.13 um2 a cell), 2,472 um2 with the scan flops,
+so the core is 111.19 x 37.26 um and the die 113.35 x 39.42 um
+(``runs/placement_trial.rst``).
 
 The lanes run west to east. ``in_data`` is spread evenly over the west edge
 on M4, bit 0 at the south, and every ``out_data`` bit sits on the east edge
@@ -65,8 +68,16 @@ them at 8.64 um. Signals are routed on M2 to M5.
 
 The tile has two scan chains. The registers are split into a west and an
 east half of equal count, and each half is linked in strips of 5.4 um from
-the north edge down, turning at each strip's end. ``SDFH`` has only QN, so
-each link inverts.
+the south edge up, turning at each strip's end, so that the last register
+sits next to the scan pins. Its ``scan_out`` is timed in ``func`` too, and
+the top carries it to the south edge. ``SDFH`` has only QN, so each link
+inverts. Every tile output leaves through a ``BUFx4``, because the top's
+wires from the tile pins are long.
+
+``scan_en`` gets a tree of its own after stitching: the sinks are taken in
+the same strip order, a ``BUFx4`` drives each group of 24 at its centre, and
+the step repeats on the buffers until the port drives 24 pins or fewer. The
+placer's repair is kept off the net until then.
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
@@ -118,7 +129,8 @@ gives the column of about 160 x 520 um::
     height = 15 + 8 x 45 + 6 x 10 + 2 x 10 + 55 + 10       = 520 um
 
 The floorplan script takes the tile's size from its abstract, so the column
-follows the tile.
+follows the tile: with the tile of the first synthesis it is 138.35 x
+475.47 um.
 
 The SRAMs stand at the east side of the band, where the spectrum logic sits,
 found by their masters. Every fakeram has its pins on its west edge, so
@@ -161,9 +173,9 @@ Clock budget
 The clock tree is not built by this flow yet, and the placement timing uses
 ideal clocks. The budget that it will follow is 595 ps from ``clk`` to any
 register at SS: 280 ps for the tile's own tree, 270 ps for the top's path
-to the tile clock pin and 45 ps for derates. The tile's Liberty model is
-written from the placed tile, so it carries no insertion delay until the
-tile has a tree.
+to the tile clock pin and 45 ps for derates. The tile's Liberty models, at SS,
+TT and FF, are written from the placed tile, each in a session of its own,
+so they carry no insertion delay until the tile has a tree.
 
 Checks
 ------
