@@ -2,6 +2,9 @@
 
 include tools/tools.mk
 include flow/cfo_tile.mk flow/alpheratz_cfo.mk
+include tools/scan.mk
+include tb/bench.mk
+include model/model.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -154,3 +157,8 @@ tile-eqcheck: $(TILE)/5_stitch.odb
 	$(REFERENCE) cfo_tile $(TILE)/reference/ref.v $(call sources,cfo_tile) > $(TILE)/logs/reference.log 2>&1
 	$(EQUIVALENCE) $(TILE)/eqcheck tools/eqcheck_tile.yaml $(TILE)/reference/ref.v $(TILE)/5_stitch.v \
 	    $(TILE)/synth/stages > $(TILE)/logs/eqcheck.log 2>&1
+
+# Checks of every landing (the README's test command)
+.PHONY: ci test
+ci test:
+	bash scripts/ci.sh

@@ -7,6 +7,44 @@ synth = "build/cfo_tile/synth/cfo_tile.v"
 def = "build/cfo_tile/final.def"
 gds = "build/cfo_tile/final.gds"
 
+# Port budgets of the tile. The specification locks none; they follow from
+# the top's registers that face each port (doc/flow.rst, Tile port budgets).
+[[timing.port]]
+name = ["in_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = ["out_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = ["in_valid", "tile_phase*", "freq*", "est_en", "est_last", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.560]
+
+[[timing.port]]
+name = ["est_p*", "est_d*"]
+modes = ["func"]
+output_ns = [0.0, 0.560]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.376]
+output_ns = [0.0, 0.376]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 35.0]
+output_pct = [0.0, 35.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cfo_tile.func.sdc"]
