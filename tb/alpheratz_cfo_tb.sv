@@ -1838,6 +1838,12 @@ module alpheratz_cfo_tb;
       if (f < 2) check_quiet($sformatf("frame %0d after the reset", f), record);
       else check_estimates($sformatf("frame %0d after the reset", f), record, 50000);
     end
+
+    // estimates are set now; a reset alone must clear them
+    pulse_reset();
+    await_first_access();
+    observe_frame(0, record);
+    check_quiet("frame 0 after a reset that followed estimates", record);
     finish_run();
   endtask
 
@@ -1916,6 +1922,9 @@ module alpheratz_cfo_tb;
     tick(15);
     rst_n <= 1'b1;
     await_first_access();
+    // the reset alone clears the estimates that frame 15 left
+    for (int address = REG_EST_ACQUIRE; address <= REG_STATUS; address++) send_read(address, tag);
+    send_read(REG_INTEGRATOR, tag);
     write_register(REG_CONTROL, 32'h0000_0002);
     read_register(REG_GAINS, value);
     for (int f = 0; f < 4; f++) begin
