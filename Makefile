@@ -9,6 +9,7 @@ include model/model.mk
 PYTHON ?= python3
 SIGNOFF ?= signoff
 THREADS ?= 8
+CORNERS ?= SS,FF
 
 TILE := build/cfo_tile
 TOP := build/alpheratz_cfo
@@ -107,6 +108,40 @@ $(3)/report.stamp: $(3)/6_place.odb FORCE
 $(3)/reports/summary.txt: $(3)/report.stamp
 	$(4) $$(LAYOUT) flow/report.tcl > $(3)/logs/report.log 2>&1
 
+# Clock tree and routing, timed and repaired at both corners with scan_en
+# left free, so that the shift paths get hold repair too
+$(1)-cts: $(3)/7_cts.odb
+$(1)-groute: $(3)/8_groute.odb
+$(1)-route: $(3)/9_route.odb
+$(1)-final: $(3)/final.gds
+.PHONY: $(1)-cts $(1)-groute $(1)-route $(1)-final
+
+$(1)_late = $(4) SDC=$(3)/flow.sdc CORNERS=$(CORNERS)
+
+$(3)/flow.sdc: constraints/$(2).func.sdc
+	grep -v 'set_case_analysis 0 \[get_ports scan_en\]' $$< > $$@
+	! grep -q 'set_case_analysis.*scan_en' $$@
+
+$(3)/7_cts.stamp: $(3)/6_place.odb $(3)/flow.sdc FORCE
+	@$$(stamp) $$@ $(3)/6_place.odb $(3)/flow.sdc flow/setup.tcl flow/stage_report.tcl flow/clock_tree_$(1).tcl '=$$($(1)_late)'
+$(3)/7_cts.odb: $(3)/7_cts.stamp
+	$$($(1)_late) $$(LAYOUT) flow/clock_tree_$(1).tcl > $(3)/logs/7_cts.log 2>&1
+
+$(3)/8_groute.stamp: $(3)/7_cts.odb FORCE
+	@$$(stamp) $$@ $$< flow/setup.tcl flow/stage_report.tcl flow/global_route.tcl '=$$($(1)_late)'
+$(3)/8_groute.odb: $(3)/8_groute.stamp
+	$$($(1)_late) $$(LAYOUT) flow/global_route.tcl > $(3)/logs/8_groute.log 2>&1
+
+$(3)/9_route.stamp: $(3)/8_groute.odb FORCE
+	@$$(stamp) $$@ $$< flow/setup.tcl flow/detail_route.tcl '=$$($(1)_late)'
+$(3)/9_route.odb: $(3)/9_route.stamp
+	$$($(1)_late) $$(LAYOUT) flow/detail_route.tcl > $(3)/logs/9_route.log 2>&1
+
+$(3)/final.stamp: $(3)/9_route.odb FORCE
+	@$$(stamp) $$@ $$< flow/setup.tcl flow/stage_report.tcl flow/final.tcl '=$$($(1)_late)'
+$(3)/final.gds: $(3)/final.stamp
+	$$($(1)_late) $$(LAYOUT) flow/final.tcl > $(3)/logs/final.log 2>&1
+
 $(1)-image: runs/$(2)_placed.png
 runs/$(2)_placed.png: $(3)/6_place.odb flow/image.tcl
 	@mkdir -p runs
@@ -126,11 +161,11 @@ top_settings = DESIGN=alpheratz_cfo BUILD=$(TOP) LEVEL=top FLOW_DIR=flow THREADS
 $(eval $(call stages,tile,cfo_tile,$(TILE),$(tile_settings),0.1))
 $(eval $(call stages,top,alpheratz_cfo,$(TOP),$(top_settings),0.4))
 
-# Tile views for the top: the abstract and a model at each corner, from
-# constraints without the port drivers
+# Tile views for the top from the routed tile: the abstract and a model at
+# each corner, from constraints without the port drivers
 tile-views: $(TILE)/cfo_tile_ss.lib $(TILE)/cfo_tile_tt.lib $(TILE)/cfo_tile_ff.lib
-$(TILE)/views.stamp: $(TILE)/6_place.odb FORCE
-	@$(stamp) $@ $< constraints/cfo_tile.func.sdc flow/setup.tcl flow/views.tcl
+$(TILE)/views.stamp: $(TILE)/final.gds FORCE
+	@$(stamp) $@ $(TILE)/final.odb constraints/cfo_tile.func.sdc flow/setup.tcl flow/views.tcl
 $(TILE)/cfo_tile_ss.lib $(TILE)/cfo_tile.lef &: $(TILE)/views.stamp
 	grep -v set_driving_cell constraints/cfo_tile.func.sdc > $(TILE)/view.sdc
 	$(tile_settings) VIEW_SDC=$(TILE)/view.sdc CORNER=SS $(LAYOUT) flow/views.tcl > $(TILE)/logs/views_ss.log 2>&1

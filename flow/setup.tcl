@@ -13,33 +13,50 @@ foreach macro {fakeram_256x64 fakeram7_128x64 fakeram7_256x32} {
     read_lef $platform/lef/$macro.lef
 }
 
-# Timing at the slow corner unless a view of another is written. LVT is the
-# cell set until the Vt swaps after the clock tree, and the RVT buffers only
-# give the port drivers.
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-set libs $platform/lib/NLDM
-foreach group {AO_LVT_${corner}_nldm_211120.lib.gz INVBUF_LVT_${corner}_nldm_220122.lib.gz
-               OA_LVT_${corner}_nldm_211120.lib.gz SIMPLE_LVT_${corner}_nldm_211120.lib.gz
-               SEQ_LVT_${corner}_nldm_220123.lib INVBUF_RVT_${corner}_nldm_220122.lib.gz} {
-    read_liberty $libs/asap7sc7p5t_[subst $group]
-}
-foreach macro {fakeram_256x64 fakeram7_128x64 fakeram7_256x32} {
-    read_liberty $libs/$macro.lib
-}
-
-# hardened tile views at the top
+# hardened tile abstract at the top
 if {[info exists ::env(TILE_LEF)] && $::env(TILE_LEF) ne ""} {
     read_lef $::env(TILE_LEF)
-    read_liberty $::env(TILE_LIB)
+}
+
+# Timing at the slow corner unless a view of another is written, or at each
+# of CORNERS from the clock tree on. LVT is the cell set until the Vt swaps
+# after the clock tree, and the RVT buffers only give the port drivers.
+if {[info exists ::env(CORNERS)] && [llength [split $::env(CORNERS) ,]] > 1} {
+    set corners [split $::env(CORNERS) ,]
+    define_corners {*}$corners
+} else {
+    set corners [list [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]]
+}
+set corner [lindex $corners 0]
+set libs $platform/lib/NLDM
+foreach lib_corner $corners {
+    set scope [expr {[llength $corners] > 1 ? [list -corner $lib_corner] : {}}]
+    foreach group {AO_LVT_${lib_corner}_nldm_211120.lib.gz INVBUF_LVT_${lib_corner}_nldm_220122.lib.gz
+                   OA_LVT_${lib_corner}_nldm_211120.lib.gz SIMPLE_LVT_${lib_corner}_nldm_211120.lib.gz
+                   SEQ_LVT_${lib_corner}_nldm_220123.lib INVBUF_RVT_${lib_corner}_nldm_220122.lib.gz} {
+        read_liberty {*}$scope $libs/asap7sc7p5t_[subst $group]
+    }
+    foreach macro {fakeram_256x64 fakeram7_128x64 fakeram7_256x32} {
+        read_liberty {*}$scope $libs/$macro.lib
+    }
+    if {[info exists ::env(TILE_LEF)] && $::env(TILE_LEF) ne ""} {
+        set view _[string tolower $lib_corner].lib
+        read_liberty {*}$scope [string map [list _ss.lib $view] $::env(TILE_LIB)]
+    }
 }
 
 # DFFHQx4 has no scan twin, and the weak xp cells crowd the pins.
 set_dont_use {*_ASAP7_75t_R DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*
               *x1p*_ASAP7* *xp*_ASAP7*}
 
+# Behind the tree the constraints take their port budgets from its mean
+# arrival, and clocks are propagated.
 proc load_stage {name} {
     read_db $::build/$name.odb
     read_sdc $::env(SDC)
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
     source $::platform/setRC.tcl
 }
 

@@ -1,0 +1,31 @@
+# Extraction, timing at both corners, and the final database, DEF, netlist,
+# SPEF and GDS
+
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/stage_report.tcl
+set ::clock_tree_built 1
+load_stage 9_route
+
+# write the layout before extraction, which drops the router's patches
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+report_stage final
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/final_electrical.rpt
+write_spef $build/final.spef
+
+drt::check_drc -output_file $build/reports/final_drc.rpt
+
+# Cells are kept as instances of the kit's layouts. At the top the tiles and
+# SRAMs stay empty here, and the tile's own GDS is merged in afterwards.
+set gds_cells [list $platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds]
+if {$::env(LEVEL) eq "top"} {
+    write_gds -tech $platform/KLayout/asap7.lyt -cells $gds_cells -allow_empty {^(fakeram.*|cfo_tile)$} $build/own.gds
+} else {
+    write_gds -tech $platform/KLayout/asap7.lyt -cells $gds_cells -allow_empty {^fakeram.*$} $build/final.gds
+}
