@@ -48,7 +48,7 @@ covers the fix, and whether it is in place yet.
        older word are discarded and the period restarts. The loop delay is
        ``2^M + 2`` frames and the gains are chosen with it.
      - Model step responses at every M and gain (``make model-check``); bench
-       run ``test=freq_write`` (a write in mid-window and one colliding with
+       run ``test=manual_write`` (a write in mid-window and one colliding with
        a loop update).
    * - 4
      - A copy reset in the middle of a packet dropped its data word, and the
@@ -69,7 +69,7 @@ covers the fix, and whether it is in place yet.
      - Each frame adds ``(|X|^2 + |Y|^2) >> (M + 1)``; a zero denominator
        gives an offset of 0; a tie takes the lowest bin.
      - Model analysis of a full-scale tone at M = 7; bench run
-       ``test=max_m``.
+       ``test=period_m7``.
    * - 6
      - The 8 um register strips beside the tiles formed rows shorter than the
        stock tap rule fills, so 2,048 port registers had no well tap within
