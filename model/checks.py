@@ -91,7 +91,7 @@ def check_stimulus():
     h_model = data_hash(beats.astype(np.int64), np.arange(64, dtype=np.int64), 7).ravel()
     check("test signal hash against scalar arithmetic", list(h_model) == h_reference)
 
-    offset = 493447
+    offset = 493448
     beats = np.arange(100)
     i_in, q_in = test_symbols(offset, 1, beats)
     positions = np.arange(64) % 32
@@ -267,7 +267,7 @@ def check_loop_filter():
 # Block
 
 def check_block():
-    scenario = Scenario(offset=493447, frames=16)
+    scenario = Scenario(offset=493448, frames=16)
     full, _ = simulate(scenario, all_lanes=True)
     fast, _ = simulate(scenario, all_lanes=False)
     check("all-lane and estimator-lane simulations give the same registers", full == fast)

@@ -11,7 +11,7 @@ FORMAT_TAG = 0xCF0A0001
 
 CASES = {
     # 1 GHz at 34 GBd, 2^24/34 truncated
-    "acquire": Scenario(offset=493447, seed=1, accum=0, gains=0x141, mode=1, frames=24),
+    "acquire": Scenario(offset=493448, seed=1, accum=0, gains=0x141, mode=1, frames=24),
     "track_m2": Scenario(offset=20000, seed=2, accum=2, gains=0x141, mode=1, frames=26),
     "manual_m7": Scenario(offset=100000, seed=3, accum=7, gains=0x141, mode=0, frames=131),
 }
