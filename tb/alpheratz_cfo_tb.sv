@@ -263,6 +263,25 @@ module alpheratz_cfo_tb;
     return rst_level[at_cycle & 63];
   endfunction
 
+  // The design's assertions hold in states that a reset leads to, and a
+  // random start is none until the reset has reached every register: the
+  // pin register, two tree levels and the register itself. They are held
+  // off from time 0 until rst_n has been sampled low at four edges in a row.
+  bit assertions_on = 1'b0;
+
+  initial begin
+    int low_edges;
+    $assertoff;
+    low_edges = 0;
+    while (low_edges < 4) begin
+      @(posedge clk);
+      low_edges = (rst_n === 1'b0) ? low_edges + 1 : 0;
+    end
+    @(negedge clk);
+    $asserton;
+    assertions_on = 1'b1;
+  end
+
   // ------------------------------------------------------------------
   // Drivers: inputs change at the falling edge
   // ------------------------------------------------------------------
@@ -1234,6 +1253,7 @@ module alpheratz_cfo_tb;
     if (check_pointer != beats_taken) begin
       fail($sformatf("%0d beats left unchecked (no known word for their frame)", beats_taken - check_pointer));
     end
+    if (!assertions_on) fail("the design's assertions were never switched on");
     $display("run %s: %0d beats checked, %0d lost to reset, %0d packet cycles and %0d reads checked, %0d cycles",
              test_name, beats_checked, beats_lost, words_checked, reads_checked, cycle);
     if (errors == 0 && beats_checked + words_checked > 0) begin
@@ -1651,7 +1671,7 @@ module alpheratz_cfo_tb;
       if (words[0] !== CASE_TAG) fail($sformatf("tests/cases/%s.mem: format tag 0x%08h", name, words[0]));
     end else begin
       fail($sformatf("tests/cases/%s.mem is missing; the run checks the settled word only", name));
-      words[1] = 32'd493447;
+      words[1] = 32'd493448;
       words[2] = 32'd0;
       words[3] = GAINS_RESET;
       words[4] = 32'd1;
