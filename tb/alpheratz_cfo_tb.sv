@@ -294,6 +294,14 @@ module alpheratz_cfo_tb;
   logic [BUS:0] beat_queue [$];
   logic [34:0] packet_queue [$];
 
+  // The sequencer sets reset_level at a rising edge and rst_n follows at the
+  // falling edge. Written by the sequencer at the rising edge itself, rst_n
+  // reached the design's registers at that same edge in Verilator, one edge
+  // early.
+  logic reset_level = 1'b0;
+
+  always @(negedge clk) rst_n <= reset_level;
+
   always @(negedge clk) begin
     bit taken;
     bit valid;
@@ -1089,9 +1097,9 @@ module alpheratz_cfo_tb;
 
   // rst_n low for `length` sampled edges from the next cycle on
   task automatic pulse_reset(int length = 16);
-    rst_n <= 1'b0;
+    reset_level = 1'b0;
     tick(length);
-    rst_n <= 1'b1;
+    reset_level = 1'b1;
   endtask
 
   // after pulse_reset: wait until the next cycle is the first that is taken
@@ -1100,9 +1108,9 @@ module alpheratz_cfo_tb;
   endtask
 
   task automatic start_reset(int length = 20);
-    rst_n <= 1'b0;
+    reset_level = 1'b0;
     tick(length);
-    rst_n <= 1'b1;
+    reset_level = 1'b1;
     await_first_access();
   endtask
 
@@ -1817,12 +1825,12 @@ module alpheratz_cfo_tb;
       write_register(REG_GAINS, 32'h0000_0170 + 32'(offset & 3));
       tick(6);
       if (offset < 0) begin
-        rst_n <= 1'b0;
+        reset_level = 1'b0;
         tick(-offset);
         if (offset % 2 == 0) send_read(REG_FREQ_MANUAL, tag);
         else write_register(REG_ACCUM, 32'h0000_0003);
         tick(16 + offset);
-        rst_n <= 1'b1;
+        reset_level = 1'b1;
       end else begin
         if (offset % 2 == 0) send_read(REG_FREQ_MANUAL, tag);
         else write_register(REG_ACCUM, 32'h0000_0003);
@@ -1936,11 +1944,11 @@ module alpheratz_cfo_tb;
 
     // both together: the restart falls on the first edge in reset, then
     // one comes in the first cycle after the reset
-    rst_n <= 1'b0;
+    reset_level = 1'b0;
     tick(1);
     write_register(REG_CONTROL, 32'h0000_0003);
     tick(15);
-    rst_n <= 1'b1;
+    reset_level = 1'b1;
     await_first_access();
     // the reset alone clears the estimates that frame 15 left
     for (int address = REG_EST_ACQUIRE; address <= REG_STATUS; address++) send_read(address, tag);

@@ -191,6 +191,7 @@ module chain_tb;
       copy_register[c][REG_GAINS] = 32'h0000_0141;
     end
     repeat (20) @(posedge clk);
+    @(negedge clk);
     rst_n <= 1'b1;
     repeat (3) @(posedge clk);
     checking = 1'b1;
