@@ -1795,12 +1795,31 @@ module alpheratz_cfo_tb;
     finish_run();
   endtask
 
-  // rst_n alone: mid-traffic, each cycle of a packet, mid-FFT
+  function automatic logic [31:0] map_reset_value(int address);
+    case (address)
+      REG_ID: return ID_VALUE;
+      REG_GAINS: return GAINS_RESET;
+      default: return '0;
+    endcase
+  endfunction
+
+  // the sixteen registers, read back to back
+  task automatic read_map(output logic [31:0] values [16]);
+    int tags [16];
+    for (int address = 0; address < 16; address++) send_read(address, tags[address]);
+    for (int address = 0; address < 16; address++) await_response(tags[address], values[address]);
+  endtask
+
+  // rst_n alone: mid-traffic, each cycle of a packet, mid-FFT, and after
+  // every register has left its reset value
   task automatic run_reset();
+    localparam int LOOP_FRAMES = 12;
     record_t record;
     logic [31:0] value;
+    logic [31:0] values [16];
+    int last_frame;
     int tag;
-    watchdog_cycles = 9 * FRAME;
+    watchdog_cycles = 24 * FRAME;
     traffic_kind = TRAFFIC_RANDOM;
     traffic_density = 1000;
     start_reset();
@@ -1861,15 +1880,53 @@ module alpheratz_cfo_tb;
     pulse_reset();
     await_first_access();
     send_read(REG_EST_ACQUIRE, tag);
+    write_register(REG_CONTROL, 32'h0000_0001);
     for (int f = 0; f < 3; f++) begin
       observe_frame(f, record);
       if (f < 2) check_quiet($sformatf("frame %0d after the reset", f), record);
       else check_estimates($sformatf("frame %0d after the reset", f), record, 50000);
     end
 
-    // estimates are set now; a reset alone must clear them
+    // loop mode until the estimates, the peak and the integrator are all set
+    last_frame = 2;
+    while (last_frame < LOOP_FRAMES && !(record.acquire != 0 && record.coarse != 0 && record.fine != 0 &&
+                                         record.peak != 0 && record.integrator != 0)) begin
+      last_frame++;
+      observe_frame(last_frame, record);
+    end
+
+    // Sparse beats leave the next two windows incomplete, so no period ends
+    // and the estimates hold. Every other register is then moved off its
+    // reset value, with a manual word still pending at the reset.
+    traffic_density = 50;
+    wait_frame_cycle(last_frame + 1, 1000);
+    read_register(REG_FREQ, value);
+    wait_frame_cycle(last_frame + 2, 300);
+    write_register(REG_GAINS, 32'h0000_0052);
+    write_register(REG_ACCUM, 32'h0000_0005);
+    write_register(REG_FREQ_MANUAL, 32'h0004_5678);
+    push_word(1'b1, 1'b0, 1'b1, $urandom);
+    push_word(1'b1, 1'b1, 1'b0, header_word(9, 0, REG_GAINS, take_tag()));
+    push_word(1'b1, 1'b0, 1'b1, 32'h0000_0000);
+    read_map(values);
+    for (int address = 0; address < 16; address++) begin
+      if (address != REG_ID && values[address] == map_reset_value(address)) begin
+        fail($sformatf("register 0x%02h holds its reset value 0x%08h before the reset (frame %0d)", address,
+                       values[address], last_frame + 2));
+      end
+    end
+
+    // A reset alone must bring back every reset value. FRAMES already
+    // counts frame 0, which starts in the first cycle after the reset.
     pulse_reset();
     await_first_access();
+    read_map(values);
+    for (int address = 0; address < 16; address++) begin
+      if (address == REG_FRAMES ? values[address] > 1 : values[address] != map_reset_value(address)) begin
+        fail($sformatf("register 0x%02h reads 0x%08h in the first cycles after a reset, reset value 0x%08h", address,
+                       values[address], map_reset_value(address)));
+      end
+    end
     observe_frame(0, record);
     check_quiet("frame 0 after a reset that followed estimates", record);
     finish_run();

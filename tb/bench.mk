@@ -7,6 +7,9 @@ VERILATOR ?= verilator
 BENCH_BUILD := build/tb
 BENCH_PERIOD := 0.941
 
+# the RTL has no timescale of its own and takes the bench's, as in sign-off
+BENCH_TIMESCALE := 1ns/1ps
+
 # runs as test/seed
 BENCH_RUNS := workload gaps/1 gaps/2 registers malformed manual_write acquire track period_m7 \
               arithmetic reset restart
@@ -81,7 +84,7 @@ bench-random-start: $(random_start_logs)
 # the runs as sign-off times them: one Verilator build, every run in turn.
 # Verilator ends each log with its own report lines, which start with '- '.
 bench-verilator: $(BENCH_BUILD)/files.f
-	$(VERILATOR) --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module alpheratz_cfo_tb \
+	$(VERILATOR) --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale $(BENCH_TIMESCALE) --top-module alpheratz_cfo_tb \
 	    -f $(BENCH_BUILD)/files.f tb/alpheratz_cfo_tb.sv --Mdir $(BENCH_BUILD)/verilator -o bench > $(BENCH_BUILD)/verilator.log 2>&1
 	@mkdir -p $(BENCH_BUILD)/logs
 	@failed=0; start=$$(date +%s.%N); \
