@@ -5,7 +5,7 @@ POPPY ?= poppy
 SIM_THREADS ?= 3
 
 # compile and run: $(SIMULATE) TOP FILE_LIST PLUSARGS..
-SIMULATE = $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --top
+SIMULATE = $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale $(BENCH_TIMESCALE) --top
 
 # the design module starts from random register values drawn with seed N:
 # $(call RANDOM_START,N,MODULE)
