@@ -46,9 +46,9 @@ early_check() {
     verdict "$log_dir/$name-early.txt"
 }
 
-# function: lock, design, bench and mutants at both levels
-step top-function function_checks alpheratz_cfo lock,design,bench,mutants
-step tile-function function_checks cfo_tile lock,design,bench,mutants
+# function: lock, design, bench, coverage and mutants at both levels
+step top-function function_checks alpheratz_cfo lock,design,bench,coverage,mutants
+step tile-function function_checks cfo_tile lock,design,bench,coverage,mutants
 
 # reference model and its analyses
 step model make model-check
