@@ -11,6 +11,23 @@ if {$::env(LEVEL) eq "tile"} {
     buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_L
 }
 
+# An input that meets logic rather than a register gets a buffer of its own
+# (in_valid and est_en meet the enable gates).
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || $name in {clk scan_en}} continue
+    set net [$bterm getNet]
+    set logic 0
+    foreach iterm [$net getITerms] {
+        if {![string match {SDFH*} [[[$iterm getInst] getMaster] getName]]} { set logic 1 }
+    }
+    if {$logic} {
+        set label [regsub -all {\W} $name _]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
+            -buffer_name input_$label -net_name ${label}_buffered
+    }
+}
+
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap

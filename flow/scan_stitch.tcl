@@ -140,9 +140,11 @@ while 1 {
     set index 0
     for {set first 0} {$first < [llength $ordered]} {incr first $group_size} {
         set members [lrange $ordered $first [expr {$first + $group_size - 1}]]
-        set name scan_en_l${level}_[incr index]
-        set buffer [odb::dbInst_create $block $buffer_master $name]
-        set branch [odb::dbNet_create $block $name]
+        # A Verilog module holds nets and instances in one name space, so
+        # the buffer and its net get names of their own.
+        set name l${level}_[incr index]
+        set buffer [odb::dbInst_create $block $buffer_master scan_en_buffer_$name]
+        set branch [odb::dbNet_create $block scan_en_$name]
         set x 0
         set y 0
         foreach inst $members {
