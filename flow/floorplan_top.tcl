@@ -13,6 +13,12 @@ set site_width 0.054
 set row_height 0.27
 
 proc snap {value step} { expr {round($value / $step) * $step} }
+
+# Blocks stand on a grid that is common to the rows and sites and to the M4
+# and M5 tracks (0.048 um), so that their pins lie on the top's tracks and
+# the router can reach them.
+set block_grid_x 0.432
+set block_grid_y 2.16
 proc master_size {name} {
     set master [[ord::get_db] findMaster $name]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -31,15 +37,14 @@ set south 15.0
 set north 10.0
 
 set die_width [snap [expr {$tile_width + 2 * ($strip + $edge)}] $site_width]
-set tile_x [snap [expr {($die_width - $tile_width) / 2}] $site_width]
-set tile_y {}
-for {set t 0} {$t < 8} {incr t} {
-    if {$t < 4} {
-        set y [expr {$south + $t * ($tile_height + $channel)}]
-    } else {
-        set y [expr {$south + 4 * ($tile_height + $channel) + $band + $channel + ($t - 4) * ($tile_height + $channel)}]
-    }
-    lappend tile_y [snap $y $row_height]
+set tile_x [snap [expr {($die_width - $tile_width) / 2}] $block_grid_x]
+# Each tile is placed from the one below it, so that every channel stays
+# within a grid step of its width.
+set tile_y [list [snap $south $block_grid_y]]
+for {set t 1} {$t < 8} {incr t} {
+    set y [expr {[lindex $tile_y end] + $tile_height + $channel}]
+    if {$t == 4} { set y [expr {$y + $band + $channel}] }
+    lappend tile_y [snap $y $block_grid_y]
 }
 set band_low [expr {[lindex $tile_y 3] + $tile_height + $channel}]
 set band_high [expr {$band_low + $band}]
@@ -83,16 +88,19 @@ set east_clearance 6.0
 
 set x [expr {$die_width - $east_clearance - $power_width}]
 set y [expr {$band_low + ($band - $power_height) / 2}]
-place_macro -macro_name $power -location [list [snap $x $site_width] [snap $y $row_height]] -orientation R0 -exact
+place_macro -macro_name $power -location [list [snap $x $site_width] [snap $y $block_grid_y]] -orientation R0 -exact
 set x [expr {$x - $pin_channel - $fft_width}]
-set y [expr {$band_low + ($band - 2 * $fft_height) / 2}]
-place_macro -macro_name $fft_a -location [list [snap $x $site_width] [snap $y $row_height]] -orientation MY -exact
-place_macro -macro_name $fft_b -location [list [snap $x $site_width] [snap [expr {$y + $fft_height}] $row_height]] -orientation MY -exact
+# The FFT banks stand one grid step apart, because abutted their pins at the
+# seam lay too near the other bank's obstruction.
+set bank_gap $block_grid_y
+set y [expr {$band_low + ($band - 2 * $fft_height - $bank_gap) / 2}]
+place_macro -macro_name $fft_a -location [list [snap $x $site_width] [snap $y $block_grid_y]] -orientation MY -exact
+place_macro -macro_name $fft_b -location [list [snap $x $site_width] [snap [expr {$y + $fft_height + $bank_gap}] $block_grid_y]] -orientation MY -exact
 set x [expr {$x - $pair_gap - $capture_width}]
 set y [expr {$band_low + ($band - $capture_height) / 2}]
-place_macro -macro_name $capture_b -location [list [snap $x $site_width] [snap $y $row_height]] -orientation R0 -exact
+place_macro -macro_name $capture_b -location [list [snap $x $site_width] [snap $y $block_grid_y]] -orientation R0 -exact
 set x [expr {$x - $pin_channel - $capture_width}]
-place_macro -macro_name $capture_a -location [list [snap $x $site_width] [snap $y $row_height]] -orientation MY -exact
+place_macro -macro_name $capture_a -location [list [snap $x $site_width] [snap $y $block_grid_y]] -orientation MY -exact
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }

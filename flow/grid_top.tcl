@@ -10,7 +10,7 @@ source $build/2_pins.tcl
 # The strips and channels are short row segments, so every one gets taps.
 place_row_taps TAPCELL_ASAP7_75t_L 20
 
-# Rails on M1 and M2, M5 straps in the logic, M6 straps at 8.64 um across
+# Rails on M1 and M2, M5 straps in the logic, M6 straps at 4.32 um across
 # everything, tiles included, to meet the tiles' M5 pins, and M7 to M9 up to
 # the supply pins on M9.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -21,10 +21,15 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 2.16
+# The tiles stand on a 2.16 um grid, so their north edges, where their pins
+# are, fall at 0.54 or 2.7 um in every 4.32 um. The M6 pairs sit midway
+# between these, since a strap right over a tile edge shut in its pins.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.888
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 43.2 -offset 10.8
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 43.2 -offset 10.8
+
+# Straps of 1.6 um need 1.0 um to their neighbours on M8 and M9.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 43.2 -offset 10.8
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 43.2 -offset 10.8
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
