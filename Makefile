@@ -118,12 +118,13 @@ $(1)-final: $(3)/final.gds
 
 $(1)_late = $(4) SDC=$(3)/flow.sdc CORNERS=$(CORNERS)
 
-$(3)/flow.sdc: constraints/$(2).func.sdc
-	grep -v 'set_case_analysis 0 \[get_ports scan_en\]' $$< > $$@
+$(3)/flow.sdc: constraints/$(2).func.sdc flow/scan_free.sdc
+	grep -v 'set_case_analysis 0 \[get_ports scan_en\]' $$< | cat - flow/scan_free.sdc > $$@
 	! grep -q 'set_case_analysis.*scan_en' $$@
 
 $(3)/7_cts.stamp: $(3)/6_place.odb $(3)/flow.sdc FORCE
-	@$$(stamp) $$@ $(3)/6_place.odb $(3)/flow.sdc flow/setup.tcl flow/stage_report.tcl flow/clock_tree_$(1).tcl '=$$($(1)_late)'
+	@$$(stamp) $$@ $(3)/6_place.odb $(3)/flow.sdc flow/setup.tcl flow/stage_report.tcl flow/clock_tree_$(1).tcl '=$$($(1)_late)' \
+	    $(if $(filter top,$(1)),$(TILE)/cfo_tile_ss.lib $(TILE)/cfo_tile_ff.lib)
 $(3)/7_cts.odb: $(3)/7_cts.stamp
 	$$($(1)_late) $$(LAYOUT) flow/clock_tree_$(1).tcl > $(3)/logs/7_cts.log 2>&1
 
@@ -137,10 +138,13 @@ $(3)/9_route.stamp: $(3)/8_groute.odb FORCE
 $(3)/9_route.odb: $(3)/9_route.stamp
 	$$($(1)_late) $$(LAYOUT) flow/detail_route.tcl > $(3)/logs/9_route.log 2>&1
 
+# At the top the routed tile's GDS goes into the empty tile cell.
 $(3)/final.stamp: $(3)/9_route.odb FORCE
-	@$$(stamp) $$@ $$< flow/setup.tcl flow/stage_report.tcl flow/final.tcl '=$$($(1)_late)'
+	@$$(stamp) $$@ $$< flow/setup.tcl flow/stage_report.tcl flow/final.tcl '=$$($(1)_late)' \
+	    $(if $(filter top,$(1)),flow/merge_gds.py $(TILE)/final.gds)
 $(3)/final.gds: $(3)/final.stamp
 	$$($(1)_late) $$(LAYOUT) flow/final.tcl > $(3)/logs/final.log 2>&1
+	$(if $(filter top,$(1)),$$(PYTHON) flow/merge_gds.py $(3)/own.gds $(TILE)/final.gds $$@ >> $(3)/logs/final.log 2>&1)
 
 $(1)-image: runs/$(2)_placed.png
 runs/$(2)_placed.png: $(3)/6_place.odb flow/image.tcl

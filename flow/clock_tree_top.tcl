@@ -1,0 +1,227 @@
+# Top clock: an M7 trunk from the south pin to the middle of the column,
+# legs from there to a tap above each tile and to the margins and the band,
+# and the tree builder's subtrees below the taps
+
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/stage_report.tcl
+load_stage 6_place
+
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+set_wire_rc -clock -layer M5
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { expr {round($value * $::dbu)} }
+
+# Blocks and column
+set tiles [lsort -dictionary [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "cfo_tile"} continue
+    set inst
+}]]
+set column_x [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+set die_top [[$block getDieArea] yMax]
+set tile_low [lmap tile $tiles { [$tile getBBox] yMin }]
+set tile_high [lmap tile $tiles { [$tile getBBox] yMax }]
+set band_low [lindex $tile_high 3]
+set band_high [lindex $tile_low 4]
+
+# The SRAMs' clock pins are taken off before the tree, which would else
+# clock them on a macro branch of its own far from their registers, and
+# are hung on the nearest leaf of their own clock afterwards.
+set srams {}
+foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm clk]
+    lappend srams [list $pin [$pin getNet]]
+    $pin disconnect
+}
+
+# Sections: one for each tile with its strip registers and the channel
+# below it, the south margin, the band and the north margin.
+proc section_of {y} {
+    for {set t 0} {$t < 8} {incr t} {
+        set low [expr {[lindex $::tile_low $t] - [um 10]}]
+        if {$t == 4} { set low [lindex $::tile_low 4] }
+        if {$y >= $low && $y <= [lindex $::tile_high $t]} { return tile$t }
+    }
+    if {$y < [lindex $::tile_low 0]} { return south }
+    if {$y > [lindex $::tile_high 7]} { return north }
+    return band
+}
+
+# Tap places: above each tile's clock pin, which sits at the middle of its
+# north edge, and at the middle of the other sections.
+set tap_place [dict create]
+for {set t 0} {$t < 8} {incr t} {
+    dict set tap_place tile$t [list $column_x [expr {[lindex $tile_high $t] + [um 2]}]]
+}
+dict set tap_place south [list $column_x [um 8]]
+dict set tap_place band [list [um 35] [expr {($band_low + $band_high) / 2}]]
+dict set tap_place north [list [um 35] [expr {$die_top - [um 5]}]]
+
+proc add_buffer {name master x y} {
+    set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+proc add_net {name} {
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+# root at the pin, trunk to the middle of the column
+set clock_net [[$block findBTerm clk] getNet]
+set centre_y [expr {([lindex $tile_high 0] + [lindex $tile_high 7]) / 2 + [um 2]}]
+set sinks [$clock_net getITerms]
+set root [add_buffer clock_root BUFx24_ASAP7_75t_L $column_x [um 1]]
+set trunk [add_net clock_trunk]
+[$root findITerm A] connect $clock_net
+[$root findITerm Y] connect $trunk
+set centre [add_buffer clock_centre BUFx24_ASAP7_75t_L $column_x $centre_y]
+set spread [add_net clock_spread]
+[$centre findITerm A] connect $trunk
+[$centre findITerm Y] connect $spread
+
+# a leg and a tap for each section
+set tap_nets {}
+set legs {}
+foreach section [dict keys $tap_place] {
+    lassign [dict get $tap_place $section] x y
+    set leg [add_buffer clock_leg_$section BUFx16f_ASAP7_75t_L $column_x $centre_y]
+    set leg_net [add_net clock_leg_$section]
+    [$leg findITerm A] connect $spread
+    [$leg findITerm Y] connect $leg_net
+    set tap [add_buffer clock_tap_$section BUFx12f_ASAP7_75t_L $x $y]
+    set tap_net [add_net clock_tap_$section]
+    [$tap findITerm A] connect $leg_net
+    [$tap findITerm Y] connect $tap_net
+    dict set tap_nets $section $tap_net
+    lappend legs $leg_net
+}
+foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { set y [[[$iterm getInst] getBBox] yMin] }
+    $iterm disconnect
+    $iterm connect [dict get $tap_nets [section_of $y]]
+}
+foreach {section net} $tap_nets {
+    puts [format "clock section %-6s %5d sinks" $section [llength [$net getITerms]]]
+}
+
+# The trunk and legs run on M7, 0.16 um wide (the next width of the layer's
+# table after the least) and 0.072 um apart from other wires.
+create_ndr -name clock_trunk -width {M7 0.16} -spacing {M7 0.072}
+foreach net [list $trunk {*}$legs] {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+set_net_routing -layers M7 [list clock_trunk {*}[lmap net $legs { $net getName }]]
+detailed_placement
+
+# Subtrees below the taps and behind the clock gates. They are balanced
+# with the tile's own insertion delay from its timing view.
+set gated {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gated [[$inst findITerm GCLK] getNet]
+    }
+}
+set_cts_config -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The gated trees come first, so that the taps' trees count their delay.
+clock_tree_synthesis -clk_nets [lmap net $gated { $net getName }] -max_skew 20 -max_slew 45 -apply_ndr none
+clock_tree_synthesis -clk_nets [lmap net [dict values $tap_nets] { $net getName }] \
+    -max_skew 20 -max_slew 45 -apply_ndr none
+set_dont_touch [list clock_trunk clock_spread {*}[lmap net $legs { $net getName }]]
+
+# SRAM clock pins on the nearest leaf of their own clock
+proc nearest_leaf {net pin} {
+    lassign [$pin getAvgXY] found px py
+    set best ""
+    set best_distance 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set driver [$iterm getInst]
+        set out [$driver findITerm Y]
+        if {$out eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        set leaf [$out getNet]
+        set box [$driver getBBox]
+        set distance [expr {abs([$box xMin] - $px) + abs([$box yMin] - $py)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+foreach item $srams {
+    lassign $item pin old_net
+    set net [expr {[$old_net getName] eq [$clock_net getName] ? [dict get $tap_nets band] : $old_net}]
+    # walk down the subtree to a leaf net of registers
+    while {1} {
+        set next [nearest_leaf $net $pin]
+        if {$next eq ""} break
+        set net $next
+    }
+    $pin connect $net
+    puts "clock of [[$pin getInst] getName] on [$net getName]"
+}
+report_stage cts_tree
+
+# Port budgets count from the mean arrival of the built tree, so the
+# constraints are read again once it stands.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The legs differ in length and the taps' trees in depth, so the sections'
+# registers are evened out at SS by buffers ahead of the early taps. The
+# tiles' registers follow their pins by the insertion delay of the tile
+# view, which the taps' trees have already matched.
+proc clock_arrival {pin scene} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return "" }
+    expr {($early + $late) / 2}
+}
+set section_pins [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    if {[[$inst getMaster] isBlock]} continue
+    dict lappend section_pins [section_of [[$inst getBBox] yMin]] $pin
+}
+proc section_mean {section scene} {
+    set times [lmap pin [dict get $::section_pins $section] { clock_arrival $pin $scene }]
+    set times [lsearch -all -inline -not $times {}]
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+set target 0
+dict for {section pins} $section_pins {
+    set target [expr {max($target, [section_mean $section SS])}]
+}
+dict for {section pins} $section_pins {
+    set count 0
+    while {[section_mean $section SS] < $target - 6 && $count < 12} {
+        set tap [$block findInst clock_tap_$section]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list clock_tap_$section/A] \
+            -buffer_name clock_delay_${section}_[incr count] -net_name clock_delay_${section}_$count
+        estimate_parasitics -placement
+    }
+    puts [format "clock section %-6s %2d delay buffers, mean %.1f ps at SS, %.1f ps at FF" \
+        $section $count [section_mean $section SS] [section_mean $section FF]]
+}
+detailed_placement
+estimate_parasitics -placement
+report_stage cts_balanced
+
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage cts
+
+save_stage 7_cts
