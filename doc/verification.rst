@@ -1,0 +1,472 @@
+Verification
+============
+
+Alpheratz-CFO is verified at the ports of the macro ``alpheratz_cfo``, with
+the behaviour that :doc:`interface` gives them. The tile ``cfo_tile`` has no
+bench of its own. It is verified where it stands, as the eight ``u_tile*``
+instances inside the macro, and the tile's sign-off configuration runs the
+macro's bench. The testbench is written from the specification, apart from
+the RTL, and the reference model in ``model/``, also written from the
+specification, gives the expected estimates.
+
+Every figure below names the run or command that produced it. The sign-off
+figures come from ``signoff run signoff/NAME.toml --only
+lock,design,bench,coverage,mutants`` at both levels, on the RTL as committed
+with this document.
+
+Testbench
+---------
+
+``tb/alpheratz_cfo_tb.sv`` instantiates the macro once, as ``dut``, and runs
+one test per ``+test=NAME`` (``+seed=N`` picks the random sequence). The
+sequencer works at the rising edge of ``clk``. Every input changes at the
+falling edge, ``rst_n`` included, so that both simulators sample the same
+values. A run prints ``BENCH PASS`` only if nothing failed and it checked at
+least one beat or packet word, and a watchdog fails a run that passes its
+cycle budget.
+
+The bench holds its own reference of one copy, written from the
+specification and independent of the model:
+
+* the derotation of every beat, with the quarter-wave table, the lane phase
+  ``phase + m * freq``, the products, rounding half to even and saturation,
+* the NCO phase, which advances on valid beats only, with the word of the
+  frame in which the beat passes the NCO stage,
+* the frame counter, the capture window and the discard rule,
+* the packet node: framing, hop count, the read substitution at the edge
+  that the interface names, the five malformed causes and both counters,
+* the register map with its reset values and writable fields, and the
+  timing of ``FREQ_MANUAL``, ``MODE`` and ``RESTART``,
+* the reset rule of the interface: which beats and words are taken, which
+  are lost, and when ``out_valid`` and ``pkt_out_valid`` must be 0.
+
+Every symbol of every beat is compared exactly, 9 cycles after its input.
+``out_valid`` and every ``pkt_out_*`` signal are compared in every cycle, and
+every read is judged against the register reference. A beat left unchecked
+at the end of a run fails it.
+
+In loop mode the word that the loop picks is not known in advance. The bench
+then reads ``FREQ`` once a frame, derotates that frame's beats with the word
+it read, and checks the loop separately: each update must follow from the
+estimates reported with it and the word before it by the PI step of the
+plan's Loop filter, one update every ``2^M + 2`` frames and none in between.
+
+Estimates are checked exactly wherever the model has an expected-value file
+(below). In the other runs they are compared with the residual offset that
+the test signal carries, within these allowances (frequency-word units):
+
+==================  =========  ==========================================
+Quantity            Allowance  Reason
+==================  =========  ==========================================
+``EST_ACQUIRE``     2,048      a few CORDIC steps of 64 units
+``EST_COARSE``      1,024      two bins of 512 units
+``EST_FINE``        256        128 steps of 2 units of the fine angle
+peak bin            1 bin      interpolation
+stage               exact      follows from the estimates
+settled ``FREQ``    256        half a bin, in each of the last three frames
+==================  =========  ==========================================
+
+The test signal is QPSK of amplitude 90 turned by the offset with the same
+quarter-wave table, from the hash that the model's ``stimulus.py`` uses, so
+that the bench and the model see the same symbols.
+
+Runs
+~~~~
+
+These are the twelve runs of the design description, which sign-off runs in
+Verilator and ``make bench`` runs in the simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Run
+     - Drives
+     - Checks
+   * - ``test=workload``
+     - Full-rate test signal (offset 200,000) for five frames, with a manual
+       word of 180,000 written first.
+     - Every beat and word. Estimates from frame 3 against the residual of
+       20,000. Output continuous, latency 9 on every beat. Prints the
+       figures ``symbols_per_cycle`` and ``latency_cycles``.
+   * - ``test=gaps``, seeds 1 and 2
+     - Random valid patterns at a density from 3% to 100% per frame, with
+       random reads (hop 0 to 2), writes of ``FREQ_MANUAL``, ``GAINS`` and
+       ``ACCUM`` and gaps. Seed 2 adds stray words and packets cut by a gap.
+       Then a window whose 256th beat is at frame cycle 2046 and one at
+       2047.
+     - Every beat and word, ``DISCARDS`` and ``FRAMES``. The first window is
+       complete, the second is discarded.
+   * - ``test=registers``
+     - Reads of all sixteen registers back to back from the first cycle after
+       reset. Four patterns written to each writable register. Writes to
+       read-only and unknown addresses. Hop counts 0, 1, 3 and 15.
+       Back-to-back and spaced packets across frame boundaries.
+     - Reset values, writable fields, ``RESTART`` reading 0, ignored
+       writes with their cause, packets passed on at hop counts other
+       than 0.
+   * - ``test=malformed``
+     - Every malformed form at hop 0 and 1: lone words, a new first word
+       before the last, a gap, one and three words, every unknown opcode, an
+       unknown address, a write to a read-only register, and packets with
+       several faults. Then 65,600 dropped words and 65,600 malformed packets.
+     - That no malformed packet is applied, ``PKT_CAUSE`` (the lowest cause
+       on several faults), and both counts of ``PKT_ERRORS`` stopping at
+       65,535.
+   * - ``test=manual_write``
+     - ``FREQ_MANUAL`` written twice in a window, then a manual word that
+       meets a loop update at frame 15. ``ACCUM``, ``GAINS`` and ``MODE``
+       written during a period.
+     - The last word applied, the period restarted, the update dropped, the
+       integrator cleared, and every update at the frame and with the
+       setting that the interface gives (section Where requests meet).
+   * - ``test=acquire``
+     - Model case ``acquire``.
+     - All eight words of every frame exactly, loop audit, settling.
+   * - ``test=track``
+     - Model case ``track_m2``.
+     - As ``acquire``.
+   * - ``test=period_m7``
+     - Model case ``manual_m7``.
+     - All eight words of every frame exactly, ``FREQ`` held at 0 in manual
+       mode, the estimates of the one period.
+   * - ``test=arithmetic``
+     - Symbols at -128, 127 and on rounding ties, under four frequency
+       words, then a window of zero symbols.
+     - Every beat, and that each of the 64 symbols saw ties rounded up and
+       down, a -128 input and saturation at both ends. The zero window gives
+       bin 0, no power and the coarse alias nearest the acquisition estimate.
+   * - ``test=reset``
+     - ``rst_n`` alone: for 16 and 17 cycles in full traffic, falling in each
+       cycle from four before to six after a packet header, in the FFT, and
+       after every register has left its reset value (below).
+     - Lost beats and words by the reset rule, an access in the first cycle
+       after each reset, the estimator clear after each one, and every
+       register at its reset value in the first cycles after the last one.
+   * - ``test=restart``
+     - ``CONTROL.RESTART`` in the FFT, in the capture window and in the
+       cycle of a frame start, then together with ``rst_n`` (on the first
+       edge in reset, and once more in the first cycle after it).
+     - Estimates clear at once, the first window after each restart, and
+       ``FREQ``, the configuration and the counters untouched.
+
+The last part of the reset run is the check of the whole register map. The
+run switches to loop mode and runs until the three estimates, the peak power
+and the integrator are all nonzero (frame 5 at the seed in use). Sparse beats
+then keep the following windows incomplete, so that no period ends, the
+estimates hold and ``DISCARDS`` counts one. ``GAINS``, ``ACCUM`` and
+``FREQ_MANUAL`` are written, a stray word and a packet with an unknown opcode
+set ``PKT_ERRORS`` and ``PKT_CAUSE``, and the run fails unless every register
+but ``ID`` then reads other than its reset value. After a 16-cycle reset all sixteen are read back to back from
+the first cycle that is taken, and each must read its reset value
+(``FRAMES`` reads 1, since frame 0 starts in the first cycle after reset).
+With the reset assignment removed from any one of twelve registers (``MODE``,
+``FREQ_MANUAL``, ``KP``, ``KI_EN``, ``ACCUM``, ``DISCARDS``, both packet
+counts, ``PKT_CAUSE``, ``EST_COARSE``, ``EST_FINE`` and the stage), the run
+failed every time, as the sign-off mutant on ``EST_ACQUIRE`` does.
+
+All twelve runs pass in the simulator (``make bench``), in Verilator
+(``make bench-verilator``, 11.3 s for all runs) and in sign-off's bench check
+at both levels. Sign-off timed the twelve runs at 9.7 s in all, against its
+limit of 40 s.
+
+Assertions
+~~~~~~~~~~
+
+The RTL has six immediate assertions, three in the estimator and three in the
+spectrum engine. They cover the capture reads, the handover of the period
+sums and of the peak, the engine's start, the peak search and the FFT banks.
+They describe states that a reset leads to, and a random start state is none
+of them until the reset has reached every register.
+The bench therefore turns them off at time 0 and back on once ``rst_n`` has
+been sampled low at four edges in a row (the pin register, two tree levels
+and the register itself), that is from the fifth edge of the first reset. In
+every run they are live for several cycles before the reset ends. We checked
+this with a copy of the estimator that carries an assertion that always
+fails. It fired first at edge 24, the first edge after the 20-cycle start
+reset, in both simulators, and an assertion that fails only in reset fired
+first at edge 5.
+
+Expected-value files
+--------------------
+
+The three files ``tests/cases/*.mem`` are written by ``model/make_cases.py``,
+and ``make model-check`` fails when a committed file differs from its
+generator. For every frame of a run they hold ``FREQ``, ``STATUS``, the three
+estimates, ``PEAK_POWER`` and ``INTEGRATOR`` as read at frame cycle 1536, and
+the bench compares all of them exactly.
+
+=============  ========  ===  =====  ======  ======  =============================================
+File           Offset    M    GAINS  MODE    Frames  What it covers
+=============  ========  ===  =====  ======  ======  =============================================
+``acquire``    493,448   0    0x141  loop    24      ACQUIRE from 1 GHz at 34 GBd, then TRACK with
+                                                     the integrator, one period a window
+``track_m2``   20,000    2    0x141  loop    26      COARSE and TRACK over periods of four windows,
+                                                     with power added across windows
+``manual_m7``  100,000   7    0x141  manual  131     the longest period, 128 windows, in manual
+                                                     mode: estimates only, ``FREQ`` stays 0
+=============  ========  ===  =====  ======  ======  =============================================
+
+The files carry the estimator and the loop only. The data path, the packet
+node and the SRAM schedule are checked by the bench's own reference.
+
+Figures and the workload
+------------------------
+
+==============================  ===============  ==============================================
+Figure                          Value            Produced by
+==============================  ===============  ==============================================
+symbols per cycle               64               ``test=workload``, ``FIGURE symbols_per_cycle``;
+                                                 sign-off ``bench_symbols_per_cycle``
+latency, west to east           9 cycles         ``test=workload``, ``FIGURE latency_cycles``;
+                                                 9 at least and at most over all runs in sign-off
+twelve runs in Verilator        11.3 s           ``make bench-verilator``
+twelve runs in sign-off         9.7 s            sign-off ``rtl_simulation_s``, top level
+==============================  ===============  ==============================================
+
+The latency is measured on every beat of the workload run, and the run fails
+if any beat leaves earlier or later than 9 cycles or if the output stream has
+a gap. The specification allows 10.
+
+The workload run also gives the activity for power, since sign-off takes the
+run named ``workload`` when no other is configured. Every beat is valid for
+five frames and every symbol is a new QPSK point, so the lanes toggle as in
+full traffic. The estimator captures every window, runs the FFT, accumulates
+power, searches the peak and decides every frame. The word is set by a manual
+write and the loop is in manual mode, so ``freq`` does not move during the
+measurement.
+
+Coverage and mutants
+--------------------
+
+=======================  ==========================  ==========================
+Measure                  ``alpheratz_cfo``           ``cfo_tile``
+=======================  ==========================  ==========================
+lines                    99.41% (1,527 of 1,536)     100% (372 of 372)
+branches                 99.43% (874 of 879)         100% (275 of 275)
+mutants, all             29 of 30 caught             30 of 30 caught
+mutants, control         19 of 20 caught             16 of 20 caught
+=======================  ==========================  ==========================
+
+The bars are 90% for lines and branches, 26 of 30 and 14 of 20 for mutants.
+At the top one more mutant of the draw was proved to change no output and
+was replaced, and at the tile one was set aside by sign-off's rule for RAM and
+scan-only effects and redrawn.
+
+The lines and branches that no run reaches are the default arm of the angle
+state machine (no state code leads there), the default arm of the register
+write (a write to an address that is not writable is never applied), the
+two saturations of the FFT butterfly and the saturation of the power sum. The
+power sum stays 8 times below 2^32 at the largest input that the capture
+words can hold (the model's power headroom analysis). The butterfly's
+saturation is not reached either, because the Hann weights of points ``n`` and
+``n + 128`` add up to 1, so the first stage's difference stays within full
+scale in magnitude and every later stage halves it.
+
+Survivors
+~~~~~~~~~
+
+Six mutants survive, two at the top and four in the tile, and none of them
+can be seen at the macro's ports within the specification. For each we ran a
+mutated copy of the RTL through all twelve runs in the simulator and
+compared, cycle by cycle, the signals through which the mutated logic reaches
+the rest of the design. The copy for the SRAM wrapper changes both FFT banks,
+which covers the drawn mutant in ``u_fft0``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no run can see it
+   * - ``cfo_clock_gate.sv:10``, the spectrum engine's clock enable stuck
+       at 1 (top)
+     - A power-saving enable. While it is low the engine is idle: its step
+       machine holds in ``STEP_IDLE``, the SRAM enables are low, the start
+       registers load only on ``start`` and the pipeline registers hold words
+       that the next window overwrites before it uses them. With the enable
+       stuck, the engine clock ran on all 48,698 edges of ``test=acquire``
+       instead of 16,447, and the engine's outputs, every SRAM write and the
+       butterfly's result registers were the same in every cycle of every
+       run.
+   * - ``cfo_sram_128x64.sv:27``, ``~write`` stuck at 1 in
+       ``u_fft0.read_pending`` (top)
+     - The wrapper's read register then also loads after a write. The engine
+       never uses a bank's read data in the cycles that follow one of its
+       writes: in the first three passes a bank is read for four cycles and
+       written for four, in the last pass two and two, and in those cycles
+       the point that arrives is taken from the other bank. The window load
+       only writes and the accumulation only reads. The mutant changed the
+       bank's read data in 7,316 cycles of ``test=acquire`` and the
+       butterfly's result registers in 1,527, always on butterflies that the
+       schedule never writes back, and the engine's outputs and every SRAM
+       write were the same in every run.
+   * - ``cfo_tile.sv:34``, the tile's reset register stuck at 1 (tile)
+     - The tile never enters reset. The top's band registers of ``in_valid``
+       and ``est_en`` are reset three edges after ``rst_n`` is first sampled
+       low, so the tile's valid and window tags are flushed 13 edges after it,
+       while the shortest reset holds the design for 16. What remains is
+       ``est_d``, which takes the partial sums of a window that the reset
+       cut short, and the fourth-power registers. The top reads ``est_d`` only at frame cycle 32 after a
+       complete window, whose end has rewritten it in every tile, and takes
+       ``est_p`` only for window beats.
+   * - ``cfo_tile.sv:61``, the reset of ``window_open_tag`` and of
+       ``window_beat`` stuck off (tile, two mutants)
+     - The same flush during reset. ``window_open_tag`` left set gives a
+       window end during the reset, so ``est_d`` takes the cut window's sums.
+       ``window_beat`` left set clocks the fourth power and the sums for a
+       few cycles into the reset, and the first beat of the next window
+       restarts the sums.
+   * - ``cfo_tile.sv:75``, ``window_open_tag[12]`` stuck at 1 in the window
+       end (tile)
+     - ``est_d`` is then copied from the sums in every cycle outside a
+       window instead of once at its end. The sums change only on window
+       beats, so ``est_d`` is the same as before, except after a reset that
+       cut a window short, which is the case above.
+
+For the four tile mutants, tile 0's ``est_p`` and ``est_d`` did differ, in
+``test=reset`` only (313 to 2,635 cycles, after the two resets that fall in an
+open window). The stuck reset register also changed them in 22 cycles at the
+start of most runs, while the simulator's unknown start state was flushed. What the estimator took from the tiles (the
+capture words, the loaded ``est_d`` of each tile and the window and period
+sums) was the same in every cycle of every run. A bench cannot observe the
+tile's ports, since sign-off's bench may not reach inside ``dut``, and a
+reset shorter than 16 cycles, which might leave a tag set, is outside the
+specification.
+
+Four copies on one chain
+------------------------
+
+``make chain`` runs ``tests/chain_tb.sv``, which places four copies of the
+macro on one packet chain, as the chip stacks them. It reads the reset values
+of every copy, writes ``FREQ_MANUAL``, ``GAINS`` and ``ACCUM`` of each copy in
+turn and reads all three back from every copy (three rounds), sends writes and
+reads with hop counts 4 to 15 that no copy may take, and reads ``GAINS`` and
+``PKT_ERRORS`` of every copy at the end. Every word leaving the north end of
+the last copy is compared in its cycle, with two cycles a copy. The last run
+checked 440 words in 813 cycles and passed. This bench is not among the
+design description's runs, so sign-off's coverage and mutants do not count
+it.
+
+Four-state run
+--------------
+
+``make xprop`` runs ``tests/xprop_tb.sv`` in the simulator with four states.
+The design starts unknown, ``in_data`` and ``pkt_in_data`` are unknown
+whenever they are not valid, and ``rst_n`` is low for the first 16 edges.
+From the sixth edge on, when the reset has reached every register,
+``out_valid`` and ``pkt_out_valid`` must never be unknown, and no valid beat
+or packet word may carry an unknown bit. The run sends three frames of traffic with every register read, then idle cycles and
+a last read of every register. The last run checked 7,853 cycles and passed.
+
+Random start
+------------
+
+``make bench-random-start`` runs ``test=reset``, ``test=restart`` and
+``test=registers`` with the design's registers drawn at random before the
+first edge (the simulator's two-state random start, seeds 1 to 3), so that the
+reset must bring a state of its own. All nine runs pass. Before the
+assertions were held off until the reset had acted, the estimator's assertion
+on capture reads fired at the first edge from start 2, because its guard is
+the estimator's own reset register, which also starts random.
+
+Sign-off's gate-level check (``gatesim``) runs every run from three random
+starts and from all ones on the synthesized and the final netlist. It was not
+part of the runs recorded here.
+
+Reference model
+---------------
+
+``model/README.rst`` describes the model in full. In short, it is a bit-exact
+Python description of the derotator and the estimator, run a frame at a time,
+and ``make model-check`` runs all of the following:
+
+* 23 checks of its parts against independent computations, among them the
+  table against its formula, the lane against a scalar rotation, the fourth
+  power over all 65,536 symbols, the FFT against a scalar radix-2 FFT and
+  numpy's, and the CORDIC against ``atan2``,
+* the table error budget: 1 LSB worst and 0.327 LSB RMS over 400,000 random
+  symbols, against the budget of 1 LSB and 0.35 LSB,
+* settling at ``M = 0`` from 179 offsets: every offset within
+  +-(2^21 - 2^14) settles directly in at most 18 updates, to a residual of
+  -3 to +21 units, and offsets beyond the range lock on the alias 2^22,
+* step responses of all 64 gain settings, in which four settings keep a
+  quantization cycle of +-3 to +-6 units and every other one ends on a fixed
+  word,
+* the power headroom at ``M = 7``, at least 8 times below the saturation.
+
+The model has no cycle-level view of the packet node, the SRAM schedule or
+``out_data``, and models restart, ``MODE`` and ``FREQ_MANUAL`` at frame
+resolution only.
+
+Scan shift
+----------
+
+The layout flow stitches the scan chains after global placement, and the
+sign-off command does not trace them, so a shift simulation of the stitched
+netlist proves them. ``scripts/scan_shift.py`` follows every chain from its
+``scan_in`` bit through the SI pins and register outputs, across buffers and
+inverters, to its ``scan_out`` bit, and reports its length and inversion
+parity. It fails on an open or forked chain, a loop, a wrong end port, a scan
+register on no chain, and a register or clock gate whose SE is not driven
+from ``scan_en``. At the top, chain ``c`` must run through chain ``c mod 2``
+of tile ``c/2``, with the tile's own stitched netlist linked in.
+
+The generated testbench holds ``scan_en`` and ``rst_n`` high, clocks at
+10 ns, and shifts a pseudo-random stream of four times the longest chain into
+every chain at once. Every ``scan_out`` bit is compared with the bit shifted
+in one chain length earlier, inverted for odd parity, except the first
+length - 1 bits, which come from the unknown start state. The netlist runs
+with the kit's cell models and no timing, and register outputs are delayed by
+20 ps so that a zero-delay clock tree cannot race.
+
+``make scan-shift-tile`` runs the tile, ``make scan-shift-top`` the top with
+the tile linked in, and ``make test-scan-shift`` two broken copies of the
+tile netlist, one with an SI moved three registers up its chain and one with
+a clock gate's SE tied low. The negative test passes only if the trace names
+the broken instance and the simulation finds wrong bits. All three pass on
+the stitched netlists of both levels as they stand with this document:
+
+=====  =======  ===========  ======  ================  =====
+Level  Chains   Registers    Parity  Bits compared     Wrong
+=====  =======  ===========  ======  ================  =====
+tile   0        950          even    2,855             0
+tile   1        951          odd     2,854             0
+top    0 to 15  1,310-1,312  both    3,937-3,939 each  0
+=====  =======  ===========  ======  ================  =====
+
+At the top each chain holds 360 or 361 of the top's own registers besides its
+tile chain (5,773 in all), and chain ``c`` runs through chain ``c mod 2`` of
+``u_tile(c/2)`` as required. Both broken tile copies failed as they must:
+the moved SI gave a fork, 477 registers on no chain and 1,401 of 2,855 wrong
+bits on chain 0, and the tied SE was named by the trace and gave 2,854 of
+2,854 wrong bits on chain 1. The shift timing is left to timing analysis in
+mode ``shift``, and capture cycles are not simulated.
+
+What is not verified
+--------------------
+
+* Sign-off's gate-level runs (``gatesim``) were not part of this record.
+* The tile's ports are not observed directly. ``est_p`` and ``est_d`` are
+  checked only through what the estimator makes of them, and the four tile
+  survivors above change ``est_d`` in cycles that the top never reads.
+* Whether the clock gates save power is not checked. Stuck on, the spectrum
+  engine's enable changes no result (survivor above), so only a power figure
+  would show it.
+* Estimates outside the three expected-value files are checked within the
+  allowances above, not exactly.
+* Settling across the whole capture range, every gain setting and every
+  ``M`` is shown by the model, not by the RTL. In the RTL the loop runs at
+  ``M`` = 0, 1 and 2 with the default gains and with ``GAINS = 0x120``, and
+  ``M = 7`` in manual mode.
+* A write of ``RESTART``, ``MODE`` or ``FREQ_MANUAL`` near the decision in
+  frame ``L + 2`` is not checked cycle by cycle, since the specification does
+  not fix the cycle of that decision. The bench keeps ``FREQ_MANUAL`` writes
+  out of the last four and the first three cycles of a frame, and fails its
+  own schedule otherwise.
+* Resets shorter than 16 cycles are not tested, since they are not
+  supported.
+* The random starts cover three runs from three starts each.
+* The chain bench and the four-state run are not counted in coverage or
+  mutants.
+* Scan covers the shift path only: no shift timing and no capture.
