@@ -4,7 +4,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/stage_report.tcl
 set ::clock_tree_built 1
-load_stage 9_route
+load_stage [expr {[info exists ::env(ROUTED)] ? $::env(ROUTED) : "9_route"}]
 
 # write the layout before extraction, which drops the router's patches
 write_db $build/final.odb
