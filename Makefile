@@ -42,7 +42,7 @@ $(TILE)/synth/cfo_tile.v: $(TILE)/synth.stamp
 	    -- $(call sources,cfo_tile) > $(@D)/synth.log 2>&1
 
 # The top is synthesized with the tile as a hardened block, timed by its view.
-$(TOP)/synth.stamp: $(TILE)/cfo_tile_ss.lib FORCE
+$(TOP)/synth.stamp: $(TILE)/cfo_tile_ss.lib $(TILE)/cfo_tile_tt.lib $(TILE)/cfo_tile_ff.lib FORCE
 	@$(PYTHON) flow/design_files.py designs/alpheratz_cfo.json > /dev/null
 	@$(stamp) $@ designs/alpheratz_cfo.json $(call sources,alpheratz_cfo) constraints/alpheratz_cfo.func.sdc \
 	    tools/synth.tcl $(TILE)/cfo_tile_ss.lib =threads$(THREADS)
@@ -138,12 +138,22 @@ $(3)/9_route.stamp: $(3)/8_groute.odb FORCE
 $(3)/9_route.odb: $(3)/9_route.stamp
 	$$($(1)_late) $$(LAYOUT) flow/detail_route.tcl > $(3)/logs/9_route.log 2>&1
 
+# ECO on the routed database, for the last misses of a sign-off run. A
+# level whose settings name $(2)_ECO = 1 takes its final stage from it.
+$(1)-eco: $(3)/9_eco.odb
+.PHONY: $(1)-eco
+$(3)/9_eco.stamp: $(3)/9_route.odb FORCE
+	@$$(stamp) $$@ $$< flow/setup.tcl flow/stage_report.tcl flow/eco.tcl '=$$($(1)_late)'
+$(3)/9_eco.odb: $(3)/9_eco.stamp
+	$$($(1)_late) $$(LAYOUT) flow/eco.tcl > $(3)/logs/9_eco.log 2>&1
+
 # At the top the routed tile's GDS goes into the empty tile cell.
-$(3)/final.stamp: $(3)/9_route.odb FORCE
+$(1)_routed = $(if $(filter 1,$($(2)_ECO)),9_eco,9_route)
+$(3)/final.stamp: $(3)/$$($(1)_routed).odb FORCE
 	@$$(stamp) $$@ $$< flow/setup.tcl flow/stage_report.tcl flow/final.tcl '=$$($(1)_late)' \
 	    $(if $(filter top,$(1)),flow/merge_gds.py $(TILE)/final.gds)
 $(3)/final.gds: $(3)/final.stamp
-	$$($(1)_late) $$(LAYOUT) flow/final.tcl > $(3)/logs/final.log 2>&1
+	$$($(1)_late) ROUTED=$$($(1)_routed) $$(LAYOUT) flow/final.tcl > $(3)/logs/final.log 2>&1
 	$(if $(filter top,$(1)),$$(PYTHON) flow/merge_gds.py $(3)/own.gds $(TILE)/final.gds $$@ >> $(3)/logs/final.log 2>&1)
 
 $(1)-image: runs/$(2)_placed.png
@@ -151,6 +161,12 @@ runs/$(2)_placed.png: $(3)/6_place.odb flow/image.tcl
 	@mkdir -p runs
 	DEF=$(3)/6_place.def IMAGE=$$@ RESOLUTION=$(5) $(if $(filter top,$(1)),TILE_LEF=$(TILE)/cfo_tile.lef) $$(PICTURE) flow/image.tcl > $(3)/logs/image.log 2>&1
 	@test -s $$@ || { echo "no picture written, see $(3)/logs/image.log"; exit 1; }
+
+$(1)-image-routed: runs/$(2)_routed.png
+runs/$(2)_routed.png: $(3)/final.gds flow/image_routed.tcl
+	@mkdir -p runs
+	DEF=$(3)/final.def IMAGE=$$@ RESOLUTION=$(5) $(if $(filter top,$(1)),TILE_LEF=$(TILE)/cfo_tile.lef) $$(PICTURE) flow/image_routed.tcl > $(3)/logs/image_routed.log 2>&1
+	@test -s $$@ || { echo "no picture written, see $(3)/logs/image_routed.log"; exit 1; }
 
 $(1)-early: $(3)/6_place.odb
 	$$(SIGNOFF) run signoff/$(2).toml --early $(3)/6_place.def --out $(3)/early
@@ -176,6 +192,47 @@ $(TILE)/cfo_tile_ss.lib $(TILE)/cfo_tile.lef &: $(TILE)/views.stamp
 $(TILE)/cfo_tile_tt.lib $(TILE)/cfo_tile_ff.lib: $(TILE)/cfo_tile_%.lib: $(TILE)/cfo_tile_ss.lib
 	$(tile_settings) VIEW_SDC=$(TILE)/view.sdc CORNER=$(shell echo $* | tr a-z A-Z) $(LAYOUT) flow/views.tcl \
 	    > $(TILE)/logs/views_$*.log 2>&1
+
+# Hand-off views of the macro: the merged GDS, an abstract and a model at
+# each corner written from the routed top (each corner in a session of its
+# own), the routed netlist, its parasitics, the constraints of both modes as
+# the routed macro reads them, and the pin order of every edge
+HANDOFF := build/handoff
+.PHONY: handoff top-views
+top-views: $(TOP)/alpheratz_cfo_ss.lib $(TOP)/alpheratz_cfo_tt.lib $(TOP)/alpheratz_cfo_ff.lib
+$(TOP)/views.stamp: $(TOP)/final.gds FORCE
+	@$(stamp) $@ $(TOP)/final.odb constraints/alpheratz_cfo.func.sdc flow/setup.tcl flow/views.tcl
+$(TOP)/alpheratz_cfo_ss.lib $(TOP)/alpheratz_cfo.lef &: $(TOP)/views.stamp
+	grep -v set_driving_cell constraints/alpheratz_cfo.func.sdc > $(TOP)/view.sdc
+	$(top_settings) VIEW_SDC=$(TOP)/view.sdc CORNER=SS $(LAYOUT) flow/views.tcl > $(TOP)/logs/views_ss.log 2>&1
+$(TOP)/alpheratz_cfo_tt.lib $(TOP)/alpheratz_cfo_ff.lib: $(TOP)/alpheratz_cfo_%.lib: $(TOP)/alpheratz_cfo_ss.lib
+	$(top_settings) VIEW_SDC=$(TOP)/view.sdc CORNER=$(shell echo $* | tr a-z A-Z) $(LAYOUT) flow/views.tcl \
+	    > $(TOP)/logs/views_$*.log 2>&1
+
+handoff: top-views
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(TOP)/final.gds $(HANDOFF)/alpheratz_cfo.gds
+	cp $(TOP)/alpheratz_cfo.lef $(TOP)/alpheratz_cfo_ss.lib $(TOP)/alpheratz_cfo_tt.lib $(TOP)/alpheratz_cfo_ff.lib $(HANDOFF)/
+	cp $(TOP)/final.v $(HANDOFF)/alpheratz_cfo.v
+	cp $(TOP)/final.spef $(HANDOFF)/alpheratz_cfo.spef
+	for mode in func shift; do \
+	    $(top_settings) SDC=constraints/alpheratz_cfo.$$mode.sdc OUT_SDC=$(HANDOFF)/alpheratz_cfo.$$mode.sdc \
+	        $(LAYOUT) flow/handoff_sdc.tcl > $(TOP)/logs/handoff_$$mode.log 2>&1 || exit 1; \
+	done
+	$(PYTHON) scripts/pin_order.py $(TOP)/final.def $(HANDOFF)
+
+# Every level from its sources to GDS and through sign-off, the tile first,
+# since the top's check of levels reads the tile's run. A failing level does
+# not stop the next one; the target fails at the end if any did.
+.PHONY: signoff
+signoff:
+	$(MAKE) tile-final tile-views tile-image-routed
+	$(SIGNOFF) run signoff/cfo_tile.toml --out $(TILE)/signoff > $(TILE)/signoff.txt 2>&1; \
+	    echo $$? > $(TILE)/signoff.status; tail -n 3 $(TILE)/signoff.txt
+	$(MAKE) top-final top-image-routed handoff
+	$(SIGNOFF) run signoff/alpheratz_cfo.toml --out $(TOP)/signoff > $(TOP)/signoff.txt 2>&1; \
+	    echo $$? > $(TOP)/signoff.status; tail -n 3 $(TOP)/signoff.txt
+	test "$$(cat $(TILE)/signoff.status)" = 0 && test "$$(cat $(TOP)/signoff.status)" = 0
 
 # Floorplan and scan targets of the placed design
 check-floorplan: $(TILE)/6_place.odb $(TOP)/6_place.odb
