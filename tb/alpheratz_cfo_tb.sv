@@ -119,6 +119,7 @@ module alpheratz_cfo_tb;
   int seed = 1;
   bit trace_reads = 1'b0;
   int errors = 0;
+  longint cycle = 0;
   longint watchdog_cycles = 200000;
 
   function automatic void fail(string message);
@@ -253,7 +254,6 @@ module alpheratz_cfo_tb;
 
   // cycle n lies between edges n and n+1; a posedge process sees the number
   // of the cycle that the edge ends
-  longint cycle = 0;
   always @(posedge clk) cycle <= cycle + 1;
 
   bit rst_level [64];
