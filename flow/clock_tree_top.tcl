@@ -60,6 +60,8 @@ dict set tap_place south [list $column_x [um 8]]
 dict set tap_place band [list [um 35] [expr {($band_low + $band_high) / 2}]]
 dict set tap_place north [list [um 35] [expr {$die_top - [um 5]}]]
 
+# Buffers and nets get names of their own, since a Verilog module holds
+# both in one name space.
 proc add_buffer {name master x y} {
     set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
     $inst setLocation $x $y
@@ -76,11 +78,11 @@ proc add_net {name} {
 set clock_net [[$block findBTerm clk] getNet]
 set centre_y [expr {([lindex $tile_high 0] + [lindex $tile_high 7]) / 2 + [um 2]}]
 set sinks [$clock_net getITerms]
-set root [add_buffer clock_root BUFx24_ASAP7_75t_L $column_x [um 1]]
+set root [add_buffer clock_root_buffer BUFx24_ASAP7_75t_L $column_x [um 1]]
 set trunk [add_net clock_trunk]
 [$root findITerm A] connect $clock_net
 [$root findITerm Y] connect $trunk
-set centre [add_buffer clock_centre BUFx24_ASAP7_75t_L $column_x $centre_y]
+set centre [add_buffer clock_centre_buffer BUFx24_ASAP7_75t_L $column_x $centre_y]
 set spread [add_net clock_spread]
 [$centre findITerm A] connect $trunk
 [$centre findITerm Y] connect $spread
@@ -90,11 +92,11 @@ set tap_nets {}
 set legs {}
 foreach section [dict keys $tap_place] {
     lassign [dict get $tap_place $section] x y
-    set leg [add_buffer clock_leg_$section BUFx16f_ASAP7_75t_L $column_x $centre_y]
+    set leg [add_buffer clock_leg_buffer_$section BUFx16f_ASAP7_75t_L $column_x $centre_y]
     set leg_net [add_net clock_leg_$section]
     [$leg findITerm A] connect $spread
     [$leg findITerm Y] connect $leg_net
-    set tap [add_buffer clock_tap_$section BUFx12f_ASAP7_75t_L $x $y]
+    set tap [add_buffer clock_tap_buffer_$section BUFx12f_ASAP7_75t_L $x $y]
     set tap_net [add_net clock_tap_$section]
     [$tap findITerm A] connect $leg_net
     [$tap findITerm Y] connect $tap_net
@@ -133,7 +135,6 @@ set_cts_config -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 clock_tree_synthesis -clk_nets [lmap net $gated { $net getName }] -max_skew 20 -max_slew 45 -apply_ndr none
 clock_tree_synthesis -clk_nets [lmap net [dict values $tap_nets] { $net getName }] \
     -max_skew 20 -max_slew 45 -apply_ndr none
-set_dont_touch [list clock_trunk clock_spread {*}[lmap net $legs { $net getName }]]
 
 # SRAM clock pins on the nearest leaf of their own clock
 proc nearest_leaf {net pin} {
@@ -203,9 +204,8 @@ dict for {section pins} $section_pins {
 dict for {section pins} $section_pins {
     set count 0
     while {[section_mean $section SS] < $target - 6 && $count < 12} {
-        set tap [$block findInst clock_tap_$section]
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list clock_tap_$section/A] \
-            -buffer_name clock_delay_${section}_[incr count] -net_name clock_delay_${section}_$count
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list clock_tap_buffer_$section/A] \
+            -buffer_name clock_delay_buffer_${section}_[incr count] -net_name clock_delay_${section}_$count
         estimate_parasitics -placement
     }
     puts [format "clock section %-6s %2d delay buffers, mean %.1f ps at SS, %.1f ps at FF" \
@@ -215,6 +215,9 @@ detailed_placement
 estimate_parasitics -placement
 report_stage cts_balanced
 
+# The trunk and legs stay as built through the repairs.
+set_dont_touch [list clock_trunk clock_spread {*}[lmap net $legs { $net getName }]]
+
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 15
@@ -223,5 +226,8 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_stage cts
+
+# The router must be free to move the trunk's wires.
+unset_dont_touch [list clock_trunk clock_spread {*}[lmap net $legs { $net getName }]]
 
 save_stage 7_cts

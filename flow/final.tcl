@@ -6,6 +6,15 @@ source $::env(FLOW_DIR)/stage_report.tcl
 set ::clock_tree_built 1
 load_stage [expr {[info exists ::env(ROUTED)] ? $::env(ROUTED) : "9_route"}]
 
+# A Verilog module holds nets and instances in one name space.
+set block [ord::get_db_block]
+set clashes [lsearch -all -inline -not [lmap inst [$block getInsts] {
+    expr {[$block findNet [$inst getName]] eq "NULL" ? "" : [$inst getName]}
+}] {}]
+if {[llength $clashes]} {
+    error "[llength $clashes] instances share a net's name, such as [lrange $clashes 0 4]"
+}
+
 # write the layout before extraction, which drops the router's patches
 write_db $build/final.odb
 write_def $build/final.def
