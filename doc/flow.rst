@@ -2,11 +2,12 @@ Layout flow
 ===========
 
 Alpheratz-CFO is laid out in two levels. The tile ``cfo_tile`` is
-synthesized, floorplanned and placed on its own, and the top
-``alpheratz_cfo`` is then built around eight copies of it, using the tile's
-abstract and its Liberty model at SS. Both levels run the same stages from
-``make``, each stage reading the database of the one before and saving its
-own under ``build/cfo_tile/`` or ``build/alpheratz_cfo/``.
+synthesized, placed, routed and signed off on its own, and the top
+``alpheratz_cfo`` is then built around eight copies of it, using the routed
+tile's abstract and its Liberty models at SS, TT and FF. Both levels run the
+same stages from ``make``, each stage reading the database of the one
+before and saving its own under ``build/cfo_tile/`` or
+``build/alpheratz_cfo/``.
 
 Which tool runs each step is given in ``tools/README.rst``.
 
@@ -25,6 +26,11 @@ gplace     ``global_place.tcl``   timing-driven global placement, slew repair   
 stitch     ``scan_stitch.tcl``    chains by location, ``scan_en`` buffer tree        ``5_stitch.odb``
 dplace     ``detail_place.tcl``   legalization, setup repair, detailed placement     ``6_place.odb``
 report     ``report.tcl``         timing at SS in ``func``, size and utilization     ``reports/``
+cts        ``clock_tree_*.tcl``   clock tree, setup and hold repair at SS and FF     ``7_cts.odb``
+groute     ``global_route.tcl``   global route, repair on its parasitics             ``8_groute.odb``
+route      ``detail_route.tcl``   detailed route, fill of every row                  ``9_route.odb``
+eco        ``eco.tcl``            repair on the routed database, touched nets        ``9_eco.odb``
+final      ``final.tcl``          extraction, reports, DEF, netlist, SPEF, GDS       ``final.gds``
 =========  =====================  ================================================  ==================
 
 The targets are ``make tile-STAGE`` and ``make top-STAGE``, and ``make
@@ -33,7 +39,35 @@ A stage is redone when the content of its inputs changes, not their dates:
 each stage has a stamp file that holds the hash of its scripts, settings and
 input database, and ``flow/stamp.py`` rewrites the stamp only when that hash
 changes. A DEF is written beside the floorplan, grid and placed databases,
-for the pin plan, the pictures and the early sign-off run.
+for the pin plan, the pictures and the early sign-off run, and the final
+stage writes ``final.def``, ``final.odb``, ``final.v``, ``final.spef`` and
+``final.gds``, which the sign-off configurations name.
+
+From the clock tree on, every stage times both corners at once (SS and FF,
+``CORNERS`` in the Makefile) and reads ``build/NAME/flow.sdc``. That file is
+the ``func`` constraints with the case analysis on ``scan_en`` taken out and
+``flow/scan_free.sdc`` added, which makes paths from the ``scan_en`` pin
+itself false. The shift paths (``QN`` to ``SI``) are then timed at the
+functional clock and get their hold repair, while the pin's own paths,
+which sign-off never times since it holds the pin constant in both modes,
+do not drive setup repair. After the tree the constraints are read again
+with ``clock_tree_built`` set, so that the port budgets count from the mean
+arrival of the built tree. Hold is repaired with a margin of 15 ps. The
+final stage fails if an instance shares a net's name, which a Verilog
+netlist cannot hold.
+
+Every row is filled with ``FILLER`` and ``FILLERxp5`` cells after detailed
+routing (no decap cells, which can break the spacing to wires), and the GDS
+is streamed with the platform's layer map, the cells kept as instances of
+the kit's layouts. At the top the tiles are left empty there, and
+``flow/merge_gds.py`` puts the routed tile's GDS into the tile cell.
+
+The ECO stage is for the last misses of a sign-off run. It reads the routed
+database, repairs setup and hold on extracted parasitics inside an
+incremental global route, destroys the wires of every net whose pins
+changed or moved, routes again and fills. A level takes its final stage
+from it when its settings file sets ``NAME_ECO = 1``. Neither level uses it
+at present.
 
 The scan swap runs after the floorplan because the core is sized with the
 ``SDFH`` areas already counted (``SDFHx1`` is 1.35 um wide against 1.08 um
@@ -64,7 +98,10 @@ to its west and the estimator outputs to its east.
 
 The grid has M1 and M2 rails under the rows and M5 straps of 0.12 um at
 4.32 um pitch, which are also the supply pins. The top's M6 straps cross
-them at 8.64 um. Signals are routed on M2 to M5.
+them at 4.32 um, and the tile's drop is taken with its supply fed at those
+crossings alone (``flow/tile_feeds.py`` finds them from the top's grid with
+tile 0 as placed, 208 feeds on VDD and 234 on VSS). Signals are routed on
+M2 to M5, with M1 for pin access only.
 
 The tile has two scan chains. The registers are split into a west and an
 east half of equal count, and each half is linked in strips of 5.4 um from
@@ -77,7 +114,18 @@ wires from the tile pins are long.
 ``scan_en`` gets a tree of its own after stitching: the sinks are taken in
 the same strip order, a ``BUFx4`` drives each group of 24 at its centre, and
 the step repeats on the buffers until the port drives 24 pins or fewer. The
-placer's repair is kept off the net until then.
+placer's repair is kept off the net until then. Inputs that meet logic
+rather than a register (``in_valid`` and ``est_en``, which meet the enable
+gates) get a ``BUFx2`` of their own.
+
+The clock tree is a balanced tree of ``BUFx4`` to ``BUFx12f`` cells from the
+pin, built with the clock wires priced as M5 (about 19 ohm/um, against the
+platform's 51) and with 20 ps of skew allowed. The six clock gates are sinks
+of the tree, and their branches are balanced with the free ones. Routed,
+the tile's registers sit 119.5 to 127.4 ps from its pin at SS
+(``runs/cfo_tile_route.rst``). The tile's views are written from the routed
+and extracted database, one corner a session, from constraints without the
+``set_driving_cell`` lines.
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
@@ -130,7 +178,11 @@ gives the column of about 160 x 520 um::
 
 The floorplan script takes the tile's size from its abstract, so the column
 follows the tile: with the tile of the first synthesis it is 138.35 x
-475.47 um.
+477.09 um. The blocks stand on a grid of 0.432 um in x and 2.16 um in y,
+which is common to the sites and rows and to the M4 and M5 tracks
+(0.048 um), so that their pins lie on the top's tracks. Each tile is placed
+from the one below it and rounded to that grid, which leaves every channel
+between 10.06 and 10.26 um.
 
 The SRAMs stand at the east side of the band, where the spectrum logic sits,
 found by their masters. Every fakeram has its pins on its west edge, so
@@ -138,6 +190,8 @@ they form mirrored pairs around shared 8 um pin channels: ``u_cap0`` MY
 beside ``u_cap1`` R0 (16.72 + 8 + 16.72 um), and ``u_fft0`` and ``u_fft1``
 stacked MY beside ``u_pow`` R0 (16.72 + 8 + 8.36 um). The pairs are 10 um
 apart and 6 um from the east edge, and are centred in the band's height.
+The two FFT banks stand one grid step (2.16 um) apart, since abutted, a pin
+at the seam lay too near the other bank's obstruction for the router.
 Rows are cut one row around every block.
 
 Pins follow the tiles. Symbol ``k`` of ``in_data`` enters on the west edge
@@ -153,12 +207,19 @@ rule fills, so ``flow/taps.tcl`` walks every row segment and places a tap at
 both ends and at most 20 um apart (the kit allows 30 um).
 
 The grid has M1 and M2 rails, M5 straps at 4.32 um in the logic and over the
-SRAMs (whose M4 supply pins they meet), M6 straps at 8.64 um across the
+SRAMs (whose M4 supply pins they meet), M6 straps at 4.32 um across the
 whole column, tiles included, where they meet the tiles' M5 pins, then M7 at
-21.6 um and M8 and M9 at 43.2 um, with the supply pins on M9. The vias
-between M6 and M7 and between M8 and M9 use wider cut pitches (0.078 and
-0.114 um), because pdngen's default arrays break the kit's spacing there.
-Signals are routed on M2 to M7.
+21.6 um and M8 and M9 at 43.2 um, with the supply pins on M9. Because the
+tiles stand on the 2.16 um grid, their north edges fall at 0.54 or 2.7 um
+in every 4.32 um, and the M6 pairs sit midway between these (offset
+0.888 um): a VSS strap lying over the edge of tiles 0 and 6 shut in their
+control pins. The M8 and M9 straps are 1.6 um wide with 1 um between VDD
+and VSS, which the kit asks of such widths. The vias between M6 and M7 and
+between M8 and M9 use wider cut pitches (0.078 and 0.114 um), because
+pdngen's default arrays break the kit's spacing there. Signals are routed
+on M2 to M7. The top's drop is taken with its supply fed under bumps of
+about 16 um on every M9 strap, each rail's bumps 48 um apart along the
+strap and staggered against the other's (``flow/top_feeds.py``).
 
 There are sixteen chains. The top's registers are split by height into
 eight groups of equal count, one for each tile in the order of the tiles,
@@ -167,15 +228,62 @@ and each group into a west and an east half. Chain ``c`` runs from
 that tile's chain ``c mod 2``, whose ``scan_out`` drives the macro's
 ``scan_out[c]``.
 
-Clock budget
-------------
+Clock budget and the top's tree
+-------------------------------
 
-The clock tree is not built by this flow yet, and the placement timing uses
-ideal clocks. The budget that it will follow is 595 ps from ``clk`` to any
-register at SS: 280 ps for the tile's own tree, 270 ps for the top's path
-to the tile clock pin and 45 ps for derates. The tile's Liberty models, at SS,
-TT and FF, are written from the placed tile, each in a session of its own,
-so they carry no insertion delay until the tile has a tree.
+The budget is 595 ps from ``clk`` to any register at SS: 280 ps for the
+tile's own tree, 270 ps for the top's path to the tile clock pin and 45 ps
+for derates. The tile's models carry its insertion delay, so the top's tree
+can wait for it.
+
+The top's tree is built by ``flow/clock_tree_top.tcl`` in three parts. A
+``BUFx24`` at the south pin drives an M7 trunk north to a second ``BUFx24``
+in the middle of the column, halfway between the taps of tiles 0 and 7,
+which lies in the band. That buffer drives one
+``BUFx16f`` leg for each of eleven sections, and each leg runs on M7 to the
+section's tap, a ``BUFx12f``. The sections are the eight tiles, each with
+its strip registers and the channel below it, the south margin, the band
+and the north margin. The tile taps stand 2 um above the tile's clock pin
+in the channel. The trunk and legs have a non-default rule on M7 of
+0.16 um width (the next width of the layer's table) and 0.072 um spacing.
+
+Below the taps the tree builder makes the subtrees, first those behind the
+twelve clock gates and then those of the taps, so that a tap's tree counts
+the delay behind each gate. Within a tile's section the tile pin is a sink
+with the insertion delay of the tile's model, and the strip registers are
+delayed to meet the tile's own registers. The legs differ in length and the
+subtrees in depth, so the script then measures the mean arrival of each
+section's registers at SS and puts ``BUFx4`` cells ahead of every tap whose
+section is more than 6 ps early, until all are within that of the latest.
+The SRAMs' clock pins are taken off before the tree and put on the nearest
+leaf net of their own clock afterwards: ``u_cap0`` and ``u_cap1`` on the
+band's tree, the FFT and power SRAMs on the tree behind the spectrum's
+clock gate. The trunk and legs are held as built through the repairs and
+freed for the router.
+
+``flow/clock_report.tcl`` gives the arrivals of the routed design at SS, TT
+and FF; ``runs/alpheratz_cfo_route.rst`` has the figures.
+
+Hand-off and sign-off
+---------------------
+
+``make handoff`` fills ``build/handoff/`` from the routed top: the merged
+GDS, the LEF abstract, Liberty models at SS, TT and FF (each written in a
+session of its own from constraints without the port drivers), the routed
+netlist, its SPEF, the constraints of both modes as the routed macro reads
+them (``write_sdc``, port budgets fixed against its tree) and the pin order
+of every edge. ``scripts/pin_order.py`` writes the pin order from the final
+DEF as one CSV for each edge (``port, bit, edge, layer, x_um, y_um``),
+sorted along it: the west file is for the equalizer, the east one for
+carrier-phase recovery, the south and north ones for the stacked copies.
+
+``make signoff`` builds the tile to GDS with its views and runs its
+sign-off, then builds the top, its views and the hand-off files and runs
+the top's. The top's check of levels reads the tile's run from
+``build/cfo_tile/signoff/report.json``. The target fails at the end if
+either run did not pass, and it is not part of CI. ``make tile-image-routed``
+and ``make top-image-routed`` draw the routed DEFs into ``runs/`` with the
+supply nets and fill hidden.
 
 Checks
 ------
