@@ -33,12 +33,13 @@ specification and independent of the model:
 * the NCO phase, which advances on valid beats only, with the word of the
   frame in which the beat passes the NCO stage,
 * the frame counter, the capture window and the discard rule,
-* the packet node: framing, hop count, the read substitution at the edge
-  that the interface names, the five malformed causes and both counters,
+* the packet node with its framing, hop count, read substitution at the
+  edge that the interface names, the five malformed causes and both counters,
 * the register map with its reset values and writable fields, and the
   timing of ``FREQ_MANUAL``, ``MODE`` and ``RESTART``,
-* the reset rule of the interface: which beats and words are taken, which
-  are lost, and when ``out_valid`` and ``pkt_out_valid`` must be 0.
+* the reset rule of the interface, which says which beats and words are
+  taken, which are lost, and when ``out_valid`` and ``pkt_out_valid`` must
+  be 0.
 
 Every symbol of every beat is compared exactly, 9 cycles after its input.
 ``out_valid`` and every ``pkt_out_*`` signal are compared in every cycle, and
@@ -47,7 +48,7 @@ at the end of a run fails it.
 
 In loop mode the word that the loop picks is not known in advance. The bench
 then reads ``FREQ`` once a frame, derotates that frame's beats with the word
-it read, and checks the loop separately: each update must follow from the
+it read, and checks the loop separately. Each update must follow from the
 estimates reported with it and the word before it by the PI step of the
 plan's Loop filter, one update every ``2^M + 2`` frames and none in between.
 
@@ -137,7 +138,7 @@ Verilator and ``make bench`` runs in the simulator.
        down, a -128 input and saturation at both ends. The zero window gives
        bin 0, no power and the coarse alias nearest the acquisition estimate.
    * - ``test=reset``
-     - ``rst_n`` alone: for 16 and 17 cycles in full traffic, falling in each
+     - ``rst_n`` alone, for 16 and 17 cycles in full traffic, falling in each
        cycle from four before to six after a packet header, in the FFT, and
        after every register has left its reset value (below).
      - Lost beats and words by the reset rule, an access in the first cycle
@@ -166,9 +167,10 @@ counts, ``PKT_CAUSE``, ``EST_COARSE``, ``EST_FINE`` and the stage), the run
 failed every time, as the sign-off mutant on ``EST_ACQUIRE`` does.
 
 All twelve runs pass in the simulator (``make bench``), in Verilator
-(``make bench-verilator``, 11.3 s for all runs) and in sign-off's bench check
-at both levels. Sign-off timed the twelve runs at 9.7 s in all, against its
-limit of 40 s.
+(``make bench-verilator``, 7.5 to 11.3 s for all twelve in three builds on a
+shared machine) and in sign-off's bench check at both levels. Sign-off
+timed the twelve runs at 7.9 and 9.7 s in all in two runs at the top, against
+its limit of 40 s.
 
 Assertions
 ~~~~~~~~~~
@@ -204,7 +206,7 @@ File           Offset    M    GAINS  MODE    Frames  What it covers
 ``track_m2``   20,000    2    0x141  loop    26      COARSE and TRACK over periods of four windows,
                                                      with power added across windows
 ``manual_m7``  100,000   7    0x141  manual  131     the longest period, 128 windows, in manual
-                                                     mode: estimates only, ``FREQ`` stays 0
+                                                     mode, where ``FREQ`` stays 0
 =============  ========  ===  =====  ======  ======  =============================================
 
 The files carry the estimator and the loop only. The data path, the packet
@@ -216,12 +218,12 @@ Figures and the workload
 ==============================  ===============  ==============================================
 Figure                          Value            Produced by
 ==============================  ===============  ==============================================
-symbols per cycle               64               ``test=workload``, ``FIGURE symbols_per_cycle``;
+symbols per cycle               64               ``test=workload``, ``FIGURE symbols_per_cycle``,
                                                  sign-off ``bench_symbols_per_cycle``
-latency, west to east           9 cycles         ``test=workload``, ``FIGURE latency_cycles``;
-                                                 9 at least and at most over all runs in sign-off
-twelve runs in Verilator        11.3 s           ``make bench-verilator``
-twelve runs in sign-off         9.7 s            sign-off ``rtl_simulation_s``, top level
+latency, west to east           9 cycles         ``test=workload``, ``FIGURE latency_cycles``,
+                                                 sign-off ``bench_latency_cycles``
+twelve runs in Verilator        7.5 to 11.3 s    ``make bench-verilator``, three builds
+twelve runs in sign-off         7.9 and 9.7 s    sign-off ``rtl_simulation_s``, two top runs
 ==============================  ===============  ==============================================
 
 The latency is measured on every beat of the workload run, and the run fails
@@ -281,26 +283,26 @@ which covers the drawn mutant in ``u_fft0``.
      - Why no run can see it
    * - ``cfo_clock_gate.sv:10``, the spectrum engine's clock enable stuck
        at 1 (top)
-     - A power-saving enable. While it is low the engine is idle: its step
+     - A power-saving enable. While it is low the engine is idle. Its step
        machine holds in ``STEP_IDLE``, the SRAM enables are low, the start
        registers load only on ``start`` and the pipeline registers hold words
        that the next window overwrites before it uses them. With the enable
        stuck, the engine clock ran on all 48,698 edges of ``test=acquire``
-       instead of 16,447, and the engine's outputs, every SRAM write and the
-       butterfly's result registers were the same in every cycle of every
-       run.
+       instead of 16,447. The engine's outputs and every SRAM write were
+       the same in every cycle of every run, and so were the butterfly's
+       result registers in every cycle of ``test=acquire``.
    * - ``cfo_sram_128x64.sv:27``, ``~write`` stuck at 1 in
        ``u_fft0.read_pending`` (top)
      - The wrapper's read register then also loads after a write. The engine
        never uses a bank's read data in the cycles that follow one of its
-       writes: in the first three passes a bank is read for four cycles and
+       writes. In the first three passes a bank is read for four cycles and
        written for four, in the last pass two and two, and in those cycles
        the point that arrives is taken from the other bank. The window load
        only writes and the accumulation only reads. The mutant changed the
        bank's read data in 7,316 cycles of ``test=acquire`` and the
-       butterfly's result registers in 1,527, always on butterflies that the
-       schedule never writes back, and the engine's outputs and every SRAM
-       write were the same in every run.
+       butterfly's result registers in 1,527, none of which reached a write.
+       The engine's outputs and every SRAM write were the same in every
+       cycle of every run.
    * - ``cfo_tile.sv:34``, the tile's reset register stuck at 1 (tile)
      - The tile never enters reset. The top's band registers of ``in_valid``
        and ``est_en`` are reset three edges after ``rst_n`` is first sampled
@@ -387,7 +389,7 @@ and ``make model-check`` runs all of the following:
   numpy's, and the CORDIC against ``atan2``,
 * the table error budget: 1 LSB worst and 0.327 LSB RMS over 400,000 random
   symbols, against the budget of 1 LSB and 0.35 LSB,
-* settling at ``M = 0`` from 179 offsets: every offset within
+* settling at ``M = 0`` from 179 offsets, in which every offset within
   +-(2^21 - 2^14) settles directly in at most 18 updates, to a residual of
   -3 to +21 units, and offsets beyond the range lock on the alias 2^22,
 * step responses of all 64 gain settings, in which four settings keep a
@@ -469,4 +471,4 @@ What is not verified
 * The random starts cover three runs from three starts each.
 * The chain bench and the four-state run are not counted in coverage or
   mutants.
-* Scan covers the shift path only: no shift timing and no capture.
+* Scan covers the shift path only, without shift timing or capture cycles.
