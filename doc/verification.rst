@@ -5,8 +5,8 @@ Alpheratz-CFO is verified at the ports of the macro ``alpheratz_cfo``, with
 the behaviour that :doc:`interface` gives them. The tile ``cfo_tile`` has no
 bench of its own. It is verified where it stands, as the eight ``u_tile*``
 instances inside the macro, and the tile's sign-off configuration runs the
-macro's bench. The testbench is written from the specification, apart from
-the RTL, and the reference model in ``model/``, also written from the
+macro's bench. The testbench is written from the specification,
+independently of the RTL, and the reference model in ``model/``, also written from the
 specification, gives the expected estimates.
 
 Every figure below names the run or command that produced it. The sign-off
@@ -158,9 +158,10 @@ then keep the following windows incomplete, so that no period ends, the
 estimates hold and ``DISCARDS`` counts one. ``GAINS``, ``ACCUM`` and
 ``FREQ_MANUAL`` are written, a stray word and a packet with an unknown opcode
 set ``PKT_ERRORS`` and ``PKT_CAUSE``, and the run fails unless every register
-but ``ID`` then reads other than its reset value. After a 16-cycle reset all sixteen are read back to back from
-the first cycle that is taken, and each must read its reset value
-(``FRAMES`` reads 1, since frame 0 starts in the first cycle after reset).
+but ``ID`` then reads other than its reset value. After a 16-cycle reset all
+sixteen are read back to back from the first cycle that is taken, and each
+must read its reset value (``FRAMES`` reads 1, since frame 0 starts in the
+first cycle after reset).
 With the reset assignment removed from any one of twelve registers (``MODE``,
 ``FREQ_MANUAL``, ``KP``, ``KI_EN``, ``ACCUM``, ``DISCARDS``, both packet
 counts, ``PKT_CAUSE``, ``EST_COARSE``, ``EST_FINE`` and the stage), the run
@@ -179,8 +180,8 @@ The RTL has six immediate assertions, three in the estimator and three in the
 spectrum engine. They cover the capture reads, the handover of the period
 sums and of the peak, the engine's start, the peak search and the FFT banks.
 They describe states that a reset leads to, and a random start state is none
-of them until the reset has reached every register.
-The bench therefore turns them off at time 0 and back on once ``rst_n`` has
+of them until the reset has reached every register. The bench therefore
+turns them off at time 0 and back on once ``rst_n`` has
 been sampled low at four edges in a row (the pin register, two tree levels
 and the register itself), that is from the fifth edge of the first reset. In
 every run they are live for several cycles before the reset ends. We checked
