@@ -18,7 +18,7 @@ ALIAS = round(2 ** 20 / LANES)
 STAGE_NONE, STAGE_ACQUIRE, STAGE_COARSE, STAGE_TRACK = 0, 1, 2, 3
 
 
-# Fixed-point helpers
+# Fixed-point arithmetic
 
 def wrap(value, bits):
     """Two's complement wrap of an integer or int64 array."""

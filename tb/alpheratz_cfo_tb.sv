@@ -1018,7 +1018,7 @@ module alpheratz_cfo_tb;
   end
 
   // ------------------------------------------------------------------
-  // Sequencer helpers; they act at the rising edge, so a word pushed
+  // Sequencer tasks; they act at the rising edge, so a word pushed
   // now is presented in the next cycle
   // ------------------------------------------------------------------
 
