@@ -12,8 +12,10 @@ SYNTHESIZE = $(GATESYN) tools/synth.tcl
 # equivalence reference of the RTL: $(REFERENCE) TOP OUT REMOVED_PORTS SOURCES..
 REFERENCE = tools/reference.sh $(GATESYN)
 
-# one layout stage: $(LAYOUT) SCRIPT
-LAYOUT = $(LAYPNR) -exit
+# one layout stage: $(LAYOUT) SCRIPT, with the tool's own commands behind
+# the procs of the hooks file
+LAYOUT_HOOKS = tools/layout_hooks.tcl
+LAYOUT = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYPNR) -exit
 
 # equivalence job in a folder: $(EQUIVALENCE) FOLDER JOB
 EQUIVALENCE = tools/equivalence.sh $(EQCHECK)
