@@ -68,7 +68,7 @@ $(1)-report: $(3)/reports/summary.txt
 .PHONY: $(1)-floorplan $(1)-pins $(1)-grid $(1)-swap $(1)-gplace $(1)-stitch $(1)-dplace
 
 $(3)/1_floorplan.stamp: $(3)/synth/$(2).v FORCE
-	@$$(stamp) $$@ $$< flow/setup.tcl flow/floorplan_$(1).tcl constraints/$(2).func.sdc '=$(4)'
+	@$$(stamp) $$@ $$< flow/setup.tcl $(LAYOUT_HOOKS) flow/floorplan_$(1).tcl constraints/$(2).func.sdc '=$(4)'
 $(3)/1_floorplan.odb: $(3)/1_floorplan.stamp
 	@mkdir -p $(3)/logs
 	$(4) $$(LAYOUT) flow/floorplan_$(1).tcl > $(3)/logs/1_floorplan.log 2>&1
@@ -79,32 +79,32 @@ $(3)/2_pins.tcl: $(3)/2_pins.stamp
 	$$(PYTHON) flow/pins.py $(1) $(3)/1_floorplan.def $$@ $(if $(filter top,$(1)),--tile-lef $(TILE)/cfo_tile.lef)
 
 $(3)/2_grid.stamp: $(3)/1_floorplan.odb $(3)/2_pins.tcl FORCE
-	@$$(stamp) $$@ $(3)/1_floorplan.odb $(3)/2_pins.tcl flow/setup.tcl flow/taps.tcl flow/grid_$(1).tcl '=$(4)'
+	@$$(stamp) $$@ $(3)/1_floorplan.odb $(3)/2_pins.tcl flow/setup.tcl $(LAYOUT_HOOKS) flow/taps.tcl flow/grid_$(1).tcl '=$(4)'
 $(3)/2_grid.odb: $(3)/2_grid.stamp
 	$(4) $$(LAYOUT) flow/grid_$(1).tcl > $(3)/logs/2_grid.log 2>&1
 
 $(3)/3_swap.stamp: $(3)/2_grid.odb FORCE
-	@$$(stamp) $$@ $$< flow/setup.tcl flow/scan_swap.tcl '=$(4)'
+	@$$(stamp) $$@ $$< flow/setup.tcl $(LAYOUT_HOOKS) flow/scan_swap.tcl '=$(4)'
 $(3)/3_swap.odb: $(3)/3_swap.stamp
 	$(4) $$(LAYOUT) flow/scan_swap.tcl > $(3)/logs/3_swap.log 2>&1
 
 $(3)/4_gplace.stamp: $(3)/3_swap.odb FORCE
-	@$$(stamp) $$@ $$< flow/setup.tcl flow/global_place.tcl '=$(4)'
+	@$$(stamp) $$@ $$< flow/setup.tcl $(LAYOUT_HOOKS) flow/global_place.tcl '=$(4)'
 $(3)/4_gplace.odb: $(3)/4_gplace.stamp
 	$(4) $$(LAYOUT) flow/global_place.tcl > $(3)/logs/4_gplace.log 2>&1
 
 $(3)/5_stitch.stamp: $(3)/4_gplace.odb FORCE
-	@$$(stamp) $$@ $$< flow/setup.tcl flow/scan_stitch.tcl '=$(4)'
+	@$$(stamp) $$@ $$< flow/setup.tcl $(LAYOUT_HOOKS) flow/scan_stitch.tcl '=$(4)'
 $(3)/5_stitch.odb: $(3)/5_stitch.stamp
 	$(4) $$(LAYOUT) flow/scan_stitch.tcl > $(3)/logs/5_stitch.log 2>&1
 
 $(3)/6_place.stamp: $(3)/5_stitch.odb FORCE
-	@$$(stamp) $$@ $$< flow/setup.tcl flow/detail_place.tcl '=$(4)'
+	@$$(stamp) $$@ $$< flow/setup.tcl $(LAYOUT_HOOKS) flow/detail_place.tcl '=$(4)'
 $(3)/6_place.odb: $(3)/6_place.stamp
 	$(4) $$(LAYOUT) flow/detail_place.tcl > $(3)/logs/6_place.log 2>&1
 
 $(3)/report.stamp: $(3)/6_place.odb FORCE
-	@$$(stamp) $$@ $$< flow/setup.tcl flow/report.tcl '=$(4)'
+	@$$(stamp) $$@ $$< flow/setup.tcl $(LAYOUT_HOOKS) flow/report.tcl '=$(4)'
 $(3)/reports/summary.txt: $(3)/report.stamp
 	$(4) $$(LAYOUT) flow/report.tcl > $(3)/logs/report.log 2>&1
 
@@ -123,18 +123,18 @@ $(3)/flow.sdc: constraints/$(2).func.sdc flow/scan_free.sdc
 	! grep -q 'set_case_analysis.*scan_en' $$@
 
 $(3)/7_cts.stamp: $(3)/6_place.odb $(3)/flow.sdc FORCE
-	@$$(stamp) $$@ $(3)/6_place.odb $(3)/flow.sdc flow/setup.tcl flow/stage_report.tcl flow/clock_tree_$(1).tcl '=$$($(1)_late)' \
+	@$$(stamp) $$@ $(3)/6_place.odb $(3)/flow.sdc flow/setup.tcl $(LAYOUT_HOOKS) flow/stage_report.tcl flow/clock_tree_$(1).tcl '=$$($(1)_late)' \
 	    $(if $(filter top,$(1)),$(TILE)/cfo_tile_ss.lib $(TILE)/cfo_tile_ff.lib)
 $(3)/7_cts.odb: $(3)/7_cts.stamp
 	$$($(1)_late) $$(LAYOUT) flow/clock_tree_$(1).tcl > $(3)/logs/7_cts.log 2>&1
 
 $(3)/8_groute.stamp: $(3)/7_cts.odb FORCE
-	@$$(stamp) $$@ $$< flow/setup.tcl flow/stage_report.tcl flow/global_route.tcl '=$$($(1)_late)'
+	@$$(stamp) $$@ $$< flow/setup.tcl $(LAYOUT_HOOKS) flow/stage_report.tcl flow/global_route.tcl '=$$($(1)_late)'
 $(3)/8_groute.odb: $(3)/8_groute.stamp
 	$$($(1)_late) $$(LAYOUT) flow/global_route.tcl > $(3)/logs/8_groute.log 2>&1
 
 $(3)/9_route.stamp: $(3)/8_groute.odb FORCE
-	@$$(stamp) $$@ $$< flow/setup.tcl flow/detail_route.tcl '=$$($(1)_late)'
+	@$$(stamp) $$@ $$< flow/setup.tcl $(LAYOUT_HOOKS) flow/detail_route.tcl '=$$($(1)_late)'
 $(3)/9_route.odb: $(3)/9_route.stamp
 	$$($(1)_late) $$(LAYOUT) flow/detail_route.tcl > $(3)/logs/9_route.log 2>&1
 
@@ -143,14 +143,14 @@ $(3)/9_route.odb: $(3)/9_route.stamp
 $(1)-eco: $(3)/9_eco.odb
 .PHONY: $(1)-eco
 $(3)/9_eco.stamp: $(3)/9_route.odb FORCE
-	@$$(stamp) $$@ $$< flow/setup.tcl flow/stage_report.tcl flow/eco.tcl '=$$($(1)_late)'
+	@$$(stamp) $$@ $$< flow/setup.tcl $(LAYOUT_HOOKS) flow/stage_report.tcl flow/eco.tcl '=$$($(1)_late)'
 $(3)/9_eco.odb: $(3)/9_eco.stamp
 	$$($(1)_late) $$(LAYOUT) flow/eco.tcl > $(3)/logs/9_eco.log 2>&1
 
 # At the top the routed tile's GDS goes into the empty tile cell.
 $(1)_routed = $(if $(filter 1,$($(2)_ECO)),9_eco,9_route)
 $(3)/final.stamp: $(3)/$$($(1)_routed).odb FORCE
-	@$$(stamp) $$@ $$< flow/setup.tcl flow/stage_report.tcl flow/final.tcl '=$$($(1)_late)' \
+	@$$(stamp) $$@ $$< flow/setup.tcl $(LAYOUT_HOOKS) flow/stage_report.tcl flow/final.tcl '=$$($(1)_late)' \
 	    $(if $(filter top,$(1)),flow/merge_gds.py $(TILE)/final.gds)
 $(3)/final.gds: $(3)/final.stamp
 	$$($(1)_late) ROUTED=$$($(1)_routed) $$(LAYOUT) flow/final.tcl > $(3)/logs/final.log 2>&1
@@ -167,6 +167,11 @@ runs/$(2)_routed.png: $(3)/final.gds flow/image_routed.tcl
 	@mkdir -p runs
 	DEF=$(3)/final.def IMAGE=$$@ RESOLUTION=$(5) $(if $(filter top,$(1)),TILE_LEF=$(TILE)/cfo_tile.lef) $$(PICTURE) flow/image_routed.tcl > $(3)/logs/image_routed.log 2>&1
 	@test -s $$@ || { echo "no picture written, see $(3)/logs/image_routed.log"; exit 1; }
+
+# clock arrivals of the routed level at SS, TT and FF
+$(1)-clock-report: $(3)/final.gds
+	$$($(1)_late) CORNERS=SS,TT,FF $$(LAYOUT) flow/clock_report.tcl > $(3)/logs/clock_report.log 2>&1
+.PHONY: $(1)-clock-report $(1)-image-routed
 
 $(1)-early: $(3)/6_place.odb
 	$$(SIGNOFF) run signoff/$(2).toml --early $(3)/6_place.def --out $(3)/early
@@ -185,7 +190,7 @@ $(eval $(call stages,top,alpheratz_cfo,$(TOP),$(top_settings),0.4))
 # each corner, from constraints without the port drivers
 tile-views: $(TILE)/cfo_tile_ss.lib $(TILE)/cfo_tile_tt.lib $(TILE)/cfo_tile_ff.lib
 $(TILE)/views.stamp: $(TILE)/final.gds FORCE
-	@$(stamp) $@ $(TILE)/final.odb constraints/cfo_tile.func.sdc flow/setup.tcl flow/views.tcl
+	@$(stamp) $@ $(TILE)/final.odb constraints/cfo_tile.func.sdc flow/setup.tcl $(LAYOUT_HOOKS) flow/views.tcl
 $(TILE)/cfo_tile_ss.lib $(TILE)/cfo_tile.lef &: $(TILE)/views.stamp
 	grep -v set_driving_cell constraints/cfo_tile.func.sdc > $(TILE)/view.sdc
 	$(tile_settings) VIEW_SDC=$(TILE)/view.sdc CORNER=SS $(LAYOUT) flow/views.tcl > $(TILE)/logs/views_ss.log 2>&1
@@ -201,7 +206,7 @@ HANDOFF := build/handoff
 .PHONY: handoff top-views
 top-views: $(TOP)/alpheratz_cfo_ss.lib $(TOP)/alpheratz_cfo_tt.lib $(TOP)/alpheratz_cfo_ff.lib
 $(TOP)/views.stamp: $(TOP)/final.gds FORCE
-	@$(stamp) $@ $(TOP)/final.odb constraints/alpheratz_cfo.func.sdc flow/setup.tcl flow/views.tcl
+	@$(stamp) $@ $(TOP)/final.odb constraints/alpheratz_cfo.func.sdc flow/setup.tcl $(LAYOUT_HOOKS) flow/views.tcl
 $(TOP)/alpheratz_cfo_ss.lib $(TOP)/alpheratz_cfo.lef &: $(TOP)/views.stamp
 	grep -v set_driving_cell constraints/alpheratz_cfo.func.sdc > $(TOP)/view.sdc
 	$(top_settings) VIEW_SDC=$(TOP)/view.sdc CORNER=SS $(LAYOUT) flow/views.tcl > $(TOP)/logs/views_ss.log 2>&1

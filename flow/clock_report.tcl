@@ -5,8 +5,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
 load_stage final
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_routed $platform/rcx_patterns.rules
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 

@@ -14,7 +14,7 @@ set_wire_rc -clock -layer M5
 # edge. The clock gates' branches are balanced against the free ones.
 set_cts_config -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -max_skew 20 -max_slew 45 -apply_ndr root_only
+clock_tree_synthesis {*}[tree_limits 20 45] -apply_ndr root_only
 report_stage cts_tree
 
 # Port budgets count from the mean arrival of the built tree, so the

@@ -119,7 +119,7 @@ create_ndr -name clock_trunk -width {M7 0.16} -spacing {M7 0.072}
 foreach net [list $trunk {*}$legs] {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
-set_net_routing -layers M7 [list clock_trunk {*}[lmap net $legs { $net getName }]]
+route_on_layers M7 [list clock_trunk {*}[lmap net $legs { $net getName }]]
 detailed_placement
 
 # Subtrees below the taps and behind the clock gates. They are balanced
@@ -132,9 +132,9 @@ foreach inst [$block getInsts] {
 }
 set_cts_config -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # The gated trees come first, so that the taps' trees count their delay.
-clock_tree_synthesis -clk_nets [lmap net $gated { $net getName }] -max_skew 20 -max_slew 45 -apply_ndr none
+clock_tree_synthesis -clk_nets [lmap net $gated { $net getName }] {*}[tree_limits 20 45] -apply_ndr none
 clock_tree_synthesis -clk_nets [lmap net [dict values $tap_nets] { $net getName }] \
-    -max_skew 20 -max_slew 45 -apply_ndr none
+    {*}[tree_limits 20 45] -apply_ndr none
 
 # SRAM clock pins on the nearest leaf of their own clock
 proc nearest_leaf {net pin} {

@@ -5,8 +5,7 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/stage_report.tcl
 set ::clock_tree_built 1
 load_stage 9_route
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_routed $platform/rcx_patterns.rules
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 report_stage eco_before
@@ -56,8 +55,7 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
 check_placement -verbose
 
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_routed $platform/rcx_patterns.rules
 report_stage eco_after
 
 save_stage 9_eco

@@ -20,8 +20,7 @@ write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
 
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_routed $platform/rcx_patterns.rules
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 report_stage final
@@ -34,7 +33,7 @@ drt::check_drc -output_file $build/reports/final_drc.rpt
 # SRAMs stay empty here, and the tile's own GDS is merged in afterwards.
 set gds_cells [list $platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds]
 if {$::env(LEVEL) eq "top"} {
-    write_gds -tech $platform/KLayout/asap7.lyt -cells $gds_cells -allow_empty {^(fakeram.*|cfo_tile)$} $build/own.gds
+    stream_layout $platform/KLayout/asap7.lyt $gds_cells {^(fakeram.*|cfo_tile)$} $build/own.gds
 } else {
-    write_gds -tech $platform/KLayout/asap7.lyt -cells $gds_cells -allow_empty {^fakeram.*$} $build/final.gds
+    stream_layout $platform/KLayout/asap7.lyt $gds_cells {^fakeram.*$} $build/final.gds
 }

@@ -39,7 +39,7 @@ set margin_x [expr {20 * $site_width}]
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites \
     -core_space [list $margin_y $margin_y $margin_x $margin_x]
 source $platform/openRoad/make_tracks.tcl
-align_tracks
+align_tracks_to_rows
 
 puts [format "floorplan: cells %.1f um2, core %.2f x %.2f um, %d rows of %d sites" \
     $cell_area [expr {$sites * $site_width}] [expr {$rows * $row_height}] $rows $sites]

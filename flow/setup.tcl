@@ -5,6 +5,9 @@ set build $::env(BUILD)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $::env(THREADS)
 
+# the layout tool's own commands
+source $::env(LAYOUT_HOOKS)
+
 # technology and cells
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef

@@ -10,8 +10,7 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_routed $platform/rcx_patterns.rules
 
 set name ${design}_[string tolower $corner]
 write_timing_model -library_name $name -cell_name $design $build/$name.lib
