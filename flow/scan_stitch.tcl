@@ -100,8 +100,11 @@ if {$::env(LEVEL) eq "tile"} {
         lappend lengths [llength $cells]
     }
 } else {
-    # Sixteen chains. Chain c runs through a share of the top's registers
-    # near tile c/2, then through that tile's chain c mod 2.
+    # Sixteen chains. Chain c enters tile c/2's chain c mod 2 from
+    # scan_in[c], as the RTL connects them, and the tile's scan_out then
+    # runs through a share of the top's registers near that tile, from the
+    # north down, to scan_out[c]. Every tile input thus keeps the RTL's
+    # driver (the placer may have buffered the long wire from the pin).
     set tiles [lsort -integer -index 0 [lmap inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne "cfo_tile"} continue
         list [lindex [centre $inst] 1] $inst
@@ -112,13 +115,10 @@ if {$::env(LEVEL) eq "tile"} {
         set index [regsub {^u_tile} [$tile getName] {}]
         foreach half [split_by $group 0 2] side {0 1} {
             set chain [expr {2 * $index + $side}]
-            set cells [serpentine $half 0 [expr {$side == 0}]]
-            set tail [link_chain [port_net "scan_in\[$chain\]"] $cells]
-            set tile_in [$tile findITerm "scan_in\[$side\]"]
-            set old [$tile_in getNet]
-            $tile_in connect $tail
             set tile_out [$tile findITerm "scan_out\[$side\]"]
-            drive_port "scan_out\[$chain\]" [output_net $tile_out]
+            set cells [serpentine $half 1 [expr {$side == 0}]]
+            set tail [link_chain [output_net $tile_out] $cells]
+            drive_port "scan_out\[$chain\]" $tail
             lappend lengths [llength $cells]
         }
     }
