@@ -197,7 +197,7 @@ def main():
                     f"at most {SLVT_SHARE:.0%}")
         planned = PLANNED_CELLS[level]
         check.judge(abs(cells - planned) <= CELL_COUNT_TOLERANCE * planned,
-                    f"{level}: {cells} cells against the planned {planned} ({100 * (cells - planned) / planned:+.0f}%), "
+                    f"{level}: {cells} cells against the planned {planned} ({100 * (cells - planned) / planned:+.1f}%), "
                     f"within {CELL_COUNT_TOLERANCE:.0%}")
 
     # latency from the testbench
