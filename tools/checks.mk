@@ -36,15 +36,17 @@ flat_settings = CLOCKS=$(FLAT_CLOCKS) PLATFORM_DIR=$(CHECK_KIT) SDC=constraints/
     TILE_NETLIST=$(FLAT_TILE_NETLIST) TILE_SPEF=$(FLAT_TILE_SPEF)
 
 # Every corner runs, and a corner passes only on its closing line with no failure.
-flat-timing:
-	@mkdir -p $(FLAT_OUT)
-	@failed=0; for corner in $(CHECK_CORNERS); do \
+run_flat_timing = mkdir -p $(FLAT_OUT); \
+	failed=0; for corner in $(CHECK_CORNERS); do \
 	    CORNER=$$corner OUT=$(FLAT_OUT) $(flat_settings) $(TIMING) scripts/flat_timing.tcl \
 	        > $(FLAT_OUT)/$$corner.log 2>&1 || failed=1; \
 	    grep -E '^(PASS|FAIL)  |^flat timing ' $(FLAT_OUT)/$$corner.log; \
 	    grep -qE "^flat timing $$corner: [1-9][0-9]* passed, 0 failed$$" $(FLAT_OUT)/$$corner.log || \
 	        { echo "FAIL  flat timing at $$corner, see $(FLAT_OUT)/$$corner.log"; failed=1; }; \
 	done; exit $$failed
+
+flat-timing:
+	@$(run_flat_timing)
 
 # Before routing: netlists and estimated parasitics written from the placed
 # DEFs, and ideal clocks, so the clock figures stay unmeasured and fail.
@@ -56,10 +58,14 @@ $(PLACED)/%.v $(PLACED)/%.spef &: build/%/6_place.def
 	CORNER=SS PLATFORM_DIR=$(CHECK_KIT) PLACED_DEF=$< PLACED_NETLIST=$(PLACED)/$*.v PLACED_SPEF=$(PLACED)/$*.spef \
 	    SDC=constraints/$*.func.sdc $(call placed_blocks,$*) $(DEF_SESSION) scripts/flat_timing.tcl > $(PLACED)/$*.log 2>&1
 
+flat-timing-placed: FLAT_CLOCKS = ideal
+flat-timing-placed: FLAT_OUT = $(CHECKS)/flat_placed
+flat-timing-placed: FLAT_TOP_NETLIST = $(PLACED)/alpheratz_cfo.v
+flat-timing-placed: FLAT_TOP_SPEF = $(PLACED)/alpheratz_cfo.spef
+flat-timing-placed: FLAT_TILE_NETLIST = $(PLACED)/cfo_tile.v
+flat-timing-placed: FLAT_TILE_SPEF = $(PLACED)/cfo_tile.spef
 flat-timing-placed: $(PLACED)/cfo_tile.v $(PLACED)/alpheratz_cfo.v
-	$(MAKE) --no-print-directory flat-timing FLAT_CLOCKS=ideal FLAT_OUT=$(CHECKS)/flat_placed \
-	    FLAT_TOP_NETLIST=$(PLACED)/alpheratz_cfo.v FLAT_TOP_SPEF=$(PLACED)/alpheratz_cfo.spef \
-	    FLAT_TILE_NETLIST=$(PLACED)/cfo_tile.v FLAT_TILE_SPEF=$(PLACED)/cfo_tile.spef
+	@$(run_flat_timing)
 
 # Views against the routed layout: port slacks from the layout and from each
 # corner's Liberty view, then the comparison and the abstract.
