@@ -1,6 +1,4 @@
-# Commands and targets of the project's own checks: flat timing across the
-# hierarchy, the views against the routed layout, and the targets that
-# sign-off does not measure. Results go to build/checks/.
+# Own checks beside sign-off: flat timing, views against the layout, targets
 
 STA ?= sta
 OPENROAD ?= openroad
