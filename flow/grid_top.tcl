@@ -12,7 +12,7 @@ place_row_taps TAPCELL_ASAP7_75t_L 20
 
 # Rails on M1 and M2, M5 straps in the logic, M6 straps at 4.32 um across
 # everything, tiles included, to meet the tiles' M5 pins, and M7 to M9 up to
-# the supply pins on M9.
+# the supply pins on M9, where the bumps land.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -25,11 +25,13 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offs
 # are, fall at 0.54 or 2.7 um in every 4.32 um. The M6 pairs sit midway
 # between these, since a strap right over a tile edge shut in its pins.
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.888
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 21.6 -offset 5.4
 
-# Straps of 1.6 um need 1.0 um to their neighbours on M8 and M9.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 43.2 -offset 10.8
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 43.2 -offset 10.8
+# M7 to M9 at twice the density of a first try, at which the drop from
+# bumps 43.2 um apart was 9.2%. Straps of 1.6 um need 1.0 um to their
+# neighbours on M8 and M9.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
