@@ -178,9 +178,9 @@ $(1)-early: $(3)/6_place.odb
 endef
 
 tile_settings = DESIGN=cfo_tile BUILD=$(TILE) LEVEL=tile FLOW_DIR=flow THREADS=$(THREADS) \
-    NETLIST=$(TILE)/synth/cfo_tile.v SDC=constraints/cfo_tile.func.sdc TOP_LAYER=$(cfo_tile_TOP_LAYER) PLACE_DENSITY=$(cfo_tile_PLACE_DENSITY)
+    NETLIST=$(TILE)/synth/cfo_tile.v SDC=constraints/cfo_tile.func.sdc BOTTOM_LAYER=$(cfo_tile_BOTTOM_LAYER) TOP_LAYER=$(cfo_tile_TOP_LAYER) PLACE_DENSITY=$(cfo_tile_PLACE_DENSITY)
 top_settings = DESIGN=alpheratz_cfo BUILD=$(TOP) LEVEL=top FLOW_DIR=flow THREADS=$(THREADS) \
-    NETLIST=$(TOP)/synth/alpheratz_cfo.v SDC=constraints/alpheratz_cfo.func.sdc TOP_LAYER=$(alpheratz_cfo_TOP_LAYER) PLACE_DENSITY=$(alpheratz_cfo_PLACE_DENSITY) \
+    NETLIST=$(TOP)/synth/alpheratz_cfo.v SDC=constraints/alpheratz_cfo.func.sdc BOTTOM_LAYER=$(alpheratz_cfo_BOTTOM_LAYER) TOP_LAYER=$(alpheratz_cfo_TOP_LAYER) PLACE_DENSITY=$(alpheratz_cfo_PLACE_DENSITY) \
     TILE_LEF=$(TILE)/cfo_tile.lef TILE_LIB=$(TILE)/cfo_tile_ss.lib
 
 $(eval $(call stages,tile,cfo_tile,$(TILE),$(tile_settings),0.1))

@@ -7,7 +7,7 @@ load_stage 8_groute
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 read_guides $build/8_groute.guide
 
-detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer M1 \
+detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer $::env(BOTTOM_LAYER) \
     -top_routing_layer $::env(TOP_LAYER) -verbose 1
 
 # Plain fillers only, since decap cells put in after routing can break the

@@ -49,7 +49,7 @@ dict for {name pins} [net_pins] {
 puts "eco: $touched nets touched"
 global_route -end_incremental
 
-detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer M1 \
+detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer $::env(BOTTOM_LAYER) \
     -top_routing_layer $::env(TOP_LAYER) -verbose 1
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
