@@ -17,6 +17,11 @@ TIMING = $(STA) -threads $(CHECK_THREADS) -no_init -exit
 # one session that reads a DEF: $(DEF_SESSION) SCRIPT
 DEF_SESSION = $(OPENROAD) -threads $(CHECK_THREADS) -no_init -exit
 
+# The layout flow may rewrite a level while a check reads it, so a check
+# fails when its inputs changed during the run: $(call unchanged,FILES,BEFORE)
+fingerprint = stat -L -c '%n %s %Y' $(1) 2>&1 | md5sum
+unchanged = test "$(2)" = "$$($(call fingerprint,$(1)))" || { echo "FAIL  inputs changed during the run"; failed=1; }
+
 .PHONY: flat-timing flat-timing-placed check-views check-handoff-views check-targets \
         test-own-checks test-flat-timing test-check-views test-check-targets
 
@@ -34,14 +39,18 @@ flat_settings = CLOCKS=$(FLAT_CLOCKS) PLATFORM_DIR=$(CHECK_KIT) SDC=constraints/
     TILE_NETLIST=$(FLAT_TILE_NETLIST) TILE_SPEF=$(FLAT_TILE_SPEF)
 
 # Every corner runs, and a corner passes only on its closing line with no failure.
+flat_inputs = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF)
 run_flat_timing = mkdir -p $(FLAT_OUT); \
+	before=$$($(call fingerprint,$(flat_inputs))); \
 	failed=0; for corner in $(CHECK_CORNERS); do \
 	    CORNER=$$corner OUT=$(FLAT_OUT) $(flat_settings) $(TIMING) scripts/flat_timing.tcl \
 	        > $(FLAT_OUT)/$$corner.log 2>&1 || failed=1; \
 	    grep -E '^(PASS|FAIL)  |^flat timing ' $(FLAT_OUT)/$$corner.log; \
 	    grep -qE "^flat timing $$corner: [1-9][0-9]* passed, 0 failed$$" $(FLAT_OUT)/$$corner.log || \
 	        { echo "FAIL  flat timing at $$corner, see $(FLAT_OUT)/$$corner.log"; failed=1; }; \
-	done; exit $$failed
+	done; \
+	$(call unchanged,$(flat_inputs),$$before); \
+	exit $$failed
 
 flat-timing:
 	@$(run_flat_timing)
@@ -68,7 +77,9 @@ flat-timing-placed: $(PLACED)/cfo_tile.v $(PLACED)/alpheratz_cfo.v
 # Views against the routed layout: port slacks from the layout and from each
 # corner's Liberty view, then the comparison and the abstract.
 
+view_inputs = $(2) $(foreach spef,$(4),$(lastword $(subst =, ,$(spef)))) $(3)/$(1)*.lib $(3)/$(1).lef $(6)
 check_views = rm -rf $(5) && mkdir -p $(5); \
+	before=$$($(call fingerprint,$(call view_inputs,$(1),$(2),$(3),$(4),$(5),$(6)))); \
 	failed=0; for corner in $(CHECK_CORNERS); do \
 	    lib=$(3)/$(1)_$$(echo $$corner | tr A-Z a-z).lib; \
 	    for side in layout view; do \
@@ -77,7 +88,8 @@ check_views = rm -rf $(5) && mkdir -p $(5); \
 	            > $(5)/$${side}_$$corner.log 2>&1 || { echo "FAIL  $$side side at $$corner, see $(5)/$${side}_$$corner.log"; failed=1; }; \
 	    done; \
 	done; \
-	$(PYTHON) scripts/check_views.py --design $(1) --tables $(5) --lef $(3)/$(1).lef --def $(6) || failed=1; \
+	$(PYTHON) scripts/check_views.py --design $(1) --tables $(5) --corners $(CHECK_CORNERS) --lef $(3)/$(1).lef --def $(6) || failed=1; \
+	$(call unchanged,$(call view_inputs,$(1),$(2),$(3),$(4),$(5),$(6)),$$before); \
 	exit $$failed
 
 check-views:
