@@ -143,9 +143,9 @@ $(3)/9_route.odb: $(3)/9_route.stamp
 $(1)-eco: $(3)/9_eco.odb
 .PHONY: $(1)-eco
 $(3)/9_eco.stamp: $(3)/9_route.odb FORCE
-	@$$(stamp) $$@ $$< flow/setup.tcl $(LAYOUT_HOOKS) flow/stage_report.tcl flow/eco.tcl '=$$($(1)_late)'
+	@$$(stamp) $$@ $$< flow/setup.tcl $(LAYOUT_HOOKS) flow/stage_report.tcl flow/eco.tcl '=$$($(1)_late) $($(2)_ECO_CORNERS)'
 $(3)/9_eco.odb: $(3)/9_eco.stamp
-	$$($(1)_late) $$(LAYOUT) flow/eco.tcl > $(3)/logs/9_eco.log 2>&1
+	$$($(1)_late) $(if $($(2)_ECO_CORNERS),CORNERS=$($(2)_ECO_CORNERS)) $$(LAYOUT) flow/eco.tcl > $(3)/logs/9_eco.log 2>&1
 
 # At the top the routed tile's GDS goes into the empty tile cell.
 $(1)_routed = $(if $(filter 1,$($(2)_ECO)),9_eco,9_route)

@@ -209,7 +209,7 @@ both ends and at most 20 um apart (the kit allows 30 um).
 The grid has M1 and M2 rails, M5 straps at 4.32 um in the logic and over the
 SRAMs (whose M4 supply pins they meet), M6 straps at 4.32 um across the
 whole column, tiles included, where they meet the tiles' M5 pins, then M7 at
-21.6 um and M8 and M9 at 43.2 um, with the supply pins on M9. Because the
+10.8 um and M8 and M9 at 21.6 um, with the supply pins on M9. Because the
 tiles stand on the 2.16 um grid, their north edges fall at 0.54 or 2.7 um
 in every 4.32 um, and the M6 pairs sit midway between these (offset
 0.888 um): a VSS strap lying over the edge of tiles 0 and 6 shut in their
@@ -218,15 +218,20 @@ and VSS, which the kit asks of such widths. The vias between M6 and M7 and
 between M8 and M9 use wider cut pitches (0.078 and 0.114 um), because
 pdngen's default arrays break the kit's spacing there. Signals are routed
 on M2 to M7. The top's drop is taken with its supply fed under bumps of
-about 16 um on every M9 strap, each rail's bumps 48 um apart along the
-strap and staggered against the other's (``flow/top_feeds.py``).
+about 16 um centred on the crossings of M9 and M8 straps of the bump's
+net, in a checkerboard of the two rails, so that each rail's bumps are
+43.2 um apart in x and y (``flow/top_feeds.py``). With M7 at 21.6 um and
+M8 and M9 at 43.2 um the drop was 9.2% against the top's 1.7%
+(``runs/alpheratz_cfo_route.rst``).
 
 There are sixteen chains. The top's registers are split by height into
 eight groups of equal count, one for each tile in the order of the tiles,
 and each group into a west and an east half. Chain ``c`` runs from
-``scan_in[c]`` through the half ``c mod 2`` of group ``c/2``, then through
-that tile's chain ``c mod 2``, whose ``scan_out`` drives the macro's
-``scan_out[c]``.
+``scan_in[c]`` into tile ``c/2``'s chain ``c mod 2``, as the RTL connects
+them, and from that tile's ``scan_out`` through the half ``c mod 2`` of
+group ``c/2``, from its north end down, to the macro's ``scan_out[c]``. No
+tile input is rewired by the stitching, so the equivalence of the layout
+with the RTL holds at the tile pins too.
 
 Clock budget and the top's tree
 -------------------------------
@@ -254,11 +259,13 @@ with the insertion delay of the tile's model, and the strip registers are
 delayed to meet the tile's own registers. The legs differ in length and the
 subtrees in depth, so the script then measures the mean arrival of each
 section's registers at SS and puts ``BUFx4`` cells ahead of every tap whose
-section is more than 6 ps early, until all are within that of the latest.
-The SRAMs' clock pins are taken off before the tree and put on the nearest
-leaf net of their own clock afterwards: ``u_cap0`` and ``u_cap1`` on the
-band's tree, the FFT and power SRAMs on the tree behind the spectrum's
-clock gate. The trunk and legs are held as built through the repairs and
+section is more than 10 ps earlier than the latest, which is about half the
+delay of one such buffer. The SRAMs' clock pins are taken off before the
+tree and put on the nearest leaf net of their own clock that clocks
+registers afterwards: ``u_cap0`` and ``u_cap1`` on the band's tree, the FFT
+and power SRAMs on the tree behind the spectrum's clock gate. A leaf that
+feeds clock gates is passed over, since it comes earlier by the delay of
+the gated trees (70 ps for ``u_cap0`` when it was not). The trunk and legs are held as built through the repairs and
 freed for the router.
 
 ``flow/clock_report.tcl`` gives the arrivals of the routed design at SS, TT

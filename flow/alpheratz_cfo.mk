@@ -7,3 +7,10 @@ alpheratz_cfo_TOP_LAYER = M7
 
 # global placement
 alpheratz_cfo_PLACE_DENSITY = 0.62
+
+# ECO after sign-off: hold is repaired at FF in a session of that corner
+# alone, as sign-off times it. With both corners loaded the port budgets
+# count from another mean arrival, and an input that the flow passed by
+# 10.6 ps missed by 0.09 ps at sign-off.
+alpheratz_cfo_ECO = 1
+alpheratz_cfo_ECO_CORNERS = FF

@@ -136,38 +136,70 @@ clock_tree_synthesis -clk_nets [lmap net $gated { $net getName }] {*}[tree_limit
 clock_tree_synthesis -clk_nets [lmap net [dict values $tap_nets] { $net getName }] \
     {*}[tree_limits 20 45] -apply_ndr none
 
-# SRAM clock pins on the nearest leaf of their own clock
-proc nearest_leaf {net pin} {
+# SRAM clock pins on the nearest leaf of their own clock that clocks
+# registers. Leaves that feed clock gates come earlier by the gated trees'
+# delay, so they are passed over.
+proc register_leaves {root} {
+    set leaves {}
+    set nets [list $root]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set master [[$iterm getInst] getMaster]
+            if {[string match BUF* [$master getName]]} {
+                lappend nets [[[$iterm getInst] findITerm Y] getNet]
+            } elseif {[string match SDFH* [$master getName]]} {
+                set registers 1
+            }
+        }
+        if {$registers} { lappend leaves $net }
+    }
+    return $leaves
+}
+proc nearest_leaf {root pin} {
     lassign [$pin getAvgXY] found px py
     set best ""
     set best_distance 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] ne "INPUT"} continue
-        set driver [$iterm getInst]
-        set out [$driver findITerm Y]
-        if {$out eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
-        set leaf [$out getNet]
+    foreach net [register_leaves $root] {
+        set driver [lindex [lmap iterm [$net getITerms] {
+            expr {[$iterm getIoType] eq "OUTPUT" ? [$iterm getInst] : [continue]}
+        }] 0]
         set box [$driver getBBox]
         set distance [expr {abs([$box xMin] - $px) + abs([$box yMin] - $py)}]
         if {$best eq "" || $distance < $best_distance} {
-            set best $leaf
+            set best $net
             set best_distance $distance
         }
     }
+    if {$best eq ""} { error "no register leaf below [$root getName]" }
     return $best
 }
+# Each SRAM gets a buffer of its own beside its clock pin, a twin of the
+# leaf buffer driven from the same net, so that the long way to the pin
+# does not slow the leaf's registers.
+set index 0
 foreach item $srams {
     lassign $item pin old_net
-    set net [expr {[$old_net getName] eq [$clock_net getName] ? [dict get $tap_nets band] : $old_net}]
-    # walk down the subtree to a leaf net of registers
-    while {1} {
-        set next [nearest_leaf $net $pin]
-        if {$next eq ""} break
-        set net $next
-    }
+    set root [expr {[$old_net getName] eq [$clock_net getName] ? [dict get $tap_nets band] : $old_net}]
+    set leaf [nearest_leaf $root $pin]
+    set leaf_buffer [lindex [lmap iterm [$leaf getITerms] {
+        expr {[$iterm getIoType] eq "OUTPUT" ? [$iterm getInst] : [continue]}
+    }] 0]
+    set sram [$pin getInst]
+    set box [$sram getBBox]
+    lassign [$pin getAvgXY] found px py
+    set x [expr {$px <= ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - [um 1.5] : [$box xMax] + [um 0.5]}]
+    set buffer [add_buffer clock_sram_buffer_[incr index] [[$leaf_buffer getMaster] getName] $x $py]
+    set net [add_net clock_sram_$index]
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
     $pin connect $net
-    puts "clock of [[$pin getInst] getName] on [$net getName]"
+    puts "clock of [$sram getName] from the net of [$leaf_buffer getName]"
 }
+detailed_placement
 report_stage cts_tree
 
 # Port budgets count from the mean arrival of the built tree, so the
@@ -203,7 +235,7 @@ dict for {section pins} $section_pins {
 }
 dict for {section pins} $section_pins {
     set count 0
-    while {[section_mean $section SS] < $target - 6 && $count < 12} {
+    while {$target - [section_mean $section SS] > 10 && $count < 12} {
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list clock_tap_buffer_$section/A] \
             -buffer_name clock_delay_buffer_${section}_[incr count] -net_name clock_delay_${section}_$count
         estimate_parasitics -placement

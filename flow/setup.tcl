@@ -24,7 +24,7 @@ if {[info exists ::env(TILE_LEF)] && $::env(TILE_LEF) ne ""} {
 # Timing at the slow corner unless a view of another is written, or at each
 # of CORNERS from the clock tree on. LVT is the cell set until the Vt swaps
 # after the clock tree, and the RVT buffers only give the port drivers.
-if {[info exists ::env(CORNERS)] && [llength [split $::env(CORNERS) ,]] > 1} {
+if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
     set corners [split $::env(CORNERS) ,]
     define_corners {*}$corners
 } else {
@@ -33,7 +33,7 @@ if {[info exists ::env(CORNERS)] && [llength [split $::env(CORNERS) ,]] > 1} {
 set corner [lindex $corners 0]
 set libs $platform/lib/NLDM
 foreach lib_corner $corners {
-    set scope [expr {[llength $corners] > 1 ? [list -corner $lib_corner] : {}}]
+    set scope [expr {[info exists ::env(CORNERS)] && $::env(CORNERS) ne "" ? [list -corner $lib_corner] : {}}]
     foreach group {AO_LVT_${lib_corner}_nldm_211120.lib.gz INVBUF_LVT_${lib_corner}_nldm_220122.lib.gz
                    OA_LVT_${lib_corner}_nldm_211120.lib.gz SIMPLE_LVT_${lib_corner}_nldm_211120.lib.gz
                    SEQ_LVT_${lib_corner}_nldm_220123.lib INVBUF_RVT_${lib_corner}_nldm_220122.lib.gz} {
