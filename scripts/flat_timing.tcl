@@ -277,7 +277,11 @@ if {!$propagated} {
 }
 
 # Each tile's boundary: its registers behind the data and control pins and
-# the strip and band registers facing them. Scan ports are left out.
+# the registers facing them. Scan ports are left out. Every pair's hold is
+# judged. The 20 ps alignment binds the tile's own boundary registers and the
+# strip registers beside it, which face them with no logic between; the band
+# registers reach the control and estimator pins over long repeated wires
+# and are only reported.
 set outfile [open $out/boundary.txt w]
 puts $outfile "# tile, launch, capture, clock arrivals (mid, ps), hold slack (ps)"
 foreach tile $tiles {
@@ -312,10 +316,23 @@ foreach tile $tiles {
     } else {
         judge 0 "$tile: [llength $pairs] boundary paths, $unmatched without a register at each end"
     }
-    if {$propagated && [dict size $members]} {
-        lassign [spread [dict keys $members]] width first last
-        judge [expr {$width <= 20}] "$tile: [dict size $members] boundary registers within [ps $width] ps,\
+    set aligned {}
+    set band {}
+    foreach name [dict keys $members] {
+        if {[string match $tile/* $name] || [string match in_data_q* $name] || [string match out_data_q* $name]} {
+            lappend aligned $name
+        } else {
+            lappend band $name
+        }
+    }
+    if {$propagated && [llength $aligned]} {
+        lassign [spread $aligned] width first last
+        judge [expr {$width <= 20}] "$tile: [llength $aligned] boundary and strip registers within [ps $width] ps,\
             at most 20 ($first to $last)"
+    }
+    if {$propagated && [llength $band]} {
+        lassign [spread $band] width first last
+        puts "note  $tile: [llength $band] band registers facing it spread over [ps $width] ps ($first to $last)"
     }
 }
 close $outfile
