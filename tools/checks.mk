@@ -121,7 +121,7 @@ test-flat-timing:
 	@mkdir -p $(NEGATIVE)
 	! CORNER=FF OUT=$(NEGATIVE)/flat EXTRA=tests/cases/flat_late_tile.tcl $(flat_settings) \
 	    $(TIMING) scripts/flat_timing.tcl > $(NEGATIVE)/flat_late_tile.log 2>&1
-	grep '^FAIL  u_tile3: [0-9]* boundary registers within' $(NEGATIVE)/flat_late_tile.log | awk '{ exit !($$7 >= 60) }'
+	grep '^FAIL  u_tile3: [0-9]* boundary and strip registers within' $(NEGATIVE)/flat_late_tile.log | awk '{ exit !($$9 >= 60) }'
 	grep -q '^FAIL  u_tile3: [0-9]* boundary pairs, worst hold slack -' $(NEGATIVE)/flat_late_tile.log
 
 # the SS layout against the TT view, and an abstract with in_data[1] on M3
