@@ -66,8 +66,12 @@ The ECO stage is for the last misses of a sign-off run. It reads the routed
 database, repairs setup and hold on extracted parasitics inside an
 incremental global route, destroys the wires of every net whose pins
 changed or moved, routes again and fills. A level takes its final stage
-from it when its settings file sets ``NAME_ECO = 1``. Neither level uses it
-at present.
+from it when its settings file sets ``NAME_ECO = 1``, and ``NAME_ECO_CORNERS``
+can give it other corners. The top uses it to repair hold at FF in a
+session of that corner alone, as sign-off times it: with both corners
+loaded the port budgets count from another mean arrival, and an input
+that the flow passed by 10.6 ps missed by 0.09 ps at sign-off. The tile
+does not use it.
 
 The scan swap runs after the floorplan because the core is sized with the
 ``SDFH`` areas already counted (``SDFHx1`` is 1.35 um wide against 1.08 um
