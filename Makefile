@@ -232,10 +232,10 @@ handoff: top-views
 .PHONY: signoff
 signoff:
 	$(MAKE) tile-final tile-views tile-image-routed
-	$(SIGNOFF) run signoff/cfo_tile.toml --out $(TILE)/signoff > $(TILE)/signoff.txt 2>&1; \
+	$(SIGNOFF) run signoff/cfo_tile.toml -j $(THREADS) --out $(TILE)/signoff > $(TILE)/signoff.txt 2>&1; \
 	    echo $$? > $(TILE)/signoff.status; tail -n 3 $(TILE)/signoff.txt
 	$(MAKE) top-final top-image-routed handoff
-	$(SIGNOFF) run signoff/alpheratz_cfo.toml --out $(TOP)/signoff > $(TOP)/signoff.txt 2>&1; \
+	$(SIGNOFF) run signoff/alpheratz_cfo.toml -j $(THREADS) --out $(TOP)/signoff > $(TOP)/signoff.txt 2>&1; \
 	    echo $$? > $(TOP)/signoff.status; tail -n 3 $(TOP)/signoff.txt
 	test "$$(cat $(TILE)/signoff.status)" = 0 && test "$$(cat $(TOP)/signoff.status)" = 0
 

@@ -265,11 +265,14 @@ subtrees in depth, so the script then measures the mean arrival of each
 section's registers at SS and puts ``BUFx4`` cells ahead of every tap whose
 section is more than 10 ps earlier than the latest, which is about half the
 delay of one such buffer. The SRAMs' clock pins are taken off before the
-tree and put on the nearest leaf net of their own clock that clocks
-registers afterwards: ``u_cap0`` and ``u_cap1`` on the band's tree, the FFT
-and power SRAMs on the tree behind the spectrum's clock gate. A leaf that
-feeds clock gates is passed over, since it comes earlier by the delay of
-the gated trees (70 ps for ``u_cap0`` when it was not). The trunk and legs are held as built through the repairs and
+tree. Afterwards each gets a buffer of its own beside its pin, of the same
+cell as the nearest leaf buffer of its clock that drives registers and
+driven from that buffer's input net, so that it has the leaf's latency
+without loading the leaf: ``u_cap0`` and ``u_cap1`` on the band's tree, the
+FFT and power SRAMs on the tree behind the spectrum's clock gate. A leaf
+that feeds clock gates is passed over, since it comes earlier by the delay
+of the gated trees (70 ps for ``u_cap0`` when it was not), and an SRAM pin
+hung on a leaf itself slowed that leaf's registers to 74.7 ps of slew. The trunk and legs are held as built through the repairs and
 freed for the router.
 
 ``flow/clock_report.tcl`` gives the arrivals of the routed design at SS, TT
