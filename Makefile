@@ -5,6 +5,7 @@ include flow/cfo_tile.mk flow/alpheratz_cfo.mk
 include tools/scan.mk
 include tb/bench.mk
 include model/model.mk
+include tools/checks.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -16,7 +17,7 @@ TOP := build/alpheratz_cfo
 
 .PHONY: all synth place tile-synth top-synth tile-place top-place tile-views \
         tile-report top-report tile-image top-image tile-early top-early \
-        tile-eqcheck check-floorplan test-floorplan-check FORCE
+        tile-equivalence check-floorplan test-floorplan-check FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -237,7 +238,17 @@ signoff:
 	$(MAKE) top-final top-image-routed handoff
 	$(SIGNOFF) run signoff/alpheratz_cfo.toml -j $(THREADS) --out $(TOP)/signoff > $(TOP)/signoff.txt 2>&1; \
 	    echo $$? > $(TOP)/signoff.status; tail -n 3 $(TOP)/signoff.txt
-	test "$$(cat $(TILE)/signoff.status)" = 0 && test "$$(cat $(TOP)/signoff.status)" = 0
+	$(MAKE) -k own-checks; echo $$? > build/own-checks.status
+	test "$$(cat $(TILE)/signoff.status)" = 0 && test "$$(cat $(TOP)/signoff.status)" = 0 && \
+	    test "$$(cat build/own-checks.status)" = 0
+
+# The project's own checks of the final layouts, beside the sign-off command:
+# scan shift through every chain, flat timing across the hierarchy, the
+# views against the layouts, the targets, and the four-state run.
+.PHONY: own-checks own-scan-shift
+own-checks: own-scan-shift flat-timing check-views check-handoff-views check-targets xprop
+own-scan-shift:
+	$(MAKE) scan-shift-tile scan-shift-top SCAN_TILE_NETLIST=$(TILE)/final.v SCAN_TOP_NETLIST=$(TOP)/final.v
 
 # Floorplan and scan targets of the placed design
 check-floorplan: $(TILE)/6_place.odb $(TOP)/6_place.odb
@@ -253,11 +264,11 @@ test-floorplan-check:
 
 # Equivalence of the tile's last netlist through global placement (scan
 # chains stitched) with its RTL, scan_en held low
-tile-eqcheck: $(TILE)/5_stitch.odb
+tile-equivalence: $(TILE)/5_stitch.odb
 	@mkdir -p $(TILE)/reference
 	$(REFERENCE) cfo_tile $(TILE)/reference/ref.v $(call sources,cfo_tile) > $(TILE)/logs/reference.log 2>&1
-	$(EQUIVALENCE) $(TILE)/eqcheck tools/eqcheck_tile.yaml $(TILE)/reference/ref.v $(TILE)/5_stitch.v \
-	    $(TILE)/synth/stages > $(TILE)/logs/eqcheck.log 2>&1
+	$(EQUIVALENCE) $(TILE)/equivalence tools/equivalence_tile.yaml $(TILE)/reference/ref.v $(TILE)/5_stitch.v \
+	    $(TILE)/synth/stages > $(TILE)/logs/equivalence.log 2>&1
 
 # Checks of every landing (the README's test command)
 .PHONY: ci test

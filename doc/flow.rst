@@ -77,7 +77,7 @@ The scan swap runs after the floorplan because the core is sized with the
 ``SDFH`` areas already counted (``SDFHx1`` is 1.35 um wide against 1.08 um
 for ``DFFHQNx1``). The chains are stitched after the first global placement,
 so that they follow the placed registers, and the netlist written at that
-point (``5_stitch.v``) is the one that ``make tile-eqcheck`` proves against
+point (``5_stitch.v``) is the one that ``make tile-equivalence`` proves against
 the RTL.
 
 Tile

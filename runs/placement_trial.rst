@@ -7,7 +7,7 @@ global placement, scan stitching and detailed placement, and timed at SS in
 uncertainty. Clocks are ideal, since no clock tree is built yet, and the top
 times each tile by the tile's model written from its placed database. The
 final figures come from a clean export of commit 84767e1 (``make
-tile-report tile-views tile-eqcheck top-report check-floorplan``).
+tile-report tile-views tile-equivalence top-report check-floorplan``).
 
 =======================  ===============  ====================
 Figure                   Tile             Top
@@ -58,7 +58,7 @@ once the clock tree and routing take their share::
     tile  g_lane[4].u_lane.symbol_delay[34] -> g_lane[4].u_lane.i_cosine[15]  +59.5 ps
 
 Other results of the same export. The stitched tile netlist is equivalent to
-its RTL with ``scan_en`` at 0 (eqcheck, exit 0). The floorplan check passes
+its RTL with ``scan_en`` at 0 (the equivalence checker, exit 0). The floorplan check passes
 on both levels and fails, as it must, on its bad case. The early sign-off
 run passes its sdc, constrained, exceptions and placement (tap) checks at
 the top. At the tile it fails sdc only because ``signoff/cfo_tile.toml``

@@ -55,7 +55,7 @@ step model make model-check
 
 # tile flow through placement, its equivalence and early sign-off
 step tile-place make tile-place tile-report
-step tile-equivalence make tile-eqcheck
+step tile-equivalence make tile-equivalence
 step tile-early early_check cfo_tile build/cfo_tile/6_place.def
 step tile-scan-shift make scan-shift-tile
 step scan-shift-negative make test-scan-shift
