@@ -446,6 +446,85 @@ bits on chain 0, and the tied SE was named by the trace and gave 2,854 of
 2,854 wrong bits on chain 1. The shift timing is left to timing analysis in
 mode ``shift``, and capture cycles are not simulated.
 
+Own checks of the layout
+------------------------
+
+Sign-off judges the tile and the macro each on its own and times the macro
+through the tile's Liberty view. Three scripts measure what that leaves out.
+Each is a make target that prints a PASS or FAIL line with its figure for
+every item, and fails when an input is missing, changes while it is read, or
+a session stops early. ``make signoff`` runs them after the two sign-off runs,
+with the scan shift of the final netlists and the four-state run.
+
+=======================  ===============================  ==============================================
+Target                   Script                           Judges
+=======================  ===============================  ==============================================
+``flat-timing``          ``scripts/flat_timing.tcl``      the routed macro with every tile flat, SS, TT, FF
+``check-views``          ``scripts/check_views.*``        the tile's Liberty views and abstract
+``check-handoff-views``  ``scripts/check_views.*``        the macro's hand-off views and abstract
+``check-targets``        ``scripts/check_targets.py``     Vt mix, tile shape, outline, channels, cells, latency
+=======================  ===============================  ==============================================
+
+Flat timing reads the routed top and tile netlists, the top's SPEF and the
+tile's SPEF under each instance, and the top's ``func`` constraints with
+propagated clocks, one corner a session. Each SPEF is read once, because a
+second read adds to the tiles' parasitics. A register's arrival is taken at
+its clock pin on the rising edge. Insertion uses the late arrival, while skew,
+the split between the levels and the register alignment use the mean of early
+and late, which leaves the derates out. SRAMs and clock gates are not counted
+as registers. The parasitics are the flow's, not sign-off's fresh
+extraction.
+
+==========================================================  ==========  ==========
+Item                                                        Limit       Corners
+==========================================================  ==========  ==========
+setup and hold WNS                                          0 ps        all
+timed or clock nets without full parasitics                 none        all
+insertion from ``clk`` to any register                      595 ps      SS
+top's path to each tile clock pin                           270 ps      SS
+tile's own tree                                             280 ps      SS
+skew over all registers                                     100 ps      all
+top's port registers about their mean                       30 ps       all
+each tile's boundary registers and the strip beside it      20 ps       all
+hold slack of every boundary pair                           0 ps        all
+==========================================================  ==========  ==========
+
+The boundary pairs are the registers at both ends of every timed path
+through a tile pin other than ``clk`` and the scan pins. The 20 ps alignment
+binds the tile's own boundary registers and the west and east strip
+registers, which face them with no logic between. The band registers that
+drive the control pins and take the estimator outputs sit up to 300 um away
+behind repeated wires, so their spread is printed and only their hold is
+judged.
+
+The views check times every port of the routed layout and of a wrapper around
+each corner's Liberty view under the same constraints (the ``func`` SDC
+without port drivers, zero port delays, no uncertainty), at zero input slew
+and a 4 fF load. Every setup, hold and clock-to-output time must agree within
+10 ps. The abstract must match the layout's DEF in size, pin names,
+directions, layers and shapes (rectangles only, no obstructions).
+
+The targets check reads the final DEFs and the workload run of the
+testbench. It requires SLVT at most 32% of the cells at each level and in
+total, a tile aspect of 2.7 to 3.3, tile utilization of 55% to 68% (taps in,
+fill out), a macro outline taller than wide, every tile R0 with channels of at
+most 12 um, cell counts within 25% of the plan, and a latency of at most
+10 cycles. The tolerances on aspect, utilization and cell counts are the
+project's reading of "about" in the requirements.
+
+``make test-own-checks`` runs each check on a bad input and passes only if it
+fails for the stated reason.
+
+============================  ================================================
+Case                          Expected failure
+============================  ================================================
+``flat_late_tile.tcl``        tile 3's clock 85 ps late: its alignment and hold
+SS layout, TT view            port times beyond 10 ps
+``views_pin_layer.sed``       in_data[1] on M3 in the abstract
+``targets_bad_tile.def``      aspect 2:1, SLVT 60%
+``targets_slow_bench.log``    latency 11 cycles
+============================  ================================================
+
 What is not verified
 --------------------
 
