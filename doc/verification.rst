@@ -508,9 +508,11 @@ The targets check reads the final DEFs and the workload run of the
 testbench. It requires SLVT at most 32% of the cells at each level and in
 total, a tile aspect of 2.7 to 3.3, tile utilization of 55% to 68% (taps in,
 fill out), a macro outline taller than wide, every tile R0 with channels of at
-most 12 um, cell counts within 25% of the plan, and a latency of at most
-10 cycles. The tolerances on aspect, utilization and cell counts are the
-project's reading of "about" in the requirements.
+most 12 um, the macro's total of placed cells within 25% of the planned
+227,000, and a latency of at most 10 cycles. Each level's own count is
+printed beside it; sign-off's size check judges it against the planned
+cells of the specification's limits. The tolerances on aspect, utilization
+and the total are the project's reading of "about" in the requirements.
 
 ``make test-own-checks`` runs each check on a bad input and passes only if it
 fails for the stated reason.
