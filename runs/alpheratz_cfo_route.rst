@@ -172,8 +172,9 @@ reference and a late register. The layout from the placed
 database to the merged GDS, views and hand-off takes about 2.5 minutes,
 the sign-off run 20 minutes.
 
-The deck runs on 135 of the die's 672 windows. A second draw of windows
-(``signoff run --only drc --seed 2``) on the same GDS also passed.
+The deck runs on 135 of the die's 672 windows. Two more draws of windows
+(``signoff run --only drc --seed 2`` and ``--seed 3``) on the same GDS also
+passed.
 
 Not checked here: flat timing across both levels, the views against the
-routed design, and DRC outside those two draws of windows.
+routed design, and DRC outside those three draws of windows.
