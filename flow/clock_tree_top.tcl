@@ -113,11 +113,16 @@ foreach {section net} $tap_nets {
     puts [format "clock section %-6s %5d sinks" $section [llength [$net getITerms]]]
 }
 
-# The trunk and legs run on M7, 0.16 um wide (the next width of the layer's
-# table after the least) and 0.072 um apart from other wires.
+# The trunk runs on M7, 0.16 um wide (the next width of the layer's table
+# after the least) and 0.072 um apart from other wires. The legs keep the
+# least width with the same spacing. Sign-off's extraction gave the 207 um
+# leg of tile 7 2.8 kohm at either width, against 0.7 kohm in the flow's
+# at 0.16 um, so wide legs left the far sections late by up to 20 ps.
 create_ndr -name clock_trunk -width {M7 0.16} -spacing {M7 0.072}
-foreach net [list $trunk {*}$legs] {
-    assign_ndr -ndr clock_trunk -net [$net getName]
+create_ndr -name clock_leg -spacing {M7 0.072}
+assign_ndr -ndr clock_trunk -net [$trunk getName]
+foreach net $legs {
+    assign_ndr -ndr clock_leg -net [$net getName]
 }
 route_on_layers M7 [list clock_trunk {*}[lmap net $legs { $net getName }]]
 detailed_placement
@@ -233,19 +238,127 @@ set target 0
 dict for {section pins} $section_pins {
     set target [expr {max($target, [section_mean $section SS])}]
 }
+set delay_serial 0
+proc add_delay {section} {
+    dict incr ::delay_count $section
+    set serial [incr ::delay_serial]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list clock_tap_buffer_$section/A] \
+        -buffer_name clock_delay_buffer_${section}_$serial -net_name clock_delay_${section}_$serial
+}
+set delay_count [dict create]
 dict for {section pins} $section_pins {
-    set count 0
-    while {$target - [section_mean $section SS] > 10 && $count < 12} {
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list clock_tap_buffer_$section/A] \
-            -buffer_name clock_delay_buffer_${section}_[incr count] -net_name clock_delay_${section}_$count
+    dict set delay_count $section 0
+    while {$target - [section_mean $section SS] > 10 && [dict get $delay_count $section] < 12} {
+        add_delay $section
         estimate_parasitics -placement
     }
     puts [format "clock section %-6s %2d delay buffers, mean %.1f ps at SS, %.1f ps at FF" \
-        $section $count [section_mean $section SS] [section_mean $section FF]]
+        $section [dict get $delay_count $section] [section_mean $section SS] [section_mean $section FF]]
 }
 detailed_placement
 estimate_parasitics -placement
 report_stage cts_balanced
+
+# Trim against the mean arrival of every register, which the port budgets
+# and the skew limit of the port registers count from. The band holds half
+# the registers and stays as built. Each section's tap is sized to the
+# master that brings it nearest the mean, and where more than 3 ps remain a
+# delay buffer is added or taken out if the tap can then do better.
+# Sections with port registers are judged by those alone.
+set port_registers {}
+set data_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs -no_clocks] { get_name $port }] {^scan_en$}]
+foreach inst [concat [get_fanout -from [get_ports $data_inputs] -endpoints_only -only_cells] \
+                  [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+    dict set port_registers [get_full_name $inst] 1
+}
+set all_pins [concat {*}[dict values $section_pins]]
+set trim_pins [dict create]
+dict for {section pins} $section_pins {
+    if {$section eq "band"} continue
+    set ports [lsearch -all -inline -not [lmap pin $pins {
+        expr {[dict exists $port_registers [get_full_name [$pin instance]]] ? $pin : ""}
+    }] {}]
+    dict set trim_pins $section [expr {[llength $ports] ? $ports : $pins}]
+}
+proc mean_of {pins {step 1}} {
+    set times {}
+    for {set index 0} {$index < [llength $pins]} {incr index $step} {
+        lappend times [clock_arrival [lindex $pins $index] SS]
+    }
+    set times [lsearch -all -inline -not $times {}]
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+proc sample_mean {section} {
+    set pins [dict get $::trim_pins $section]
+    mean_of $pins [expr {max(1, [llength $pins] / 24)}]
+}
+# Sizes the tap to the master nearest the mean and returns the error left.
+set tap_masters {BUFx24 BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4 BUFx3 BUFx2}
+proc size_tap {section target} {
+    set tap clock_tap_buffer_$section
+    set offset [expr {[mean_of [dict get $::trim_pins $section]] - $target}]
+    set base [sample_mean $section]
+    set best [get_property [get_cells $tap] ref_name]
+    set best_error [expr {abs($offset)}]
+    foreach name $::tap_masters {
+        replace_cell $tap ${name}_ASAP7_75t_L
+        set error [expr {abs($offset + [sample_mean $section] - $base)}]
+        if {$error < $best_error - 0.5} {
+            set best ${name}_ASAP7_75t_L
+            set best_error $error
+        }
+    }
+    replace_cell $tap $best
+    return $best_error
+}
+proc drop_delay {section} {
+    set net [[[$::block findInst clock_tap_buffer_$section] findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match clock_delay_buffer_* [[$iterm getInst] getName]]} {
+            remove_buffers [list [[$iterm getInst] getName]]
+            dict incr ::delay_count $section -1
+            return 1
+        }
+    }
+    return 0
+}
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set target [mean_of $all_pins]
+    dict for {section pins} $trim_pins {
+        set tap clock_tap_buffer_$section
+        set master [get_property [get_cells $tap] ref_name]
+        set error [size_tap $section $target]
+        if {$error > 3} {
+            set late [expr {[mean_of $pins] > $target}]
+            set kept [get_property [get_cells $tap] ref_name]
+            if {$late} {
+                set moved [drop_delay $section]
+            } else {
+                add_delay $section
+                set moved 1
+            }
+            if {$moved} {
+                estimate_parasitics -placement
+                replace_cell $tap $master
+                if {[size_tap $section $target] >= $error} {
+                    if {$late} { add_delay $section } else { drop_delay $section }
+                    estimate_parasitics -placement
+                    replace_cell $tap $kept
+                }
+            }
+        }
+        puts [format "clock trim %d %-6s %+.1f ps from the mean of %.1f ps at SS, %d delay buffers, tap %s" \
+            $pass $section [expr {[mean_of $pins] - $target}] $target [dict get $delay_count $section] \
+            [get_property [get_cells $tap] ref_name]]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+dict for {section pins} $section_pins {
+    puts [format "clock section %-6s mean %.1f ps at SS, %.1f ps at FF" \
+        $section [section_mean $section SS] [section_mean $section FF]]
+}
+report_stage cts_trimmed
 
 # The trunk and legs stay as built through the repairs.
 set_dont_touch [list clock_trunk clock_spread {*}[lmap net $legs { $net getName }]]
