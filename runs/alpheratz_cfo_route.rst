@@ -178,3 +178,83 @@ passed.
 
 Not checked here: flat timing across both levels, the views against the
 routed design, and DRC outside those three draws of windows.
+
+Port registers about the mean
+-----------------------------
+
+The final run passed sign-off, but its clocks check read the port
+registers up to 32.1 ps from the mean arrival at SS, against the plan's
+30 ps::
+
+    port_skew/func/SS/clk: 0.032054 ns (at most 0.04705), out_data_q[918]$_DFF_P_/CLK at 0.385, mean 0.3529
+
+That mean is taken over all 5,773 registers, and the band holds 3,042 of
+them. Sign-off's own arrivals at SS, grouped by section, showed whole
+sections off rather than single leaves (port registers, in ps from the
+mean of all registers):
+
+==============  ==============  ==============
+Section         Before          After
+==============  ==============  ==============
+tile 0          +4.7 to +6.4    -21.3 to -19.4
+tile 1          -0.4 to +2.2    -4.0 to -1.2
+tile 2          +8.9 to +14.4   +1.0 to +5.2
+tile 3          -0.1 to +2.9    +3.1 to +6.3
+tile 4          +0.6 to +11.1   -5.8 to +12.1
+tile 5          +4.1 to +7.0    -3.2 to -0.9
+tile 6          -8.8 to -3.1    -9.1 to -3.7
+tile 7          +24.7 to +32.1  -8.6 to -2.4
+band            -12.5 to +0.3   -5.0 to +9.6
+north margin    +25.3           -2.8
+==============  ==============  ==============
+
+The sections had been evened out against the latest of them on
+placement estimates, and the estimates and the flow's extraction both
+read the long M7 legs faster than sign-off does. Sign-off's parasitics
+give the 207 um leg of tile 7 2.8 kohm and 21 fF, the flow's extraction
+0.70 kohm and 37 fF. That is about the ratio of the least width of M7 to
+the rule's 0.16 um, and sign-off read the same 2.8 kohm again once the leg
+was drawn at the least width. The error grows with the leg, so tiles 0 and 7
+and the north margin, the farthest taps, came late at sign-off while the
+flow read them within 16 ps.
+
+The legs now keep the least width of M7, with the rule's 0.072 um
+spacing, so that the layout, the flow and sign-off read the same wire.
+The trunk keeps its 0.16 um. After the first evening out, the sections
+are trimmed in three passes against the mean of every register (the band
+is left as built, since it sets that mean): each tap is sized to the
+buffer from ``BUFx2`` to ``BUFx24`` that brings its section's port
+registers nearest the mean, and where more than 3 ps remain a delay
+buffer is added or taken out if the tap can then do better. On placement
+estimates the sections end within 4.6 ps of the mean.
+
+======================================  ==================  ==================
+Figure at sign-off                      Before              After
+======================================  ==================  ==================
+Port registers about the mean, SS       32.1 ps             21.3 ps
+Same at TT, FF                          24.4 ps, 20.2 ps    13.7 ps, 12.1 ps
+Mean register arrival at SS             352.9 ps            375.0 ps
+Setup WNS at SS                         +22.1 ps            +10.2 ps
+Hold WNS at FF                          +9.3 ps             +16.0 ps
+Clock slew at registers (TT)            28.5 ps             29.2 ps
+Worst slew (``clock_centre_buffer``)    141.5 ps (SS)       151.0 ps (SS)
+Electrical                              PASS                PASS
+Tile boundary estimate (flow, SS)       16.5 ps             13.8 ps
+======================================  ==================  ==================
+
+The figures are from ``signoff run --only clocks,slack,electrical`` on the
+rebuilt layout, which passed those three checks::
+
+    port_skew/func/SS/clk: 0.021317 ns (at most 0.04705), out_data_q[60]$_DFF_P_/CLK at 0.3536, mean 0.375
+    port_skew/func/TT/clk: 0.013738 ns (at most 0.04705), in_data_q[62]$_DFF_P_/CLK at 0.2809, mean 0.2947
+
+The worst setup path is the same in both runs and lies inside the band
+(``u_est.u_capture.power[144]`` to ``write_data[62]``), whose own subtree
+was not changed. Why it lost 12 ps was not looked into. Tile 0 is now the
+earliest section at -21 ps although its trim left it 2 ps early on
+estimates, so the placement estimate and sign-off still read the sections
+up to about 19 ps apart. The sections are not trimmed again after global
+or detailed routing.
+
+Not checked on this layout: the other sign-off checks (DRC, LVS, drop,
+equivalence and the rest), and the own checks.
