@@ -253,8 +253,11 @@ which lies in the band. That buffer drives one
 section's tap, a ``BUFx12f``. The sections are the eight tiles, each with
 its strip registers and the channel below it, the south margin, the band
 and the north margin. The tile taps stand 2 um above the tile's clock pin
-in the channel. The trunk and legs have a non-default rule on M7 of
-0.16 um width (the next width of the layer's table) and 0.072 um spacing.
+in the channel. The trunk has a non-default rule on M7 of 0.16 um width
+(the next width of the layer's table) and 0.072 um spacing. The legs keep
+that spacing at the least M7 width, because sign-off's extraction read a
+wide leg as a least-width wire (2.8 kOhm for the 207 um leg to tile 7,
+against 0.70 kOhm in the flow's), which put the far sections 30 ps late.
 
 Below the taps the tree builder makes the subtrees, first those behind the
 twelve clock gates and then those of the taps, so that a tap's tree counts
@@ -264,7 +267,11 @@ delayed to meet the tile's own registers. The legs differ in length and the
 subtrees in depth, so the script then measures the mean arrival of each
 section's registers at SS and puts ``BUFx4`` cells ahead of every tap whose
 section is more than 10 ps earlier than the latest, which is about half the
-delay of one such buffer. The SRAMs' clock pins are taken off before the
+delay of one such buffer. Three trim passes follow against the mean of all
+registers (the reference of the port budgets), judged on each section's
+port registers: each tap is sized between ``BUFx2`` and ``BUFx24``, and a
+delay buffer is added or taken off only where the tap then comes closer.
+The band is left alone, since its registers set the mean. The SRAMs' clock pins are taken off before the
 tree. Afterwards each gets a buffer of its own beside its pin, of the same
 cell as the nearest leaf buffer of its clock that drives registers and
 driven from that buffer's input net, so that it has the leaf's latency
