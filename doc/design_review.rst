@@ -77,7 +77,8 @@ covers the fix, and whether it is in place yet.
      - serious
      - The floorplan script places taps in every row segment and the
        floorplan check counts them. Strips are 10 um.
-     - Early sign-off on the placed top in CI, and ``scripts/check_floorplan.py``.
+     - Early sign-off on the placed top in CI, ``scripts/check_floorplan.py``,
+       and sign-off ``placement`` on the routed top (passes).
    * - 7
      - Feeder and tile boundary registers face each other with no logic. With
        the tile 85 ps late, all 1,025 input pairs missed hold by about 77 ps
@@ -87,8 +88,9 @@ covers the fix, and whether it is in place yet.
        registers and the strip next to it within 20 ps, the top's tree
        allows for the tile's insertion delay, and remaining hold buffers are
        counted in the top's cells.
-     - Flat timing script (boundary skew and hold per tile at every corner)
-       and sign-off's clocks check at the top. Open: needs the clock trees.
+     - ``make flat-timing`` (boundary alignment and the hold of every
+       boundary pair per tile at SS, TT and FF) and sign-off's ``clocks``
+       check at the top; both pass (``runs/release.rst``).
    * - 8
      - The 595 ps insertion limit was not split. A stock tile tree of 400 to
        480 ps plus about 231 ps in the top came to 631 to 711 ps.
@@ -96,8 +98,9 @@ covers the fix, and whether it is in place yet.
      - Tile tree 280 ps, top to tile pin 270 ps, both at SS; the tile clock
        pin sits at the middle of the north edge and an NDR M7 trunk runs up
        the column.
-     - Flat timing script (insertion to every register at SS, per level).
-       Open: needs the clock trees.
+     - ``make flat-timing``: insertion to every register at SS, the tile's
+       tree and the top's path to each tile pin; passes
+       (``runs/release.rst``).
    * - 9
      - The tile's run fed its M5 pins along their whole length and the top's
        run put the tile's current on those pins, so the drop along M5
@@ -106,8 +109,8 @@ covers the fix, and whether it is in place yet.
      - M6 straps cross the tiles at 10 um pitch or less, the tile's run is fed
        only at those crossings, the split is 0.3% tile and 1.7% top, and the
        top is fed under bump-sized areas at 50 um pitch or less.
-     - Sign-off ``ir`` at both levels with those feed points. Open: needs
-       routed layouts.
+     - Sign-off ``ir`` at both levels with those feed points; passes
+       (``runs/release.rst``).
    * - 10
      - Broadcast registers in the channels, which the pipeline table left out,
        would derotate each beat with the previous beat's phase or add a tenth
@@ -122,13 +125,13 @@ covers the fix, and whether it is in place yet.
        faced the blocked side of a neighbour.
      - minor
      - Mirrored pairs around shared 8 um pin channels open to the logic.
-     - ``scripts/check_floorplan.py`` (orientations); global route of the top
-       without overflow at the channels (open).
+     - ``scripts/check_floorplan.py`` (orientations); the top routes with
+       no violation (``runs/alpheratz_cfo_route.rst``).
    * - 12
      - The fakeram Liberty views are typical only, so sign-off derates them
        10%, leaving about 600 ps after a read.
      - minor
      - SRAM read data is registered in the wrapper before logic; SRAM timing
        at SS and FF is marked as an estimate.
-     - Sign-off timing at both corners (open: needs the routed top);
-       placement timing of the top in runs/.
+     - Sign-off ``slack`` at SS, TT and FF on the routed top, with the SRAM
+       figures marked as estimates; passes (``runs/release.rst``).
