@@ -309,6 +309,15 @@ supply nets and fill hidden.
 Checks
 ------
 
+The report stage after placement fails on what must never reach routing:
+a ``check_setup`` finding (an unconstrained or unclocked endpoint), a macro
+that is unplaced, off the die, off the manufacturing grid or on another
+macro, and a supply pin without a net. It was seen to fail on a copy of the
+placed top with ``u_tile1`` moved onto ``u_tile0`` and one cell's ``VDD``
+disconnected (``FAIL  macro u_tile1 overlaps u_tile0``, ``FAIL  supply pin
+_31494_/VDD is not connected``). CI runs it at both levels; a constraint that
+matches nothing fails the early sign-off run that follows.
+
 ``make check-floorplan`` runs ``scripts/check_floorplan.py`` on both placed
 DEFs. It checks the utilization of the tile, the keep-out around every
 block, the side and layer of every pin, each output on its input's track

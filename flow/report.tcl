@@ -39,3 +39,58 @@ puts $summary [format "setup wns %.1f ps, tns %.1f ps" [sta::worst_slack -max] [
 puts $summary [format "hold wns %.1f ps" [sta::worst_slack -min]]
 close $summary
 puts [exec cat $reports/summary.txt]
+
+# The stage fails on what must never reach routing: an unconstrained or
+# unclocked endpoint, a macro off the die, off the grid or on another, and a
+# supply pin left unconnected.
+set faults {}
+if {[file size $reports/check_setup.rpt] > 0} {
+    lappend faults "check_setup reports problems ($reports/check_setup.rpt)"
+}
+
+set die [$block getDieArea]
+set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+set macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+        lappend faults "macro $name is not placed"
+    }
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+        lappend faults "macro $name lies outside the die"
+    }
+    if {$grid > 0 && ([$box xMin] % $grid || [$box yMin] % $grid)} {
+        lappend faults "macro $name is off the manufacturing grid"
+    }
+    foreach other $macros {
+        lassign $other other_name other_box
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+            [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            lappend faults "macro $name overlaps $other_name"
+        }
+    }
+    lappend macros [list $name $box]
+}
+
+set open_supplies 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open_supplies
+            if {$open_supplies <= 5} {
+                lappend faults "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+            }
+        }
+    }
+}
+if {$open_supplies > 5} {
+    lappend faults "[expr {$open_supplies - 5}] more supply pins are not connected"
+}
+
+puts "[llength $macros] macros checked, $open_supplies supply pins unconnected"
+if {[llength $faults]} {
+    foreach fault $faults { puts "FAIL  $fault" }
+    error "the placed design has [llength $faults] faults"
+}
