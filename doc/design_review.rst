@@ -135,3 +135,17 @@ covers the fix, and whether it is in place yet.
        at SS and FF is marked as an estimate.
      - Sign-off ``slack`` at SS, TT and FF on the routed top, with the SRAM
        figures marked as estimates; passes (``runs/release.rst``).
+
+Changes after the review
+------------------------
+
+The tile came out of its first synthesis at 18,020 cells against the planned
+26,000, so the floorplan, which takes the tile's size from its abstract, made
+the tile 113.35 x 39.42 um and the column 138.35 x 477.09 um instead of
+about 160 x 520 um. Every row above was worked again on the smaller column:
+the channels stay 10.26 um, the strips and taps follow the tiles, the SRAM
+pairs keep their orientations, and the clock and drop budgets are held by the
+runs named in the last column. No finding changed and none was added. The
+top's signals start on M2, not M1, because the router's patches on M1 broke
+the kit's V0 rule at the top; the plan's M2 to M7 for top signals is kept.
+

@@ -460,11 +460,16 @@ Floorplan
 The tile is about 3:1, wide, at 60% utilization, routed on M1 to M5 with its
 supply pins on M5. At about 0.14 um2 a cell, 26,000 cells need about
 3,640 um2, and at 60% a core of about 6,070 um2, that is roughly 135 x 45 um.
-The lanes run as horizontal bands from the west pins (M4) to the east pins
+The floorplan script sizes the core from the synthesized netlist instead, with
+every register at its scan size, which gives 113.35 x 39.42 um (2.88:1) for
+the 18,020 cells of the first synthesis. The lanes run as horizontal bands from the west pins (M4) to the east pins
 (M4) in lane order, with the fourth-power unit by lane 0 and the control pins
 at the middle of the north edge.
 
-The macro is a column of about 160 x 520 um. From south to north it holds a
+The macro is a column of about 160 x 520 um with the planned tile. The
+floorplan takes the tile's size from its abstract, so with the tile of the
+first synthesis (18,020 cells, 113.35 x 39.42 um) the column is
+138.35 x 477.09 um (``runs/alpheratz_cfo_route.rst``). From south to north it holds a
 south margin with the clock, reset, scan and packet-input registers, tiles 0
 to 3, the estimator band, tiles 4 to 7, and a north margin with the
 packet-output registers. All tiles are placed R0, so the west pins stay in
