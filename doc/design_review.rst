@@ -142,7 +142,7 @@ Changes after the review
 The tile came out of its first synthesis at 18,020 cells against the planned
 26,000, so the floorplan, which takes the tile's size from its abstract, made
 the tile 113.35 x 39.42 um and the column 138.35 x 477.09 um instead of
-about 160 x 520 um. Every row above was worked again on the smaller column:
+about 160 x 520 um. Every row above was checked again on the smaller column by the tests and runs of its last column:
 the channels stay 10.26 um, the strips and taps follow the tiles, the SRAM
 pairs keep their orientations, and the clock and drop budgets are held by the
 runs named in the last column. No finding changed and none was added. The
