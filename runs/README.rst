@@ -26,6 +26,8 @@ first routed top                            top          GDS              +24.8 
 routed top, first sign-off                  top          sign-off FAIL    +13.5 s  0       +11.0 s 0         0      6,540.5      03f2a74
 denser grid, chains into the tiles          top          sign-off FAIL    +24.4 s  0       -0.09 s 0         0      6,465.8      1723fd6
 SRAM clock buffers, ECO hold at FF          top          sign-off PASS    +22.1 s  0       +9.3 s  0         0      6,792.6      70b9c29
+legs at least width, sections trimmed       top          sign-off PASS    +10.2 s  0       +16.0 s 1 edge    0      6,724.7      fd6836c
+release (``release.rst``)                   both         make signoff     +10.2 s  0       +16.0 s 1 edge    0      6,724.7      60d2e89
 ==========================================  ===========  ===============  =======  ======  ======  ========  =====  ===========  ==========
 
 ``*`` hold at SS without repair, before the tree. ``s`` from the sign-off
@@ -35,6 +37,6 @@ at global route. ``†`` one gcell edge was over before the router's extra
 rounds, whose final report was not kept.
 
 Records: ``placement_trial.rst``, ``cfo_tile_route.rst``,
-``alpheratz_cfo_route.rst``. Short excerpts of the sign-off reports are in
+``alpheratz_cfo_route.rst``, ``release.rst``. Short excerpts of the sign-off reports are in
 ``signoff_cfo_tile.txt`` and ``signoff_alpheratz_cfo.txt``, and the routed
 layouts in ``cfo_tile_routed.png`` and ``alpheratz_cfo_routed.png``.
