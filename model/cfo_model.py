@@ -16,6 +16,11 @@ K_F = round(2 ** 12 * 16 / LANES)
 ALIAS = round(2 ** 20 / LANES)
 
 STAGE_NONE, STAGE_ACQUIRE, STAGE_COARSE, STAGE_TRACK = 0, 1, 2, 3
+# acquisition thresholds from stage NONE or ACQUIRE, and from COARSE or TRACK
+ACQUIRE_ENTER = 1 << 15
+ACQUIRE_LEAVE = 1 << 16
+# half an LSB for each of the 8 x 255 floored products in a window's d
+DIFFERENTIAL_BIAS = 1020
 
 
 # Fixed-point arithmetic
@@ -110,6 +115,17 @@ def diff_window_sum(p_i, p_q):
     d_i = (p_i[1:] * p_i[:-1] + p_q[1:] * p_q[:-1]) >> 17
     d_q = (p_q[1:] * p_i[:-1] - p_i[1:] * p_q[:-1]) >> 17
     return wrap(d_i.sum(axis=0), 24), wrap(d_q.sum(axis=0), 24)
+
+
+def differential_window(tile_i, tile_q):
+    """The top's window sum of d over the tiles, with the floor's mean loss added back."""
+    return (int(wrap(int(np.sum(tile_i)) + DIFFERENTIAL_BIAS, 32)),
+            int(wrap(int(np.sum(tile_q)) + DIFFERENTIAL_BIAS, 32)))
+
+
+def check_add(check_sum, a_window):
+    """Acquisition check sum after one more window of a."""
+    return tuple(int(wrap(s + (w >> 6), 32)) for s, w in zip(check_sum, a_window))
 
 
 # Window sums in the top
@@ -239,8 +255,12 @@ def gains_fields(gains):
     return gains & 3, (gains >> 4) & 7, (gains >> 8) & 1
 
 
-def choose_stage(acquisition, coarse_alias, fine):
-    if abs(acquisition) >= 1 << 15:
+def choose_stage(acquisition, coarse_alias, fine, checked=True, acquiring=True):
+    """Stage and error of a period that is not held. Without a check only the fine estimate counts."""
+    if not checked:
+        return STAGE_TRACK, fine
+    limit = ACQUIRE_ENTER if acquiring else ACQUIRE_LEAVE
+    if abs(acquisition) >= limit:
         return STAGE_ACQUIRE, acquisition
     if abs(coarse_alias) >= 1 << 11:
         return STAGE_COARSE, coarse_alias

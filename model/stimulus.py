@@ -18,13 +18,24 @@ def data_hash(beats, symbols, seed):
     return h.astype(np.int64)
 
 
-def test_symbols(offset, seed, beats, symbols=None, amplitude=AMPLITUDE):
+def data_symbols(h, amplitude, modulation):
+    """QPSK at +-amplitude, or 16-QAM at +-amplitude/3 and +-amplitude, from the hash's low bits."""
+    if modulation == "qpsk":
+        return np.where(h & 1, -amplitude, amplitude), np.where(h & 2, -amplitude, amplitude)
+    if modulation == "qam16":
+        inner = amplitude // 3
+        i_data = np.where(h & 1, -1, 1) * np.where(h & 4, inner, amplitude)
+        q_data = np.where(h & 2, -1, 1) * np.where(h & 8, inner, amplitude)
+        return i_data, q_data
+    raise ValueError(f"unknown modulation {modulation}")
+
+
+def test_symbols(offset, seed, beats, symbols=None, amplitude=AMPLITUDE, modulation="qpsk"):
     """Input I and Q (beats x symbols) of valid beats rotated by the offset word."""
     beats = np.asarray(beats, dtype=np.int64)
     symbols = np.arange(SYMBOLS, dtype=np.int64) if symbols is None else np.asarray(symbols, dtype=np.int64)
     h = data_hash(beats, symbols, seed)
-    i_data = np.where(h & 1, -amplitude, amplitude)
-    q_data = np.where(h & 2, -amplitude, amplitude)
+    i_data, q_data = data_symbols(h, amplitude, modulation)
 
     polarization = symbols // HALF
     tau = beats[:, None] * HALF + (symbols % HALF)[None, :]
@@ -35,13 +46,12 @@ def test_symbols(offset, seed, beats, symbols=None, amplitude=AMPLITUDE):
     return i_in, q_in
 
 
-def exact_symbols(offset, seed, beats, symbols=None, amplitude=AMPLITUDE):
+def exact_symbols(offset, seed, beats, symbols=None, amplitude=AMPLITUDE, modulation="qpsk"):
     """The same data rotated exactly, without the table, for analysis only."""
     beats = np.asarray(beats, dtype=np.int64)
     symbols = np.arange(SYMBOLS, dtype=np.int64) if symbols is None else np.asarray(symbols, dtype=np.int64)
     h = data_hash(beats, symbols, seed)
-    i_data = np.where(h & 1, -amplitude, amplitude)
-    q_data = np.where(h & 2, -amplitude, amplitude)
+    i_data, q_data = data_symbols(h, amplitude, modulation)
 
     polarization = symbols // HALF
     tau = beats[:, None] * HALF + (symbols % HALF)[None, :]

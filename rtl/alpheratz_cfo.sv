@@ -274,6 +274,7 @@ module alpheratz_cfo #(
   logic [2:0]  ki;
   logic        ki_en;
   logic [2:0]  accum_m;
+  logic [2:0]  check_n;
   logic        restart;
   logic [23:0] est_acquire;
   logic [23:0] est_coarse;
@@ -305,6 +306,7 @@ module alpheratz_cfo #(
     .ki                (ki),
     .ki_en             (ki_en),
     .accum_m           (accum_m),
+    .check_n           (check_n),
     .restart           (restart),
     .est_acquire       (est_acquire),
     .est_coarse        (est_coarse),
@@ -376,6 +378,7 @@ module alpheratz_cfo #(
     .ki                (ki),
     .ki_en             (ki_en),
     .accum_m           (accum_m),
+    .check_n           (check_n),
     .restart           (restart),
     .freq              (freq),
     .est_acquire       (est_acquire),

@@ -1,5 +1,6 @@
-// Window sum of the tiles' beat-spaced products, one tile a cycle, and the
-// period sums of the lag-1 and beat-spaced products, each window shifted by M
+// Window sum of the tiles' beat-spaced products, one tile a cycle, the
+// period sum of the beat-spaced products, each window shifted by M, and the
+// acquisition check's sum of the lag-1 products
 
 module cfo_est_sums (
   input  logic               clk,
@@ -13,10 +14,12 @@ module cfo_est_sums (
   input  logic               differential_add,
   input  logic               period_first,
   input  logic [2:0]         period_m,
+  input  logic               check_first,
+  input  logic               check_end,
   input  logic signed [31:0] lag_window_i,
   input  logic signed [31:0] lag_window_q,
-  output logic signed [31:0] lag_period_i,
-  output logic signed [31:0] lag_period_q,
+  output logic signed [31:0] check_done_i,
+  output logic signed [31:0] check_done_q,
   output logic signed [31:0] differential_period_i,
   output logic signed [31:0] differential_period_q
 );
@@ -63,19 +66,36 @@ module cfo_est_sums (
     tile_q <= est_d[48*tile+24 +: 24];
   end
 
-  // sum over the tiles
+  // Sum over the tiles. It starts from half an LSB for each of the 8 x 255
+  // products, which the tiles' floor in d takes off on average.
+  localparam logic signed [31:0] DIFFERENTIAL_BIAS = 32'sd1020;
+
   logic signed [31:0] differential_window_i;
   logic signed [31:0] differential_window_q;
 
   always_ff @(posedge window_clk) begin
-    differential_window_i <= (tile_first ? 32'sd0 : differential_window_i) + 32'(tile_i);
-    differential_window_q <= (tile_first ? 32'sd0 : differential_window_q) + 32'(tile_q);
+    differential_window_i <= (tile_first ? DIFFERENTIAL_BIAS : differential_window_i) + 32'(tile_i);
+    differential_window_q <= (tile_first ? DIFFERENTIAL_BIAS : differential_window_q) + 32'(tile_q);
   end
 
-  // period sums
+  // check sum, and its value when the check ends
+  logic signed [31:0] check_i;
+  logic signed [31:0] check_q;
+  logic signed [31:0] check_next_i;
+  logic signed [31:0] check_next_q;
+
+  always_comb begin
+    check_next_i = (check_first ? 32'sd0 : check_i) + (lag_window_i >>> 6);
+    check_next_q = (check_first ? 32'sd0 : check_q) + (lag_window_q >>> 6);
+  end
+
   always_ff @(posedge lag_clk) begin
-    lag_period_i <= (period_first ? 32'sd0 : lag_period_i) + (lag_window_i >>> period_m);
-    lag_period_q <= (period_first ? 32'sd0 : lag_period_q) + (lag_window_q >>> period_m);
+    check_i <= check_next_i;
+    check_q <= check_next_q;
+    if (check_end) begin
+      check_done_i <= check_next_i;
+      check_done_q <= check_next_q;
+    end
   end
 
   always_ff @(posedge differential_clk) begin

@@ -1,10 +1,12 @@
 // Carrier offset estimator. Every frame captures the first 256 valid beats
 // at the NCO stage as a window, and early in the next frame a complete window
 // of the running period goes to the spectrum engine and into the period sums
-// of a and d. After the last window of a period the CORDIC and the loop filter
-// turn the sums and the spectrum peak into the estimates, and in loop mode
-// freq takes the update at the frame start after that. A manual word or a
-// restart drops every period in flight.
+// of d. Every complete window also adds its a to the acquisition check,
+// which spans 2^N windows. After the last window of a period the CORDIC and
+// the loop filter turn the last complete check, the d sum and the spectrum
+// peak into the estimates, and in loop mode freq takes the update at the
+// frame start after that. A manual word or a restart drops every period in
+// flight.
 
 module cfo_estimator #(
   parameter int LANES = 8
@@ -24,6 +26,7 @@ module cfo_estimator #(
   input  logic [2:0]      ki,
   input  logic            ki_en,
   input  logic [2:0]      accum_m,
+  input  logic [2:0]      check_n,
   input  logic            restart,
   output logic [23:0]     est_acquire,
   output logic [23:0]     est_coarse,
@@ -118,14 +121,69 @@ module cfo_estimator #(
   logic       window_join;
   logic       period_start;
   logic       abort;
+  logic [1:0] stage_now;
+  logic       step_large;
+  logic       check_block;
+  logic       window_check;
+  logic [7:0] check_count;
+  logic [7:0] check_last;
+  logic       check_end;
+  logic       check_ready;
+  logic       period_checked;
+  logic       period_acquiring;
+  logic       period_update;
 
+  // A period in stage NONE or ACQUIRE that ends without a complete check is
+  // held: it gives no update, so the next period follows at once, as in
+  // manual mode.
   always_comb begin
     manual_apply = frame_end && (manual_pending || freq_manual_write);
     loop_apply = frame_end && update_ready && !restart && !manual_apply;
     period_full = period_count == 7'((8'd1 << period_m) - 8'd1);
     window_join = window_complete && period_open && !restart && !manual_apply;
-    period_start = restart || period_restart || manual_apply || loop_apply || (window_join && period_full && !mode);
+    step_large = stage_now == 2'd1 || stage_now == 2'd2;
+    check_block = restart || period_restart || manual_apply || (loop_apply && step_large);
+    window_check = window_complete && !check_block;
+    check_end = window_check && check_count == (check_count == 8'd0 ? 8'((9'd1 << check_n) - 9'd1) : check_last);
+    period_checked = check_ready || check_end;
+    period_acquiring = stage_now == 2'd0 || stage_now == 2'd1;
+    period_update = mode && !(period_acquiring && !period_checked);
+    period_start = restart || period_restart || manual_apply || loop_apply || (window_join && period_full && !period_update);
     abort = restart || manual_apply;
+  end
+
+  // Acquisition check. It starts again at reset, a restart, a manual word
+  // and an ACQUIRE or COARSE update, and the window that ends at that edge
+  // is left out. Windows in flight to a TRACK update count, because such a
+  // step moves the angle of a by less than one unit.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      check_count <= '0;
+      check_last <= '0;
+      check_ready <= 1'b0;
+    end else if (frame_end) begin
+      if (check_block) begin
+        check_count <= '0;
+        check_ready <= 1'b0;
+      end else begin
+        if (window_check && check_count == 8'd0) begin
+          check_last <= 8'((9'd1 << check_n) - 9'd1);
+        end
+        if (check_end) begin
+          check_count <= '0;
+        end else if (window_check) begin
+          check_count <= check_count + 8'd1;
+        end
+        if (window_join && period_full) begin
+          check_ready <= 1'b0;
+        end else if (check_end) begin
+          check_ready <= 1'b1;
+        end
+      end
+    end else if (restart) begin
+      check_count <= '0;
+      check_ready <= 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -153,19 +211,27 @@ module cfo_estimator #(
 
   // the window in processing during the next frame
   logic       window_use;
+  logic       window_check_use;
   logic       window_first;
   logic       window_last;
   logic [2:0] window_m;
   logic       window_update;
+  logic       window_checked;
+  logic       window_acquiring;
+  logic       window_check_first;
+  logic       window_check_end;
   logic       window_sram;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       window_use <= 1'b0;
+      window_check_use <= 1'b0;
     end else if (frame_end) begin
       window_use <= window_join;
+      window_check_use <= window_check;
     end else if (restart) begin
       window_use <= 1'b0;
+      window_check_use <= 1'b0;
     end
   end
 
@@ -174,7 +240,11 @@ module cfo_estimator #(
       window_first <= period_count == 7'd0;
       window_last <= period_full;
       window_m <= period_m;
-      window_update <= mode;
+      window_update <= period_update;
+      window_checked <= period_checked;
+      window_acquiring <= period_acquiring;
+      window_check_first <= check_count == 8'd0;
+      window_check_end <= check_end;
       window_sram <= frame_parity;
     end
   end
@@ -291,18 +361,18 @@ module cfo_estimator #(
     end
   end
 
-  // window sums into the period sums
+  // window sums into the check and period sums
   logic               tile_load;
   logic               tile_add;
   logic               lag_add;
   logic               differential_add;
-  logic signed [31:0] lag_period_i;
-  logic signed [31:0] lag_period_q;
+  logic signed [31:0] check_done_i;
+  logic signed [31:0] check_done_q;
   logic signed [31:0] differential_period_i;
   logic signed [31:0] differential_period_q;
 
   always_comb begin
-    lag_add = window_use && frame_cycle == LAG_CYCLE;
+    lag_add = window_check_use && frame_cycle == LAG_CYCLE;
     tile_load = window_use && frame_cycle >= TILE_FIRST_CYCLE && frame_cycle <= TILE_LAST_CYCLE;
     tile_add = window_use && frame_cycle > TILE_FIRST_CYCLE && frame_cycle <= TILE_LAST_CYCLE + 11'd1;
     differential_add = window_use && frame_cycle == DIFFERENTIAL_CYCLE;
@@ -320,17 +390,19 @@ module cfo_estimator #(
     .differential_add      (differential_add),
     .period_first          (window_first),
     .period_m              (window_m),
+    .check_first           (window_check_first),
+    .check_end             (window_check_end),
     .lag_window_i          (lag_sum_i),
     .lag_window_q          (lag_sum_q),
-    .lag_period_i          (lag_period_i),
-    .lag_period_q          (lag_period_q),
+    .check_done_i          (check_done_i),
+    .check_done_q          (check_done_q),
     .differential_period_i (differential_period_i),
     .differential_period_q (differential_period_q)
   );
 
-  // Angles of the period sums, then the loop filter. The sums are read by
-  // the CORDIC before the next period can add to them, and the angles stay
-  // until the loop filter has used them.
+  // Angles of the last complete check and the period's d sum, then the loop
+  // filter. Both are read by the CORDIC before they can change, and the
+  // angles stay until the loop filter has used them.
   typedef enum logic [2:0] {
     ANGLE_IDLE,
     ANGLE_ACQUIRE,
@@ -342,7 +414,11 @@ module cfo_estimator #(
   angle_state_t       angle_state;
   logic               sums_ready;
   logic               sums_update;
+  logic               sums_checked;
+  logic               sums_acquiring;
   logic               angles_update;
+  logic               angles_checked;
+  logic               angles_acquiring;
   logic               peak_ready;
   logic               cordic_start;
   logic               cordic_done;
@@ -355,8 +431,8 @@ module cfo_estimator #(
 
   always_comb begin
     cordic_start = (angle_state == ANGLE_IDLE && sums_ready) || (angle_state == ANGLE_ACQUIRE && cordic_done);
-    cordic_x = angle_state == ANGLE_IDLE ? lag_period_i : differential_period_i;
-    cordic_y = angle_state == ANGLE_IDLE ? lag_period_q : differential_period_q;
+    cordic_x = angle_state == ANGLE_IDLE ? check_done_i : differential_period_i;
+    cordic_y = angle_state == ANGLE_IDLE ? check_done_q : differential_period_q;
     filter_start = angle_state == ANGLE_HOLD && peak_ready;
   end
 
@@ -373,14 +449,18 @@ module cfo_estimator #(
   always_ff @(posedge clk) begin
     if (differential_add && window_last) begin
       sums_update <= window_update;
+      sums_checked <= window_checked;
+      sums_acquiring <= window_acquiring;
     end
   end
 
   // A period's sums are taken by the CORDIC before the next period starts
-  // adding, and its peak by the loop filter before the next peak arrives.
+  // adding or the next check ends, and its peak by the loop filter before
+  // the next peak arrives.
   always_ff @(posedge clk) begin
     if (reset_n) begin
-      assert (!(lag_add && window_first && sums_ready));
+      assert (!(differential_add && window_first && sums_ready));
+      assert (!(lag_add && window_check_end && sums_ready));
       assert (!(peak_valid && peak_ready));
     end
   end
@@ -425,6 +505,8 @@ module cfo_estimator #(
   always_ff @(posedge clk) begin
     if (angle_state == ANGLE_IDLE && sums_ready) begin
       angles_update <= sums_update;
+      angles_checked <= sums_checked;
+      angles_acquiring <= sums_acquiring;
     end
   end
 
@@ -483,6 +565,8 @@ module cfo_estimator #(
     .acquire_angle (acquire_angle),
     .fine_angle    (cordic_angle),
     .update        (angles_update),
+    .checked       (angles_checked),
+    .acquiring     (angles_acquiring),
     .kp            (kp),
     .ki            (ki),
     .ki_en         (ki_en),
@@ -492,10 +576,14 @@ module cfo_estimator #(
     .est_acquire   (est_acquire),
     .est_coarse    (est_coarse),
     .est_fine      (est_fine),
-    .stage         (stage),
+    .stage         (stage_now),
     .proportional  (proportional),
     .integrator    (integrator)
   );
+
+  always_comb begin
+    stage = stage_now;
+  end
 
   // A due update leaves at the next frame start, applied or dropped.
   always_ff @(posedge clk) begin

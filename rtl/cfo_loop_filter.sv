@@ -1,9 +1,10 @@
 // Loop filter: estimates, alias choice, stage and the proportional-integral
 // step of one period. The coarse estimate is formed when the peak arrives,
 // then moved by whole aliases, one a cycle, to the alias nearest the
-// acquisition estimate. The next cycle chooses the stage and error and writes
-// the estimate registers, and the last one updates the integrator and the
-// proportional step that freq takes at the next frame start.
+// acquisition estimate of a period with a complete check, or nearest 0. The
+// next cycle chooses the stage and error and writes the estimate registers,
+// and the last one updates the integrator and the proportional step that
+// freq takes at the next frame start.
 
 module cfo_loop_filter #(
   parameter int LANES = 8
@@ -18,6 +19,8 @@ module cfo_loop_filter #(
   input  logic signed [15:0] acquire_angle,
   input  logic signed [15:0] fine_angle,
   input  logic               update,
+  input  logic               checked,
+  input  logic               acquiring,
   input  logic [1:0]         kp,
   input  logic [2:0]         ki,
   input  logic               ki_en,
@@ -97,13 +100,15 @@ module cfo_loop_filter #(
   end
 
   // alias search
+  logic signed [21:0] reference;
   logic signed [23:0] candidate;
   logic signed [25:0] distance;
   logic               step_up;
   logic               step_down;
 
   always_comb begin
-    distance = 26'(acquisition) - 26'(candidate);
+    reference = checked ? acquisition : 22'sd0;
+    distance = 26'(reference) - 26'(candidate);
     step_up = 2 * distance > 26'(ALIAS);
     step_down = 2 * distance <= -26'(ALIAS);
     settled = searching && !step_up && !step_down;
@@ -119,13 +124,24 @@ module cfo_loop_filter #(
     end
   end
 
-  // stage and error
+  // Stage and error. Leaving COARSE or TRACK takes twice the acquisition
+  // error that entering them allows, so that the noise of a check does not
+  // throw a locked loop back, while a lock one alias off still shows.
+  // Without a check only the fine estimate is used, because one alias off
+  // the spectrum's peak is noise and a COARSE step would start the check
+  // again.
+  logic acquire_enter;
+  logic acquire_leave;
   logic acquire_large;
   logic coarse_large;
+  logic hold;
 
   always_comb begin
-    acquire_large = acquisition >= 22'sd32768 || acquisition <= -22'sd32768;
-    coarse_large = candidate >= 24'sd2048 || candidate <= -24'sd2048;
+    acquire_enter = acquisition >= 22'sd32768 || acquisition <= -22'sd32768;
+    acquire_leave = acquisition >= 22'sd65536 || acquisition <= -22'sd65536;
+    acquire_large = checked && (acquiring ? acquire_enter : acquire_leave);
+    coarse_large = checked && (candidate >= 24'sd2048 || candidate <= -24'sd2048);
+    hold = acquiring && !checked;
   end
 
   // estimate registers
@@ -134,11 +150,20 @@ module cfo_loop_filter #(
       est_acquire <= '0;
       est_coarse <= '0;
       est_fine <= '0;
-      stage <= '0;
     end else if (deciding && !abort) begin
-      est_acquire <= 24'(acquisition);
+      if (checked) begin
+        est_acquire <= 24'(acquisition);
+      end
       est_coarse <= candidate;
       est_fine <= fine;
+    end
+  end
+
+  // A manual word starts acquisition again, and a held period keeps the stage.
+  always_ff @(posedge filter_clk) begin
+    if (!reset_n || abort) begin
+      stage <= '0;
+    end else if (deciding && !hold) begin
       if (acquire_large) begin
         stage <= STAGE_ACQUIRE;
       end else if (coarse_large) begin

@@ -28,6 +28,7 @@ module cfo_regfile #(
   output logic [2:0]  ki,
   output logic        ki_en,
   output logic [2:0]  accum_m,
+  output logic [2:0]  check_n,
   output logic        restart,
 
   // estimator status
@@ -85,6 +86,7 @@ module cfo_regfile #(
       ki <= 3'd4;
       ki_en <= 1'b1;
       accum_m <= '0;
+      check_n <= 3'd6;
     end else if (write_enable) begin
       case (address)
         ADDRESS_CONTROL: begin
@@ -100,6 +102,7 @@ module cfo_regfile #(
         end
         ADDRESS_ACCUM: begin
           accum_m <= write_data[2:0];
+          check_n <= write_data[6:4];
         end
         default: begin
         end
@@ -126,7 +129,7 @@ module cfo_regfile #(
       ADDRESS_CONTROL: read_data = {31'd0, mode};
       ADDRESS_FREQ_MANUAL: read_data = {8'd0, freq_manual};
       ADDRESS_GAINS: read_data = {23'd0, ki_en, 1'b0, ki, 2'd0, kp};
-      ADDRESS_ACCUM: read_data = {29'd0, accum_m};
+      ADDRESS_ACCUM: read_data = {25'd0, check_n, 1'b0, accum_m};
       ADDRESS_FREQ: read_data = {8'd0, freq};
       ADDRESS_EST_ACQUIRE: read_data = {{8{est_acquire[23]}}, est_acquire};
       ADDRESS_EST_COARSE: read_data = {{8{est_coarse[23]}}, est_coarse};

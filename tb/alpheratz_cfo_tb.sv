@@ -34,7 +34,7 @@ module alpheratz_cfo_tb;
   localparam logic [31:0] ID_VALUE = 32'hCF0A_0108;
   localparam logic [31:0] GAINS_RESET = 32'h0000_0141;
   localparam logic [31:0] GAINS_MASK = 32'h0000_0173;
-  localparam logic [31:0] CASE_TAG = 32'hCF0A_0001;
+  localparam logic [31:0] CASE_TAG = 32'hCF0A_0002;
 
   localparam int OP_READ = 1;
   localparam int OP_WRITE = 2;
@@ -194,7 +194,12 @@ module alpheratz_cfo_tb;
     return result;
   endfunction
 
-  // estimator test signal: QPSK of amplitude 90 turned by offset*tau
+  // 16-QAM instead of QPSK, and the offset from a given beat on
+  bit          signal_qam16 = 1'b0;
+  longint      signal_step_beat = 64'h7FFF_FFFF_FFFF_FFFF;
+  logic [23:0] signal_step_offset = 24'd0;
+
+  // estimator test signal: QPSK of amplitude 90, or 16-QAM at 30 and 90, turned by offset*tau
   function automatic logic [BUS-1:0] signal_beat(input longint beat, input logic [23:0] offset,
                                                  input logic [31:0] signal_seed);
     logic [BUS-1:0] result;
@@ -213,10 +218,12 @@ module alpheratz_cfo_tb;
       wide = 64'(hash) * 64'd2246822519;
       hash = wide[31:0];
       hash = hash ^ (hash >> 13);
-      amplitude_i = hash[0] ? -90 : 90;
-      amplitude_q = hash[1] ? -90 : 90;
+      amplitude_i = signal_qam16 && hash[2] ? 30 : 90;
+      amplitude_q = signal_qam16 && hash[3] ? 30 : 90;
+      amplitude_i = hash[0] ? -amplitude_i : amplitude_i;
+      amplitude_q = hash[1] ? -amplitude_q : amplitude_q;
       tau = 64'(beat * HALF + (m % HALF));
-      wide = {{40{offset[23]}}, offset} * tau;
+      wide = (beat >= signal_step_beat ? {{40{signal_step_offset[23]}}, signal_step_offset} : {{40{offset[23]}}, offset}) * tau;
       psi = wide[23:0] + ((m >= HALF) ? 24'h40_0000 : 24'h0);
       sine_cosine(psi, sine, cosine);
       result[16*m +: 8] = 8'(round_saturate(amplitude_i * cosine - amplitude_q * sine));
@@ -1696,6 +1703,9 @@ module alpheratz_cfo_tb;
     traffic_density = 1000;
     signal_offset = offset;
     signal_seed = words[5];
+    signal_qam16 = words[7][0];
+    signal_step_beat = words[8] == 32'hFFFF_FFFF ? 64'h7FFF_FFFF_FFFF_FFFF : longint'(words[8]);
+    signal_step_offset = words[9][23:0];
     start_reset();
     write_register(REG_ACCUM, words[2]);
     write_register(REG_GAINS, words[3]);
@@ -1711,7 +1721,7 @@ module alpheratz_cfo_tb;
         names = '{"frame", "FREQ", "STATUS", "EST_ACQUIRE", "EST_COARSE", "EST_FINE", "PEAK_POWER", "INTEGRATOR"};
         seen = '{32'(f), record.freq, record.status, record.acquire, record.coarse, record.fine, record.peak, record.integrator};
         for (int i = 0; i < 8; i++) begin
-          expected[i] = words[7 + 8 * f + i];
+          expected[i] = words[10 + 8 * f + i];
           if (seen[i] !== expected[i]) begin
             fail($sformatf("%s frame %0d: %s 0x%08h, reference model 0x%08h", name, f, names[i], seen[i], expected[i]));
           end
@@ -2043,6 +2053,7 @@ module alpheratz_cfo_tb;
       "acquire": run_case("acquire", 24);
       "track": run_case("track_m2", 26);
       "period_m7": run_case("manual_m7", 131);
+      "false_lock": run_case("false_lock", 280);
       "arithmetic": run_arithmetic();
       "reset": run_reset();
       "restart": run_restart();
