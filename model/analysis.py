@@ -15,6 +15,10 @@ from block import Scenario, simulate
 
 # Residual band of a settled loop, in frequency-word units (Rs/2^18, 130 kHz at 34 GBd)
 SETTLED_BAND = 64
+# the same for 16-QAM at M = 0, about four times the RMS jitter of the fine estimate
+QAM_BAND = 4096
+# check length of the gain sweep, whose QPSK signal needs no averaging of a
+FAST_CHECK = 0
 # Band of the error model, four steps of the fine estimate
 MODEL_BAND = 8
 RS_HZ = 34e9
@@ -69,12 +73,22 @@ def settling_updates(residuals, band):
     return None
 
 
-def settle_run(offset, seed=1, accum=0, gains=0x141, updates=32, exact_input=False):
-    frames = 1 + updates * ((1 << accum) + 2)
-    _, block = simulate(Scenario(offset=offset, seed=seed, accum=accum, gains=gains, mode=1,
-                                 frames=frames, exact_input=exact_input), all_lanes=False)
-    history = [residual_of(offset, d["freq"]) for d in block.decisions]
-    stages = [d["stage"] for d in block.decisions]
+def settle_run(offset, seed=1, accum=0, gains=0x141, updates=32, exact_input=False, check=6,
+               modulation="qpsk", offset_steps=(), frames=None):
+    """Residuals and stages at the loop's updates; held periods give none."""
+    if frames is None:
+        # up to three checks before TRACK, then the updates
+        frames = 1 + 3 * ((1 << check) + 3) + updates * ((1 << accum) + 2)
+    _, block = simulate(Scenario(offset=offset, seed=seed, accum=accum, check=check, gains=gains, mode=1,
+                                 frames=frames, exact_input=exact_input, modulation=modulation,
+                                 offset_steps=offset_steps), all_lanes=False)
+    final_offset = offset_steps[-1][1] if offset_steps else offset
+    updated = [d for d in block.decisions if not (d["acquiring"] and not d["checked"])]
+    history = [residual_of(final_offset if d["frame"] * cm.FRAME > (offset_steps[-1][0] if offset_steps else 0)
+                           else offset, d["freq"]) for d in updated]
+    stages = [d["stage"] for d in updated]
+    history.append(residual_of(final_offset, block.freq))
+    stages.append(stages[-1] if stages else 0)
     return history, stages
 
 
@@ -84,6 +98,10 @@ def reacquisitions(stages):
         return []
     first = stages.index(cm.STAGE_TRACK)
     return [index for index in range(first, len(stages)) if stages[index] != cm.STAGE_TRACK]
+
+
+def unaliased(residual, edge):
+    return residual - (-(1 << 22) if residual < 0 else 1 << 22) if abs(residual) > edge else residual
 
 
 def fine_error(log):
@@ -98,18 +116,19 @@ def fine_error(log):
 def settling(log):
     ok = True
     edge = 1 << 21
+    alias = 1 << 17
     # the test signal repeats its table error every beat when 32*F is a multiple of 2^14
     table_step = 1 << 14
     rng = np.random.default_rng(11)
     points = {}
-    for k in range(128):
-        points[-edge + k * (1 << 15) + 1 + 3 * k] = "grid"
+    for k in range(64):
+        points[-edge + k * (1 << 16) + 1 + 3 * k] = "grid"
     for value in rng.integers(-edge, edge, 24):
         points[int(value)] = "random"
     for k in (-3, -1, 1, 3):
         points[k * 5 * (1 << 15)] = "table-aligned"
-    for k in range(-4, 5):
-        points[k * (1 << 19)] = "Rs/32 multiple"
+    for k in range(-15, 16):
+        points[k * alias] = "Rs/128 multiple"
     for value in (edge - table_step - 1, edge - 1024, edge - 64, edge + 1000, edge + table_step + 1):
         points[value] = "edge"
         points[-value] = "edge"
@@ -121,12 +140,11 @@ def settling(log):
     for offset, kind in sorted(points.items()):
         seed = 1 + len(rows) % 7
         history, stages = settle_run(offset, seed)
-        # a later exit from TRACK is counted by the hold test, not as slow settling
         leaves = reacquisitions(stages)
         transient = history[:leaves[0]] if leaves else history
         final = transient[-1]
         aliased = abs(final) > edge
-        relative = [r - (-(1 << 22) if r < 0 else 1 << 22) if abs(r) > edge else r for r in transient]
+        relative = [unaliased(r, edge) for r in transient]
         settled_at = settling_updates(relative, SETTLED_BAND)
         rows.append((offset, kind, seed, final, aliased, settled_at, stages))
 
@@ -137,7 +155,7 @@ def settling(log):
         else:
             passed = settled_at is not None
         ok &= passed
-        if not passed or kind not in ("grid", "random"):
+        if not passed or kind not in ("grid", "random", "Rs/128 multiple"):
             log(f"  offset {offset:9d} ({kind}, seed {seed}): final residual {final}, "
                 f"{'alias' if aliased else 'direct'}, settled after {settled_at} updates, "
                 f"stages {''.join('-ACT'[s] for s in stages[:6])}"
@@ -146,18 +164,19 @@ def settling(log):
     inside = [r for r in rows if abs(r[0]) <= edge - table_step]
     times = [r[5] for r in inside if r[5] is not None]
     finals = [r[3] for r in inside if not r[4]]
-    log(f"settling at M = 0, gains 0x141: {len(rows)} offsets, {len(inside)} within +-(2^21 - 2^14)")
-    log(f"  settled within +-{SETTLED_BAND} units after at most {max(times)} updates "
-        f"({1 + max(times) * 3} frames), median {int(np.median(times))} updates")
+    log(f"settling of QPSK at M = 0, N = 6, gains 0x141: {len(rows)} offsets, "
+        f"{len(inside)} within +-(2^21 - 2^14)")
+    log(f"  settled within +-{SETTLED_BAND} units after at most {max(times)} updates, "
+        f"median {int(np.median(times))} updates")
     log(f"  final residuals from {min(finals)} to {max(finals)} units "
         f"({hertz(min(finals)) / 1e3:.1f} to {hertz(max(finals)) / 1e3:.1f} kHz at 34 GBd)")
-    for kind in ("grid", "random", "table-aligned", "Rs/32 multiple"):
+    for kind in ("grid", "random", "table-aligned", "Rs/128 multiple"):
         values = [r[3] for r in inside if r[1] == kind and not r[4]]
         log(f"  {kind}: final residuals {min(values)} to {max(values)}")
     log(f"  aliased by 2^22 within +-2^21: {[r[0] for r in rows if r[4] and abs(r[0]) <= edge] or 'none'}")
-    false_locks = [r[0] for r in rows if r[1] == "Rs/32 multiple" and abs(r[0]) < edge
+    false_locks = [r[0] for r in rows if r[1] == "Rs/128 multiple" and abs(r[0]) < edge
                    and (r[4] or r[5] is None)]
-    log(f"  false locks at multiples of Rs/32: {false_locks or 'none'}")
+    log(f"  false locks at multiples of Rs/128: {false_locks or 'none'}")
     fine_error(log)
 
     hold = 200
@@ -167,7 +186,7 @@ def settling(log):
         for exact_input in (False, True):
             history, stages = settle_run(offset, 1, updates=hold, exact_input=exact_input)
             leaves = reacquisitions(stages)
-            steady = [r - (-(1 << 22) if r < 0 else 1 << 22) if abs(r) > edge else r for r in history[12:]]
+            steady = [unaliased(r, edge) for r in history[12:]]
             counts.append((len(leaves), max(map(abs, steady))))
             if exact_input:
                 ok &= not leaves
@@ -175,6 +194,48 @@ def settling(log):
             f"after update 12: {counts[0][1]}), exactly rotated input {counts[1][0]} times "
             f"({counts[1][1]}){'' if counts[1][0] == 0 else '  FAILED'}")
     log(f"  settling {'met' if ok else 'BROKEN'}")
+    return ok
+
+
+# False lock with 16-QAM
+
+def false_lock(log):
+    """16-QAM from every multiple of Rs/128, and steps of whole aliases once the loop tracks."""
+    ok = True
+    alias = 1 << 17
+    frames = 420
+    log(f"16-QAM at M = 0, N = 6, gains 0x141, {frames} frames from each multiple of Rs/128 (2^17 units)")
+    log(f"  locked: no ACQUIRE in the last 20 updates, residual within +-{QAM_BAND}")
+    worst = 0
+    failures = []
+    for k in range(-15, 16):
+        offset = k * alias + 1000 * (k % 3)
+        history, stages = settle_run(offset, seed=1 + (k + 15) % 5, modulation="qam16", frames=frames)
+        tail = history[-20:]
+        passed = cm.STAGE_ACQUIRE not in stages[-20:] and max(map(abs, tail)) <= QAM_BAND
+        worst = max(worst, max(map(abs, tail)))
+        if not passed:
+            failures.append(offset)
+            log(f"  offset {offset}: stages {''.join('-ACT'[s] for s in stages[-20:])}, tail {tail[-5:]}  FAILED")
+        ok &= passed
+    log(f"  {31 - len(failures)} of 31 locked, largest residual in the last 20 updates {worst} units")
+
+    log("steps of whole aliases at frame 140, after the loop has reached TRACK")
+    for modulation in ("qpsk", "qam16"):
+        for k in (-3, -1, 1, 2):
+            start = 20_000
+            step = start + k * alias
+            history, stages = settle_run(start, seed=6, modulation=modulation, frames=frames,
+                                         offset_steps=((140 * cm.FRAME, step),))
+            band = QAM_BAND if modulation == "qam16" else SETTLED_BAND
+            tail = history[-10:]
+            passed = cm.STAGE_ACQUIRE not in stages[-10:] and max(map(abs, tail)) <= band
+            left = cm.STAGE_ACQUIRE in stages[stages.index(cm.STAGE_TRACK):] if cm.STAGE_TRACK in stages else False
+            passed &= left
+            ok &= passed
+            log(f"  {modulation} step {k:+d} alias: leaves TRACK {'yes' if left else 'no'}, residual at the end "
+                f"{history[-1]}{'' if passed else '  FAILED'}")
+    log(f"  false lock {'met' if ok else 'BROKEN'}")
     return ok
 
 
@@ -196,8 +257,11 @@ def model_estimates(residual):
 def model_step(step, gains, updates):
     freq, acc = 0, 0
     history = [step]
+    stage = cm.STAGE_NONE
     for _ in range(updates):
-        stage, error = cm.choose_stage(*model_estimates(history[-1]))
+        # every update with a complete check
+        acquiring = stage in (cm.STAGE_NONE, cm.STAGE_ACQUIRE)
+        stage, error = cm.choose_stage(*model_estimates(history[-1]), checked=True, acquiring=acquiring)
         freq, acc = cm.loop_filter(stage, error, freq, acc, gains)
         history.append(residual_of(step, freq))
     return history
@@ -252,14 +316,14 @@ def steps(log, updates=1500, full_updates=120):
     log(f"  slowest to settle within +-{MODEL_BAND}: {slowest[0]} updates ({slowest[1]})")
     default = model_step(20_000, 0x141, 60)
     at = settling_updates(default, MODEL_BAND)
-    log(f"  gains 0x141, step 20000: within +-{MODEL_BAND} after {at} updates, that is "
-        + ", ".join(f"{1 + at * ((1 << m) + 2)} frames at M {m}" for m in range(8)))
+    log(f"  gains 0x141, step 20000: within +-{MODEL_BAND} after {at} updates")
 
-    log(f"full signal at M = 0, every gain setting, offsets 20000 and 1500, {full_updates} updates")
+    log(f"full signal at M = 0 and N = {FAST_CHECK}, every gain setting, offsets 20000 and 1500, "
+        f"{full_updates} updates")
     slowest = (0, None)
     for gains in all_gains():
         for offset in (20_000, 1_500):
-            history, _ = settle_run(offset, seed=5, accum=0, gains=gains, updates=full_updates)
+            history, _ = settle_run(offset, seed=5, accum=0, gains=gains, updates=full_updates, check=FAST_CHECK)
             settled_at = settling_updates(history, SETTLED_BAND)
             passed = settled_at is not None and settled_at < full_updates - 16
             ok &= passed
@@ -276,9 +340,8 @@ def steps(log, updates=1500, full_updates=120):
             at = settling_updates(history, SETTLED_BAND)
             passed = at is not None
             ok &= passed
-            frames = None if at is None else 1 + at * ((1 << m) + 2)
             log(f"  M {m} offset {offset}: residuals {history[:6]} .. {history[-1]}, settled after "
-                f"{at} updates ({frames} frames){'' if passed else '  FAILED'}")
+                f"{at} updates{'' if passed else '  FAILED'}")
     log(f"  step responses {'met' if ok else 'BROKEN'}")
     return ok
 
@@ -321,7 +384,8 @@ def power_headroom(log):
     return ok
 
 
-ANALYSES = {"table": table_budget, "settling": settling, "steps": steps, "power": power_headroom}
+ANALYSES = {"table": table_budget, "settling": settling, "false_lock": false_lock, "steps": steps,
+            "power": power_headroom}
 
 
 def main():

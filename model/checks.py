@@ -272,7 +272,7 @@ def check_block():
     fast, _ = simulate(scenario, all_lanes=False)
     check("all-lane and estimator-lane simulations give the same registers", full == fast)
 
-    records, block = simulate(Scenario(offset=20000, accum=1, frames=20))
+    records, block = simulate(Scenario(offset=20000, accum=1, check=0, frames=20))
     frames = [d["frame"] for d in block.decisions]
     updates = [r["frame"] for r in records if r["status"] >> 16 != (records[r["frame"] - 1]["status"] >> 16)
                if r["frame"]]
@@ -286,16 +286,52 @@ def check_block():
     frames = [d["frame"] for d in block.decisions]
     check("incomplete window counted and skipped", records[-1]["discards"] == 1 and frames == [4, 5], str(frames))
 
-    records, block = simulate(Scenario(offset=20000, accum=0, mode=1, frames=10, manual_writes={3: 12345}))
+    records, block = simulate(Scenario(offset=20000, accum=0, check=0, mode=1, frames=10, manual_writes={3: 12345}))
     ok = records[3]["status"] >> 10 & 1 == 1 and records[4]["freq"] == 12345 and records[4]["status"] >> 16 == 0
     ok &= [d["period_start"] for d in block.decisions][:2] == [1, 4]
     check("manual word applied at the next frame start, loop update dropped", ok)
 
 
+def check_acquisition_check():
+    ok = cm.choose_stage(40000, 0, 5, checked=True, acquiring=True) == (cm.STAGE_ACQUIRE, 40000)
+    ok &= cm.choose_stage(40000, 0, 5, checked=True, acquiring=False) == (cm.STAGE_TRACK, 5)
+    ok &= cm.choose_stage(-65536, 0, 5, checked=True, acquiring=False) == (cm.STAGE_ACQUIRE, -65536)
+    ok &= cm.choose_stage(-65535, 3000, 5, checked=True, acquiring=False) == (cm.STAGE_COARSE, 3000)
+    ok &= cm.choose_stage(90000, 3000, 5, checked=False, acquiring=False) == (cm.STAGE_TRACK, 5)
+    check("stage thresholds: 2^15 to enter, 2^16 to leave, fine alone without a check", ok)
+
+    # Windows 1 to 8 make the first check of 2^3, so periods 1 to 7 are
+    # held and update nothing, and period 8 is decided in frame 10.
+    records, block = simulate(Scenario(offset=493448, accum=0, check=3, frames=24))
+    starts = [d["period_start"] for d in block.decisions]
+    checked = [d["frame"] for d in block.decisions if d["checked"]]
+    first_update = next(r["frame"] for r in records if r["status"] >> 16)
+    ok = starts[:8] == list(range(1, 9)) and all(r["freq"] == 0 for r in records[:11])
+    ok &= first_update == 11 and block.decisions[7]["stage"] == cm.STAGE_ACQUIRE
+    # The ACQUIRE update at 11 leaves out windows 9 and 10: the next check is
+    # windows 11 to 18, taken by period 18 and decided in frame 20.
+    ok &= checked[:2] == [10, 20]
+    check("held periods until the first check, and a new check after an ACQUIRE update", ok,
+          f"starts {starts[:9]}, checked at {checked[:3]}, first update {first_update}")
+
+    # In TRACK at M = 0 the two windows in flight to each update count, so a
+    # check of 2^3 ends every eighth frame.
+    records, block = simulate(Scenario(offset=300, accum=0, check=3, frames=60))
+    track = [d["frame"] for d in block.decisions if d["checked"] and d["stage"] == cm.STAGE_TRACK]
+    gaps = sorted(set(b - a for a, b in zip(track, track[1:])))
+    check("checks in TRACK count every complete window", bool(track) and max(gaps) <= 9, f"{track}")
+
+    # a manual word clears the stage and starts the check again
+    records, block = simulate(Scenario(offset=300, accum=0, check=2, frames=30, manual_writes={20: 0}))
+    stages = [r["status"] >> 8 & 3 for r in records]
+    ok = stages[19] == cm.STAGE_TRACK and stages[21] == cm.STAGE_NONE and records[21]["freq"] == 0
+    check("manual word clears the stage", ok, f"stages {stages[18:26]}")
+
+
 def main():
     for step in (check_tables, check_rounding, check_lane, check_stimulus, check_fourth_power,
                  check_products, check_fft, check_peak_search, check_alias, check_cordic,
-                 check_loop_filter, check_block):
+                 check_loop_filter, check_block, check_acquisition_check):
         try:
             step()
         except Exception as error:

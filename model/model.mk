@@ -3,7 +3,7 @@
 PYTHON ?= python3
 MODEL_BUILD := build/model
 MODEL_ENV := OMP_NUM_THREADS=2 OPENBLAS_NUM_THREADS=2 MKL_NUM_THREADS=2 PYTHONDONTWRITEBYTECODE=1
-CASE_NAMES := acquire track_m2 manual_m7
+CASE_NAMES := acquire track_m2 manual_m7 false_lock
 
 .PHONY: model-check cases
 
