@@ -36,7 +36,7 @@ covers the fix, and whether it is in place yet.
        +-Rs/8. The coarse stage takes the FFT alias nearest the acquisition
        estimate.
      - Model analysis of settling across +-Rs/8 including every multiple of
-       Rs/32 and a point outside (``make model-check``); bench run
+       Rs/128 and a point outside (``make model-check``); bench run
        ``test=acquire`` from 1 GHz.
    * - 3
      - The update from one accumulation period used captures taken with the
@@ -135,6 +135,50 @@ covers the fix, and whether it is in place yet.
        at SS and FF is marked as an estimate.
      - Sign-off ``slack`` at SS, TT and FF on the routed top, with the SRAM
        figures marked as estimates; passes (``runs/release.rst``).
+
+Second review
+-------------
+
+A second reading of the plan worked two more cases through it. One held, and
+the plan was changed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - With 16-QAM the fourth powers of beat-spaced symbols alias every
+       Rs/128 (266 MHz), not Rs/32. At a residual of a whole alias ``d`` has
+       no angle and the spectrum no tone, so only ``a`` shows it, and one
+       window of ``a`` reads with about 74,000 units RMS against the 2^16
+       that tell the aliases apart. The loop left acquisition on single
+       windows, jumped between aliases at ``M = 0`` and never stayed in
+       TRACK, and a lock one alias off would have held, since TRACK never
+       looked at ``a`` with enough windows. The tests used QPSK and multiples
+       of Rs/32 only.
+     - serious
+     - An acquisition check sums ``a`` over ``2^N`` complete windows
+       (``ACCUM.CHECK``, 6 after reset). Periods in acquisition without a
+       check are held. The loop leaves acquisition only on a check, keeps
+       taking checks in TRACK, and goes back to ACQUIRE when one reads 2^16
+       or more. Without a check it uses the fine estimate alone. The window
+       sum of ``d`` gets back the floor's mean loss, which had made the
+       16-QAM fine estimate read about 385 units low.
+     - Bench run ``test=false_lock`` (16-QAM from 3 Rs/128, then a step of
+       Rs/128 in TRACK, against the model in every frame); model analyses
+       ``settling`` (every multiple of Rs/128, QPSK) and ``false_lock``
+       (16-QAM from all 31 multiples, and steps of whole aliases).
+
+The other case, that the first beat and packet word accepted after reset
+were not defined, was already settled by the interface, which names edge
+``r + 3`` (section Reset). The bench run ``test=reset`` now presents a beat
+and a packet header in the last ignored and in the first accepted cycle and
+checks each.
 
 Changes after the review
 ------------------------

@@ -77,7 +77,7 @@ high.
 
 The estimator restart (``CONTROL.RESTART``) is a second, narrower reset: it
 stops the spectrum engine and clears the period and window sums, the
-integrator, the stage and the estimate registers (``EST_*``, ``PEAK_POWER``,
+acquisition check, the integrator, the stage and the estimate registers (``EST_*``, ``PEAK_POWER``,
 ``STATUS``). ``freq``, the configuration registers, ``FRAMES``, ``DISCARDS``,
 the packet counters and the data stream are untouched. It acts at the edge at
 which the write is applied, and the first window after it is that of the next
@@ -127,15 +127,15 @@ is well formed: first to last with no gap, exactly two words, a known opcode
 and a writable address. A malformed taken packet is never applied, is counted
 in ``PKT_ERRORS.MALFORMED``, and its cause is recorded in ``PKT_CAUSE``:
 
-=====  ===================================  =========================================================
-Cause  Form                                 Outcome at the taking copy
-=====  ===================================  =========================================================
-1      gap inside the packet                frame ends; later words are dropped until the next first
-2      new first word before the last       the old packet ends, the new one is framed normally
-3      wrong length (one, or three or more) not applied; a read's second word is still replaced
-4      unknown opcode                       passed on unchanged apart from the hop count
-5      bad address                          unknown address, or a write to a read-only register; a read returns 0
-=====  ===================================  =========================================================
+=====  ======================================  ======================================================================
+Cause  Form                                    Outcome at the taking copy
+=====  ======================================  ======================================================================
+1      gap inside the packet                   frame ends; later words are dropped until the next first
+2      new first word before the last          the old packet ends, the new one is framed normally
+3      wrong length (one, or three or more)    not applied; a read's second word is still replaced
+4      unknown opcode                          passed on unchanged apart from the hop count
+5      bad address                             unknown address, or a write to a read-only register; a read returns 0
+=====  ======================================  ======================================================================
 
 Where a packet has several faults, the lowest cause number is recorded.
 Packets that a copy only passes on are not judged by it, apart from the
@@ -153,9 +153,9 @@ Address  Name             Access  Reset           Fields
 0x01     ``CONTROL``      RW      0               [0] ``MODE`` (0 manual, 1 loop), [1] ``RESTART`` (write 1; reads 0)
 0x02     ``FREQ_MANUAL``  RW      0               [23:0] frequency word, applied at the next frame start
 0x03     ``GAINS``        RW      ``0x00000141``  [1:0] ``KP``, [6:4] ``KI``, [8] ``KI_EN``
-0x04     ``ACCUM``        RW      0               [2:0] ``M``, period of ``2^M`` windows
+0x04     ``ACCUM``        RW      ``0x00000060``  [2:0] ``M``, period of ``2^M`` windows, [6:4] ``CHECK`` (``N``), check of ``2^N`` windows
 0x05     ``FREQ``         RO      0               [23:0] frequency word in use
-0x06     ``EST_ACQUIRE``  RO      0               acquisition estimate, two's complement, sign-extended
+0x06     ``EST_ACQUIRE``  RO      0               acquisition estimate of the last check taken, two's complement, sign-extended
 0x07     ``EST_COARSE``   RO      0               coarse estimate after the alias choice, sign-extended
 0x08     ``EST_FINE``     RO      0               fine estimate, sign-extended
 0x09     ``PEAK_POWER``   RO      0               accumulated power of the peak bin
@@ -167,10 +167,20 @@ Address  Name             Access  Reset           Fields
 0x0F     ``INTEGRATOR``   RO      0               loop integrator ``acc``
 =======  ===============  ======  ==============  ============================================================
 
-The estimate registers are written at the end of every period. ``EST_FINE``
-and ``EST_ACQUIRE`` are in frequency-word units; ``EST_COARSE`` is the alias
-that the loop would use. ``STATUS`` bits [9:0] and the estimates are those of
-the last period.
+The estimate registers are written at the end of every period, except
+``EST_ACQUIRE``, which is written only by a period that takes a complete
+check. ``EST_FINE`` and ``EST_ACQUIRE`` are in frequency-word units, and
+``EST_COARSE`` is the alias that the loop would use. ``STATUS`` bits [9:0]
+and the estimates are those of the last period. A held period (stage 0 or
+ACQUIRE, no check) leaves the stage as it was. A manual word sets the stage to
+0 at the frame start that applies it.
+
+``CHECK`` below 6 shortens acquisition, at the cost of the margin against a
+false lock with 16-QAM: at ``N = 6`` a check reads with about 8,700 units RMS
+against the 2^16 that the loop must tell apart (plan, section Estimator), at
+``N = 4`` with about 20,000, and at ``N = 0`` with 74,000, which makes a lock
+one alias off likely (model analysis ``false_lock``). With QPSK the test signal reads within 64 units at any
+``N``.
 
 Where requests meet
 -------------------
@@ -179,11 +189,12 @@ Where requests meet
 Case                                                  Outcome
 ====================================================  ==========================================================
 ``FREQ_MANUAL`` written; loop update due at the       The written word is applied and the loop update is
-same frame start                                      dropped. The period restarts and the integrator clears.
+same frame start                                      dropped. The period and the check restart, the integrator clears and the stage is set to 0.
 ``FREQ_MANUAL`` written twice before a frame start    The last value is applied.
 ``MODE`` written during a period                      Read when the period's last window completes (the frame start after it); a later write acts from the next period.
 ``GAINS`` written during a period                     Read when the update is computed.
 ``ACCUM.M`` written during a period                   Read at the start of each period; the running period keeps its ``M``.
+``ACCUM.CHECK`` written during a check                Read at the check's first window; the running check keeps its length.
 ``RESTART`` written in the cycle of a frame start     The restart wins; the first window is the next frame's.
 ``RESTART`` while the spectrum engine runs            The engine stops; SRAM contents are left and never used.
 read of ``FREQ`` in the cycle the word changes        The value at the edge named above (before or after is exact by that rule).

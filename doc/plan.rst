@@ -102,14 +102,14 @@ bits of the lane phase, ``u = lane_phase[23:14]``, with quadrant
 ``q = u[9:8]`` and index ``i = u[7:0]``. The angle used is
 ``2*pi*(u + 0.5)/1024``, and sine and cosine are
 
-=====  ============  ============
-``q``  sine          cosine
-=====  ============  ============
-0      ``T[i]``      ``T[255-i]``
-1      ``T[255-i]``  ``-T[i]``
-2      ``-T[i]``     ``-T[255-i]``
-3      ``-T[255-i]`` ``T[i]``
-=====  ============  ============
+=====  =============  =============
+``q``  sine           cosine
+=====  =============  =============
+0      ``T[i]``       ``T[255-i]``
+1      ``T[255-i]``   ``-T[i]``
+2      ``-T[i]``      ``-T[255-i]``
+3      ``-T[255-i]``  ``T[i]``
+=====  =============  =============
 
 The lane forms ``x = I*cos + Q*sin`` and ``y = Q*cos - I*sin`` exactly (18-bit
 two's complement), which is ``(I + jQ) * exp(-j*angle)`` scaled by 256. Each
@@ -136,16 +136,30 @@ removes QPSK and 16-QAM modulation. Three estimates are formed from it, with
 different ranges of the residual offset ``f`` (``Rs`` is the symbol rate per
 polarization).
 
-==============  ===========================================  =========  ==============
-Estimate        Formed from                                  Range      Use
-==============  ===========================================  =========  ==============
-acquisition     lag-1 product ``a`` of adjacent symbols      +-Rs/8     large offsets
-coarse          FFT peak of the captured fourth powers       +-Rs/256   medium offsets
-fine            beat-spaced product ``d``                    +-Rs/256   tracking
-==============  ===========================================  =========  ==============
+==============  ===========================================  =================  ==============
+Estimate        Formed from                                  Range              Use
+==============  ===========================================  =================  ==============
+acquisition     lag-1 product ``a`` of adjacent symbols,     +-Rs/8             large offsets,
+                summed over a check of ``2^N`` windows                          lock check
+coarse          FFT peak of the captured fourth powers       +-Rs/256, aliases  medium offsets
+                                                             every Rs/128
+fine            beat-spaced product ``d``                    +-Rs/256           tracking
+==============  ===========================================  =================  ==============
 
 All three are converted to frequency-word units (2^-24 turn per symbol), in
-which ``Rs/256`` is 2^16 and ``Rs/8`` is 2^21.
+which ``Rs/256`` is 2^16, ``Rs/128`` is 2^17 and ``Rs/8`` is 2^21.
+
+The coarse and fine estimates are blind to a residual of a whole multiple of
+Rs/128 (266 MHz at 34 GBd). At such a residual the fourth power turns by 1/32
+of a turn per symbol, so ``d``, which spans 32 symbols, has no angle, and in
+each polarization's capture the symbols 7 and 8 cancel those at 23 and 24, so
+the spectrum has no tone at all. Only the acquisition estimate sees such a
+lock, and with 16-QAM it is noisy: one window of ``a`` reads with about 74,000
+units RMS (model, noise-free 16-QAM at amplitude 90), which is more than the
+half alias (2^16) that the coarse stage must be told apart by. The loop
+therefore leaves acquisition only on a check of ``2^N`` windows (``N = 6``
+after reset, about 8,700 units RMS, so 2^16 is 7.5 standard deviations), and
+keeps taking checks while it tracks.
 
 Fourth power in the tile
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -203,9 +217,13 @@ For every window beat the top:
   in two 32-bit window accumulators.
 
 At frame cycle 32 the top reads ``est_d`` of all eight tiles and sums them
-into a 32-bit window sum of ``d``. The two capture SRAMs alternate between
-frames: frame ``g`` writes capture SRAM ``g mod 2`` and, if complete, the
-window is processed during frame ``g+1``, starting at frame cycle 16.
+into a 32-bit window sum of ``d``, which starts from 1,020 in each component.
+The tiles floor each product, which costs half an LSB per product on average,
+and 8 x 255 products lose 1,020. With 16-QAM ``d`` averages only about 21 at
+amplitude 90, and without this term the fine estimate read about 385 units
+low (model). The two capture SRAMs alternate between frames: frame ``g``
+writes capture SRAM ``g mod 2`` and, if complete, the window is processed
+during frame ``g+1``, starting at frame cycle 16.
 
 Spectrum
 ~~~~~~~~
@@ -287,36 +305,70 @@ next frame's load and FFT, which do not use the power SRAM.
 Angles
 ~~~~~~
 
-The period sums are ``A_sum = sum(a_window >>> M)`` and
-``D_sum = sum(d_window >>> M)`` over the ``2^M`` windows of the period, each
-32-bit. A vectoring CORDIC turns each into its angle ``theta`` in 16-bit
-two's complement, 2^16 to a turn: inputs with ``x < 0`` are first rotated by
-half a turn, then 16 iterations ``i = 0..15`` rotate towards ``y = 0`` with
-``atan(2^-i)`` from a table of ``round(2^16 * atan(2^-i) / (2*pi))``. The
-internal width is 35 bits, so no input overflows. Then::
+The period sum of ``d`` is ``D_sum = sum(d_window >>> M)`` over the ``2^M``
+windows of the period. The acquisition check sums ``C = sum(a_window >>> 6)``
+over its ``2^N`` windows (see Acquisition check). Both are 32-bit, and ``C``
+stays below 2^31 for up to 191 windows. A vectoring CORDIC turns each into
+its angle ``theta`` in 16-bit two's complement, 2^16 to a turn: inputs with
+``x < 0`` are first rotated by half a turn, then 16 iterations ``i = 0..15``
+rotate towards ``y = 0`` with ``atan(2^-i)`` from a table of
+``round(2^16 * atan(2^-i) / (2*pi))``. The internal width is 35 bits, so no
+input overflows. Then::
 
-    acquisition = theta_A * 64
+    acquisition = theta_C * 64
     fine        = (theta_D * K_F) >>> 12,     K_F = round(2^12 * 16 / LANES)
 
 because ``a`` spans one symbol at four times the phase (Rs/8 range), and ``d``
 spans ``S/2`` symbols at four times the phase (Rs/256 range at
 ``LANES = 8``).
 
+Acquisition check
+~~~~~~~~~~~~~~~~~
+
+``ACCUM.CHECK`` (``N``, 0 to 7, 6 after reset) sets the check to ``2^N``
+complete windows, ``N`` being read at the check's first window. Every complete
+window counts, whether or not it joins a period, so that in TRACK the two
+windows in flight to each update are not lost. A check starts again, and a
+complete check not yet taken is dropped, at reset, at a restart (without the
+window of the frame in which it is written), at a frame start that applies a
+manual word or a loop update from an ACQUIRE or COARSE decision (without the
+window that ends there), and after each complete check. A TRACK update moves
+the angle of ``a`` by less than one unit of 2^16, so it does not restart the
+check. At ``M = 0`` and ``N = 6`` the loop thus sees a check every 64 frames
+(60 us at 1.0625 GHz) while it tracks.
+
+When a period's last window ends, the period takes the last complete check if
+one has ended since the previous period took one (``checked``), and notes
+whether the stage in ``STATUS`` is then 0 or ACQUIRE (``acquiring``).
+
 Loop filter
 ~~~~~~~~~~~
 
 At the end of every period the stage and the error ``e`` are chosen from the
-three estimates, without history:
+three estimates:
 
 ===================================================  ===========  ===========
 Condition                                            Stage        Error ``e``
 ===================================================  ===========  ===========
-``abs(acquisition) >= 2^15``                         ACQUIRE      acquisition
-otherwise ``abs(coarse alias) >= 2^11``              COARSE       coarse alias
-otherwise                                            TRACK        fine
+acquiring and not checked                            held         none
+not checked (stage COARSE or TRACK)                  TRACK        fine
+checked, ``abs(acquisition) >= L``                   ACQUIRE      acquisition
+checked, otherwise ``abs(coarse alias) >= 2^11``     COARSE       coarse alias
+checked, otherwise                                   TRACK        fine
 ===================================================  ===========  ===========
 
-In ACQUIRE and COARSE the whole error is applied, ``freq += e``. In TRACK a
+``L`` is 2^15 when acquiring and 2^16 from COARSE or TRACK. The wider bar to
+leave a lock keeps the noise of a check from throwing the loop back, while a
+lock one alias (2^17) off still reads far beyond it. The coarse alias is taken
+nearest the check's acquisition estimate, or nearest 0 without a check.
+Without a check the spectrum cannot be trusted to the alias, because at a
+lock one alias off it holds no tone and its peak is noise, so only the fine
+estimate is used then.
+
+A held period changes nothing but the coarse and fine estimates and the peak
+registers: no update, and ``freq``, the stage, ``EST_ACQUIRE`` and the
+integrator stay. In ACQUIRE and COARSE the whole error is applied,
+``freq += e``. In TRACK a
 proportional-integral update applies, with ``KP`` (0 to 3) and ``KI``
 (0 to 7) from the ``GAINS`` register and the integrator ``acc`` held with 8
 fraction bits in 32 bits::
@@ -336,9 +388,12 @@ never rest on one word and cycle within +-3 to +-6 units (at most 12 kHz at
 34 GBd) with periods of 6 to 11 updates. Every other setting ends on a fixed
 word. The default ``GAINS`` (``KP = 1``, ``KI = 4``) is not among the four.
 
-The fine estimate reads about 5 units low on average, because ``d`` is
-floored when it is shifted by 17 bits. The settled residual in the model lies
-between -3 and +21 units (-6 to +43 kHz at 34 GBd).
+With the noise-free QPSK test signal the fine estimate reads 7 to 23 units
+high near zero residual, where the products' floored fractions are not spread
+evenly, and the settled residual in the model lies between -24 and -4 units
+(-49 to -8 kHz at 34 GBd). With 16-QAM the fine estimate's own noise sets the
+residual, about 960 units RMS at ``M = 0``, 520 at ``M = 2`` and 270 at
+``M = 4`` (model, noise-free 16-QAM).
 
 Loop delay. A new ``freq`` applies only at a frame start. The period's last
 window is processed in the next frame, its peak search and angles end early in
@@ -346,14 +401,18 @@ the frame after, and the update applies at the start of the frame after that.
 An update from windows ``f`` to ``f + 2^M - 1`` therefore applies at frame
 ``f + 2^M + 2``. Windows taken with an older ``freq`` are discarded, so the
 next period starts with the window of the frame at which the update applies.
-In loop mode every period ends in an update, and one update takes
-``2^M + 2`` frames.
+In loop mode every period that is not held ends in an update, and one update
+takes ``2^M + 2`` frames. A held period is followed at once by the next one,
+as in manual mode. From reset at ``M = 0`` and ``N = 6`` the first update
+applies at frame 66, and from 1 GHz the loop reaches TRACK at frame 132
+(model, ``acquire`` case).
 
 In manual mode (``CONTROL.MODE = 0``) the loop computes and reports its
-estimates but never changes ``freq``. A write of ``FREQ_MANUAL`` is applied at
-the next frame start in either mode, and wins over a loop update due at the
-same frame start, which is then dropped. It restarts the period and clears the
-integrator.
+estimates and stage but never changes ``freq``. A write of ``FREQ_MANUAL`` is
+applied at the next frame start in either mode, and wins over a loop update
+due at the same frame start, which is then dropped. It restarts the period
+and the check, clears the integrator and sets the stage to 0, so that the loop
+acquires again from the new word.
 
 Capture range. Offsets within +-Rs/8 (+-2^21 units) settle, except the last
 2^14 units below +2^21, where the lag-1 phase of the fourth power reaches half
@@ -361,16 +420,18 @@ a turn and the CORDIC reads it as -2^21. Outside that
 range the acquisition estimate aliases by Rs/4 (2^22 units), so the loop
 settles at ``freq = f - 2^22`` (or ``+``) with the residual still rotating by
 a quarter turn per symbol. This is undetectable in the fourth power and is
-left to the outer receiver. The reference model shows the loop settling from
-offsets across the range, including every multiple of Rs/32, and the alias
-just outside it.
+left to the outer receiver. The reference model shows the loop settling with
+QPSK from offsets across the range, including every multiple of Rs/128, and
+the alias just outside it. With 16-QAM it locks from every multiple of
+Rs/128, and after a step of one to three aliases in TRACK it leaves the false
+lock at the next check and locks again (``model/README.rst``).
 
 Estimator restart
 ~~~~~~~~~~~~~~~~~
 
 Writing 1 to ``CONTROL.RESTART`` restarts the estimator alone: the spectrum
-engine stops, the period and window sums, the integrator and the stage are
-cleared, and the estimates, peak and stage registers read 0. ``freq``, the
+engine stops, the period and window sums, the check, the integrator and the
+stage are cleared, and the estimates, peak and stage registers read 0. ``freq``, the
 configuration registers, the frame and discard counters and the data path are
 not touched. The first window after a restart is that of the next frame start.
 
@@ -436,7 +497,7 @@ Module                   Contents
 ``cfo_nco``              phase accumulator, tile phase, ``freq``, ``in_valid`` and ``est_en`` band registers
 ``cfo_packet_node``      packet framing, hop count, read substitution, write apply, errors
 ``cfo_regfile``          configuration and status registers
-``cfo_estimator``        frame counter, windows, capture writer, sums of ``a`` and ``d``, period control
+``cfo_estimator``        frame counter, windows, capture writer, acquisition check, sums of ``a`` and ``d``, period control
 ``cfo_pair_product``     lag-1 products of the four tile pairs
 ``cfo_spectrum``         window load, FFT, power accumulation, peak search, interpolation
 ``cfo_hann_table``       Hann window table

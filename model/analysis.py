@@ -235,6 +235,47 @@ def false_lock(log):
             ok &= passed
             log(f"  {modulation} step {k:+d} alias: leaves TRACK {'yes' if left else 'no'}, residual at the end "
                 f"{history[-1]}{'' if passed else '  FAILED'}")
+
+    log("16-QAM acquisition estimate against the residual, manual mode, residuals 0 and 200000, seeds 1 and 2")
+    for check in (0, 2, 4, 6):
+        errors = []
+        for seed in (1, 2):
+            for offset in (0, 200_000):
+                frames = 1 + 12 * (1 << check) if check else 200
+                _, block = simulate(Scenario(offset=offset, accum=0, check=check, mode=0, frames=frames,
+                                             modulation="qam16", seed=seed), all_lanes=False)
+                errors += [d["acquisition"] - offset for d in block.decisions if d["checked"]]
+        errors = np.array(errors)
+        rms = math.sqrt((errors ** 2).mean())
+        log(f"  N {check}: {len(errors)} checks, RMS {rms:.0f} units, largest {np.abs(errors).max()}, "
+            f"2^16 is {65536 / rms:.1f} RMS")
+
+    log("16-QAM tracking at N = 6, gains 0x141, residual after frame 300, seeds 1 to 3")
+    for m in (0, 2, 4):
+        residuals = []
+        for seed in (1, 2, 3):
+            offset = 12_345 * seed
+            _, block = simulate(Scenario(offset=offset, seed=seed, accum=m, check=6, mode=1,
+                                         frames=600 if m < 4 else 900, modulation="qam16"), all_lanes=False)
+            residuals += [residual_of(offset, d["freq"]) for d in block.decisions if d["frame"] > 300]
+        residuals = np.array(residuals)
+        log(f"  M {m}: RMS {math.sqrt((residuals ** 2).mean()):.0f} units, largest {np.abs(residuals).max()}")
+
+    log("fine estimate minus residual, manual mode, residuals -6000 to 9000, seeds 1 to 6, 117 windows each")
+    for bias in (cm.DIFFERENTIAL_BIAS, 0):
+        saved = cm.DIFFERENTIAL_BIAS
+        cm.DIFFERENTIAL_BIAS = bias
+        for modulation in ("qam16", "qpsk"):
+            errors = []
+            for seed in range(1, 7):
+                offset = 3000 * seed - 9000
+                _, block = simulate(Scenario(offset=offset, accum=0, check=0, mode=0, frames=120,
+                                             modulation=modulation, seed=seed), all_lanes=False)
+                errors += [cm.signed24(d["fine"]) - offset for d in block.decisions]
+            errors = np.array(errors)
+            log(f"  window sum of d from {bias}, {modulation}: mean {errors.mean():.1f} units, "
+                f"standard error {errors.std() / math.sqrt(len(errors)):.1f}")
+        cm.DIFFERENTIAL_BIAS = saved
     log(f"  false lock {'met' if ok else 'BROKEN'}")
     return ok
 
