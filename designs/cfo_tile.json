@@ -62,6 +62,7 @@
       "+test=acquire",
       "+test=track",
       "+test=period_m7",
+      "+test=false_lock",
       "+test=arithmetic",
       "+test=reset",
       "+test=restart"

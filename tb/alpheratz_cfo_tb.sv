@@ -34,6 +34,8 @@ module alpheratz_cfo_tb;
   localparam logic [31:0] ID_VALUE = 32'hCF0A_0108;
   localparam logic [31:0] GAINS_RESET = 32'h0000_0141;
   localparam logic [31:0] GAINS_MASK = 32'h0000_0173;
+  localparam logic [31:0] ACCUM_RESET = 32'h0000_0060;
+  localparam logic [31:0] ACCUM_MASK = 32'h0000_0077;
   localparam logic [31:0] CASE_TAG = 32'hCF0A_0002;
 
   localparam int OP_READ = 1;
@@ -47,6 +49,21 @@ module alpheratz_cfo_tb;
   localparam int FINE_ALLOWANCE = 256;
   // settled word against the offset after acquisition: half a spectrum bin
   localparam int SETTLE_ALLOWANCE = 256;
+  // 16-QAM at M = 0 settles within 2,615 units in the model over 30 seeds, far inside the 2^17 alias
+  localparam int QAM16_SETTLE_ALLOWANCE = 4096;
+
+  // loop filter
+  localparam int ALIAS = 1 << 17;
+  localparam int ACQUIRE_ENTER = 1 << 15;
+  localparam int ACQUIRE_LEAVE = 1 << 16;
+  localparam int COARSE_LIMIT = 1 << 11;
+  localparam int STAGE_NONE = 0;
+  localparam int STAGE_ACQUIRE = 1;
+  localparam int STAGE_COARSE = 2;
+  localparam int STAGE_TRACK = 3;
+  localparam int K_F = 8192;
+  // start value of the window sum of d, in each component
+  localparam int DIFFERENTIAL_BIAS = 1020;
 
   // traffic kinds
   localparam int TRAFFIC_IDLE = 0;
@@ -251,6 +268,33 @@ module alpheratz_cfo_tb;
     return (value < 0) ? -value : value;
   endfunction
 
+  // vectoring CORDIC, 2^16 to a turn
+  function automatic int cordic_angle(longint x, longint y);
+    longint next_x;
+    int step;
+    int theta;
+    theta = 0;
+    if (x < 0) begin
+      x = -x;
+      y = -y;
+      theta = 1 << 15;
+    end
+    for (int i = 0; i < 16; i++) begin
+      step = $rtoi($floor(65536.0 * $atan(1.0 / real'(longint'(1) << i)) / (2.0 * 3.14159265358979323846) + 0.5));
+      if (y >= 0) begin
+        next_x = x + (y >>> i);
+        y = y - (x >>> i);
+        theta += step;
+      end else begin
+        next_x = x - (y >>> i);
+        y = y + (x >>> i);
+        theta -= step;
+      end
+      x = next_x;
+    end
+    return wrap_signed(theta, 16);
+  endfunction
+
   function automatic logic [31:0] header_word(int opcode, int hop, int address, int tag);
     return {4'(opcode), 4'(hop), 8'(address), 16'(tag)};
   endfunction
@@ -380,7 +424,7 @@ module alpheratz_cfo_tb;
   bit mode;
   logic [23:0] freq_manual;
   logic [31:0] gains;
-  logic [2:0] accum;
+  logic [31:0] accum;
   logic [23:0] freq;
   bit freq_known;
   bit manual_pending;
@@ -406,6 +450,12 @@ module alpheratz_cfo_tb;
 
   logic [23:0] frame_freq [2][FRAMES_KEPT];
   bit frame_freq_known [2][FRAMES_KEPT];
+
+  // how each window ended, for the loop audit
+  localparam int WINDOW_INCOMPLETE = 0;
+  localparam int WINDOW_COMPLETE = 1;
+  localparam int WINDOW_LEFT_OUT = 2;
+  int window_state [2][FRAMES_KEPT];
 
   // write waiting for its edge
   bit write_scheduled = 1'b0;
@@ -496,7 +546,7 @@ module alpheratz_cfo_tb;
     mode = 1'b0;
     freq_manual = '0;
     gains = GAINS_RESET;
-    accum = '0;
+    accum = ACCUM_RESET;
     freq = '0;
     freq_known = 1'b1;
     manual_pending = 1'b0;
@@ -526,7 +576,10 @@ module alpheratz_cfo_tb;
     packet_taken = 1'b0;
     frame_cycle = 0;
     frame = 0;
-    for (int i = 0; i < FRAMES_KEPT; i++) frame_freq_known[epoch & 1][i] = 1'b0;
+    for (int i = 0; i < FRAMES_KEPT; i++) begin
+      frame_freq_known[epoch & 1][i] = 1'b0;
+      window_state[epoch & 1][i] = WINDOW_INCOMPLETE;
+    end
     frame_freq[epoch & 1][0] = '0;
     frame_freq_known[epoch & 1][0] = 1'b1;
   endfunction
@@ -538,6 +591,8 @@ module alpheratz_cfo_tb;
     window_active = 1'b0;
     window_restarted = 1'b1;
     if (manual_pending) pending_unsure = 1'b1;
+    // a restart at the frame start also leaves out the window that ends there
+    if (frame_cycle == 0 && frame > 0) window_state[epoch & 1][(frame - 1) % FRAMES_KEPT] = WINDOW_LEFT_OUT;
   endfunction
 
   function automatic void start_frame(longint at_edge);
@@ -554,6 +609,13 @@ module alpheratz_cfo_tb;
     end else if (window_active) begin
       complete_windows++;
       if (first_complete_frame < 0) first_complete_frame = frame - 1;
+    end
+    if (window_restarted || manual_pending) begin
+      window_state[epoch & 1][(frame - 1) % FRAMES_KEPT] = WINDOW_LEFT_OUT;
+    end else if (window_active && window_beats >= WINDOW) begin
+      window_state[epoch & 1][(frame - 1) % FRAMES_KEPT] = WINDOW_COMPLETE;
+    end else begin
+      window_state[epoch & 1][(frame - 1) % FRAMES_KEPT] = WINDOW_INCOMPLETE;
     end
     window_active = 1'b1;
     window_restarted = 1'b0;
@@ -591,7 +653,7 @@ module alpheratz_cfo_tb;
         pending_changed = at_edge;
       end
       REG_GAINS: gains = data & GAINS_MASK;
-      REG_ACCUM: accum = data[2:0];
+      REG_ACCUM: accum = data & ACCUM_MASK;
       default: fail($sformatf("model: write to 0x%02h applied", address));
     endcase
   endfunction
@@ -645,7 +707,7 @@ module alpheratz_cfo_tb;
       REG_CONTROL: add_alternative(entry, {31'b0, mode});
       REG_FREQ_MANUAL: add_alternative(entry, {8'b0, freq_manual});
       REG_GAINS: add_alternative(entry, gains);
-      REG_ACCUM: add_alternative(entry, {29'b0, accum});
+      REG_ACCUM: add_alternative(entry, accum);
       REG_FREQ: begin
         if (freq_known) add_alternative(entry, {8'b0, freq});
         else entry.kind = READ_LEARN_FREQ;
@@ -1155,26 +1217,69 @@ module alpheratz_cfo_tb;
     record.integrator = values[6];
   endtask
 
-  function automatic int expected_stage(record_t record);
-    if (abs_int(int'(record.acquire)) >= (1 << 15)) return 1;
-    if (abs_int(int'(record.coarse)) >= (1 << 11)) return 2;
-    return 3;
+  function automatic bit acquiring_stage(record_t record);
+    return record.status[9:8] == 2'(STAGE_NONE) || record.status[9:8] == 2'(STAGE_ACQUIRE);
+  endfunction
+
+  // A period without a complete check holds the stage while acquiring and
+  // tracks otherwise. After a check, ACQUIRE takes twice the error from
+  // COARSE or TRACK that it takes while acquiring.
+  function automatic int expected_stage(record_t record, bit checked, bit acquiring, int stage_before);
+    if (!checked) return acquiring ? stage_before : STAGE_TRACK;
+    if (abs_int(int'(record.acquire)) >= (acquiring ? ACQUIRE_ENTER : ACQUIRE_LEAVE)) return STAGE_ACQUIRE;
+    if (abs_int(int'(record.coarse)) >= COARSE_LIMIT) return STAGE_COARSE;
+    return STAGE_TRACK;
+  endfunction
+
+  // EST_COARSE lies on an alias of the peak bin, the one nearest EST_ACQUIRE
+  // after a complete check and nearest 0 otherwise, the lower one on a tie
+  function automatic void check_alias(string where, record_t record, bit checked);
+    int signed_bin;
+    longint reference;
+    longint distance;
+    signed_bin = record.status[7] ? int'(record.status[7:0]) - 256 : int'(record.status[7:0]);
+    if (abs_int(wrap_signed(longint'(int'(record.coarse)) - 512 * signed_bin, 17)) > 256) begin
+      fail($sformatf("%s: EST_COARSE %0d is no alias of peak bin %0d", where, int'(record.coarse), record.status[7:0]));
+    end
+    reference = checked ? longint'(int'(record.acquire)) : 0;
+    distance = reference - longint'(int'(record.coarse));
+    if (2 * distance <= -ALIAS || 2 * distance > ALIAS) begin
+      fail($sformatf("%s: EST_COARSE %0d is not the alias nearest %0d%s", where, int'(record.coarse), reference,
+                     checked ? " (EST_ACQUIRE)" : ", as a period without a complete check takes"));
+    end
   endfunction
 
   // estimates of one period against the residual offset that the
-  // derotated signal carries
-  function automatic void check_estimates(string where, record_t record, int residual);
+  // derotated signal carries, with the check and stage the period ended with
+  function automatic void check_estimates(string where, record_t record, int residual, bit checked, bit acquiring,
+                                          record_t previous);
     int acquire_expected;
+    int coarse_expected;
     int fine_expected;
     int bin_expected;
     int bin_distance;
-    acquire_expected = wrap_signed(residual, 22);
-    if (abs_int(int'(record.acquire) - acquire_expected) > ACQUIRE_ALLOWANCE) begin
-      fail($sformatf("%s: EST_ACQUIRE %0d, residual %0d", where, int'(record.acquire), residual));
+    int stage;
+    if (checked) begin
+      acquire_expected = wrap_signed(residual, 22);
+      if (abs_int(int'(record.acquire) - acquire_expected) > ACQUIRE_ALLOWANCE) begin
+        fail($sformatf("%s: EST_ACQUIRE %0d, residual %0d", where, int'(record.acquire), residual));
+      end
+      coarse_expected = residual;
+      if (abs_int(residual) < (1 << 21) - 4 * ACQUIRE_ALLOWANCE && abs_int(int'(record.coarse) - coarse_expected) > COARSE_ALLOWANCE) begin
+        fail($sformatf("%s: EST_COARSE %0d, residual %0d", where, int'(record.coarse), residual));
+      end
+    end else begin
+      if (record.acquire != previous.acquire) begin
+        fail($sformatf("%s: EST_ACQUIRE %0d changed from %0d without a complete check", where, int'(record.acquire),
+                       int'(previous.acquire)));
+      end
+      coarse_expected = wrap_signed(residual, 17);
+      if (abs_int(coarse_expected) < (1 << 16) - 2 * COARSE_ALLOWANCE && abs_int(int'(record.coarse) - coarse_expected) > COARSE_ALLOWANCE) begin
+        fail($sformatf("%s: EST_COARSE %0d, residual %0d (alias nearest 0 expected about %0d)", where, int'(record.coarse),
+                       residual, coarse_expected));
+      end
     end
-    if (abs_int(residual) < (1 << 21) - 4 * ACQUIRE_ALLOWANCE && abs_int(int'(record.coarse) - residual) > COARSE_ALLOWANCE) begin
-      fail($sformatf("%s: EST_COARSE %0d, residual %0d", where, int'(record.coarse), residual));
-    end
+    check_alias(where, record, checked);
     fine_expected = wrap_signed(residual, 17);
     if (abs_int(fine_expected) < (1 << 16) - 2 * FINE_ALLOWANCE && abs_int(int'(record.fine) - fine_expected) > FINE_ALLOWANCE) begin
       fail($sformatf("%s: EST_FINE %0d, residual %0d (expected about %0d)", where, int'(record.fine), residual, fine_expected));
@@ -1184,9 +1289,11 @@ module alpheratz_cfo_tb;
     if (bin_distance > 1) begin
       fail($sformatf("%s: peak bin %0d, expected %0d for residual %0d", where, record.status[7:0], bin_expected, residual));
     end
-    if (int'(record.status[9:8]) != expected_stage(record)) begin
-      fail($sformatf("%s: stage %0d does not follow from EST_ACQUIRE %0d and EST_COARSE %0d", where,
-                     record.status[9:8], int'(record.acquire), int'(record.coarse)));
+    stage = expected_stage(record, checked, acquiring, int'(previous.status[9:8]));
+    if (int'(record.status[9:8]) != stage) begin
+      fail($sformatf("%s: stage %0d, expected %0d from EST_ACQUIRE %0d and EST_COARSE %0d (%s, %s)", where,
+                     record.status[9:8], stage, int'(record.acquire), int'(record.coarse),
+                     checked ? "checked" : "no complete check", acquiring ? "acquiring" : "from COARSE or TRACK"));
     end
     if (record.peak == 0 || record.peak[31]) begin
       fail($sformatf("%s: PEAK_POWER 0x%08h", where, record.peak));
@@ -1239,21 +1346,135 @@ module alpheratz_cfo_tb;
     end
   endfunction
 
-  // updates every period + 2 frames from the first window, none between
-  task automatic audit_loop(int first_frame, int period, logic [31:0] gain_word);
+  // decisions due, by frame, with the check and stage their periods ended with
+  bit decision_due [FRAMES_KEPT];
+  bit decision_checked [FRAMES_KEPT];
+  bit decision_acquiring [FRAMES_KEPT];
+
+  // The records of a run from a reset or a restart in frame 0, in which M and
+  // N stay fixed. The audit follows the check and the periods window by
+  // window, then checks each decision and update it predicts, and that
+  // nothing changes in between.
+  task automatic audit_loop(string name, int m, int n, bit loop_mode, logic [31:0] gain_word);
+    int check_count;
+    int check_length;
+    bit check_ready;
+    bit check_end;
+    bit period_open;
+    int period_count;
+    int update_frame;
+    int stage;
+    int state;
     int updates;
+    bit checked;
+    bit held;
     longint integrator_before;
+    int decisions;
+    int held_decisions;
+    int applied [4];
+    string where;
+    string changed;
+    if (records.size() > FRAMES_KEPT - 2) fail($sformatf("audit %s: %0d records, more than the bench keeps", name, records.size()));
+    for (int f = 0; f < FRAMES_KEPT; f++) decision_due[f] = 1'b0;
+    check_count = 0;
+    check_length = 1 << n;
+    check_ready = 1'b0;
+    period_open = 1'b1;
+    period_count = 0;
+    update_frame = -1;
     integrator_before = 0;
-    for (int f = 1; f < records.size(); f++) begin
-      updates = int'(records[f].status[31:16]) - int'(records[f-1].status[31:16]);
-      if ((f - first_frame) % (period + 2) == 0 && f > first_frame) begin
-        if (updates != 1) fail($sformatf("frame %0d: %0d updates applied, one due", f, updates));
-        check_update($sformatf("frame %0d", f), records[f-1], records[f], gain_word, integrator_before);
-        integrator_before = int'(records[f].integrator);
-      end else begin
-        if (updates != 0) fail($sformatf("frame %0d: update applied out of turn", f));
-        if (records[f].freq != records[f-1].freq) fail($sformatf("frame %0d: FREQ changed without an update", f));
+    decisions = 0;
+    held_decisions = 0;
+    applied = '{0, 0, 0, 0};
+
+    for (int f = 0; f < records.size() && f < FRAMES_KEPT - 2; f++) begin
+      where = $sformatf("%s frame %0d", name, f);
+      stage = int'(records[f].status[9:8]);
+
+      // a decision, or no change in the estimate registers
+      if (decision_due[f]) begin
+        checked = decision_checked[f];
+        held = decision_acquiring[f] && !checked;
+        decisions++;
+        if (held) held_decisions++;
+        if (stage != expected_stage(records[f], checked, decision_acquiring[f], int'(records[f-1].status[9:8]))) begin
+          fail($sformatf("%s: stage %0d, EST_ACQUIRE %0d, EST_COARSE %0d, from stage %0d, in a period %s", where, stage,
+                         int'(records[f].acquire), int'(records[f].coarse), records[f-1].status[9:8],
+                         held ? "held for want of a check" : checked ? "with a complete check" : "tracking without a check"));
+        end
+        if (!checked && records[f].acquire != records[f-1].acquire) begin
+          fail($sformatf("%s: EST_ACQUIRE %0d changed from %0d without a complete check", where,
+                         int'(records[f].acquire), int'(records[f-1].acquire)));
+        end
+        if ((held || !loop_mode) && records[f].integrator != records[f-1].integrator) begin
+          fail($sformatf("%s: INTEGRATOR %0d changed from %0d in a period with no update", where,
+                         int'(records[f].integrator), int'(records[f-1].integrator)));
+        end
+        if (records[f].peak == 0) fail($sformatf("%s: PEAK_POWER 0 at a decision", where));
+        check_alias(where, records[f], checked);
+        if (loop_mode && !held) update_frame = f + 1;
+      end else if (f > 0) begin
+        changed = "";
+        if (records[f].status[9:0] != records[f-1].status[9:0]) changed = {changed, " STATUS"};
+        if (records[f].acquire != records[f-1].acquire) changed = {changed, " EST_ACQUIRE"};
+        if (records[f].coarse != records[f-1].coarse) changed = {changed, " EST_COARSE"};
+        if (records[f].fine != records[f-1].fine) changed = {changed, " EST_FINE"};
+        if (records[f].peak != records[f-1].peak) changed = {changed, " PEAK_POWER"};
+        if (records[f].integrator != records[f-1].integrator) changed = {changed, " INTEGRATOR"};
+        if (changed != "") fail($sformatf("%s:%s changed with no decision due", where, changed));
       end
+
+      // an update, or the same word
+      if (f > 0) begin
+        updates = int'(records[f].status[31:16]) - int'(records[f-1].status[31:16]);
+        if (update_frame == f) begin
+          if (updates != 1) fail($sformatf("%s: %0d updates applied, one due", where, updates));
+          check_update(where, records[f-1], records[f], gain_word, integrator_before);
+          integrator_before = int'(records[f].integrator);
+          applied[stage]++;
+        end else begin
+          if (updates != 0) fail($sformatf("%s: %0d updates applied, none due", where, updates));
+          if (records[f].freq != records[f-1].freq) fail($sformatf("%s: FREQ changed without an update", where));
+        end
+      end
+
+      // the frame start that ends window f
+      state = window_state[epoch & 1][f];
+      if (state == WINDOW_LEFT_OUT && f > 0) begin
+        fail($sformatf("audit %s: window %0d left out by a restart or a manual word, which the audit does not follow", name, f));
+      end
+      if (state == WINDOW_LEFT_OUT || (update_frame == f + 1 && (stage == STAGE_ACQUIRE || stage == STAGE_COARSE))) begin
+        check_count = 0;
+        check_ready = 1'b0;
+      end else if (state == WINDOW_COMPLETE) begin
+        if (check_count == 0) check_length = 1 << n;
+        check_count++;
+        check_end = check_count == check_length;
+        if (check_end) check_count = 0;
+        if (period_open && update_frame != f + 1 && period_count + 1 == (1 << m)) begin
+          checked = check_ready || check_end;
+          held = acquiring_stage(records[f]) && !checked;
+          decision_due[f + 2] = 1'b1;
+          decision_checked[f + 2] = checked;
+          decision_acquiring[f + 2] = acquiring_stage(records[f]);
+          check_ready = 1'b0;
+          period_count = 0;
+          if (loop_mode && !held) period_open = 1'b0;
+        end else begin
+          if (period_open && update_frame != f + 1) period_count++;
+          if (check_end) check_ready = 1'b1;
+        end
+      end
+      if (update_frame == f + 1) begin
+        period_open = 1'b1;
+        period_count = 0;
+      end
+    end
+
+    $display("audit %s: %0d decisions, %0d held; updates ACQUIRE %0d, COARSE %0d, TRACK %0d", name, decisions,
+             held_decisions, applied[STAGE_ACQUIRE], applied[STAGE_COARSE], applied[STAGE_TRACK]);
+    if (decisions == 0 || (loop_mode && applied[STAGE_ACQUIRE] + applied[STAGE_COARSE] + applied[STAGE_TRACK] == 0)) begin
+      fail($sformatf("audit %s: no decision or update to check", name));
     end
   endtask
 
@@ -1269,8 +1490,8 @@ module alpheratz_cfo_tb;
       fail($sformatf("%0d beats left unchecked (no known word for their frame)", beats_taken - check_pointer));
     end
     if (!assertions_on) fail("the design's assertions were never switched on");
-    $display("run %s: %0d beats checked, %0d lost to reset, %0d packet cycles and %0d reads checked, %0d cycles",
-             test_name, beats_checked, beats_lost, words_checked, reads_checked, cycle);
+    $display("run %s: %0d beats checked, %0d lost to reset, %0d packet cycles and %0d reads checked, %0d cycles, %0.1f us",
+             test_name, beats_checked, beats_lost, words_checked, reads_checked, cycle, $realtime / 1000.0);
     if (errors == 0 && beats_checked + words_checked > 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1281,28 +1502,45 @@ module alpheratz_cfo_tb;
 
   task automatic run_workload();
     record_t record;
+    record_t history [8];
     logic [23:0] offset;
     logic [23:0] manual;
     logic [31:0] value;
+    int residual;
     offset = 24'd200000;
     manual = 24'd180000;
-    watchdog_cycles = 6 * FRAME + 2000;
+    watchdog_cycles = 9 * FRAME + 2000;
     traffic_kind = TRAFFIC_SIGNAL;
     traffic_density = 1000;
     signal_offset = offset;
     signal_seed = 32'd11;
+    // From window 4 on the residual is 50000, which is between the two
+    // ACQUIRE thresholds, and the stage is COARSE by then. The first beat
+    // of window 4 is beat 4 * FRAME - 1.
+    signal_step_beat = 4 * FRAME - 1;
+    signal_step_offset = manual + 24'd50000;
     start_reset();
+    // a check of one window, so that every period has one
+    write_register(REG_ACCUM, 32'h0000_0000);
     write_register(REG_FREQ_MANUAL, {8'hA5, manual});
-    for (int f = 0; f < 5; f++) begin
+    for (int f = 0; f < 8; f++) begin
       wait_frame_cycle(f, 600);
       read_register(REG_FREQ, value);
       read_register(REG_STATUS, value);
       read_register(REG_FRAMES, value);
       read_register(REG_DISCARDS, value);
       observe_frame(f, record);
-      if (f >= 3) check_estimates($sformatf("frame %0d", f), record, int'(signed'(offset - manual)));
+      history[f] = record;
+      // decision of window f - 2
+      residual = f - 2 < 4 ? int'(signed'(offset - manual)) : 50000;
+      if (f >= 3) check_estimates($sformatf("frame %0d", f), record, residual, 1'b1, acquiring_stage(history[f-2]), history[f-1]);
     end
-    wait_frame_cycle(5, 0);
+    if (history[4].status[9:8] != 2'(STAGE_COARSE) || abs_int(int'(history[6].acquire)) < ACQUIRE_ENTER ||
+        abs_int(int'(history[6].acquire)) >= ACQUIRE_LEAVE) begin
+      fail($sformatf("bench: window 4 ended in stage %0d with EST_ACQUIRE %0d, which does not test the wider threshold",
+                     history[4].status[9:8], int'(history[6].acquire)));
+    end
+    wait_frame_cycle(8, 0);
     traffic_kind = TRAFFIC_IDLE;
     tick(LATENCY + 4);
     if (gaps_seen != 0 || first_out_cycle < 0) fail("workload output was not continuous");
@@ -1559,6 +1797,7 @@ module alpheratz_cfo_tb;
   // FREQ_MANUAL in the middle of a window, and against a loop update
   task automatic run_manual_write();
     record_t record;
+    record_t previous_record;
     logic [23:0] offset;
     logic [23:0] first_word;
     logic [23:0] second_word;
@@ -1573,7 +1812,8 @@ module alpheratz_cfo_tb;
     signal_offset = offset;
     signal_seed = 32'd21;
     start_reset();
-    write_register(REG_ACCUM, 32'd1);
+    // M = 1, with a check of one window
+    write_register(REG_ACCUM, 32'h0000_0001);
     write_register(REG_CONTROL, 32'h0000_0002);
 
     // manual mode, M = 1: windows 1 and 2 would end a period in frame 4;
@@ -1595,9 +1835,10 @@ module alpheratz_cfo_tb;
     send_read(REG_FREQ, tag);
     send_read(REG_FREQ, tag);
     for (int f = 3; f < 7; f++) begin
+      previous_record = record;
       observe_frame(f, record);
       if (f < 6) check_quiet($sformatf("frame %0d, period restarted by the write", f), record);
-      else check_estimates($sformatf("frame %0d", f), record, int'(signed'(offset - first_word)));
+      else check_estimates($sformatf("frame %0d", f), record, int'(signed'(offset - first_word)), 1'b1, 1'b1, previous_record);
     end
 
     // loop mode from frame 7: windows 7 and 8 give the update at frame 11,
@@ -1658,8 +1899,20 @@ module alpheratz_cfo_tb;
     for (int f = 15; f < 18; f++) begin
       if (records[f-7].integrator != 0) fail($sformatf("frame %0d: INTEGRATOR %0d after the manual word", f, int'(records[f-7].integrator)));
     end
+
+    // the manual word starts acquisition again and leaves the estimates
+    if (records[7].status[9:8] == 2'(STAGE_NONE)) fail("bench: frame 14 shows no stage for the manual word to clear");
+    for (int f = 15; f < 18; f++) begin
+      if (records[f-7].status[9:8] != 2'(STAGE_NONE)) begin
+        fail($sformatf("frame %0d: stage %0d after the manual word of frame 15, 0 expected", f, records[f-7].status[9:8]));
+      end
+      if (records[f-7].status[7:0] != records[7].status[7:0] || records[f-7].acquire != records[7].acquire ||
+          records[f-7].coarse != records[7].coarse || records[f-7].fine != records[7].fine || records[f-7].peak != records[7].peak) begin
+        fail($sformatf("frame %0d: the manual word changed the estimates of frame 14", f));
+      end
+    end
     check_update("frame 19", records[11], records[12], GAINS_RESET, 0);
-    check_estimates("frame 19", records[12], int'(signed'(offset - second_word)));
+    check_estimates("frame 19", records[12], int'(signed'(offset - second_word)), 1'b1, acquiring_stage(records[9]), records[10]);
     check_update("frame 22", records[14], records[15], 32'h0000_0120, int'(records[12].integrator));
     check_update("frame 25", records[17], records[18], 32'h0000_0120, int'(records[15].integrator));
     finish_run();
@@ -1677,6 +1930,11 @@ module alpheratz_cfo_tb;
     int mode_word;
     record_t record;
     int settled;
+    logic [23:0] final_offset;
+    int allowance;
+    int residual;
+    int step_frame;
+    int left_frame;
     file = $fopen({"tests/cases/", name, ".mem"}, "r");
     have_file = file != 0;
     if (have_file) begin
@@ -1687,11 +1945,14 @@ module alpheratz_cfo_tb;
     end else begin
       fail($sformatf("tests/cases/%s.mem is missing; the run checks the settled word only", name));
       words[1] = 32'd493448;
-      words[2] = 32'd0;
+      words[2] = ACCUM_RESET;
       words[3] = GAINS_RESET;
       words[4] = 32'd1;
       words[5] = 32'd1;
       words[6] = 32'(default_frames);
+      words[7] = 32'd0;
+      words[8] = 32'hFFFF_FFFF;
+      words[9] = 32'd0;
     end
     offset = words[1][23:0];
     period = 1 << words[2][2:0];
@@ -1728,17 +1989,56 @@ module alpheratz_cfo_tb;
         end
       end
       if (f <= period + 1) check_quiet($sformatf("%s frame %0d", name, f), record);
-      if (f == period + 2 && mode_word == 0) check_estimates($sformatf("%s frame %0d", name, f), record, int'(signed'(offset)));
     end
+    audit_loop(name, int'(words[2][2:0]), int'(words[2][6:4]), mode_word == 1, gain_word);
+
+    // first decision against the offset, QPSK only
+    if (!signal_qam16) begin
+      if (frames <= period + 2 || !decision_due[period + 2]) begin
+        fail($sformatf("%s: no decision at frame %0d to check against the offset", name, period + 2));
+      end else begin
+        check_estimates($sformatf("%s frame %0d", name, period + 2), records[period + 2], int'(signed'(offset)),
+                        decision_checked[period + 2], decision_acquiring[period + 2], records[period + 1]);
+      end
+    end
+
+    final_offset = words[8] == 32'hFFFF_FFFF ? offset : signal_step_offset;
+    allowance = signal_qam16 ? QAM16_SETTLE_ALLOWANCE : SETTLE_ALLOWANCE;
     if (mode_word == 1) begin
-      audit_loop(1, period, gain_word);
-      // settled: the last three frames in TRACK within half a bin of the offset
+      // The step is one alias, which neither the spectrum nor d can see, so
+      // the loop tracks the old offset when it comes. A check must then take
+      // it from TRACK or COARSE to ACQUIRE.
+      if (words[8] != 32'hFFFF_FFFF) begin
+        step_frame = int'(signal_step_beat / FRAME);
+        residual = step_frame < frames ? wrap_signed(int'(offset) - int'(records[step_frame].freq[23:0]), 24) : 0;
+        if (step_frame >= frames || records[step_frame].status[9:8] != 2'(STAGE_TRACK) || abs_int(residual) > allowance) begin
+          fail($sformatf("%s: not tracking the offset 0x%06h when the step comes in frame %0d", name, offset, step_frame));
+        end
+        left_frame = -1;
+        for (int f = step_frame + 1; f < frames && left_frame < 0; f++) begin
+          if (decision_due[f] && !decision_acquiring[f] && records[f].status[9:8] == 2'(STAGE_ACQUIRE) &&
+              abs_int(int'(records[f].acquire)) >= ACQUIRE_LEAVE) left_frame = f;
+        end
+        if (left_frame < 0) begin
+          fail($sformatf("%s: no decision after the step in frame %0d goes from COARSE or TRACK to ACQUIRE with |EST_ACQUIRE| >= %0d",
+                         name, step_frame, ACQUIRE_LEAVE));
+        end else begin
+          $display("%s: residual %0d when the step comes in frame %0d; ACQUIRE from stage %0d in frame %0d with EST_ACQUIRE %0d",
+                   name, residual, step_frame, records[left_frame-1].status[9:8], left_frame, int'(records[left_frame].acquire));
+        end
+      end
+
+      // settled: the last three frames in TRACK near the final offset
       settled = 0;
       for (int f = frames - 3; f < frames; f++) begin
-        if (records[f].status[9:8] == 3 && abs_int(wrap_signed(int'(offset) - int'(records[f].freq[23:0]), 24)) <= SETTLE_ALLOWANCE) settled++;
+        residual = wrap_signed(int'(final_offset) - int'(records[f].freq[23:0]), 24);
+        if (records[f].status[9:8] == 2'(STAGE_TRACK) && abs_int(residual) <= allowance) settled++;
       end
+      $display("%s: final residual %0d, allowance %0d", name, wrap_signed(int'(final_offset) - int'(records[frames-1].freq[23:0]), 24),
+               allowance);
       if (settled != 3) begin
-        fail($sformatf("%s: FREQ 0x%06h has not settled on the offset 0x%06h", name, records[frames-1].freq[23:0], offset));
+        fail($sformatf("%s: FREQ 0x%06h has not settled within %0d of the offset 0x%06h", name, records[frames-1].freq[23:0],
+                       allowance, final_offset));
       end
     end else begin
       for (int f = 0; f < frames; f++) begin
@@ -1754,6 +2054,9 @@ module alpheratz_cfo_tb;
     logic [BUS-1:0] beat;
     record_t record;
     int coarse_expected;
+    int acquire_expected;
+    int fine_expected;
+    int stage_expected;
     int i_value;
     int q_value;
     int choice;
@@ -1761,6 +2064,8 @@ module alpheratz_cfo_tb;
     watchdog_cycles = 9 * FRAME;
     traffic_kind = TRAFFIC_QUEUE;
     start_reset();
+    // a check of one window, so that the zero window has its own
+    write_register(REG_ACCUM, 32'h0000_0000);
     for (int step = 0; step < 4; step++) begin
       wait_frame_cycle(step, 200);
       write_register(REG_FREQ_MANUAL, {8'h00, words[step]});
@@ -1784,16 +2089,22 @@ module alpheratz_cfo_tb;
     end
     while (beat_queue.size() > 0) tick();
 
-    // a window of zero symbols: flat spectrum, peak at bin 0 with no power,
-    // coarse estimate on the alias of bin 0 nearest the acquisition estimate
+    // Window 5 of zero symbols has a flat spectrum with its peak at bin 0 and
+    // no power, a check sum of 0, and a d sum of the start value alone. The
+    // manual word of frame 4 leaves it acquiring.
     wait_frame_cycle(5, 0);
     for (int n = 0; n < 400; n++) beat_queue.push_back({1'b1, {BUS{1'b0}}});
     observe_frame(7, record);
-    coarse_expected = wrap_signed((longint'(int'(record.acquire)) + (1 << 16) - 1) >>> 17 << 17, 24);
-    if (record.peak != 0 || record.status[7:0] != 0 || int'(record.coarse) != coarse_expected ||
-        int'(record.status[9:8]) != expected_stage(record)) begin
-      fail($sformatf("zero window: PEAK_POWER %0d, STATUS 0x%08h, EST_ACQUIRE %0d, EST_COARSE %0d (alias expected %0d)",
-                     record.peak, record.status, int'(record.acquire), int'(record.coarse), coarse_expected));
+    acquire_expected = 64 * cordic_angle(0, 0);
+    fine_expected = (cordic_angle(DIFFERENTIAL_BIAS, DIFFERENTIAL_BIAS) * K_F) >>> 12;
+    coarse_expected = wrap_signed((longint'(acquire_expected) + (1 << 16) - 1) >>> 17 << 17, 24);
+    stage_expected = expected_stage(record, 1'b1, 1'b1, STAGE_NONE);
+    if (record.peak != 0 || record.status[7:0] != 0 || int'(record.acquire) != acquire_expected ||
+        int'(record.fine) != fine_expected || int'(record.coarse) != coarse_expected ||
+        int'(record.status[9:8]) != stage_expected) begin
+      fail($sformatf("zero window: PEAK_POWER %0d, STATUS 0x%08h, EST_ACQUIRE %0d, EST_FINE %0d, EST_COARSE %0d (expected 0, stage %0d, %0d, %0d, %0d)",
+                     record.peak, record.status, int'(record.acquire), int'(record.fine), int'(record.coarse),
+                     stage_expected, acquire_expected, fine_expected, coarse_expected));
     end
     tick(40);
     for (int k = 0; k < SYMBOLS; k++) begin
@@ -1809,6 +2120,7 @@ module alpheratz_cfo_tb;
     case (address)
       REG_ID: return ID_VALUE;
       REG_GAINS: return GAINS_RESET;
+      REG_ACCUM: return ACCUM_RESET;
       default: return '0;
     endcase
   endfunction
@@ -1818,6 +2130,104 @@ module alpheratz_cfo_tb;
     int tags [16];
     for (int address = 0; address < 16; address++) send_read(address, tags[address]);
     for (int address = 0; address < 16; address++) await_response(tags[address], values[address]);
+  endtask
+
+  // The first beat or packet word taken after a reset is the one sampled at
+  // edge r + RELEASE_EDGES, where edge r is the first to sample rst_n high.
+  localparam int RELEASE_EDGES = 3;
+
+  // The last ignored and the first accepted cycle after a reset, on both
+  // ports. Both trials put a beat in each. Trial 0 puts a write header in
+  // the last ignored cycle and its data word in the first accepted one,
+  // trial 1 a stray word in the last ignored cycle and a read header in the
+  // first accepted one.
+  task automatic check_release();
+    localparam int SAMPLES = RELEASE_EDGES + LATENCY;
+    localparam int LAST_IGNORED = RELEASE_EDGES - 2;
+    localparam int FIRST_TAKEN = RELEASE_EDGES - 1;
+    logic [BUS-1:0] ignored_beat;
+    logic [BUS-1:0] taken_beat;
+    bit beat_valid [SAMPLES];
+    logic [BUS-1:0] beat_data [SAMPLES];
+    bit word_valid [SAMPLES];
+    bit word_first [SAMPLES];
+    logic [31:0] word_data [SAMPLES];
+    logic [31:0] value;
+    int tag;
+    traffic_kind = TRAFFIC_QUEUE;
+    drain_packets();
+    while (beat_queue.size() > 0) tick();
+    tick(LATENCY + 2);
+    for (int trial = 0; trial < 2; trial++) begin
+      ignored_beat = random_beat();
+      taken_beat = random_beat();
+      pulse_reset();
+
+      // at edge r: a word queued now is presented in cycle r + k for k = 0, 1, ..
+      tick();
+      if (rst_n !== 1'b1) fail("bench: rst_n is not high at the edge after pulse_reset");
+      for (int k = 0; k <= FIRST_TAKEN; k++) begin
+        beat_queue.push_back({k >= LAST_IGNORED, k == LAST_IGNORED ? ignored_beat : k == FIRST_TAKEN ? taken_beat : random_beat()});
+      end
+      push_gap(LAST_IGNORED);
+      if (trial == 0) begin
+        push_word(1'b1, 1'b1, 1'b0, header_word(OP_WRITE, 0, REG_GAINS, take_tag()));
+        push_word(1'b1, 1'b0, 1'b1, 32'h0000_0052);
+      end else begin
+        tag = take_tag();
+        push_word(1'b1, 1'b0, 1'b1, $urandom);
+        push_word(1'b1, 1'b1, 1'b0, header_word(OP_READ, 0, REG_ACCUM, tag));
+        push_word(1'b1, 1'b0, 1'b1, $urandom);
+      end
+
+      // outputs in cycles r to r + SAMPLES - 1
+      for (int k = 0; k < SAMPLES; k++) begin
+        @(negedge clk);
+        beat_valid[k] = out_valid === 1'b1;
+        beat_data[k] = out_data;
+        word_valid[k] = pkt_out_valid === 1'b1;
+        word_first[k] = pkt_out_first === 1'b1;
+        word_data[k] = pkt_out_data;
+      end
+
+      // data port
+      if (beat_valid[LAST_IGNORED + LATENCY]) begin
+        fail($sformatf("release: the beat sampled at edge r + %0d, the last one before the first accepted edge, gave out_valid",
+                       LAST_IGNORED + 1));
+      end
+      if (!beat_valid[FIRST_TAKEN + LATENCY] || beat_data[FIRST_TAKEN + LATENCY] !== derotate_beat(taken_beat, 24'd0, 24'd0)) begin
+        fail($sformatf("release: the beat sampled at edge r + %0d, the first accepted edge, was not delivered %0d cycles later",
+                       FIRST_TAKEN + 1, LATENCY));
+      end
+
+      // packet port
+      if (trial == 0) begin
+        if (word_valid[LAST_IGNORED + 2] || word_valid[FIRST_TAKEN + 2]) begin
+          fail($sformatf("release: a write header sampled at edge r + %0d, or its data word, was passed on", LAST_IGNORED + 1));
+        end
+        read_register(REG_PKT_ERRORS, value);
+        if (value !== 32'h0001_0000) begin
+          fail($sformatf("release: PKT_ERRORS 0x%08h after a header at edge r + %0d, one dropped word expected", value,
+                         LAST_IGNORED + 1));
+        end
+        read_register(REG_GAINS, value);
+        if (value !== GAINS_RESET) fail($sformatf("release: GAINS 0x%08h, the write whose header came before the first accepted edge was applied", value));
+      end else begin
+        if (!word_valid[FIRST_TAKEN + 2] || !word_first[FIRST_TAKEN + 2] ||
+            word_data[FIRST_TAKEN + 2] !== header_word(OP_READ, 15, REG_ACCUM, tag)) begin
+          fail($sformatf("release: the read header sampled at edge r + %0d, the first accepted edge, was not taken", FIRST_TAKEN + 1));
+        end
+        if (!word_valid[FIRST_TAKEN + 3] || word_data[FIRST_TAKEN + 3] !== ACCUM_RESET) begin
+          fail($sformatf("release: the read of ACCUM with its header at edge r + %0d returned 0x%08h, reset value 0x%08h",
+                         FIRST_TAKEN + 1, word_data[FIRST_TAKEN + 3], ACCUM_RESET));
+        end
+        read_register(REG_PKT_ERRORS, value);
+        if (value !== 32'h0000_0000) begin
+          fail($sformatf("release: PKT_ERRORS 0x%08h after a stray word at edge r + %0d and a read from edge r + %0d, 0 expected",
+                         value, LAST_IGNORED + 1, FIRST_TAKEN + 1));
+        end
+      end
+    end
   endtask
 
   // rst_n alone: mid-traffic, each cycle of a packet, mid-FFT, and after
@@ -1845,6 +2255,10 @@ module alpheratz_cfo_tb;
       tick(30);
       traffic_density = 600;
     end
+
+    // the last ignored and the first accepted cycle of both ports
+    check_release();
+    traffic_kind = TRAFFIC_RANDOM;
 
     // in each cycle of a packet: rst_n falls from four cycles before the
     // header to six after it
@@ -1882,28 +2296,44 @@ module alpheratz_cfo_tb;
     // mid-FFT: window 0 of the test signal is in the FFT during frame 1
     traffic_kind = TRAFFIC_SIGNAL;
     traffic_density = 1000;
-    signal_offset = 24'd50000;
+    signal_offset = 24'd20000;
     signal_seed = 32'd31;
     pulse_reset();
     await_first_access();
     wait_frame_cycle(1, 700);
+
+    // Loop mode with M = 0 and a check of two windows. Window 0 is held for
+    // want of a check, and window 1 completes it and takes the loop to
+    // COARSE. The offset moves by 5000 from window 2 on. Window 3 ends at
+    // the COARSE update and is left out of the check, so the period of
+    // window 4 tracks without one, while a check that took window 3 would
+    // show windows 2 and 3 in EST_ACQUIRE.
+    signal_step_beat = 2 * FRAME - 1;
+    signal_step_offset = 24'd25000;
     pulse_reset();
     await_first_access();
     send_read(REG_EST_ACQUIRE, tag);
+    write_register(REG_ACCUM, 32'h0000_0010);
     write_register(REG_CONTROL, 32'h0000_0001);
-    for (int f = 0; f < 3; f++) begin
+    records.delete();
+    for (int f = 0; f < 4; f++) begin
       observe_frame(f, record);
+      records.push_back(record);
       if (f < 2) check_quiet($sformatf("frame %0d after the reset", f), record);
-      else check_estimates($sformatf("frame %0d after the reset", f), record, 50000);
+      else check_estimates($sformatf("frame %0d after the reset", f), record, 20000, f == 3, 1'b1, records[f-1]);
     end
+    if (record.status[9:8] != 2'(STAGE_COARSE)) fail($sformatf("bench: frame 3 after the reset in stage %0d, COARSE expected", record.status[9:8]));
 
     // loop mode until the estimates, the peak and the integrator are all set
-    last_frame = 2;
+    last_frame = 3;
     while (last_frame < LOOP_FRAMES && !(record.acquire != 0 && record.coarse != 0 && record.fine != 0 &&
                                          record.peak != 0 && record.integrator != 0)) begin
       last_frame++;
       observe_frame(last_frame, record);
+      records.push_back(record);
     end
+    audit_loop("reset", 0, 1, 1'b1, GAINS_RESET);
+    signal_step_beat = 64'h7FFF_FFFF_FFFF_FFFF;
 
     // Sparse beats leave the next two windows incomplete, so no period ends
     // and the estimates hold. Every other register is then moved off its
@@ -1945,6 +2375,7 @@ module alpheratz_cfo_tb;
   // CONTROL.RESTART alone and with rst_n
   task automatic run_restart();
     record_t record;
+    record_t previous_record;
     logic [31:0] value;
     int tag;
     watchdog_cycles = 23 * FRAME;
@@ -1956,18 +2387,22 @@ module alpheratz_cfo_tb;
     // in PKT_ERRORS, so that the restarts have counters to keep
     traffic_density = 50;
     start_reset();
+    // a check of one window, so that every period after a restart has one
+    write_register(REG_ACCUM, 32'h0000_0000);
     write_register(REG_GAINS, 32'h0000_0052);
-    write_register(REG_FREQ_MANUAL, 32'd400000);
+    write_register(REG_FREQ_MANUAL, 32'd170000);
     push_word(1'b1, 1'b0, 1'b1, 32'h0);
     push_word(1'b1, 1'b1, 1'b1, header_word(OP_READ, 0, REG_ID, take_tag()));
-    // windows from frame 1 on carry a residual of -280000
+    // Windows from frame 1 on carry a residual of -50000, which a period
+    // after a restart must take as ACQUIRE.
     observe_frame(0, record);
     wait_frame_cycle(1, 0);
     traffic_density = 1000;
     observe_frame(1, record);
     observe_frame(2, record);
+    previous_record = record;
     observe_frame(3, record);
-    check_estimates("frame 3", record, -280000);
+    check_estimates("frame 3", record, -50000, 1'b1, 1'b1, previous_record);
 
     // in the FFT of window 3: the estimates clear at once, window 5 is
     // the first after it
@@ -1985,18 +2420,20 @@ module alpheratz_cfo_tb;
     read_register(REG_CONTROL, value);
     if (value != 0) fail("CONTROL.RESTART reads 1");
     for (int f = 4; f < 8; f++) begin
+      previous_record = record;
       observe_frame(f, record);
       if (f < 7) check_quiet($sformatf("frame %0d, restart in the FFT", f), record);
-      else check_estimates("frame 7", record, -280000);
+      else check_estimates("frame 7", record, -50000, 1'b1, 1'b1, previous_record);
     end
 
     // in the capture of window 8: window 9 is the first after it
     wait_frame_cycle(8, 120);
     write_register(REG_CONTROL, 32'h0000_0002);
     for (int f = 8; f < 12; f++) begin
+      previous_record = record;
       observe_frame(f, record);
       if (f < 11) check_quiet($sformatf("frame %0d, restart in the window", f), record);
-      else check_estimates("frame 11", record, -280000);
+      else check_estimates("frame 11", record, -50000, 1'b1, 1'b1, previous_record);
     end
 
     // applied in the cycle of the frame start of frame 12: window 13 is
@@ -2004,9 +2441,10 @@ module alpheratz_cfo_tb;
     wait_frame_cycle(11, FRAME - 3);
     write_register(REG_CONTROL, 32'h0000_0002);
     for (int f = 12; f < 16; f++) begin
+      previous_record = record;
       observe_frame(f, record);
       if (f < 15) check_quiet($sformatf("frame %0d, restart at the frame start", f), record);
-      else check_estimates("frame 15", record, -280000);
+      else check_estimates("frame 15", record, -50000, 1'b1, 1'b1, previous_record);
     end
 
     // both together: the restart falls on the first edge in reset, then
@@ -2021,11 +2459,13 @@ module alpheratz_cfo_tb;
     for (int address = REG_EST_ACQUIRE; address <= REG_STATUS; address++) send_read(address, tag);
     send_read(REG_INTEGRATOR, tag);
     write_register(REG_CONTROL, 32'h0000_0002);
+    write_register(REG_ACCUM, 32'h0000_0000);
     read_register(REG_GAINS, value);
     for (int f = 0; f < 4; f++) begin
+      previous_record = record;
       observe_frame(f, record);
       if (f < 3) check_quiet($sformatf("frame %0d after reset and restart", f), record);
-      else check_estimates($sformatf("frame %0d after reset and restart", f), record, 120000);
+      else check_estimates($sformatf("frame %0d after reset and restart", f), record, 120000, 1'b1, 1'b1, previous_record);
     end
     finish_run();
   endtask
