@@ -141,7 +141,7 @@ module chain_tb;
     case (address)
       REG_FREQ_MANUAL: return {8'h00, value[23:0]};
       REG_GAINS: return value & 32'h0000_0173;
-      REG_ACCUM: return {29'b0, value[2:0]};
+      REG_ACCUM: return value & 32'h0000_0077;
       default: return value;
     endcase
   endfunction
@@ -189,6 +189,7 @@ module chain_tb;
       for (int a = 0; a < 16; a++) copy_register[c][a] = '0;
       copy_register[c][REG_ID] = 32'hCF0A_0108;
       copy_register[c][REG_GAINS] = 32'h0000_0141;
+      copy_register[c][REG_ACCUM] = 32'h0000_0060;
     end
     repeat (20) @(posedge clk);
     @(negedge clk);
@@ -200,6 +201,7 @@ module chain_tb;
     for (int c = 0; c < COPIES; c++) begin
       send_packet(OP_READ, c, REG_ID, $urandom);
       send_packet(OP_READ, c, REG_GAINS, $urandom);
+      send_packet(OP_READ, c, REG_ACCUM, $urandom);
     end
     settle();
 
