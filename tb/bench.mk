@@ -16,10 +16,11 @@ BENCH_RUNS := workload gaps/1 gaps/2 registers malformed manual_write acquire tr
 RANDOM_START_RUNS := reset/1 restart/1 registers/1
 RANDOM_START_SEEDS := 1 2 3
 
+# expanded once: every run's rule names the sources
 ifneq ($(wildcard designs/alpheratz_cfo.json),)
-BENCH_RTL = $(shell $(PYTHON) flow/design_files.py designs/alpheratz_cfo.json)
+BENCH_RTL := $(shell $(PYTHON) flow/design_files.py designs/alpheratz_cfo.json)
 else
-BENCH_RTL = $(wildcard rtl/*.sv)
+BENCH_RTL := $(wildcard rtl/*.sv)
 endif
 BENCH_SOURCES = $(wildcard tb/models/*.sv) $(BENCH_RTL)
 
