@@ -62,7 +62,6 @@
       "+test=acquire",
       "+test=track",
       "+test=period_m7",
-      "+test=false_lock",
       "+test=arithmetic",
       "+test=reset",
       "+test=restart"

@@ -169,8 +169,9 @@ the plan was changed:
        or more. Without a check it uses the fine estimate alone. The window
        sum of ``d`` gets back the floor's mean loss, which had made the
        16-QAM fine estimate read about 385 units low.
-     - Bench run ``test=false_lock`` (16-QAM from 3 Rs/128, then a step of
-       Rs/128 in TRACK, against the model in every frame); model analyses
+     - Bench run ``test=acquire``, case ``false_lock`` (16-QAM from
+       3 Rs/128, then a step of Rs/128 in TRACK, against the model in every
+       frame); model analyses
        ``settling`` (every multiple of Rs/128, QPSK) and ``false_lock``
        (16-QAM from all 31 multiples, and steps of whole aliases).
 

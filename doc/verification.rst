@@ -48,9 +48,15 @@ at the end of a run fails it.
 
 In loop mode the word that the loop picks is not known in advance. The bench
 then reads ``FREQ`` once a frame, derotates that frame's beats with the word
-it read, and checks the loop separately. Each update must follow from the
-estimates reported with it and the word before it by the PI step of the
-plan's Loop filter, one update every ``2^M + 2`` frames and none in between.
+it read, and checks the loop separately. Its loop audit follows the
+acquisition check and the periods window by window, as the plan's sections
+Acquisition check and Loop filter give them, and judges every decision: a
+held period keeps the stage, ``EST_ACQUIRE`` and ``INTEGRATOR`` and gives no
+update, a period without a check outside acquisition goes to TRACK, a checked
+one takes ACQUIRE at 2^15 when acquiring and 2^16 from COARSE or TRACK, and
+``EST_COARSE`` lies on an alias of the peak bin nearest the check's estimate,
+or nearest 0. Each update must follow from the estimates reported with it and
+the word before it by the PI step, and nothing may change between decisions.
 
 Estimates are checked exactly wherever the model has an expected-value file
 (below). In the other runs they are compared with the residual offset that
@@ -67,15 +73,19 @@ stage               exact      follows from the estimates
 settled ``FREQ``    256        half a bin, in each of the last three frames
 ==================  =========  ==========================================
 
-The test signal is QPSK of amplitude 90 turned by the offset with the same
-quarter-wave table, from the hash that the model's ``stimulus.py`` uses, so
-that the bench and the model see the same symbols.
+The test signal is QPSK of amplitude 90, or 16-QAM at 30 and 90, turned by
+the offset with the same quarter-wave table, from the hash that the model's
+``stimulus.py`` uses, so that the bench and the model see the same symbols.
+The offset can step to another value from a given beat on.
 
 Runs
 ~~~~
 
-These are the twelve runs of the design description, which sign-off runs in
-Verilator and ``make bench`` runs in the simulator.
+These are the twelve runs of the design description (sign-off allows at most
+twelve), which sign-off runs in
+Verilator and ``make bench`` runs in the simulator. Runs that need estimates
+quickly write a short check (``N`` of 0 or 1), and the model cases keep the
+lengths of their files.
 
 .. list-table::
    :header-rows: 1
@@ -85,11 +95,15 @@ Verilator and ``make bench`` runs in the simulator.
      - Drives
      - Checks
    * - ``test=workload``
-     - Full-rate test signal (offset 200,000) for five frames, with a manual
-       word of 180,000 written first.
-     - Every beat and word. Estimates from frame 3 against the residual of
-       20,000. Output continuous, latency 9 on every beat. Prints the
-       figures ``symbols_per_cycle`` and ``latency_cycles``.
+     - Full-rate test signal (offset 200,000) for eight frames in manual
+       mode, with a manual word of 180,000 written first and a check of one
+       window. From window 4 the offset steps to 230,000, a residual of
+       50,000 that lies between the two ACQUIRE thresholds while the stage is
+       COARSE.
+     - Every beat and word. Estimates from frame 3 against the residual, and
+       the stage at the wider threshold. Output continuous, latency 9 on
+       every beat. Prints the figures ``symbols_per_cycle`` and
+       ``latency_cycles``.
    * - ``test=gaps``, seeds 1 and 2
      - Random valid patterns at a density from 3% to 100% per frame, with
        random reads (hop 0 to 2), writes of ``FREQ_MANUAL``, ``GAINS`` and
@@ -119,11 +133,21 @@ Verilator and ``make bench`` runs in the simulator.
        meets a loop update at frame 15. ``ACCUM``, ``GAINS`` and ``MODE``
        written during a period.
      - The last word applied, the period restarted, the update dropped, the
-       integrator cleared, and every update at the frame and with the
-       setting that the interface gives (section Where requests meet).
+       integrator and the stage cleared with the estimates kept, and every
+       update at the frame and with the setting that the interface gives
+       (section Where requests meet).
    * - ``test=acquire``
-     - Model case ``acquire``.
-     - All eight words of every frame exactly, loop audit, settling.
+     - Model case ``acquire``, then after a reset the model case
+       ``false_lock``: 16-QAM from 3 Rs/128, stepped to 4 Rs/128 at frame
+       140, once the loop tracks.
+     - For both, all eight words of every frame exactly, loop audit and
+       settling. For ``false_lock`` also TRACK near the first offset at the
+       step, then a decision from COARSE or TRACK to ACQUIRE with
+       ``EST_ACQUIRE`` of 2^16 or more (frame 198, 102,272), and the last
+       three frames in TRACK within 4,096 of the new offset. The allowance is
+       far inside the alias of 2^17 that a false lock would leave, and above
+       the 2,615 units that the model's residuals in TRACK reach for this case
+       over seeds 1 to 30.
    * - ``test=track``
      - Model case ``track_m2``.
      - As ``acquire``.
@@ -136,7 +160,10 @@ Verilator and ``make bench`` runs in the simulator.
        words, then a window of zero symbols.
      - Every beat, and that each of the 64 symbols saw ties rounded up and
        down, a -128 input and saturation at both ends. The zero window gives
-       bin 0, no power and the coarse alias nearest the acquisition estimate.
+       bin 0, no power, the coarse alias nearest the acquisition estimate,
+       and exact estimates from the bench's own CORDIC (``EST_ACQUIRE``
+       1,163,648, ``EST_FINE`` 16,396, which shows the 1,020 that the window
+       sum of ``d`` starts from).
    * - ``test=reset``
      - ``rst_n`` alone, for 16 and 17 cycles in full traffic, falling in each
        cycle from four before to six after a packet header, in the FFT, and
@@ -144,16 +171,33 @@ Verilator and ``make bench`` runs in the simulator.
      - Lost beats and words by the reset rule, an access in the first cycle
        after each reset, the estimator clear after each one, and every
        register at its reset value in the first cycles after the last one.
+       Two resets test the release (below). The loop part reaches a COARSE
+       update and an offset step of 5,000, which shows that the window ending
+       at a COARSE update is left out of the next check.
    * - ``test=restart``
      - ``CONTROL.RESTART`` in the FFT, in the capture window and in the
        cycle of a frame start, then together with ``rst_n`` (on the first
        edge in reset, and once more in the first cycle after it).
      - Estimates clear at once, the first window after each restart, and
-       ``FREQ``, the configuration and the counters untouched.
+       ``FREQ``, the configuration and the counters untouched. The residual
+       of -50,000 must be taken as ACQUIRE by the first period after a
+       restart (the 2^15 entry threshold).
+
+The reset run also checks the release of reset at both ports. With ``r`` the
+first edge at which ``rst_n`` is sampled high, the interface takes the first
+beat and packet word at edge ``r + 3``. In the first trial a beat and a write
+header arrive at edge ``r + 2`` and a second beat and the header's data word
+at ``r + 3``: the first beat must give no ``out_valid``, the second must come
+out derotated 9 cycles later, ``PKT_ERRORS.DROPPED`` must read 1 and
+``GAINS`` must keep its reset value. In the second trial a stray word at
+``r + 2`` is dropped and a read of ``ACCUM`` whose header arrives at ``r + 3``
+is taken and returns ``0x60``. Copies of the bench that expected the release
+one edge earlier or later failed on these messages alone, six each, while the
+every-cycle scoreboard stayed quiet.
 
 The last part of the reset run is the check of the whole register map. The
 run switches to loop mode and runs until the three estimates, the peak power
-and the integrator are all nonzero (frame 5 at the seed in use). Sparse beats
+and the integrator are all nonzero. Sparse beats
 then keep the following windows incomplete, so that no period ends, the
 estimates hold and ``DISCARDS`` counts one. ``GAINS``, ``ACCUM`` and
 ``FREQ_MANUAL`` are written, a stray word and a packet with an unknown opcode
@@ -162,16 +206,32 @@ but ``ID`` then reads other than its reset value. After a 16-cycle reset all
 sixteen are read back to back from the first cycle that is taken, and each
 must read its reset value (``FRAMES`` reads 1, since frame 0 starts in the
 first cycle after reset).
-With the reset assignment removed from any one of twelve registers (``MODE``,
+On the bench as it was before the acquisition check, with the reset
+assignment removed from any one of twelve registers (``MODE``,
 ``FREQ_MANUAL``, ``KP``, ``KI_EN``, ``ACCUM``, ``DISCARDS``, both packet
 counts, ``PKT_CAUSE``, ``EST_COARSE``, ``EST_FINE`` and the stage), the run
 failed every time, as the sign-off mutant on ``EST_ACQUIRE`` does.
 
-All twelve runs pass in the simulator (``make bench``), in Verilator
-(``make bench-verilator``, 7.5 to 11.3 s for all twelve in three builds on a
-shared machine) and in sign-off's bench check at both levels. Sign-off
-timed the twelve runs at 7.9 and 9.7 s in all in two runs at the top, against
-its limit of 40 s.
+All twelve runs pass in the simulator (``make bench``) and in sign-off's
+bench check at both levels (figures below). The longest is ``test=acquire``
+with both cases (809 us simulated, about 5 s in the simulator). Before the two
+cases shared one run, the thirteen runs took 22.9 and 29.4 s in ``make
+bench`` (two passes on a shared machine, builds included) and 23.6 s in
+``make bench-verilator`` after a build of about 67 s.
+
+The bench's checks of the new loop rules were each seen failing on a copy of
+the RTL or the bench with one rule changed (not committed): the exit
+threshold at 2^15 (workload), the entry threshold at 2^16 (restart), no check
+restart after a COARSE update (reset), updates from held periods and a check
+ending with a period's last window not taken (acquire), TRACK updates
+restarting the check and TRACK never left on a check (``false_lock``), the alias
+taken nearest the acquisition estimate without a check (acquire, reset), a
+manual word keeping the stage or clearing the estimates (manual_write), and a
+window sum of ``d`` from 0 (arithmetic). Two audit messages were never seen
+failing: an ``INTEGRATOR`` change at a held or manual decision, and a zero
+``PEAK_POWER`` at a decision, because in these runs the integrator is already
+0 whenever the loop holds. The audit follows runs with no restart or manual
+word after frame 0, and fails rather than skips if it meets one.
 
 Assertions
 ~~~~~~~~~~
@@ -193,22 +253,25 @@ first at edge 5.
 Expected-value files
 --------------------
 
-The three files ``tests/cases/*.mem`` are written by ``model/make_cases.py``,
+The four files ``tests/cases/*.mem`` are written by ``model/make_cases.py``,
 and ``make model-check`` fails when a committed file differs from its
 generator. For every frame of a run they hold ``FREQ``, ``STATUS``, the three
 estimates, ``PEAK_POWER`` and ``INTEGRATOR`` as read at frame cycle 1536, and
 the bench compares all of them exactly.
 
-=============  ========  ===  =====  ======  ======  =============================================
-File           Offset    M    GAINS  MODE    Frames  What it covers
-=============  ========  ===  =====  ======  ======  =============================================
-``acquire``    493,448   0    0x141  loop    24      ACQUIRE from 1 GHz at 34 GBd, then TRACK with
-                                                     the integrator, one period a window
-``track_m2``   20,000    2    0x141  loop    26      COARSE and TRACK over periods of four windows,
-                                                     with power added across windows
-``manual_m7``  100,000   7    0x141  manual  131     the longest period, 128 windows, in manual
-                                                     mode, where ``FREQ`` stays 0
-=============  ========  ===  =====  ======  ======  =============================================
+==============  ========  ===  ===  =====  ======  ======  =============================================
+File            Offset    M    N    GAINS  MODE    Frames  What it covers
+==============  ========  ===  ===  =====  ======  ======  =============================================
+``acquire``     493,448   0    6    0x141  loop    140     held periods up to the first check, ACQUIRE
+                                                           from 1 GHz at 34 GBd, then TRACK with the
+                                                           integrator and checks while tracking
+``track_m2``    20,000    2    2    0x141  loop    30      COARSE and TRACK over periods of four windows,
+                                                           with power added across windows
+``manual_m7``   100,000   7    6    0x141  manual  131     the longest period, 128 windows, in manual
+                                                           mode, where ``FREQ`` stays 0
+``false_lock``  393,216   0    6    0x141  loop    280     16-QAM, a step of one alias in TRACK, which
+                                                           only the check sees
+==============  ========  ===  ===  =====  ======  ======  =============================================
 
 The files carry the estimator and the loop only. The data path, the packet
 node and the SRAM schedule are checked by the bench's own reference.
@@ -223,8 +286,8 @@ symbols per cycle               64               ``test=workload``, ``FIGURE sym
                                                  sign-off ``bench_symbols_per_cycle``
 latency, west to east           9 cycles         ``test=workload``, ``FIGURE latency_cycles``,
                                                  sign-off ``bench_latency_cycles``
-twelve runs in Verilator        7.5 to 11.3 s    ``make bench-verilator``, three builds
-twelve runs in sign-off         7.9 and 9.7 s    sign-off ``rtl_simulation_s``, two top runs
+thirteen runs in Verilator      23.6 s           ``make bench-verilator``, runs after the build,
+                                                 before ``false_lock`` joined ``test=acquire``
 ==============================  ===============  ==============================================
 
 The latency is measured on every beat of the workload run, and the run fails
@@ -233,7 +296,7 @@ a gap. The specification allows 10.
 
 The workload run also gives the activity for power, since sign-off takes the
 run named ``workload`` when no other is configured. Every beat is valid for
-five frames and every symbol is a new QPSK point, so the lanes toggle as in
+eight frames and every symbol is a new QPSK point, so the lanes toggle as in
 full traffic. The estimator captures every window, runs the FFT, accumulates
 power, searches the peak and decides every frame. The word is set by a manual
 write and the loop is in manual mode, so ``freq`` does not move during the

@@ -1919,7 +1919,8 @@ module alpheratz_cfo_tb;
   endtask
 
   // expected-value cases of the reference model
-  task automatic run_case(string name, int default_frames);
+  // a case from the model's file; the last case of a run ends it
+  task automatic run_case(string name, int default_frames, bit last = 1'b1);
     logic [31:0] words [0:4095];
     int file;
     bit have_file;
@@ -1959,7 +1960,7 @@ module alpheratz_cfo_tb;
     gain_word = words[3];
     mode_word = int'(words[4][0]);
     frames = int'(words[6]);
-    watchdog_cycles = longint'(frames + 2) * FRAME;
+    watchdog_cycles = cycle + longint'(frames + 3) * FRAME;
     traffic_kind = TRAFFIC_SIGNAL;
     traffic_density = 1000;
     signal_offset = offset;
@@ -2045,7 +2046,7 @@ module alpheratz_cfo_tb;
         if (records[f].freq != 0 || records[f].status[31:16] != 0) fail($sformatf("%s frame %0d: manual mode changed FREQ", name, f));
       end
     end
-    finish_run();
+    if (last) finish_run();
   endtask
 
   // rounding ties, -128 and saturation on every lane
@@ -2490,10 +2491,12 @@ module alpheratz_cfo_tb;
       "registers": run_registers();
       "malformed": run_malformed();
       "manual_write": run_manual_write();
-      "acquire": run_case("acquire", 24);
+      "acquire": begin
+        run_case("acquire", 140, 1'b0);
+        run_case("false_lock", 280);
+      end
       "track": run_case("track_m2", 26);
       "period_m7": run_case("manual_m7", 131);
-      "false_lock": run_case("false_lock", 280);
       "arithmetic": run_arithmetic();
       "reset": run_reset();
       "restart": run_restart();

@@ -11,7 +11,7 @@ BENCH_PERIOD := 0.941
 BENCH_TIMESCALE := 1ns/1ps
 
 # runs as test/seed
-BENCH_RUNS := workload gaps/1 gaps/2 registers malformed manual_write acquire track period_m7 false_lock \
+BENCH_RUNS := workload gaps/1 gaps/2 registers malformed manual_write acquire track period_m7 \
               arithmetic reset restart
 RANDOM_START_RUNS := reset/1 restart/1 registers/1
 RANDOM_START_SEEDS := 1 2 3
