@@ -11,24 +11,24 @@ Placement figures rest on ideal clocks. The top's figures rest on the
 tile's models and on the SRAMs' typical-only views with a 10% derate, so
 they are estimates.
 
-==========================================  ===========  ===============  =======  ======  ======  ========  =====  ===========  ==========
-Run                                         Level        Stage reached    WNS ps   TNS ps  Hold    Overflow  DRC    Area um2     Commit
-==========================================  ===========  ===============  =======  ======  ======  ========  =====  ===========  ==========
-placement trial (``placement_trial.rst``)   tile         placement        +59.5    0       -7.3 *                    2,521.5      84767e1
-placement trial                             top          placement        +18.7    0       -6.7 *                    5,461.4      84767e1
-first route and sign-off                    tile         sign-off FAIL    +33.9    0       +10.5   0         0      2,603.9      13ae749
-second sign-off: drop 0.43%                 tile         sign-off FAIL    +39.7    0       +8.6    0         0      2,610.8      46217b6
-final sign-off                              tile         sign-off PASS    +41.2 s  0       +10.6 s 0         0      2,606.1      15feecf
-blocks off the tracks (DRT-0073)            top          detailed route   +23.6    0       +15.0   0         stop   6,486.5      b00950b ~
-M6 over tile edges, M8 and M9 spacing       top          detailed route   +5.3     0       +15.0   0         56     6,453.2      b00950b ~
-FFT banks abutted                           top          detailed route   +13.3    0       +15.0   1 edge †  1      6,454.9      b00950b ~
-first routed top                            top          GDS              +24.8    0       +12.8   0         0      6,526.5      74bb213
-routed top, first sign-off                  top          sign-off FAIL    +13.5 s  0       +11.0 s 0         0      6,540.5      03f2a74
-denser grid, chains into the tiles          top          sign-off FAIL    +24.4 s  0       -0.09 s 0         0      6,465.8      1723fd6
-SRAM clock buffers, ECO hold at FF          top          sign-off PASS    +22.1 s  0       +9.3 s  0         0      6,792.6      70b9c29
-legs at least width, sections trimmed       top          sign-off PASS    +10.2 s  0       +16.0 s 1 edge    0      6,724.7      fd6836c
-release (``release.rst``)                   both         make signoff     +10.2 s  0       +16.0 s 1 edge    0      6,724.7      60d2e89
-==========================================  ===========  ===============  =======  ======  ======  ========  =====  ===========  ==========
+==========================================  ===========  ===============  =======  ======  =======  ========  =====  ===========  ==========
+Run                                         Level        Stage reached    WNS ps   TNS ps  Hold     Overflow  DRC    Area um2     Commit
+==========================================  ===========  ===============  =======  ======  =======  ========  =====  ===========  ==========
+placement trial (``placement_trial.rst``)   tile         placement        +59.5    0       -7.3 *                     2,521.5      84767e1
+placement trial                             top          placement        +18.7    0       -6.7 *                     5,461.4      84767e1
+first route and sign-off                    tile         sign-off FAIL    +33.9    0       +10.5    0         0      2,603.9      13ae749
+second sign-off: drop 0.43%                 tile         sign-off FAIL    +39.7    0       +8.6     0         0      2,610.8      46217b6
+final sign-off                              tile         sign-off PASS    +41.2 s  0       +10.6 s  0         0      2,606.1      15feecf
+blocks off the tracks (DRT-0073)            top          detailed route   +23.6    0       +15.0    0         stop   6,486.5      b00950b ~
+M6 over tile edges, M8 and M9 spacing       top          detailed route   +5.3     0       +15.0    0         56     6,453.2      b00950b ~
+FFT banks abutted                           top          detailed route   +13.3    0       +15.0    1 edge †  1      6,454.9      b00950b ~
+first routed top                            top          GDS              +24.8    0       +12.8    0         0      6,526.5      74bb213
+routed top, first sign-off                  top          sign-off FAIL    +13.5 s  0       +11.0 s  0         0      6,540.5      03f2a74
+denser grid, chains into the tiles          top          sign-off FAIL    +24.4 s  0       -0.09 s  0         0      6,465.8      1723fd6
+SRAM clock buffers, ECO hold at FF          top          sign-off PASS    +22.1 s  0       +9.3 s   0         0      6,792.6      70b9c29
+legs at least width, sections trimmed       top          sign-off PASS    +10.2 s  0       +16.0 s  1 edge    0      6,724.7      fd6836c
+release (``release.rst``)                   both         make signoff     +10.2 s  0       +16.0 s  1 edge    0      6,724.7      60d2e89
+==========================================  ===========  ===============  =======  ======  =======  ========  =====  ===========  ==========
 
 ``*`` hold at SS without repair, before the tree. ``s`` from the sign-off
 run. ``~`` working tree of the commit's parent, before the fix that the

@@ -53,23 +53,23 @@ Final run (15feecf)
 
 ``SIGNOFF PASS cfo_tile: 26 passed`` (excerpt in ``signoff_cfo_tile.txt``).
 
-=============================  ================  ================
-Figure                         Flow (extracted)  Sign-off
-=============================  ================  ================
-Cells (no fill, no taps)       19,422            19,422
-Cell area, utilization         2,606.1 um2       63.6% with taps
-Setup WNS at SS, TNS           +34.4 ps, 0       +41.2 ps
-Hold WNS at FF                 +10.4 ps          +10.6 ps
-Hold WNS at SS                 +23.8 ps          +22.1 ps
-Clock insertion at SS          119.5 to 127.4 ps 123.7 ps mean
-Clock skew                     7.9 ps at SS      10.6 ps
-Port registers about mean      3.6 ps at SS      5.1 ps (FF)
-Clock slew at registers (TT)                     30.1 ps
-Global route overflow          0                 
-Router violations, DRC         0                 0, 0
-Drop VDD, VSS                                    0.226%, 0.217%
-Power at TT (workload)                           10.62 mW
-=============================  ================  ================
+=============================  =================  ================
+Figure                         Flow (extracted)   Sign-off
+=============================  =================  ================
+Cells (no fill, no taps)       19,422             19,422
+Cell area, utilization         2,606.1 um2        63.6% with taps
+Setup WNS at SS, TNS           +34.4 ps, 0        +41.2 ps
+Hold WNS at FF                 +10.4 ps           +10.6 ps
+Hold WNS at SS                 +23.8 ps           +22.1 ps
+Clock insertion at SS          119.5 to 127.4 ps  123.7 ps mean
+Clock skew                     7.9 ps at SS       10.6 ps
+Port registers about mean      3.6 ps at SS       5.1 ps (FF)
+Clock slew at registers (TT)                      30.1 ps
+Global route overflow          0                  
+Router violations, DRC         0                  0, 0
+Drop VDD, VSS                                     0.226%, 0.217%
+Power at TT (workload)                            10.62 mW
+=============================  =================  ================
 
 The insertion is well inside the tile's 280 ps. Hold repair put in 973
 buffers. Of the register pins at the ends of their chains, 399 are scan
