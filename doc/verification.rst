@@ -332,11 +332,13 @@ scale in magnitude and every later stage halves it.
 Survivors
 ~~~~~~~~~
 
-Six mutants survive, two at the top and four in the tile, and none of them
-can be seen at the macro's ports within the specification. For each we ran a
-mutated copy of the RTL through all twelve runs in the simulator and
-compared, cycle by cycle, the signals through which the mutated logic reaches
-the rest of the design. The copy for the SRAM wrapper changes both FFT banks,
+Seven mutants survive, three at the top and four in the tile, and none of
+them can be seen at the macro's ports within the specification. For each of
+the six that survived before the acquisition check was added, we ran a
+mutated copy of the RTL through the twelve runs of that bench in the
+simulator and compared, cycle by cycle, the signals through which the mutated
+logic reaches the rest of the design. The seventh, in the check, is argued
+from the RTL below and was not simulated that way. The copy for the SRAM wrapper changes both FFT banks,
 which covers the drawn mutant in ``u_fft0``.
 
 .. list-table::
@@ -367,6 +369,18 @@ which covers the drawn mutant in ``u_fft0``.
        butterfly's result registers in 1,527, none of which reached a write.
        The engine's outputs and every SRAM write were the same in every
        cycle of every run.
+   * - ``cfo_estimator.sv:226``, the next value of ``window_check_use``
+       inverted below its reset (top)
+     - Sign-off describes it as the value after ``else if (frame_end)``
+       inverted, which we read as the register taking the inverse of its
+       next value on every edge outside reset. It then toggles on every
+       edge after a frame end, and after the eleven edges to ``LAG_CYCLE``
+       it holds the right value again, which is the only cycle in which it
+       is used. Only a restart in frame cycles 0 to 10 leaves it wrong there,
+       and then the check sum takes one window too many. The restart has
+       already started a new check, whose first window clears the sum, and
+       dropped any check that was ready, so no period takes the wrong sum.
+       All twelve runs pass with it in sign-off's mutant runs.
    * - ``cfo_tile.sv:34``, the tile's reset register stuck at 1 (tile)
      - The tile never enters reset. The top's band registers of ``in_valid``
        and ``est_en`` are reset three edges after ``rst_n`` is first sampled

@@ -1,18 +1,18 @@
 name,figure,value
 alpheratz_cfo,bench_latency_cycles,9
 alpheratz_cfo,bench_symbols_per_cycle,64
-alpheratz_cfo,cell_area_um2,6792.63
+alpheratz_cfo,cell_area_um2,6763.11
 alpheratz_cfo,core_area_um2,64826.8
 alpheratz_cfo,die_area_um2,66004.4
 alpheratz_cfo,excepted_endpoints,0
 alpheratz_cfo,exceptions,2
-alpheratz_cfo,hold_slack_ns,0.009315
+alpheratz_cfo,hold_slack_ns,0.01605
 alpheratz_cfo,period_ns,0.941
-alpheratz_cfo,power_mw,129.907
-alpheratz_cfo,setup_slack_ns,0.022058
-alpheratz_cfo,synth_cells,28050
-alpheratz_cfo,timed_endpoints,28836
-alpheratz_cfo,wire_length_um,375954
+alpheratz_cfo,power_mw,134.351
+alpheratz_cfo,setup_slack_ns,0.053183
+alpheratz_cfo,synth_cells,28487
+alpheratz_cfo,timed_endpoints,29208
+alpheratz_cfo,wire_length_um,373169
 cfo_tile,bench_latency_cycles,9
 cfo_tile,bench_symbols_per_cycle,64
 cfo_tile,cell_area_um2,2606.13
@@ -22,7 +22,7 @@ cfo_tile,excepted_endpoints,0
 cfo_tile,exceptions,2
 cfo_tile,hold_slack_ns,0.010559
 cfo_tile,period_ns,0.941
-cfo_tile,power_mw,10.6217
+cfo_tile,power_mw,10.8427
 cfo_tile,setup_slack_ns,0.041219
 cfo_tile,synth_cells,18020
 cfo_tile,timed_endpoints,8036
