@@ -376,10 +376,11 @@ which covers the drawn mutant in ``u_fft0``.
        next value on every edge outside reset. It then toggles on every
        edge after a frame end, and after the eleven edges to ``LAG_CYCLE``
        it holds the right value again, which is the only cycle in which it
-       is used. Only a restart in frame cycles 0 to 10 leaves it wrong there,
-       and then the check sum takes one window too many. The restart has
-       already started a new check, whose first window clears the sum, and
-       dropped any check that was ready, so no period takes the wrong sum.
+       is used. Only a restart in frame cycles 0 to 10, or the first frame
+       after reset, can leave it wrong there, and then the check sum takes
+       one window too many. A new check has started in both cases, its first
+       window clears the sum, and no check was ready, so no period takes the
+       wrong sum.
        All twelve runs pass with it in sign-off's mutant runs.
    * - ``cfo_tile.sv:34``, the tile's reset register stuck at 1 (tile)
      - The tile never enters reset. The top's band registers of ``in_valid``
