@@ -1,70 +1,62 @@
 Release run
 ===========
 
-``make signoff`` was run on a fresh clone of commit 60d2e89 with an empty
-``build/`` folder. It synthesized and laid out the tile, ran the sign-off
-command on it, built the top on the tile's routed views, wrote the hand-off
-views, ran the sign-off command on the top, and then ran the own checks
-(``make own-checks``), and ended with exit status 0. The second invocation,
-which reused the layout stages, took 39 minutes: 9 for the tile's sign-off,
-19 for the top's and about 10 for the own checks.
+``make signoff`` was run on a fresh clone of commit f3fb5c6 with an empty
+``build/`` folder, after the estimator gained its acquisition check. It
+synthesized and laid out the tile, ran the sign-off command on it, built the
+top on the tile's routed views, wrote the hand-off views, ran the sign-off
+command on the top and then the own checks (``make own-checks``), and ended
+with exit status 0. The run took about 50 minutes, most of it in the two
+sign-off runs (the top's mutants alone 21 minutes).
 
-The first attempt on that clone stopped at the tile's sign-off with ``SIGNOFF
-ERROR: build/cfo_tile/signoff holds files that signoff did not write``. A
-sign-off process of an earlier, cancelled attempt had written into the same
-folder. The folder was emptied and ``make signoff`` started again on the same
-clone, which reused the layout stages that had been built there, since their
-inputs had not changed.
+The clone stood outside the project's parent folder, so the sign-off command
+found no locked copy to compare with and gave ``lock`` as not applicable. The
+lock check was run at the same commit in the working checkout, and passed at
+both levels (``signoff run ... --only lock``).
 
 Verdicts::
 
-    SIGNOFF PASS cfo_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
-    SIGNOFF PASS alpheratz_cfo: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS cfo_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS alpheratz_cfo: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-=====================================  ==================  ==================
-Sign-off figure                        ``cfo_tile``        ``alpheratz_cfo``
-=====================================  ==================  ==================
-Setup slack, SS / TT / FF              +41.2 / +205 / +243 ps  +10.2 / +177 / +246 ps
-Hold slack, SS / TT / FF               +22.1 / +14.6 / +10.6 ps  +40.5 / +25.0 / +16.0 ps
-Clock latency (sign-off's figure)      123.7 ps            375.0 ps
-Clock skew                             10.6 ps             34.6 ps
-Port registers about the mean          5.1 ps              21.3 ps
-Clock slew at TT                       30.1 ps             29.2 ps
-Static drop, worst rail                0.23% (0.3%)        1.37% (1.7%)
-Power at TT, workload                  10.6 mW             129.6 mW
-Placed cells                           19,422              53,862 and 8 tiles
-Utilization                            63.6%               69.8%
-Die                                    113.35 x 39.42 um   138.35 x 477.09 um
-=====================================  ==================  ==================
+=====================================  ========================  ========================
+Sign-off figure                        ``cfo_tile``              ``alpheratz_cfo``
+=====================================  ========================  ========================
+Setup slack, SS / TT / FF              +41.2 / +257 / +276 ps    +53.2 / +186 / +250 ps
+Hold slack, SS / TT / FF               +22.1 / +14.6 / +10.6 ps  +41.3 / +24.5 / +16.1 ps
+Clock latency (sign-off's figure)      123.7 ps                  359.4 ps
+Clock skew                             within 10.6 ps            33.3 ps
+Port registers about the mean          5.1 ps                    19.1 ps
+Clock slew at TT                       30.1 ps                   29.1 ps
+Static drop, worst rail                0.23% (0.3%)              1.54% (1.7%)
+Power at TT, workload                  10.8 mW                   134.4 mW
+Lines, branches                        100%, 100%                99.3%, 99.3%
+Mutants, all and control               30 of 30, 16 of 20        29 of 30, 18 of 20
+Bench runs in sign-off                 12, 21.6 s                12, 25.4 s
+=====================================  ========================  ========================
 
 The top's power counts each tile at its own run's power and each SRAM at
-2 mW. Figures that rest on the SRAMs' timing come from their typical-only
-views with a 10% derate and are estimates. The top's DRC ran on 135 of the
-die's 672 windows, as the sign-off command draws them.
+2 mW. The workload now runs eight frames with a signal step, which raised
+the top's power from 129.9 to 134.4 mW and its drop from 1.37% to 1.54%.
+Figures that rest on the SRAMs' timing come from their typical-only views
+with a 10% derate and are estimates. The top's DRC ran on 135 of the die's
+672 windows, as the sign-off command draws them.
 
 Own checks, all passed:
 
 ==========================  ========================================================
 Check                       Result
 ==========================  ========================================================
-scan shift, tile            2 chains (950, 951), every bit as expected
-scan shift, top             16 chains through the tiles, every bit as expected
-flat timing SS              39 passed: setup +6.7 ps, hold +32.0 ps, insertion 377.7 ps,
-                            tile trees 115 to 123 ps, top to tile pins 198 to 225 ps,
-                            skew 37.5 ps, port registers 18.5 ps, boundary 6.0 to 12.4 ps
-flat timing TT, FF          22 passed each: skew 31.9 and 31.6 ps, port registers
-                            17.0 and 17.6 ps
-tile views                  12 passed, every port within 10 ps at SS, TT and FF
-hand-off views              12 passed
+flat timing SS              39 passed: setup +35.0 ps, hold +32.0 ps, insertion 365.3 ps,
+                            tile trees 115 to 120 ps, top to tile pins 193 to 222 ps,
+                            skew 36.5 ps, port registers 16.9 ps, boundary at most 11.3 ps
+flat timing TT, FF          22 passed each: hold +21.6 and +13.7 ps, skew 30.1 and
+                            29.1 ps, port registers 13.2 and 14.3 ps
+tile and hand-off views     every port within 10 ps at SS, TT and FF
 targets                     SLVT 0%, tile 2.88:1 at 63.6%, channels 10.26 um,
-                            209,238 cells in all, latency 9
-four-state run              passed
+                            208,966 cells in all, latency 9
+scan shift, four-state run  passed
 ==========================  ========================================================
 
-Global routing of the top ended with one track of overflow on one gcell edge,
-and detailed routing then finished with no violation, as the router's and
-sign-off's checks show.
-
-Flat timing uses the flow's parasitics, not sign-off's fresh extraction, so
-its setup slack at SS (+6.7 ps) differs from the top's sign-off figure
-(+10.2 ps), which times each tile by its Liberty view.
+CI (``.ci/run``) on a clean clone of the same commit passed 12 of 12 steps
+in 13 minutes.
