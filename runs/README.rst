@@ -27,7 +27,7 @@ routed top, first sign-off                  top          sign-off FAIL    +13.5 
 denser grid, chains into the tiles          top          sign-off FAIL    +24.4 s  0       -0.09 s  0         0      6,465.8      1723fd6
 SRAM clock buffers, ECO hold at FF          top          sign-off PASS    +22.1 s  0       +9.3 s   0         0      6,792.6      70b9c29
 legs at least width, sections trimmed       top          sign-off PASS    +10.2 s  0       +16.0 s  1 edge    0      6,724.7      fd6836c
-release of 60d2e89                         both         make signoff     +10.2 s  0       +16.0 s  1 edge    0      6,724.7      60d2e89
+release of 60d2e89                          both         make signoff     +10.2 s  0       +16.0 s  1 edge    0      6,724.7      60d2e89
 release, acquisition check                  both         make signoff     +53.2 s  0       +16.1 s  0         0      6,763.1      f3fb5c6
 ==========================================  ===========  ===============  =======  ======  =======  ========  =====  ===========  ==========
 
