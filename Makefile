@@ -204,7 +204,7 @@ $(TILE)/cfo_tile_tt.lib $(TILE)/cfo_tile_ff.lib: $(TILE)/cfo_tile_%.lib: $(TILE)
 # own), the routed netlist, its parasitics, the constraints of both modes as
 # the routed macro reads them, and the pin order of every edge
 HANDOFF := build/handoff
-.PHONY: handoff top-views
+.PHONY: handoff top-views pin-order check-pin-order test-pin-order-check
 top-views: $(TOP)/alpheratz_cfo_ss.lib $(TOP)/alpheratz_cfo_tt.lib $(TOP)/alpheratz_cfo_ff.lib
 $(TOP)/views.stamp: $(TOP)/final.gds FORCE
 	@$(stamp) $@ $(TOP)/final.odb constraints/alpheratz_cfo.func.sdc flow/setup.tcl $(LAYOUT_HOOKS) flow/views.tcl
@@ -226,6 +226,34 @@ handoff: top-views
 	        $(LAYOUT) flow/handoff_sdc.tcl > $(TOP)/logs/handoff_$$mode.log 2>&1 || exit 1; \
 	done
 	$(PYTHON) scripts/pin_order.py $(TOP)/final.def $(HANDOFF)
+
+# Pin order for the neighbours, generated from the routed DEF and committed
+PIN_ORDER := doc/pins
+PIN_ORDER_DEF ?= $(TOP)/final.def
+pin-order:
+	$(PYTHON) scripts/pin_order.py $(PIN_ORDER_DEF) $(PIN_ORDER)
+check-pin-order:
+	$(PYTHON) scripts/check_pin_order.py $(PIN_ORDER_DEF) $(PIN_ORDER)
+
+# The check must fail on an east file with a pin on the wrong layer, on a
+# DEF with an output two tracks off its input and a pkt_out pin off its
+# pkt_in pin, and on a folder without the files.
+PIN_ORDER_TEST ?= build/flowtest/pin_order
+test-pin-order-check:
+	rm -rf $(PIN_ORDER_TEST) && mkdir -p $(PIN_ORDER_TEST)/layer $(PIN_ORDER_TEST)/empty
+	cp $(PIN_ORDER)/alpheratz_cfo_west.csv $(PIN_ORDER)/alpheratz_cfo_packets.csv $(PIN_ORDER_TEST)/layer/
+	sed -f tests/cases/pin_order_layer.sed $(PIN_ORDER)/alpheratz_cfo_east.csv > $(PIN_ORDER_TEST)/layer/alpheratz_cfo_east.csv
+	! $(PYTHON) scripts/check_pin_order.py $(PIN_ORDER_DEF) $(PIN_ORDER_TEST)/layer > $(PIN_ORDER_TEST)/layer.txt
+	grep -F 'out_data[17]: east M3 track' $(PIN_ORDER_TEST)/layer.txt
+	grep -q '^FAIL  east: edge, layer, track and offset of every pin as in the DEF' $(PIN_ORDER_TEST)/layer.txt
+	sed -n '1,/^END PINS/p' $(PIN_ORDER_DEF) | sed -f tests/cases/pin_order_moved.sed > $(PIN_ORDER_TEST)/moved.def
+	! $(PYTHON) scripts/check_pin_order.py $(PIN_ORDER_TEST)/moved.def $(PIN_ORDER) > $(PIN_ORDER_TEST)/moved.txt
+	grep -q '^FAIL  DEF: [0-9]* outputs, each within one track of its input' $(PIN_ORDER_TEST)/moved.txt
+	grep -F 'out_data[17] is 2 tracks from in_data[17]' $(PIN_ORDER_TEST)/moved.txt
+	grep -q '^FAIL  DEF: [0-9]* pkt_out pins, each straight above its pkt_in pin' $(PIN_ORDER_TEST)/moved.txt
+	grep -F 'pkt_out_data[5] is not straight above pkt_in_data[5]' $(PIN_ORDER_TEST)/moved.txt
+	! $(PYTHON) scripts/check_pin_order.py $(PIN_ORDER_DEF) $(PIN_ORDER_TEST)/empty > $(PIN_ORDER_TEST)/empty.txt
+	grep -q '^FAIL  $(PIN_ORDER_TEST)/empty/alpheratz_cfo_west.csv is missing' $(PIN_ORDER_TEST)/empty.txt
 
 # Every level from its sources to GDS and through sign-off, the tile first,
 # since the top's check of levels reads the tile's run. A failing level does
