@@ -201,10 +201,11 @@ $(TILE)/cfo_tile_tt.lib $(TILE)/cfo_tile_ff.lib: $(TILE)/cfo_tile_%.lib: $(TILE)
 
 # Hand-off views of the macro: the merged GDS, an abstract and a model at
 # each corner written from the routed top (each corner in a session of its
-# own), the routed netlist, its parasitics, the constraints of both modes as
-# the routed macro reads them, and the pin order of every edge
+# own), the routed netlist, its parasitics, plain constraints of both modes,
+# the tile's netlist, parasitics and views that the netlist instantiates,
+# and the pin order for the neighbours
 HANDOFF := build/handoff
-.PHONY: handoff top-views pin-order check-pin-order test-pin-order-check
+.PHONY: handoff handoff-files top-views pin-order check-pin-order test-pin-order-check check-handoff-sdc
 top-views: $(TOP)/alpheratz_cfo_ss.lib $(TOP)/alpheratz_cfo_tt.lib $(TOP)/alpheratz_cfo_ff.lib
 $(TOP)/views.stamp: $(TOP)/final.gds FORCE
 	@$(stamp) $@ $(TOP)/final.odb constraints/alpheratz_cfo.func.sdc flow/setup.tcl $(LAYOUT_HOOKS) flow/views.tcl
@@ -216,16 +217,31 @@ $(TOP)/alpheratz_cfo_tt.lib $(TOP)/alpheratz_cfo_ff.lib: $(TOP)/alpheratz_cfo_%.
 	    > $(TOP)/logs/views_$*.log 2>&1
 
 handoff: top-views
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(TOP)/final.gds $(HANDOFF)/alpheratz_cfo.gds
-	cp $(TOP)/alpheratz_cfo.lef $(TOP)/alpheratz_cfo_ss.lib $(TOP)/alpheratz_cfo_tt.lib $(TOP)/alpheratz_cfo_ff.lib $(HANDOFF)/
-	cp $(TOP)/final.v $(HANDOFF)/alpheratz_cfo.v
-	cp $(TOP)/final.spef $(HANDOFF)/alpheratz_cfo.spef
-	for mode in func shift; do \
-	    $(top_settings) SDC=constraints/alpheratz_cfo.$$mode.sdc OUT_SDC=$(HANDOFF)/alpheratz_cfo.$$mode.sdc \
-	        $(LAYOUT) flow/handoff_sdc.tcl > $(TOP)/logs/handoff_$$mode.log 2>&1 || exit 1; \
-	done
-	$(PYTHON) scripts/pin_order.py $(TOP)/final.def $(HANDOFF)
+	$(handoff_files)
+
+# the same from views already written
+handoff-files:
+	$(handoff_files)
+
+HANDOFF_TIMING = $(STA) -threads $(THREADS) -no_init -exit
+define handoff_files
+$(PYTHON) scripts/check_pin_order.py $(TOP)/final.def $(PIN_ORDER) > $(TOP)/logs/handoff_pins.log || \
+    { tail -n 20 $(TOP)/logs/handoff_pins.log; exit 1; }
+rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+cp $(TOP)/final.gds $(HANDOFF)/alpheratz_cfo.gds
+cp $(TOP)/alpheratz_cfo.lef $(TOP)/alpheratz_cfo_ss.lib $(TOP)/alpheratz_cfo_tt.lib $(TOP)/alpheratz_cfo_ff.lib $(HANDOFF)/
+cp $(TOP)/final.v $(HANDOFF)/alpheratz_cfo.v
+cp $(TOP)/final.spef $(HANDOFF)/alpheratz_cfo.spef
+cp $(TILE)/cfo_tile.lef $(TILE)/cfo_tile_ss.lib $(TILE)/cfo_tile_tt.lib $(TILE)/cfo_tile_ff.lib $(HANDOFF)/
+cp $(TILE)/final.v $(HANDOFF)/cfo_tile.v
+cp $(TILE)/final.spef $(HANDOFF)/cfo_tile.spef
+cp $(PIN_ORDER)/alpheratz_cfo_west.csv $(PIN_ORDER)/alpheratz_cfo_east.csv $(PIN_ORDER)/alpheratz_cfo_packets.csv $(HANDOFF)/
+for mode in func shift; do \
+    CORNERS=SS,TT,FF NETLIST=$(HANDOFF)/alpheratz_cfo.v SPEF=$(HANDOFF)/alpheratz_cfo.spef TILE_LIB=$(HANDOFF)/cfo_tile_ss.lib \
+    SDC=constraints/alpheratz_cfo.$$mode.sdc OUT_SDC=$(HANDOFF)/alpheratz_cfo.$$mode.sdc \
+        $(HANDOFF_TIMING) flow/handoff_sdc.tcl > $(TOP)/logs/handoff_$$mode.log 2>&1 || exit 1; \
+done
+endef
 
 # Pin order for the neighbours, generated from the routed DEF and committed
 PIN_ORDER := doc/pins
@@ -254,6 +270,22 @@ test-pin-order-check:
 	grep -F 'pkt_out_data[5] is not straight above pkt_in_data[5]' $(PIN_ORDER_TEST)/moved.txt
 	! $(PYTHON) scripts/check_pin_order.py $(PIN_ORDER_DEF) $(PIN_ORDER_TEST)/empty > $(PIN_ORDER_TEST)/empty.txt
 	grep -q '^FAIL  $(PIN_ORDER_TEST)/empty/alpheratz_cfo_west.csv is missing' $(PIN_ORDER_TEST)/empty.txt
+
+# The hand-off constraints against the project's on the hand-off netlist,
+# each corner, mode and side in a session of its own
+HANDOFF_SDC_CHECK ?= build/checks/handoff_sdc
+check-handoff-sdc:
+	rm -rf $(HANDOFF_SDC_CHECK) && mkdir -p $(HANDOFF_SDC_CHECK)
+	for corner in SS FF; do for mode in func shift; do for side in project handoff; do \
+	        sdc=$(HANDOFF)/alpheratz_cfo.$$mode.sdc; test $$side = handoff || sdc=constraints/alpheratz_cfo.$$mode.sdc; \
+	        CORNER=$$corner PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SDC=$$sdc \
+	        NETLIST=$(HANDOFF)/alpheratz_cfo.v SPEF=$(HANDOFF)/alpheratz_cfo.spef \
+	        TILE_LIB=$(HANDOFF)/cfo_tile_$$(echo $$corner | tr A-Z a-z).lib OUT=$(HANDOFF_SDC_CHECK)/$${side}_$${mode}_$$corner.txt \
+	            $(HANDOFF_TIMING) scripts/handoff_slack.tcl > $(HANDOFF_SDC_CHECK)/$${side}_$${mode}_$$corner.log 2>&1 || \
+	            { tail -n 3 $(HANDOFF_SDC_CHECK)/$${side}_$${mode}_$$corner.log; exit 1; }; \
+	done; done; done
+	$(PYTHON) scripts/check_handoff_sdc.py --tables $(HANDOFF_SDC_CHECK) --modes func shift --corners SS FF \
+	    --sdc $(HANDOFF)/alpheratz_cfo.func.sdc $(HANDOFF)/alpheratz_cfo.shift.sdc
 
 # Every level from its sources to GDS and through sign-off, the tile first,
 # since the top's check of levels reads the tile's run. A failing level does
