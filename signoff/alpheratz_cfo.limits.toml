@@ -67,12 +67,20 @@ output_pct = [0.0, 35.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# throughput at the full input rate, from the testbench's workload run
+# throughput at the full input rate, from the testbench's workload run:
+# 64 symbols per cycle with LANES = 8, as set from the first synthesis
 [[goal]]
 figure = "bench_min_symbols_per_cycle"
-min = 48
+min = 64
 
 # west-pin to east-pin latency over all runs
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 10
+
+# macro outline, added at RTL freeze: eight tiles at the 60% outline
+# (about 115.9 x 40.3 um) in the frozen column of channels, strips, band and
+# margins, 140.9 x 484.1 um
+[[goal]]
+figure = "die_area_um2"
+max = 68200

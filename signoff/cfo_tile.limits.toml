@@ -23,3 +23,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline at the specified 60% utilization, added at RTL freeze: 2,606 um2 of
+# cells need 4,344 um2 of core, and the frozen core margin adds 325 um2
+[[goal]]
+figure = "die_area_um2"
+max = 4700
