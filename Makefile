@@ -125,7 +125,7 @@ $(3)/flow.sdc: constraints/$(2).func.sdc flow/scan_free.sdc
 
 $(3)/7_cts.stamp: $(3)/6_place.odb $(3)/flow.sdc FORCE
 	@$$(stamp) $$@ $(3)/6_place.odb $(3)/flow.sdc flow/setup.tcl $(LAYOUT_HOOKS) flow/stage_report.tcl flow/clock_tree_$(1).tcl '=$$($(1)_late)' \
-	    $(if $(filter top,$(1)),$(TILE)/cfo_tile_ss.lib $(TILE)/cfo_tile_ff.lib)
+	    $(if $(filter top,$(1)),flow/scan_reorder.tcl $(TILE)/cfo_tile_ss.lib $(TILE)/cfo_tile_ff.lib)
 $(3)/7_cts.odb: $(3)/7_cts.stamp
 	$$($(1)_late) $$(LAYOUT) flow/clock_tree_$(1).tcl > $(3)/logs/7_cts.log 2>&1
 
@@ -174,14 +174,33 @@ $(1)-clock-report: $(3)/final.gds
 	$$($(1)_late) CORNERS=SS,TT,FF $$(LAYOUT) flow/clock_report.tcl > $(3)/logs/clock_report.log 2>&1
 .PHONY: $(1)-clock-report $(1)-image-routed
 
+# hold cells of the routed level by the class of their chain's end, and the
+# flow's hold slack at each corner on each stage's parasitics against that
+# of the sign-off run in $(3)/signoff
+$(1)-hold-cells: $(3)/final.gds
+	$(4) STAGE=final $$(LAYOUT) flow/hold_cells.tcl > $(3)/logs/hold_cells.log 2>&1
+	@cat $(3)/reports/hold_cells_final.txt
+$(1)-hold-margin: $(3)/final.gds
+	@mkdir -p $(3)/reports/hold_margin
+	for corner in SS TT FF; do for parasitics in placement global_route extracted; do \
+	    $(4) SDC=$(3)/flow.sdc CORNER=$$$$corner PARASITICS=$$$$parasitics OUT=$(3)/reports/hold_margin/$$$${parasitics}_$$$$corner.txt \
+	        $$(LAYOUT) flow/hold_slacks.tcl > $(3)/logs/hold_slacks_$$$${parasitics}_$$$$corner.log 2>&1 || exit 1; \
+	    echo "== $$$$corner, $$$$parasitics"; \
+	    $$(PYTHON) scripts/hold_margin.py --flow $(3)/reports/hold_margin/$$$${parasitics}_$$$$corner.txt \
+	        --signoff $(3)/signoff/timing/func/$$$$corner/sta.tsv || exit 1; \
+	done; done
+.PHONY: $(1)-hold-cells $(1)-hold-margin
+
 $(1)-early: $(3)/6_place.odb
 	$$(SIGNOFF) run signoff/$(2).toml --early $(3)/6_place.def --out $(3)/early
 endef
 
 tile_settings = DESIGN=cfo_tile BUILD=$(TILE) LEVEL=tile FLOW_DIR=flow THREADS=$(THREADS) \
-    NETLIST=$(TILE)/synth/cfo_tile.v SDC=constraints/cfo_tile.func.sdc BOTTOM_LAYER=$(cfo_tile_BOTTOM_LAYER) TOP_LAYER=$(cfo_tile_TOP_LAYER) PLACE_DENSITY=$(cfo_tile_PLACE_DENSITY)
+    NETLIST=$(TILE)/synth/cfo_tile.v SDC=constraints/cfo_tile.func.sdc BOTTOM_LAYER=$(cfo_tile_BOTTOM_LAYER) TOP_LAYER=$(cfo_tile_TOP_LAYER) PLACE_DENSITY=$(cfo_tile_PLACE_DENSITY) \
+    HOLD_MARGIN_CTS=$(cfo_tile_HOLD_MARGIN_CTS) HOLD_MARGIN_GROUTE=$(cfo_tile_HOLD_MARGIN_GROUTE) HOLD_MARGIN_ECO=$(cfo_tile_HOLD_MARGIN_ECO)
 top_settings = DESIGN=alpheratz_cfo BUILD=$(TOP) LEVEL=top FLOW_DIR=flow THREADS=$(THREADS) \
     NETLIST=$(TOP)/synth/alpheratz_cfo.v SDC=constraints/alpheratz_cfo.func.sdc BOTTOM_LAYER=$(alpheratz_cfo_BOTTOM_LAYER) TOP_LAYER=$(alpheratz_cfo_TOP_LAYER) PLACE_DENSITY=$(alpheratz_cfo_PLACE_DENSITY) \
+    HOLD_MARGIN_CTS=$(alpheratz_cfo_HOLD_MARGIN_CTS) HOLD_MARGIN_GROUTE=$(alpheratz_cfo_HOLD_MARGIN_GROUTE) HOLD_MARGIN_ECO=$(alpheratz_cfo_HOLD_MARGIN_ECO) \
     TILE_LEF=$(TILE)/cfo_tile.lef TILE_LIB=$(TILE)/cfo_tile_ss.lib
 
 $(eval $(call stages,tile,cfo_tile,$(TILE),$(tile_settings),0.1))

@@ -8,6 +8,12 @@ alpheratz_cfo_TOP_LAYER = M7
 # global placement
 alpheratz_cfo_PLACE_DENSITY = 0.62
 
+# hold margins by stage, from the flow's hold slack against sign-off's on
+# one routed database (doc/flow.rst)
+alpheratz_cfo_HOLD_MARGIN_CTS = 13
+alpheratz_cfo_HOLD_MARGIN_GROUTE = 10
+alpheratz_cfo_HOLD_MARGIN_ECO = 13
+
 # ECO after sign-off: hold is repaired at FF in a session of that corner
 # alone, as sign-off times it. With both corners loaded the port budgets
 # count from another mean arrival, and an input that the flow passed by

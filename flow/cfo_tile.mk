@@ -6,3 +6,9 @@ cfo_tile_TOP_LAYER = M5
 
 # global placement
 cfo_tile_PLACE_DENSITY = 0.66
+
+# hold margins by stage, from the flow's hold slack against sign-off's on
+# one routed database (doc/flow.rst)
+cfo_tile_HOLD_MARGIN_CTS = 13
+cfo_tile_HOLD_MARGIN_GROUTE = 10
+cfo_tile_HOLD_MARGIN_ECO = 13

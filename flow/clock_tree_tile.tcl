@@ -25,7 +25,7 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_CTS)
 detailed_placement
 check_placement -verbose
 

@@ -15,10 +15,11 @@ set dbu [$block getDbUnitsPerMicron]
 proc um {value} { expr {round($value * $::dbu)} }
 
 # Blocks and column
-set tiles [lsort -dictionary [lmap inst [$block getInsts] {
+# tiles in the order of their names, south to north
+set tiles [lmap name [lsort -dictionary [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "cfo_tile"} continue
-    set inst
-}]]
+    $inst getName
+}]] { $block findInst $name }]
 set column_x [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
 set die_top [[$block getDieArea] yMax]
 set tile_low [lmap tile $tiles { [$tile getBBox] yMin }]
@@ -113,12 +114,12 @@ foreach {section net} $tap_nets {
     puts [format "clock section %-6s %5d sinks" $section [llength [$net getITerms]]]
 }
 
-# The trunk runs on M7, 0.16 um wide (the next width of the layer's table
-# after the least) and 0.072 um apart from other wires. The legs keep the
-# least width with the same spacing. Sign-off's extraction gave the 207 um
-# leg of tile 7 2.8 kohm at either width, against 0.7 kohm in the flow's
-# at 0.16 um, so wide legs left the far sections late by up to 20 ps.
-create_ndr -name clock_trunk -width {M7 0.16} -spacing {M7 0.072}
+# The trunk and the legs run on M7 at the least width, 0.072 um apart from
+# other wires. Sign-off's extraction reads a wider M7 wire as one of the
+# least width (2.8 kohm for the 207 um leg of tile 7, against 0.7 kohm in
+# the flow's at 0.16 um), and a wide trunk put the flow's clock 31 ps
+# earlier than sign-off's at FF.
+create_ndr -name clock_trunk -spacing {M7 0.072}
 create_ndr -name clock_leg -spacing {M7 0.072}
 assign_ndr -ndr clock_trunk -net [$trunk getName]
 foreach net $legs {
@@ -360,12 +361,14 @@ dict for {section pins} $section_pins {
 }
 report_stage cts_trimmed
 
+source $::env(FLOW_DIR)/scan_reorder.tcl
+
 # The trunk and legs stay as built through the repairs.
 set_dont_touch [list clock_trunk clock_spread {*}[lmap net $legs { $net getName }]]
 
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_CTS)
 detailed_placement
 check_placement -verbose
 

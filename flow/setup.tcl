@@ -48,9 +48,13 @@ foreach lib_corner $corners {
     }
 }
 
-# DFFHQx4 has no scan twin, and the weak xp cells crowd the pins.
+# DFFHQx4 has no scan twin, and the weak xp cells crowd the pins. The two
+# larger HB delay cells share the xp names but are kept for hold repair.
+# With all four free, the repair chained HB1 cells of 12 ps at FF where one
+# HB4 of 30 ps served.
 set_dont_use {*_ASAP7_75t_R DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*
               *x1p*_ASAP7* *xp*_ASAP7*}
+unset_dont_use {HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Behind the tree the constraints take their port budgets from its mean
 # arrival, and clocks are propagated.
