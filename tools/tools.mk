@@ -22,3 +22,6 @@ EQUIVALENCE = tools/equivalence.sh $(EQCHECK)
 
 # pictures, from a DEF
 PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit
+
+# parasitics of a routed DEF, as sign-off extracts them
+EXTRACT = $(OPENROAD) -no_init -no_splash -threads 1 -exit flow/extract.tcl
