@@ -143,18 +143,21 @@ $(3)/9_route.odb: $(3)/9_route.stamp
 # level whose settings name $(2)_ECO = 1 takes its final stage from it.
 $(1)-eco: $(3)/9_eco.odb
 .PHONY: $(1)-eco
-$(3)/9_eco.stamp: $(3)/9_route.odb FORCE
-	@$$(stamp) $$@ $$< flow/setup.tcl $(LAYOUT_HOOKS) flow/stage_report.tcl flow/eco.tcl '=$$($(1)_late) $($(2)_ECO_CORNERS)'
+$(3)/9_route.spef: $(3)/9_route.odb flow/extract.tcl
+	DEF=$(3)/9_route.def SPEF=$$@ $(if $(filter top,$(1)),TILE_LEF=$(TILE)/cfo_tile.lef) $$(EXTRACT) > $(3)/logs/9_extract.log 2>&1
+$(3)/9_eco.stamp: $(3)/9_route.odb $(3)/9_route.spef FORCE
+	@$$(stamp) $$@ $$< $(3)/9_route.spef flow/setup.tcl $(LAYOUT_HOOKS) flow/stage_report.tcl flow/eco.tcl '=$$($(1)_late) $($(2)_ECO_CORNERS)'
 $(3)/9_eco.odb: $(3)/9_eco.stamp
 	$$($(1)_late) $(if $($(2)_ECO_CORNERS),CORNERS=$($(2)_ECO_CORNERS)) $$(LAYOUT) flow/eco.tcl > $(3)/logs/9_eco.log 2>&1
 
 # At the top the routed tile's GDS goes into the empty tile cell.
 $(1)_routed = $(if $(filter 1,$($(2)_ECO)),9_eco,9_route)
 $(3)/final.stamp: $(3)/$$($(1)_routed).odb FORCE
-	@$$(stamp) $$@ $$< flow/setup.tcl $(LAYOUT_HOOKS) flow/stage_report.tcl flow/final.tcl '=$$($(1)_late)' \
+	@$$(stamp) $$@ $$< flow/setup.tcl $(LAYOUT_HOOKS) flow/stage_report.tcl flow/final.tcl flow/extract.tcl '=$$($(1)_late)' \
 	    $(if $(filter top,$(1)),flow/merge_gds.py $(TILE)/final.gds)
 $(3)/final.gds: $(3)/final.stamp
 	$$($(1)_late) ROUTED=$$($(1)_routed) $$(LAYOUT) flow/final.tcl > $(3)/logs/final.log 2>&1
+	DEF=$(3)/final.def SPEF=$(3)/final.spef $(if $(filter top,$(1)),TILE_LEF=$(TILE)/cfo_tile.lef) $$(EXTRACT) > $(3)/logs/final_extract.log 2>&1
 	$(if $(filter top,$(1)),$$(PYTHON) flow/merge_gds.py $(3)/own.gds $(TILE)/final.gds $$@ >> $(3)/logs/final.log 2>&1)
 
 $(1)-image: runs/$(2)_placed.png
@@ -176,18 +179,18 @@ $(1)-clock-report: $(3)/final.gds
 
 # hold cells of the routed level by the class of their chain's end, and the
 # flow's hold slack at each corner on each stage's parasitics against that
-# of the sign-off run in $(3)/signoff
+# of the sign-off run in $(3)/signoff or HOLD_SIGNOFF
 $(1)-hold-cells: $(3)/final.gds
 	$(4) STAGE=final $$(LAYOUT) flow/hold_cells.tcl > $(3)/logs/hold_cells.log 2>&1
 	@cat $(3)/reports/hold_cells_final.txt
 $(1)-hold-margin: $(3)/final.gds
 	@mkdir -p $(3)/reports/hold_margin
 	for corner in SS TT FF; do for parasitics in placement global_route extracted; do \
-	    $(4) SDC=$(3)/flow.sdc CORNER=$$$$corner PARASITICS=$$$$parasitics OUT=$(3)/reports/hold_margin/$$$${parasitics}_$$$$corner.txt \
+	    $(4) CORNER=$$$$corner PARASITICS=$$$$parasitics OUT=$(3)/reports/hold_margin/$$$${parasitics}_$$$$corner.txt \
 	        $$(LAYOUT) flow/hold_slacks.tcl > $(3)/logs/hold_slacks_$$$${parasitics}_$$$$corner.log 2>&1 || exit 1; \
 	    echo "== $$$$corner, $$$$parasitics"; \
 	    $$(PYTHON) scripts/hold_margin.py --flow $(3)/reports/hold_margin/$$$${parasitics}_$$$$corner.txt \
-	        --signoff $(3)/signoff/timing/func/$$$$corner/sta.tsv || exit 1; \
+	        --signoff $$(or $$(HOLD_SIGNOFF),$(3)/signoff)/timing/func/$$$$corner/sta.tsv || exit 1; \
 	done; done
 .PHONY: $(1)-hold-cells $(1)-hold-margin
 
@@ -210,7 +213,7 @@ $(eval $(call stages,top,alpheratz_cfo,$(TOP),$(top_settings),0.4))
 # each corner, from constraints without the port drivers
 tile-views: $(TILE)/cfo_tile_ss.lib $(TILE)/cfo_tile_tt.lib $(TILE)/cfo_tile_ff.lib
 $(TILE)/views.stamp: $(TILE)/final.gds FORCE
-	@$(stamp) $@ $(TILE)/final.odb constraints/cfo_tile.func.sdc flow/setup.tcl $(LAYOUT_HOOKS) flow/views.tcl
+	@$(stamp) $@ $(TILE)/final.odb $(TILE)/final.spef constraints/cfo_tile.func.sdc flow/setup.tcl $(LAYOUT_HOOKS) flow/views.tcl
 $(TILE)/cfo_tile_ss.lib $(TILE)/cfo_tile.lef &: $(TILE)/views.stamp
 	grep -v set_driving_cell constraints/cfo_tile.func.sdc > $(TILE)/view.sdc
 	$(tile_settings) VIEW_SDC=$(TILE)/view.sdc CORNER=SS $(LAYOUT) flow/views.tcl > $(TILE)/logs/views_ss.log 2>&1
@@ -227,7 +230,7 @@ HANDOFF := build/handoff
 .PHONY: handoff handoff-files top-views pin-order check-pin-order test-pin-order-check check-handoff-sdc
 top-views: $(TOP)/alpheratz_cfo_ss.lib $(TOP)/alpheratz_cfo_tt.lib $(TOP)/alpheratz_cfo_ff.lib
 $(TOP)/views.stamp: $(TOP)/final.gds FORCE
-	@$(stamp) $@ $(TOP)/final.odb constraints/alpheratz_cfo.func.sdc flow/setup.tcl $(LAYOUT_HOOKS) flow/views.tcl
+	@$(stamp) $@ $(TOP)/final.odb $(TOP)/final.spef constraints/alpheratz_cfo.func.sdc flow/setup.tcl $(LAYOUT_HOOKS) flow/views.tcl
 $(TOP)/alpheratz_cfo_ss.lib $(TOP)/alpheratz_cfo.lef &: $(TOP)/views.stamp
 	grep -v set_driving_cell constraints/alpheratz_cfo.func.sdc > $(TOP)/view.sdc
 	$(top_settings) VIEW_SDC=$(TOP)/view.sdc CORNER=SS $(LAYOUT) flow/views.tcl > $(TOP)/logs/views_ss.log 2>&1

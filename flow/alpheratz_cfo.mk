@@ -10,9 +10,9 @@ alpheratz_cfo_PLACE_DENSITY = 0.62
 
 # hold margins by stage, from the flow's hold slack against sign-off's on
 # one routed database (doc/flow.rst)
-alpheratz_cfo_HOLD_MARGIN_CTS = 13
-alpheratz_cfo_HOLD_MARGIN_GROUTE = 10
-alpheratz_cfo_HOLD_MARGIN_ECO = 13
+alpheratz_cfo_HOLD_MARGIN_CTS = 7
+alpheratz_cfo_HOLD_MARGIN_GROUTE = 8
+alpheratz_cfo_HOLD_MARGIN_ECO = 1
 
 # ECO after sign-off: hold is repaired at FF in a session of that corner
 # alone, as sign-off times it. With both corners loaded the port budgets

@@ -5,7 +5,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
 load_stage final
-extract_routed $platform/rcx_patterns.rules
+read_spef $build/final.spef
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 

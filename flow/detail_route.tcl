@@ -16,4 +16,4 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
 check_placement -verbose
 
-save_stage 9_route
+save_stage 9_route 1

@@ -1,11 +1,11 @@
-# ECO on the routed database: repair on extracted parasitics, the touched
+# ECO on the routed database: repair on its sign-off parasitics, the touched
 # nets routed again, fill
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/stage_report.tcl
 set ::clock_tree_built 1
 load_stage 9_route
-extract_routed $platform/rcx_patterns.rules
+read_spef $build/9_route.spef
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 report_stage eco_before

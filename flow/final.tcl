@@ -1,5 +1,4 @@
-# Extraction, timing at both corners, and the final database, DEF, netlist,
-# SPEF and GDS
+# Timing at both corners, and the final database, DEF, netlist and GDS
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/stage_report.tcl
@@ -25,7 +24,6 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 report_stage final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/final_electrical.rpt
-write_spef $build/final.spef
 
 drt::check_drc -output_file $build/reports/final_drc.rpt
 

@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-extract_routed $platform/rcx_patterns.rules
+read_spef $build/final.spef
 
 set name ${design}_[string tolower $corner]
 write_timing_model -library_name $name -cell_name $design $build/$name.lib
