@@ -1,91 +1,335 @@
 Integration notes
 =================
 
-Alpheratz-CFO is delivered as one hard macro, ``alpheratz_cfo``, for each of
-the four channels. The copies are abutted in a column between the equalizer
-to the west and carrier-phase recovery to the east, and their packet chains
-are joined south to north. This note gives what the chip needs to place,
-connect and time the macro. The ports and their behaviour are in
-:doc:`interface`.
+Alpheratz-CFO removes the carrier frequency offset from one channel of the
+receiver. It is delivered as one hard macro, ``alpheratz_cfo``, hardened on
+ASAP7 for a clock of 941 ps (1.0625 GHz), with eight copies of the derotator
+tile ``cfo_tile`` and five SRAMs inside. The chip places the macro four
+times, once for each channel, abutted in a column between the equalizer on
+the west and carrier-phase recovery on the east. The packet chains of the
+four copies are joined south to north, with copy 0 at the south. The ports,
+packets and registers are described in the interface description
+(Alpheratz-CFO interface).
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/``. None of them is
-committed, since they are rebuilt from the repository.
+``make handoff`` builds the top's views and fills ``build/handoff/``, and
+``make handoff-files`` fills it from views that are already built. Both first
+check the committed pin order files against the routed DEF and stop if they
+differ. The folder is rebuilt from the repository and is not committed.
 
-================================  ============================================
-View                              Use
-================================  ============================================
-``alpheratz_cfo.gds``             layout, with the tile's layout merged in
-``alpheratz_cfo.lef``             abstract for placement and routing
-``alpheratz_cfo_{ss,tt,ff}.lib``  timing models, one written per corner
-``alpheratz_cfo.v``               netlist of the top level
-``alpheratz_cfo.spef``            parasitics of the top level
-``alpheratz_cfo.sdc``             the constraints of mode ``func``
-``pin_order.csv``                 every port bit with its edge, layer and place
-================================  ============================================
+======================================================  ==================================================================
+File                                                    Contents
+======================================================  ==================================================================
+``alpheratz_cfo.gds``                                   layout of the macro, with the routed tile's layout merged into the tile cell
+``alpheratz_cfo.lef``                                   abstract for placement and routing
+``alpheratz_cfo_ss.lib``, ``_tt``, ``_ff``              timing models at SS, TT and FF, each written in a session of its own corner
+``alpheratz_cfo.v``, ``alpheratz_cfo.spef``             routed netlist of the top and its parasitics
+``cfo_tile.v``, ``cfo_tile.spef``                       routed netlist of the tile and its parasitics
+``cfo_tile_ss.lib``, ``_tt``, ``_ff``                   timing models of the tile, which the top netlist instantiates
+``cfo_tile.lef``                                        abstract of the tile
+``alpheratz_cfo.func.sdc``                              constraints of mode ``func``, plain SDC
+``alpheratz_cfo.shift.sdc``                             constraints of mode ``shift``, plain SDC
+``alpheratz_cfo_west.csv``, ``_east``, ``_packets``     pin order (see Placement and abutment)
+======================================================  ==================================================================
 
-The Liberty models rest in part on the SRAMs' typical-only views, derated
-by 10% at SS and FF, so their SRAM paths are estimates.
+At the chip the Liberty models and the LEF stand for the macro. The models
+are written from constraints without the macro's own port drivers. The
+netlists, SPEF files and SDC files are there to time the macro on its own
+from its routed netlist. The SDC files stand alone and read with the routed
+netlist and the kit's libraries. They were written by the timer with SS, TT
+and FF loaded together, so the port budgets are ``set_input_delay`` and
+``set_output_delay`` commands against the clock pin of the one register that
+lies nearest the mean clock arrival at all three corners, and a single file
+serves every corner. The SRAM derates sit on the five SRAM instances.
+
+The kit's SRAM models are typical only. The constraints derate them by 10%
+early and late at every corner, so every path into or out of the five SRAMs is
+an estimate. These paths all lie inside the estimator. No arc at the macro's
+ports passes through an SRAM, which we confirmed in the RTL. ``in_data`` and
+``in_valid`` go straight into the west strip registers (``in_data_q``,
+``in_valid_q``), ``out_data`` and ``out_valid`` come straight from the east
+strip registers (``out_data_q``, ``out_valid_q``), the packet node registers
+its inputs and outputs at the pins, and ``rst_n`` goes into the pin register
+of the reset tree. A ``scan_in`` pin leads to the first scan register of a
+tile's chain, and a ``scan_out`` pin is driven by the last register of the
+top's share of the chain. The port arcs of the models therefore rest on the
+standard cells, the tile's models and the clock tree, and not on the SRAM
+views.
+
+``make check-handoff-views`` compares the models with the routed design. It
+requires every port's setup, hold and clock-to-output at SS, TT and FF to be
+within 10 ps of the routed design in mode ``func``, and it compares the
+LEF's size, pins, layers and shapes with the routed DEF. The release run
+(commit f3fb5c6) passed it with every port within 10 ps at all three
+corners. What the check does not cover is listed under What the views leave
+out.
 
 Placement and abutment
 ----------------------
 
-The macro is a tall column, with its data pins on the west and east edges on
-M4 and its control pins on the south and north edges on M5. Symbol ``k`` of
-``in_data`` enters on the west edge at the height of the tile that
-derotates it, and ``out_data`` bit ``b`` leaves on the east edge on the same
-M4 track as ``in_data`` bit ``b``, so a neighbour that lines its buses up
-with the west pins meets the east pins at the same offsets. The pin order
-for both neighbours is the ``pin_order.csv`` of the hand-off.
+The routed DEF gives a die of 138.348 x 477.090 um (``DIEAREA`` of
+138348 x 477090 at 1000 units per um), and the LEF gives the same size. The
+other documents round it to 138.35 x 477.09 um. The four copies are placed
+R0 at the same x, each 477.09 um above the one below, so that they abut and
+the column is 4 x 477.09 = 1,908.36 um tall. We have not built or checked a
+mirrored placement.
 
-The south edge carries ``clk`` at its middle, ``rst_n`` and the scan pins to
-its west and the packet inputs to its east. Every ``pkt_out`` pin sits on the
-north edge straight above its ``pkt_in`` pin, so stacked copies join their
-chains by abutment, copy 0 at the south. The macro is placed R0; it has no
-mirrored variant.
+=====  =====  =====================================================================
+Edge   Layer  Pins
+=====  =====  =====================================================================
+west   M4     ``in_data`` (1,024 bits), ``in_valid``
+east   M4     ``out_data`` (1,024 bits), ``out_valid``
+south  M5     ``rst_n``, ``scan_en``, ``scan_out``, ``scan_in``, ``clk``, ``pkt_in_*``
+north  M5     ``pkt_out_*``
+=====  =====  =====================================================================
 
-Supply enters on M9 straps. Inside the macro the grid runs from M9 down to
-M5, and the tiles are fed by M6 straps at 8.64 um. Routing above the macro
-may use M8 and M9 only where the chip's own grid allows.
+The pin order files are committed in ``doc/pins/``. They are generated from
+the routed DEF by ``make pin-order`` and must not be edited by hand.
 
-Clock and reset
----------------
+=============================  ==========================  ================================================================
+File                           For                         Contents
+=============================  ==========================  ================================================================
+``alpheratz_cfo_west.csv``     equalizer                   ``in_data`` bits and ``in_valid``, sorted along the edge
+``alpheratz_cfo_east.csv``     carrier-phase recovery      ``out_data`` bits and ``out_valid``, sorted along the edge
+``alpheratz_cfo_packets.csv``  copies below and above      every pin of the south and north edges
+=============================  ==========================  ================================================================
 
-``clk`` is the only clock, at 941 ps in function and 10 ns in scan shift.
-The chip drives it at the middle of the south edge. The macro's own tree
-takes at most 595 ps at SS from that pin to any register, and the port
-budgets of the timing models count from the mean arrival at the port
-registers, so the chip balances its tree to the ``clk`` pin and takes the
-macro's insertion from its model.
+The west and east files have the columns ``port``, ``bit``, ``symbol``,
+``edge``, ``layer``, ``track`` and ``offset_um``, and the packets file has
+``port``, ``bit``, ``edge``, ``layer``, ``track``, ``offset_um`` and
+``joins``. The offset is measured along the edge from the south-west corner
+(y on the west and east edges, x on the south and north edges), the track is
+the index on the layer's routing tracks, and ``joins`` names the pin of the
+abutting copy that a packet pin meets.
 
-``rst_n`` is synchronous and active low, and must be held low for at least
-16 cycles. It reaches every register three edges after the pin samples it.
-The four copies may be reset together or one at a time. A copy in reset cuts
-short any packet that passes through it, and the copy above counts the
-truncated packet as malformed if it was addressed there.
+The 16 bits of symbol ``k`` enter at the height of the tile that derotates
+them, tile ``k/8``. For example, tile 0's bits lie between 16.332 and
+53.292 um, tile 7's between 428.892 and 465.852 um, and ``in_valid`` sits at
+241.116 um in the estimator band. Every ``out_data`` bit lies within one
+track of its ``in_data`` bit, and in the committed files each one is on the
+same track, so the neighbours meet the west and east pins at the same
+offsets. Every ``pkt_out`` pin lies straight above its ``pkt_in`` pin, which
+joins the chains of stacked copies by abutment. The south pins run from
+``rst_n`` at 56.124 um to ``pkt_in_data[31]`` at 82.620 um.
 
-Data and packets
-----------------
+``make check-pin-order`` holds the committed files to the routed DEF. It
+checks that every pin is listed once with its edge, layer, track and offset,
+that the files keep lane and edge order, that each output is within one
+track of its input and that each ``pkt_out`` pin is straight above its
+``pkt_in`` pin, and it fails on any difference or on a file that it cannot
+read.
 
-The data stream has no back-pressure. A beat presented with ``in_valid`` in
-cycle ``n`` leaves in cycle ``n + 9`` with ``out_valid``, so the neighbours
-see a fixed latency of nine cycles on every lane. The west and east
-neighbours each have 330 ps of the period on their side of the pins, and the
-packet chain 376 ps.
+Clock
+-----
 
-Packets address a copy by hop count: a packet for copy ``c`` (``c = 0`` at
-the south) is sent with hop count ``c``. Each copy delays the chain by two
-cycles, so a packet leaves the north edge of the column eight cycles after
-it enters the south edge, and a read's data word comes back in that slot.
+``clk`` is the only clock, at 941 ps in mode ``func`` and 10 ns in mode
+``shift``. The chip drives it at the middle of the south edge, on M5 at
+x = 69.180 um. From the pin the macro's tree runs north on an M7 trunk to a
+buffer in the middle of the column, which drives a leg to each tile and to
+the margins and the estimator band.
+
+The chip balances its tree against the mean clock arrival at the macro's
+registers, which is the insertion delay that it sees at the ``clk`` pin.
+Sign-off's arrivals include the delay of the ``BUFx4_ASAP7_75t_R`` that the
+constraints put on the pin as its driver. The figures below are from the
+sign-off run of commit f6d9fd4's layout and will be renewed from the release
+run.
+
+==================================================  =====================
+Figure                                              Value
+==================================================  =====================
+Mean clock arrival at the registers, SS             377.0 ps
+Mean clock arrival at the registers, TT             298.2 ps
+Mean clock arrival at the registers, FF             252.8 ps
+Clock skew (sign-off's figure)                      38.0 ps
+Port registers about their mean, SS / TT / FF       19.8 / 10.1 / 11.3 ps
+==================================================  =====================
+
+The port budgets are the share of the period that belongs to the chip. They
+count from the mean clock arrival at the macro's registers, not from the
+``clk`` pin.
+
+===============================  =====  ====================
+Ports                            Edge   Budget in ``func``
+===============================  =====  ====================
+``in_valid``, ``in_data``        west   330 ps
+``out_valid``, ``out_data``      east   330 ps
+``pkt_in_*``                     south  376 ps
+``pkt_out_*``                    north  376 ps
+``rst_n``, ``scan_in``           south  376 ps
+``scan_out``                     south  376 ps
+``scan_en``                      south  held at 0
+===============================  =====  ====================
+
+All minimum delays are 0. The constraints drive every input with a
+``BUFx4_ASAP7_75t_R`` and load every output with 4 fF.
+
+For the chip this means the following. If the equalizer's launch register is
+clocked at the moment when the macro's registers are (the mean arrival in
+the table, after the edge at ``clk``), its clock-to-Q and its wire to the
+west pins must fit in 330 ps. Carrier-phase recovery likewise has 330 ps
+from the east pins to the setup of its capture register, and the packet
+chain has 376 ps on each side of the south and north pins. A neighbour
+register clocked earlier or later than the mean arrival takes the difference
+out of these budgets, and with minimum delays of 0 a launch that comes
+earlier or a capture that comes later also cuts into hold. The models carry
+the real arcs, so the chip's own timing shows any miss.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. The macro registers it at the pin
+and sends it through a tree three edges deep, so a register updated at edge
+``e`` is in reset when ``rst_n`` was sampled low at edge ``e - 3``. It must be
+held low for at least 16 consecutive edges. Shorter pulses are not
+supported. The exact behaviour is given in the interface description
+(Alpheratz-CFO interface, section Reset), and ``r`` below is the first edge
+at which ``rst_n`` is sampled high.
+
+=============================  ====================================================
+Ports                          First transfer taken after reset
+=============================  ====================================================
+``in_valid``, ``in_data``      the beat sampled at edge ``r + 3``
+``pkt_in_*``                   the packet word sampled at edge ``r + 3``
+``out_valid``                  0 until the first beat taken after reset arrives
+``pkt_out_valid``              0 until the first word taken after reset arrives
+=============================  ====================================================
+
+The copies may be reset at different times. A packet that passes through a
+copy in reset is cut short, and the copy above sees a gap and counts the
+packet as malformed if it takes it (Alpheratz-CFO interface, section Where
+requests meet).
 
 Scan
 ----
 
-The macro has sixteen scan chains, ``scan_in[c]`` to ``scan_out[c]``, each
-through the registers of one tile half and a share of the top's registers.
-The chains invert (``SDFH`` cells have only QN), and their lengths and
-parities are printed by ``make scan-shift-top``. Shift runs at 10 ns with
-``scan_en`` high, and every scan port has 35% of the period on the chip's
-side.
+The macro has 16 scan chains, from ``scan_in[c]`` to ``scan_out[c]``. Chain
+``c`` enters tile ``c/2``'s chain ``c mod 2`` from its ``scan_in`` pin and
+returns to ``scan_out[c]`` through a share of the top's registers near that
+tile. The scan registers are mux-D ``SDFH`` cells, which have only QN, so
+every link inverts and the data at ``scan_out`` follows the parity of the
+chain's length.
+
+Shift runs at 10 ns (100 MHz) with ``scan_en`` high, and every port has 35%
+of the shift period on the chip's side. In mode ``func`` ``scan_en`` must be
+held low. Sign-off holds it constant in both modes, so its own paths into the
+5,886 cells on it are not timed. On the placed layout, with the pin's
+376 ps budget, those paths missed the functional clock by 235 ps through the
+buffer tree (Top clock tree, routing and sign-off, section Clock tree), so
+``scan_en`` should change only while the clock runs at the shift rate or is
+stopped.
+
+The lengths were traced by ``make scan-shift-top`` on the routed netlist of
+the working layout after commit f6d9fd4, which also shifted 5,272 cycles
+through all 16 chains with no mismatch.
+
+============================  ======  ===============  ==============  ========================
+Chains                        Length  Tile registers   Top registers   At ``scan_out``
+============================  ======  ===============  ==============  ========================
+0, 2, 4, 8, 10, 12            1,316   950              366             the data as shifted in
+6, 14                         1,317   950              367             the data inverted
+1, 3, 5, 7, 9, 11, 13, 15     1,318   951              367             the data as shifted in
+============================  ======  ===============  ==============  ========================
+
+The top's share of every chain is linked in the order of the registers'
+clock leaves after the clock tree is built, which keeps most links within
+one leaf and saves hold buffers. The order of the registers along a chain
+therefore changes with every layout, and test patterns must be generated
+from the netlist of the same hand-off.
+
+Packet chain
+------------
+
+Configuration and status travel in two-word packets on a 32-bit chain with no
+back-pressure. Packets address a copy by hop count, in bits 27 to 24 of the
+header. Every copy decreases the hop count of each header that it passes,
+and it takes a packet whose hop count arrives as 0 and sends it on with a
+hop count of 15. A packet for copy ``c`` is therefore sent into the south
+pins of copy 0 with hop count ``c``, and a packet with hop count 15 is taken
+by none of the four copies.
+
+Each copy delays the chain by two cycles, so a word that enters the column in
+cycle ``n`` leaves the north pins of copy 3 in cycle ``n + 8``. For a read,
+the taking copy replaces the data word with the register's value, and the
+answer leaves the column in the place of that word. The framing rules, the
+register map and the error counters are in the interface description
+(Alpheratz-CFO interface, section Packets).
+
+Supply
+------
+
+The supply pins are the M9 straps, on which the macro expects to be fed.
+Every copy's straps line up with those of the copies above and below, since
+all are placed R0 at the same x.
+
+=======  ============================================  =========  =======
+Layer    Use                                           Pitch      Width
+=======  ============================================  =========  =======
+M9       vertical straps, the supply pins              21.6 um    1.6 um
+M8       horizontal straps                             21.6 um    1.6 um
+M7       straps                                        10.8 um    0.544 um
+M6       straps over the whole column, tiles included  4.32 um    0.288 um
+M5       straps in the top's logic and over the SRAMs  4.32 um    0.12 um
+M1, M2   rails under the rows
+=======  ============================================  =========  =======
+
+The pitch is that of one net's straps, and the M8 and M9 straps keep 1.0 um
+between VDD and VSS. The LEF has six VDD straps (the first at x = 8.28 to
+9.88 um) and seven VSS straps (the first at x = 5.68 to 7.28 um), each
+running from y = 0.531 to 476.559 um. The M6 straps cross the tiles' M5
+supply pins, which is where the tiles are fed.
+
+The drop analysis feeds the top's grid under bumps of about 16 um, each
+centred on a crossing of an M9 strap and an M8 strap of the bump's own net.
+The bumps form a checkerboard of the two rails, so that each rail's bumps are
+43.2 um apart in x and in y, and each bump feeds its M9 strap at points 2 um
+apart over its width. The tile's analysis feeds its M5 pins only at the
+crossings of the top's M6 straps. The chip must feed every copy's M9 straps
+at least as densely as these bumps do, since we have not analysed any other
+feed.
+
+The static drop limit is 2% of the supply per rail, shared as 1.7% at the
+macro's top level and 0.3% in the tile. Each of the five SRAMs is counted at
+2 mW. The measured figures are from the release run of commit f3fb5c6 and
+will be renewed.
+
+======================================  =========  ===================
+Figure                                  Limit      Release run
+======================================  =========  ===================
+Static drop, top level, worst rail      1.7%       1.54%
+Static drop, tile, worst rail           0.3%       0.23%
+Power at TT, workload                              134.4 mW
+======================================  =========  ===================
+
+The power counts each tile at the figure of its own run and each SRAM at
+2 mW.
+
+Routing over the macro
+----------------------
+
+Inside the macro, signals are routed on M2 to M7 (in the tiles on M2 to M5),
+M1 is used only for pin access, and M8 and M9 carry only the supply. Nothing
+of the macro's signals is on M8 or M9. The LEF obstructs M1 to M9 (and the
+LVTN and LVTP layers) over the whole outline, so a router that reads it routes
+nothing over the macro, and the chip's signals must go around the column.
+Routing across it on M8 or M9 between the supply straps, where the chip's own
+grid allows, would need an abstract with those layers opened and a check of
+its coupling into the macro. We have done neither.
+
+What the views leave out
+------------------------
+
+The views check covers the port timing of mode ``func`` and the LEF's
+outline and pins. It does not compare the following with the routed design:
+
+* mode ``shift``
+* the capacitance and minimum pulse width of the ``clk`` pin
+* the dependence of the tables on slew and load beyond the one operating
+  point of the constraints (a ``BUFx4_ASAP7_75t_R`` driver, 4 fF)
+* the pin capacitances, the design limits and the power in the models
+* the LEF's obstructions and antenna data. The LEF holds no antenna data, so
+  the chip's antenna check sees none for the macro's pins.
+
+SRAM paths inside the macro remain estimates, as described under Views.
