@@ -185,7 +185,7 @@ $(1)-hold-cells: $(3)/final.gds
 	@cat $(3)/reports/hold_cells_final.txt
 $(1)-hold-margin: $(3)/final.gds
 	@mkdir -p $(3)/reports/hold_margin
-	for corner in SS TT FF; do for parasitics in placement global_route extracted; do \
+	for corner in SS TT FF; do for parasitics in placement global_route router routed; do \
 	    $(4) CORNER=$$$$corner PARASITICS=$$$$parasitics OUT=$(3)/reports/hold_margin/$$$${parasitics}_$$$$corner.txt \
 	        $$(LAYOUT) flow/hold_slacks.tcl > $(3)/logs/hold_slacks_$$$${parasitics}_$$$$corner.log 2>&1 || exit 1; \
 	    echo "== $$$$corner, $$$$parasitics"; \
@@ -326,9 +326,10 @@ signoff:
 
 # The project's own checks of the final layouts, beside the sign-off command:
 # scan shift through every chain, flat timing across the hierarchy, the
-# views against the layouts, the targets, and the four-state run.
+# views and the hand-off constraints against the layouts, the pin order,
+# the targets, and the four-state run.
 .PHONY: own-checks own-scan-shift
-own-checks: own-scan-shift flat-timing check-views check-handoff-views check-targets xprop
+own-checks: own-scan-shift flat-timing check-views check-handoff-views check-handoff-sdc check-pin-order check-targets xprop
 own-scan-shift:
 	$(MAKE) scan-shift-tile scan-shift-top SCAN_TILE_NETLIST=$(TILE)/final.v SCAN_TOP_NETLIST=$(TOP)/final.v
 

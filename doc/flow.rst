@@ -26,11 +26,12 @@ gplace     ``global_place.tcl``   timing-driven global placement, slew repair   
 stitch     ``scan_stitch.tcl``    chains by location, ``scan_en`` buffer tree        ``5_stitch.odb``
 dplace     ``detail_place.tcl``   legalization, setup repair, detailed placement     ``6_place.odb``
 report     ``report.tcl``         timing at SS in ``func``, size and utilization     ``reports/``
-cts        ``clock_tree_*.tcl``   clock tree, setup and hold repair at SS and FF     ``7_cts.odb``
+cts        ``clock_tree_*.tcl``   clock tree, scan order, setup and hold repair      ``7_cts.odb``
 groute     ``global_route.tcl``   global route, repair on its parasitics             ``8_groute.odb``
 route      ``detail_route.tcl``   detailed route, fill of every row                  ``9_route.odb``
-eco        ``eco.tcl``            repair on the routed database, touched nets        ``9_eco.odb``
-final      ``final.tcl``          extraction, reports, DEF, netlist, SPEF, GDS       ``final.gds``
+eco        ``eco.tcl``            repair on extracted parasitics, touched nets       ``9_eco.odb``
+final      ``final.tcl``          reports, DEF, netlist, GDS                         ``final.gds``
+extract    ``extract.tcl``        parasitics of the routed DEF                       ``*.spef``
 =========  =====================  ================================================  ==================
 
 The targets are ``make tile-STAGE`` and ``make top-STAGE``, and ``make
@@ -52,7 +53,7 @@ functional clock and get their hold repair, while the pin's own paths,
 which sign-off never times since it holds the pin constant in both modes,
 do not drive setup repair. After the tree the constraints are read again
 with ``clock_tree_built`` set, so that the port budgets count from the mean
-arrival of the built tree. Hold is repaired with a margin of 15 ps. The
+arrival of the built tree. How hold is repaired is described below. The
 final stage fails if an instance shares a net's name, which a Verilog
 netlist cannot hold.
 
@@ -63,15 +64,73 @@ the kit's layouts. At the top the tiles are left empty there, and
 ``flow/merge_gds.py`` puts the routed tile's GDS into the tile cell.
 
 The ECO stage is for the last misses of a sign-off run. It reads the routed
-database, repairs setup and hold on extracted parasitics inside an
-incremental global route, destroys the wires of every net whose pins
-changed or moved, routes again and fills. A level takes its final stage
-from it when its settings file sets ``NAME_ECO = 1``, and ``NAME_ECO_CORNERS``
-can give it other corners. The top uses it to repair hold at FF in a
-session of that corner alone, as sign-off times it: with both corners
-loaded the port budgets count from another mean arrival, and an input
-that the flow passed by 10.6 ps missed by 0.09 ps at sign-off. The tile
-does not use it.
+database with the parasitics that OpenROAD extracts from its DEF, repairs
+setup and hold inside an incremental global route, destroys the wires of
+every net whose pins changed or moved, routes again and fills. A level
+takes its final stage from it when its settings file sets ``NAME_ECO = 1``,
+and ``NAME_ECO_CORNERS`` can give it other corners. The top uses it to
+repair hold at FF in a session of that corner alone, as sign-off times it,
+because with both corners loaded the port budgets count from another
+register. The tile does not use it.
+
+Hold repair
+~~~~~~~~~~~
+
+Most hold cells of the top sit in front of the port registers and on the
+scan links, so we work hold by the class of the pin that a path ends at.
+``make tile-hold-cells`` and ``make top-hold-cells`` count the hold cells of
+a routed level by that class (``flow/hold_cells.tcl``), and
+``make top-hold-margin`` compares the flow's hold slack of every endpoint at
+SS, TT and FF, on the parasitics of each stage, with a sign-off run's
+(``flow/hold_slacks.tcl``, ``scripts/hold_margin.py``). The figures of both
+are in ``runs/hold_closure.rst``.
+
+The routed parasitics come from ``flow/extract.tcl``, which runs OpenROAD's
+extraction on the routed DEF with the platform's cut resistances, as
+sign-off does. The router's own extraction gave the top 7% more wire
+capacitance and no resistance in the vias, so the flow read the clock
+about 30 ps early at FF and the hold of the input registers up to 14 ps
+better than sign-off. With the OpenROAD parasitics the two agree within
+0.7 ps at every corner. The final stage, the views and the clock report
+read them too.
+
+Each stage repairs hold against its own reading, with one margin per stage
+that covers the gap to sign-off that the stage leaves after a later stage
+has read every endpoint again. Measured on the released top at FF, the
+corner where hold binds, over the endpoints within 30 ps of a miss:
+
+============  ==============  ==========  =========  =======
+Stage         Parasitics      p99 gap     Max gap    Margin
+============  ==============  ==========  =========  =======
+cts           placement       6.3 ps      18.1 ps    7 ps
+groute        global route    5.6 ps      8.5 ps     8 ps
+eco           extracted       0.6 ps      0.7 ps     1 ps
+============  ==============  ==========  =========  =======
+
+The gap is the flow's slack less sign-off's. The 8 ps hold uncertainty and
+the 5% derates are in both readings, so the margins carry none of them. The
+tile is not repaired after global route, so its margins stay at 13 and
+10 ps, and its hold slack at sign-off (8.4 ps at FF) leaves room for the
+tile's paths to read a few ps worse in the flat timing than alone.
+
+The kit's ``HB3xp67`` and ``HB4xp67`` delay cells are freed for repair (the
+dont-use list bars every ``*xp*`` cell to keep the weak logic cells off).
+With ``HB1xp67`` and ``HB2xp67`` free as well, the repair chained ``HB1``
+cells of 12 ps at FF where one ``HB4`` of 30 ps served.
+
+Output ports get no hold repair in the flow (``flow/scan_free.sdc``). The
+router reads their hold 7 to 46 ps lower than sign-off on the same routed
+macro, and with no hold cell at all these checks meet at sign-off by
+32.1 ps at FF. Sign-off times them in full with the project's constraints.
+
+The chains are reordered by clock leaf once the tree stands
+(``flow/scan_reorder.tcl``). Within each chain's share of the top's
+registers, those of one leaf buffer follow each other in their stitched
+order, and the last register stays last since its way to ``scan_out`` can
+share buffers with its logic. A link under one leaf shares the whole clock
+path of its two registers, so the derates cancel and no hold cell is
+needed. The links that cross leaves fell from 1,915 to 372. The tile's
+chains are left as stitched.
 
 The scan swap runs after the floorplan because the core is sized with the
 ``SDFH`` areas already counted (``SDFHx1`` is 1.35 um wide against 1.08 um
@@ -253,11 +312,11 @@ which lies in the band. That buffer drives one
 section's tap, a ``BUFx12f``. The sections are the eight tiles, each with
 its strip registers and the channel below it, the south margin, the band
 and the north margin. The tile taps stand 2 um above the tile's clock pin
-in the channel. The trunk has a non-default rule on M7 of 0.16 um width
-(the next width of the layer's table) and 0.072 um spacing. The legs keep
-that spacing at the least M7 width, because sign-off's extraction read a
-wide leg as a least-width wire (2.8 kOhm for the 207 um leg to tile 7,
-against 0.70 kOhm in the flow's), which put the far sections 30 ps late.
+in the channel. The trunk and the legs run at the least M7 width with a
+non-default spacing of 0.072 um. A wider trunk or leg gains nothing at
+sign-off, whose extraction reads a wide M7 wire as one of the least width
+(2.8 kOhm for the 207 um leg to tile 7, against 0.70 kOhm in the router's
+at 0.16 um).
 
 Below the taps the tree builder makes the subtrees, first those behind the
 twelve clock gates and then those of the taps, so that a tap's tree counts
@@ -291,12 +350,30 @@ Hand-off and sign-off
 ``make handoff`` fills ``build/handoff/`` from the routed top: the merged
 GDS, the LEF abstract, Liberty models at SS, TT and FF (each written in a
 session of its own from constraints without the port drivers), the routed
-netlist, its SPEF, the constraints of both modes as the routed macro reads
-them (``write_sdc``, port budgets fixed against its tree) and the pin order
-of every edge. ``scripts/pin_order.py`` writes the pin order from the final
-DEF as one CSV for each edge (``port, bit, edge, layer, x_um, y_um``),
-sorted along it: the west file is for the equalizer, the east one for
-carrier-phase recovery, the south and north ones for the stacked copies.
+netlist and its SPEF, the tile's netlist, SPEF, Liberty models and abstract,
+which the top's netlist instantiates, a stand-alone SDC for each of the
+modes ``func`` and ``shift``, and the pin order files. The SDCs are written
+by OpenSTA from the hand-off netlist and SPEF with the three corners loaded
+(``flow/handoff_sdc.tcl``). Their port budgets are plain ``set_input_delay``
+and ``set_output_delay`` figures against the clock pin of the register
+nearest the mean clock arrival at all three corners, so they need no helper
+from outside the hand-off. ``make check-handoff-sdc`` times the hand-off
+netlist with them and with the project's constraints, and holds every
+port within 5 ps. The router's own ``write_sdc`` was not used, because in
+mode ``shift`` it picked a reference register behind a clock gate, which
+OpenSTA does not clock with ``scan_en`` high, and every port came out
+unconstrained.
+
+The pin order files in ``doc/pins/`` are generated from the routed DEF by
+``scripts/pin_order.py`` (``make pin-order``) and committed. The west file
+is for the equalizer and the east file for carrier-phase recovery, each in
+lane order with the edge, layer, track and offset of every bit, and the
+packets file holds the south and north pins with every ``pkt_out`` pin
+above its ``pkt_in`` pin. ``make check-pin-order`` holds the committed files
+to the routed DEF, and ``make handoff`` runs it first. ``make
+test-pin-order-check`` sees it fail on a file with ``out_data[17]`` on M3, on
+a DEF with ``out_data[17]`` two tracks off and ``pkt_out_data[5]`` one track
+east, and on a folder without the files.
 
 ``make signoff`` builds the tile to GDS with its views and runs its
 sign-off, then builds the top, its views and the hand-off files and runs

@@ -12,10 +12,10 @@ if {$parasitics eq "placement"} {
     set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
     global_route
     estimate_parasitics -global_routing
-} elseif {$parasitics eq "extracted"} {
+} elseif {$parasitics eq "router"} {
     extract_routed $platform/rcx_patterns.rules
 } else {
-    read_spef $parasitics
+    read_spef $build/final.spef
 }
 
 # budgets from the mean arrival on these parasitics

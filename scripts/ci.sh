@@ -68,6 +68,10 @@ step top-early early_check alpheratz_cfo build/alpheratz_cfo/6_place.def
 step floorplan make check-floorplan
 step floorplan-negative make test-floorplan-check
 
+# committed pin order against the placed pins, and its negative cases
+step pin-order make check-pin-order PIN_ORDER_DEF=build/alpheratz_cfo/6_place.def
+step pin-order-negative make test-pin-order-check PIN_ORDER_DEF=build/alpheratz_cfo/6_place.def
+
 echo
 if ((failed)); then
     echo "failed steps: ${failures[*]}"
