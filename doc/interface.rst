@@ -28,7 +28,7 @@ Port                   Dir    Width   Edge   Function
 ``pkt_out_*``          out    as in   north  the chain's output, each above its input
 ``scan_en``            in     1       south  scan shift enable, 0 in mode ``func``
 ``scan_in``            in     16      south  scan chain inputs
-``scan_out``           out    16      south  scan chain outputs (inverted data, QN cells)
+``scan_out``           out    16      south  chain outputs, inverted after an odd length
 =====================  =====  ======  =====  ========================================================
 
 Port budgets in ``func``: data in and out 330 ps each, packet chain and
