@@ -1,7 +1,9 @@
 # cfo_tile layout settings
 
-# routing: M1 to M5, supply pins on M5
-cfo_tile_BOTTOM_LAYER = M1
+# Routing: signals on M2 to M5, supply pins on M5. M1 is left to the cells'
+# pins, since the router's wires there broke the kit's V0 width rule
+# (V0.M1.AUX.3) once the HB delay cells were in.
+cfo_tile_BOTTOM_LAYER = M2
 cfo_tile_TOP_LAYER = M5
 
 # global placement
