@@ -310,15 +310,16 @@ check-handoff-sdc:
 	    --sdc $(HANDOFF)/alpheratz_cfo.func.sdc $(HANDOFF)/alpheratz_cfo.shift.sdc
 
 # Every level from its sources to GDS and through sign-off, the tile first,
-# since the top's check of levels reads the tile's run. A failing level does
+# since the top's check of levels reads the tile's run. A release is
+# signed off with SIGNOFF_FLAGS=--release. A failing level does
 # not stop the next one; the target fails at the end if any did.
 .PHONY: signoff
 signoff:
 	$(MAKE) tile-final tile-views tile-image-routed
-	$(SIGNOFF) run signoff/cfo_tile.toml -j $(THREADS) --out $(TILE)/signoff > $(TILE)/signoff.txt 2>&1; \
+	$(SIGNOFF) run signoff/cfo_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(TILE)/signoff > $(TILE)/signoff.txt 2>&1; \
 	    echo $$? > $(TILE)/signoff.status; tail -n 3 $(TILE)/signoff.txt
 	$(MAKE) top-final top-image-routed handoff
-	$(SIGNOFF) run signoff/alpheratz_cfo.toml -j $(THREADS) --out $(TOP)/signoff > $(TOP)/signoff.txt 2>&1; \
+	$(SIGNOFF) run signoff/alpheratz_cfo.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(TOP)/signoff > $(TOP)/signoff.txt 2>&1; \
 	    echo $$? > $(TOP)/signoff.status; tail -n 3 $(TOP)/signoff.txt
 	$(MAKE) -k own-checks; echo $$? > build/own-checks.status
 	test "$$(cat $(TILE)/signoff.status)" = 0 && test "$$(cat $(TOP)/signoff.status)" = 0 && \

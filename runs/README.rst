@@ -29,6 +29,8 @@ SRAM clock buffers, ECO hold at FF          top          sign-off PASS    +22.1 
 legs at least width, sections trimmed       top          sign-off PASS    +10.2 s  0       +16.0 s  1 edge    0      6,724.7      fd6836c
 release of 60d2e89                          both         make signoff     +10.2 s  0       +16.0 s  1 edge    0      6,724.7      60d2e89
 release, acquisition check                  both         make signoff     +53.2 s  0       +16.1 s  0         0      6,763.1      f3fb5c6
+hold closure, chains by clock leaf          top          sign-off slack   +43.2 s  0       +14.7 s  n/a       0      6,041.0      f6d9fd4
+hold closure, ECO on sign-off's extraction  top          sign-off slack   +35.0 s  0       +8.2 s   2 edges   0      5,985.8      33e77b2
 ==========================================  ===========  ===============  =======  ======  =======  ========  =====  ===========  ==========
 
 ``*`` hold at SS without repair, before the tree. ``s`` from the sign-off
@@ -38,6 +40,6 @@ at global route. ``†`` one gcell edge was over before the router's extra
 rounds, whose final report was not kept.
 
 Records: ``placement_trial.rst``, ``cfo_tile_route.rst``,
-``alpheratz_cfo_route.rst``, ``release.rst``. Short excerpts of the sign-off reports are in
+``alpheratz_cfo_route.rst``, ``hold_closure.rst``, ``release.rst``. Short excerpts of the sign-off reports are in
 ``signoff_cfo_tile.txt`` and ``signoff_alpheratz_cfo.txt``, and the routed
 layouts in ``cfo_tile_routed.png`` and ``alpheratz_cfo_routed.png``.
