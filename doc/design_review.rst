@@ -193,4 +193,11 @@ pairs keep their orientations, and the clock and drop budgets are held by the
 runs named in the last column. No finding changed and none was added. The
 top's signals start on M2, not M1, because the router's patches on M1 broke
 the kit's V0 rule at the top; the plan's M2 to M7 for top signals is kept.
+For the same reason the tile's signals start on M2 too, and M1 is left to
+the cells' pins.
+
+Row 7 counted the hold buffers of the port registers into the top's cells.
+The top held 13,920 hold cells in the release of f3fb5c6, and holds 4,330
+after the hold closure (``runs/hold_closure.rst``), with the port registers
+and boundaries still within the limits of row 7 in the same runs.
 

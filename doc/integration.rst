@@ -62,7 +62,7 @@ views.
 requires every port's setup, hold and clock-to-output at SS, TT and FF to be
 within 10 ps of the routed design in mode ``func``, and it compares the
 LEF's size, pins, layers and shapes with the routed DEF. The release run
-(commit f3fb5c6) passed it with every port within 10 ps at all three
+(commit 1582a3b) passed it with every port within 10 ps at all three
 corners. What the check does not cover is listed under What the views leave
 out.
 
@@ -134,17 +134,16 @@ The chip balances its tree against the mean clock arrival at the macro's
 registers, which is the insertion delay that it sees at the ``clk`` pin.
 Sign-off's arrivals include the delay of the ``BUFx4_ASAP7_75t_R`` that the
 constraints put on the pin as its driver. The figures below are from the
-sign-off run of commit f6d9fd4's layout and will be renewed from the release
-run.
+release run of commit 1582a3b.
 
 ==================================================  =====================
 Figure                                              Value
 ==================================================  =====================
-Mean clock arrival at the registers, SS             377.0 ps
-Mean clock arrival at the registers, TT             298.2 ps
-Mean clock arrival at the registers, FF             252.8 ps
-Clock skew (sign-off's figure)                      38.0 ps
-Port registers about their mean, SS / TT / FF       19.8 / 10.1 / 11.3 ps
+Mean clock arrival at the registers, SS             400.1 ps
+Mean clock arrival at the registers, TT             311.8 ps
+Mean clock arrival at the registers, FF             261.1 ps
+Clock skew (sign-off's figure)                      27.4 ps
+Port registers about their mean, SS / TT / FF       8.2 / 11.2 / 11.9 ps
 ==================================================  =====================
 
 The port budgets are the share of the period that belongs to the chip. They
@@ -222,7 +221,7 @@ buffer tree (Top clock tree, routing and sign-off, section Clock tree), so
 stopped.
 
 The lengths were traced by ``make scan-shift-top`` on the routed netlist of
-the working layout after commit f6d9fd4, which also shifted 5,272 cycles
+the release run of commit 1582a3b, which also shifted 5,272 cycles
 through all 16 chains with no mismatch.
 
 ============================  ======  ===============  ==============  ========================
@@ -292,15 +291,14 @@ feed.
 
 The static drop limit is 2% of the supply per rail, shared as 1.7% at the
 macro's top level and 0.3% in the tile. Each of the five SRAMs is counted at
-2 mW. The measured figures are from the release run of commit f3fb5c6 and
-will be renewed.
+2 mW. The measured figures are from the release run of commit 1582a3b.
 
 ======================================  =========  ===================
 Figure                                  Limit      Release run
 ======================================  =========  ===================
-Static drop, top level, worst rail      1.7%       1.54%
+Static drop, top level, worst rail      1.7%       1.53%
 Static drop, tile, worst rail           0.3%       0.23%
-Power at TT, workload                              134.4 mW
+Power at TT, workload                              128.1 mW
 ======================================  =========  ===================
 
 The power counts each tile at the figure of its own run and each SRAM at

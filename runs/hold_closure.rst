@@ -102,17 +102,22 @@ FF. "work" marks the working tree between commits.
 By class, top
 -------------
 
-===================  ===========  ==========
-Class                Release      Run 5
-===================  ===========  ==========
-scan inputs          4,193        148
-input registers      6,075        3,152
-output ports         1,600        0
-SRAM pins            416          233
-other registers      541          472
-other pins           1,095        227
-total                13,920       4,232
-===================  ===========  ==========
+===================  ===========  ==========  ==========
+Class                f3fb5c6      Run 5       1582a3b
+===================  ===========  ==========  ==========
+scan inputs          4,193        148         195
+input registers      6,075        3,152       3,265
+output ports         1,600        0           0
+SRAM pins            416          233         204
+other registers      541          472         456
+other pins           1,095        227         210
+total                13,920       4,232       4,330
+===================  ===========  ==========  ==========
+
+The release run of 1582a3b (``runs/release.rst``) routes the tile on M2 to
+M5, which changed its views and so the top's layout, and holds 4,330 hold
+cells at the top, with sign-off hold slack of +23.5, +16.7 and +9.9 ps at
+SS, TT and FF and setup slack of +33.5 ps at SS.
 
 The cells were ``BUFx2`` (8,158) and ``BUFx4`` (5,762) in the release, and
 are ``BUFx2`` (1,667), ``HB4xp67`` (1,342), ``HB3xp67`` (1,017) and
@@ -132,9 +137,9 @@ Clock trim after global route
 -----------------------------
 
 The clock sections are trimmed on placement estimates only. On run 5
-sign-off reads the port registers within 10.8 ps of their mean at SS
-(19.1 ps in the release, limit 30 ps) and every register within 23.1 ps
-of skew. An input register's need is set by the derates on its whole clock
+sign-off reads the port registers within 10.8 ps of their mean at the worst
+corner (19.1 ps in the release of f3fb5c6, limit 30 ps) and every register
+within 23.1 ps of skew. An input register's need is set by the derates on its whole clock
 path, about 36 ps at SS, and only a few ps by its place in the spread, so a
 trim after global route would save at most a fraction of one delay cell a
 port. It was not added.
@@ -142,6 +147,9 @@ port. It was not added.
 Open
 ----
 
-The input registers hold about 1,100 cells more than two a port. The 19
+The input registers hold about 1,200 cells more than two a port. On
+sign-off's parasitics the flat timing reads the top's path to the tile
+clock pins at 275 to 283 ps at SS, over the plan's 270 ps share, which the
+router's extraction had hidden (``runs/release.rst``). The 19
 to 23 ps that the router reads too low at output ports are left to
 sign-off rather than mended in the flow.

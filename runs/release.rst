@@ -1,62 +1,94 @@
 Release run
 ===========
 
-``make signoff`` was run on a fresh clone of commit f3fb5c6 with an empty
-``build/`` folder, after the estimator gained its acquisition check. It
-synthesized and laid out the tile, ran the sign-off command on it, built the
-top on the tile's routed views, wrote the hand-off views, ran the sign-off
-command on the top and then the own checks (``make own-checks``), and ended
-with exit status 0. The run took about 50 minutes, most of it in the two
-sign-off runs (the top's mutants alone 21 minutes).
-
-The clone stood outside the project's parent folder, so the sign-off command
-found no locked copy to compare with and gave ``lock`` as not applicable. The
-lock check was run at the same commit in the working checkout, and passed at
-both levels (``signoff run ... --only lock``).
+``make signoff SIGNOFF_FLAGS=--release`` was run on a fresh clone of commit
+1582a3b with an empty ``build/`` folder. The clone stood beside the working
+checkout in the project's parent folder, so the sign-off command compared
+the locked limits in the same run. It synthesized and laid out the tile,
+ran the sign-off command on it with the release bars, built the top on the
+tile's routed views, wrote the hand-off views, ran the sign-off command on
+the top and then the own checks (``make own-checks``). It took 64 minutes,
+with CI running beside it for a quarter of an hour, and ended with exit
+status 2 because one own check failed (below).
 
 Verdicts::
 
-    SIGNOFF PASS cfo_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
-    SIGNOFF PASS alpheratz_cfo: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS cfo_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS alpheratz_cfo: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``lock``, ``goals`` (the outline at both levels and the top's throughput and
+latency) and ``record`` passed at both levels, and nothing was left open.
 
 =====================================  ========================  ========================
 Sign-off figure                        ``cfo_tile``              ``alpheratz_cfo``
 =====================================  ========================  ========================
-Setup slack, SS / TT / FF              +41.2 / +257 / +276 ps    +53.2 / +186 / +250 ps
-Hold slack, SS / TT / FF               +22.1 / +14.6 / +10.6 ps  +41.3 / +24.5 / +16.1 ps
-Clock latency (sign-off's figure)      123.7 ps                  359.4 ps
-Clock skew                             within 10.6 ps            33.3 ps
-Port registers about the mean          5.1 ps                    19.1 ps
-Clock slew at TT                       30.1 ps                   29.1 ps
-Static drop, worst rail                0.23% (0.3%)              1.54% (1.7%)
-Power at TT, workload                  10.8 mW                   134.4 mW
+Setup slack, SS / TT / FF              +41.8 / +197 / +230 ps    +33.5 / +196 / +258 ps
+Hold slack, SS / TT / FF               +25.2 / +14.4 / +9.2 ps   +23.5 / +16.7 / +9.9 ps
+Clock latency (sign-off's figure)      125.6 ps                  400.1 ps
+Clock skew                             10.8 ps                   27.4 ps
+Port registers about the mean          7.3 ps                    8.2 / 11.2 / 11.9 ps
+Clock slew at TT                       32.1 ps                   30.8 ps
+Static drop, worst rail                0.23% (0.3%)              1.53% (1.7%)
+Power at TT, workload                  10.6 mW                   128.1 mW
+Outline                                4,468 um2 (4,700)         66,004 um2 (68,200)
+Placed cells                           19,016                    44,108, 4,330 hold cells
 Lines, branches                        100%, 100%                99.3%, 99.3%
 Mutants, all and control               30 of 30, 16 of 20        29 of 30, 18 of 20
-Bench runs in sign-off                 12, 21.6 s                12, 25.4 s
+Bench runs in sign-off                 12, 30.8 s                12, 26.1 s
 =====================================  ========================  ========================
 
 The top's power counts each tile at its own run's power and each SRAM at
-2 mW. The workload now runs eight frames with a signal step, which raised
-the top's power from 129.9 to 134.4 mW and its drop from 1.37% to 1.54%.
-Figures that rest on the SRAMs' timing come from their typical-only views
-with a 10% derate and are estimates. The top's DRC ran on 135 of the die's
-672 windows, as the sign-off command draws them.
+2 mW. Figures that rest on the SRAMs' timing come from their typical-only
+views with a 10% derate and are estimates. The top's DRC ran on 135 of the
+die's 672 windows and the tile's on 36 of 48, as the sign-off command draws
+them. The clock latency rose from 359.4 ps in the release of f3fb5c6
+because the flow now reads the clock on the parasitics that sign-off
+extracts (``runs/hold_closure.rst``).
 
-Own checks, all passed:
+Own checks:
 
-==========================  ========================================================
-Check                       Result
-==========================  ========================================================
-flat timing SS              39 passed: setup +35.0 ps, hold +32.0 ps, insertion 365.3 ps,
-                            tile trees 115 to 120 ps, top to tile pins 193 to 222 ps,
-                            skew 36.5 ps, port registers 16.9 ps, boundary at most 11.3 ps
-flat timing TT, FF          22 passed each: hold +21.6 and +13.7 ps, skew 30.1 and
-                            29.1 ps, port registers 13.2 and 14.3 ps
-tile and hand-off views     every port within 10 ps at SS, TT and FF
-targets                     SLVT 0%, tile 2.88:1 at 63.6%, channels 10.26 um,
-                            208,966 cells in all, latency 9
-scan shift, four-state run  passed
-==========================  ========================================================
+==========================  =========  ==============================================================
+Check                       Result     Figures
+==========================  =========  ==============================================================
+flat timing SS              31 of 39   setup +33.5 ps, hold +23.5 ps, insertion 443.6 ps of 595,
+                                       tile trees 124.1 to 130.9 ps of 280, skew 31.3 ps, port
+                                       registers 8.3 ps, boundary at most 13.9 ps; FAIL on the top's
+                                       path to each tile's clock pin, 275.4 to 282.5 ps of 270
+flat timing TT, FF          22 each    hold +16.7 and +9.5 ps, skew 24.8 and 22.1 ps, port
+                                       registers 9.9 and 10.4 ps
+tile and hand-off views     passed     every port within 10 ps at SS, TT and FF
+hand-off constraints        passed     worst slack as with the project's constraints, every port
+                                       within 2.6 ps, both modes at SS and FF
+pin order                   passed     13 of 13 against the routed DEF
+targets                     passed     SLVT 0%, tile 2.88:1 at 62.8%, channels 10.26 um,
+                                       196,236 cells in all, latency 9
+scan shift, four-state run  passed     16 chains shifted with no mismatch
+==========================  =========  ==============================================================
 
-CI (``.ci/run``) on a clean clone of the same commit passed 12 of 12 steps
-in 13 minutes.
+The failing items hold the plan's split of the 595 ps insertion, 270 ps for
+the top's path to the tile's clock pin. The earlier release read 193 to
+222 ps there on the router's own extraction, which put the clock about
+30 ps early, and on sign-off's extraction the same path reads 275 to 283 ps.
+The whole insertion is 443.6 ps against the 595 ps limit. The sections of
+the tiles carry delay buffers ahead of their taps to meet the band's
+registers behind the clock gates, which is where the time can be won back.
+
+Hand-off views written by ``make handoff`` from this run, in
+``build/handoff/``:
+
+====================================================  ===========================================
+File                                                  Content
+====================================================  ===========================================
+``alpheratz_cfo.gds``                                 layout, the tile merged in
+``alpheratz_cfo.lef``                                 abstract
+``alpheratz_cfo_ss.lib``, ``_tt.lib``, ``_ff.lib``    timing models, one session a corner
+``alpheratz_cfo.v``, ``alpheratz_cfo.spef``           top netlist and parasitics
+``cfo_tile.v``, ``cfo_tile.spef``                     tile netlist and parasitics
+``cfo_tile.lef``, ``cfo_tile_{ss,tt,ff}.lib``         tile abstract and models
+``alpheratz_cfo.func.sdc``, ``.shift.sdc``            stand-alone constraints of each mode
+``alpheratz_cfo_west.csv``, ``_east.csv``,            pin order for the neighbours and the
+``_packets.csv``                                      stacked copies
+====================================================  ===========================================
+
+CI (``.ci/run``) on a clean clone of 1582a3b passed 14 of 14 steps in
+15 minutes, beside the release run.

@@ -11,33 +11,39 @@ its five SRAMs and the configuration packet node.
 
 <img src="runs/alpheratz_cfo_routed.png" alt="routed macro, south at the bottom" width="160">
 
-Both levels are signed off: `make signoff` on a clean clone of commit
-f3fb5c6 gave `SIGNOFF PASS` for `cfo_tile` and for `alpheratz_cfo`, and every
-own check of the project passed (`runs/release.rst`). SRAM timing rests on
-their typical-only views with a 10% derate, so it is an estimate.
+Commit 1582a3b is the candidate for release 1.0. `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of it, beside the working checkout
+so that the locked limits were compared in the same run, gave `SIGNOFF PASS`
+for `cfo_tile` and for `alpheratz_cfo` with nothing open, and `make handoff`
+wrote the views for integration (`runs/release.rst`). One own check failed:
+on sign-off's parasitics the top's clock path to each tile's clock pin takes
+275 to 283 ps at SS against the plan's 270 ps share, although the whole
+insertion of 443.6 ps is well inside the 595 ps limit. Release 1.0 waits for
+that path. SRAM timing rests on their typical-only views with a 10% derate,
+so it is an estimate.
 
 ## Targets and results
 
-All figures are from the release run of f3fb5c6 (`runs/release.rst`).
+All figures are from the release run of 1582a3b (`runs/release.rst`).
 
 | Target | Specification | Measured | From |
 | --- | --- | --- | --- |
-| Clock, setup | 941 ps at SS 0.63 V 100 C, 28 ps uncertainty, 5% derates | tile +41.2 ps, top +53.2 ps; flat +35.0 ps | sign-off `slack`; `make flat-timing` |
-| Hold | SS, TT and FF, 8 ps uncertainty | tile +10.6 ps, top +16.1 ps; flat +13.7 ps (FF) | sign-off `slack`; `make flat-timing` |
+| Clock, setup | 941 ps at SS 0.63 V 100 C, 28 ps uncertainty, 5% derates | tile +41.8 ps, top +33.5 ps; flat +33.5 ps | sign-off `slack`; `make flat-timing` |
+| Hold | SS, TT and FF, 8 ps uncertainty | tile +9.2 ps, top +9.9 ps (FF); flat +9.5 ps (FF) | sign-off `slack`; `make flat-timing` |
 | Throughput | 64 symbols per cycle at full rate | 64 | bench `test=workload` |
 | Latency | at most 10 cycles, equal on every lane | 9 on every lane and beat | bench `test=workload` |
-| Clock latency | at most 595 ps: tile 280, top 270 | 365.3 ps; tile trees 115 to 120 ps, top to the tile pins 193 to 222 ps | `make flat-timing` at SS |
-| Clock skew | 100 ps over all registers | 36.5 ps | `make flat-timing` at SS |
-| Port registers | within 30 ps of their mean | 19.1 ps (sign-off, SS), 16.9 ps (flat, SS) | sign-off `clocks`; `make flat-timing` |
-| Tile boundary | boundary and strip registers within 20 ps | 11.3 ps at most | `make flat-timing` |
+| Clock latency | at most 595 ps: tile 280, top 270 | 443.6 ps; tile trees 124 to 131 ps, top to the tile pins 275 to 283 ps, over its 270 (see Open) | `make flat-timing` at SS |
+| Clock skew | 100 ps over all registers | 31.3 ps | `make flat-timing` at SS |
+| Port registers | within 30 ps of their mean | 8.2 ps at SS and 11.9 ps at FF (sign-off), 8.3 ps (flat, SS) | sign-off `clocks`; `make flat-timing` |
+| Tile boundary | boundary and strip registers within 20 ps | 13.9 ps at most | `make flat-timing` |
 | I/O budgets | 330 ps data, 376 ps packets, from the mean arrival | met in both modes at every corner | sign-off `sdc`, `slack` |
 | Vt mix | SLVT at most 32% of cells | 0% at both levels | `make check-targets` |
-| Tile | about 3:1, 60% utilization, M1 to M5 | 113.35 x 39.42 um (2.88:1), 63.6% | `make check-targets`, sign-off `routing` |
-| Macro outline | tall rectangle, channels within 12 um | 138.35 x 477.09 um, channels 10.26 um | `make check-targets` |
+| Tile | about 3:1, 60% utilization, M1 to M5 | 113.35 x 39.42 um (2.88:1), 62.8%, 4,468 um2 of at most 4,700 | `make check-targets`, sign-off `routing`, `goals` |
+| Macro outline | tall rectangle, channels within 12 um | 138.35 x 477.09 um, channels 10.26 um, 66,004 um2 of at most 68,200 | `make check-targets`, sign-off `goals` |
 | Macro routing | signals to M7, M8 and M9 for power | met | sign-off `routing` |
-| Static IR drop | 2% per rail: tile 0.3%, top 1.7%, 2 mW a SRAM | tile 0.23%, top 1.54% | sign-off `ir` |
+| Static IR drop | 2% per rail: tile 0.3%, top 1.7%, 2 mW a SRAM | tile 0.23%, top 1.53% | sign-off `ir` |
 | Timing models | within 10 ps of the routed design | every port within 10 ps at SS, TT and FF | `make check-views`, `make check-handoff-views` |
-| Cells | about 227,000 placed | 208,966 (`LANES` = 8) | `make check-targets` |
+| Cells | about 227,000 placed | 196,236 (`LANES` = 8) | `make check-targets` |
 | Function | bench, coverage, mutants, gate-level runs | 12 of 12 runs; 99.3% lines and branches; mutants 29 of 30 and 18 of 20 | sign-off at the top |
 | Estimator | no false lock at multiples of Rs/128 | 16-QAM and QPSK lock from all 31, and leave a lock one alias off at the next check | model `false_lock`, `settling`; bench `test=acquire` |
 
@@ -45,20 +51,65 @@ All figures are from the release run of f3fb5c6 (`runs/release.rst`).
 plus the top came to 172,412 synthesized cells, the nearest of the legal
 settings to the planned 227,000 (`runs/cell_counts.rst`).
 
-Known weaknesses, none of them a failed check: the tile has 19,422 cells
-against the planned 26,000 and the top 53,590 of its own against 19,000.
-The estimator came out larger than planned (about 22,000 synthesized cells),
-and hold repair at the strips, scan inputs and ports adds about 15,000
-buffers at the top. Sign-off's size check, which holds each level to the
-specification's planned cells, passes. Four mutants in the tile and three at
-the top survive because no output can see them (`doc/verification.rst`).
-The top's DRC runs on the windows that the sign-off command draws. With the
-QPSK test signal the fine estimate reads 7 to 23 frequency units high near
-zero residual, four gain settings dither within a few units, and with
-16-QAM the tracking residual is about 960 units RMS at `M = 0`
-(`doc/plan.rst`, Loop filter). From reset the loop holds for one
-acquisition check of 64 windows before its first update, and a `CHECK`
-below 6 trades the false-lock margin with 16-QAM for speed.
+## Closed for release 1.0
+
+- Hold repair at its causes (`runs/hold_closure.rst`): the top's hold cells
+  fell from 13,920 to 4,330 and the tile's from 973 to 528, with hold
+  met at every corner in both modes and setup at SS above +20 ps. The routed
+  parasitics are extracted as sign-off extracts them, the scan chains are
+  ordered by clock leaf, the kit's HB3 and HB4 delay cells serve the repair,
+  output hold is left to sign-off, and each stage's margin is derived in
+  `doc/flow.rst`.
+- The locked limits with the outline goals of both levels and the
+  throughput goal of 64, judged with `lock` in the release run.
+- Hand-off views: the merged GDS, LEF, Liberty at SS, TT and FF, netlists
+  and SPEF of both levels, a stand-alone SDC for each mode, and the pin
+  order files in `doc/pins/`, which `make check-pin-order` holds to the
+  routed DEF. The integration notes are `doc/integration.rst`.
+
+## Open
+
+- Clock budget split: the flat timing at SS reads the top's path to the
+  tile clock pins at 275.4 to 282.5 ps against the plan's 270 ps (its own
+  check fails on these 8 items). The tile trees take 124 to 131 ps of their
+  280 ps. The earlier 193 to 222 ps rested on the router's extraction,
+  which read the clock about 30 ps early. The tile sections carry delay
+  buffers ahead of their taps to meet the band's gated registers, which is
+  where the time can be won back.
+
+The rest are not failed checks.
+
+- Cells: the tile has 19,016 against the planned 26,000 and the top
+  44,108 of its own against 19,000, because the first synthesis came out
+  smaller than planned and the estimator larger (about 22,000 synthesized
+  cells). Sign-off's size check, which holds each level to twice its
+  planned cells, passes.
+- Hold cells: the input registers hold about 1,200 cells more than the two
+  delay cells a port that their 45 ps need at FF would take.
+- Mutants: four survive in the tile and three at the top, because no output
+  can see them (`doc/verification.rst`). The newest, in the acquisition
+  check, is argued from the RTL and was not simulated cycle by cycle.
+- Estimates: SRAM timing rests on typical-only views with a 10% derate.
+  Power and drop rest on a workload without cell delays, and on 2 mW a SRAM.
+  The top's DRC runs on the windows that the sign-off command draws
+  (135 of 672).
+- Flow: the router reads hold at output ports 19 to 23 ps lower than
+  sign-off at FF, so output hold is left to sign-off. The top's global route
+  ended with 2 gcell edges over by one track each, which detailed routing
+  cleared. The clock sections are trimmed on placement estimates only.
+- Hand-off: one SDC a mode gives worst setup within 1.9 ps of the project's
+  constraints (every port within 3.2 ps), since one reference register
+  serves all three corners. The views check compares mode `func` only.
+- Model: with the QPSK test signal the fine estimate reads 7 to 23
+  frequency units high near zero residual, four gain settings dither within
+  a few units, and with 16-QAM the tracking residual is about 960 units RMS
+  at `M = 0` (`doc/plan.rst`, Loop filter). The 16-QAM figures are
+  noise-free. From reset the loop holds for one acquisition check of 64
+  windows before its first update, and a `CHECK` below 6 trades the
+  false-lock margin with 16-QAM for speed.
+- Bench: two audit messages were never seen failing, and the loop audit
+  covers only runs without a restart or manual word after frame 0.
+- No Vt swaps: SLVT is 0% at both levels.
 
 ## Documents
 
@@ -66,9 +117,10 @@ below 6 trades the false-lock margin with 16-QAM for speed.
   the floorplan and the clocking
 - `doc/interface.rst`: ports, packets, registers, reset and the outcome where
   requests meet
-- `doc/integration.rst`: views, abutment, pin order, clock and reset
+- `doc/integration.rst`: views, abutment, pin order, clock, reset, scan and
+  supply for the chip team
 - `doc/design_review.rst`: the review findings and what covers each
-- `doc/flow.rst`: the layout flow and its sizes
+- `doc/flow.rst`: the layout flow, its sizes and margins
 - `doc/verification.rst`: the testbench, the model and the checks
 - `runs/`: the run table (`runs/README.rst`) and records
 - `tools/README.rst`: the tools, their versions and which runs each step
@@ -91,11 +143,12 @@ It installs what it uses and runs `make ci`: the sign-off command's lock,
 design, bench, coverage and mutant checks at both levels, the reference
 model's checks, the tile and the top through placement, equivalence of the
 tile's stitched netlist with its RTL, early sign-off at both levels, the
-scan shift simulation and the floorplan check with their negative cases.
+scan shift simulation, the floorplan check and the pin order check with
+their negative cases.
 
 Every result is rebuilt from committed files. `make` places both levels,
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 sign-off command on each and then the own checks (`make own-checks`), and
 `make handoff` writes the views for integration into `build/handoff/`. The
-CI run took 13 minutes on this machine (clean clone of f3fb5c6), and `make
-signoff` about an hour.
+CI run took 15 minutes on this machine (clean clone of 1582a3b), and
+`make signoff` 64 minutes with CI beside it.
