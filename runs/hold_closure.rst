@@ -133,6 +133,19 @@ and holds 528 now (211, 299 and 18), all from the delay cells and the
 dont-use list. Its hold slack at sign-off is +8.4 ps at FF. 514 of its
 1,899 scan links cross clock leaves.
 
+Worst setup path
+----------------
+
+In the release run of 1582a3b the capture's ``write_data`` registers stand
+at +58.0 ps at SS (``write_data[62]`` at +69.6 ps, and its path on to the
+capture SRAM at +599 ps), so the path that had lost 12 ps between two runs
+no longer binds. Those two earlier runs were not read again. The worst
+setup path is now ``u_capture.u_pair.product_qi[61]`` to ``sum_q[21]`` at
++33.5 ps. Its data path carries eleven ``BUFx3`` cells from setup repair
+between the full adders of one carry chain, 314 ps of the path, so the time
+is lost in the layout's repair of a long adder chain and not in the logic.
+That path was not mended here.
+
 Clock trim after global route
 -----------------------------
 
