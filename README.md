@@ -84,6 +84,9 @@ The rest are not failed checks.
   smaller than planned and the estimator larger (about 22,000 synthesized
   cells). Sign-off's size check, which holds each level to twice its
   planned cells, passes.
+- Setup: the worst path (+33.5 ps at SS) carries eleven repair buffers
+  between the full adders of one carry chain in the pair products, 314 ps
+  of the path (`runs/hold_closure.rst`).
 - Hold cells: the input registers hold about 1,200 cells more than the two
   delay cells a port that their 45 ps need at FF would take.
 - Mutants: four survive in the tile and three at the top, because no output
