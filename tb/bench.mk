@@ -101,3 +101,41 @@ bench-verilator: $(BENCH_BUILD)/files.f
 	done; \
 	printf 'all runs %6.2f s\n' $$(echo "$$(date +%s.%N) - $$start" | bc); \
 	exit $$failed
+
+# Clock gates against the schedule of the specification: every gate's enable
+# at every edge of a bench run, with its enabled edges counted
+GATING_TEST ?= acquire
+GATING_NEGATIVE_TEST ?= arithmetic
+GATING_STUCK_SPECTRUM := u_est.u_spectrum.u_clock_gate
+GATING_STUCK_OTHER := u_tile5.u_fourth_power.g_gate[9].u_gate
+gating_run = $(SIMULATE) gating_tb -f $(BENCH_BUILD)/gating.f tests/gating_tb.sv +test=$(1) +seed=1 \
+	+period_ns=$(BENCH_PERIOD) $(2) > $(3) 2>&1
+
+.PHONY: gating test-gating
+
+$(BENCH_BUILD)/gating.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(BENCH_SOURCES) tb/alpheratz_cfo_tb.sv > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+gating: $(BENCH_BUILD)/gating.f
+	@mkdir -p $(BENCH_BUILD)/logs
+	$(call gating_run,$(GATING_TEST),,$(BENCH_BUILD)/logs/gating.log); $(call pass_check,$(BENCH_BUILD)/logs/gating.log)
+
+# The test must pass on the design as it stands and fail with the spectrum
+# engine's enable forced high and with a tile's fourth-power stage forced
+# high, naming that gate and no other: $(call gating_stuck,LABEL,GATE)
+define gating_stuck
+	$(call gating_run,$(GATING_NEGATIVE_TEST),'+stuck=$(2)',$(BENCH_BUILD)/logs/gating_stuck_$(1).log); \
+	    ! ( $(call pass_check,$(BENCH_BUILD)/logs/gating_stuck_$(1).log) )
+	tail -n 1 $(BENCH_BUILD)/logs/gating_stuck_$(1).log | grep '^BENCH FAIL: gating: 1 gate outside the schedule'
+	grep -m 1 -F '$(2) enabled outside its schedule' $(BENCH_BUILD)/logs/gating_stuck_$(1).log
+	! grep 'enabled outside its schedule' $(BENCH_BUILD)/logs/gating_stuck_$(1).log | grep -vF '$(2) enabled outside its schedule'
+endef
+
+test-gating: $(BENCH_BUILD)/gating.f
+	@mkdir -p $(BENCH_BUILD)/logs
+	$(call gating_run,$(GATING_NEGATIVE_TEST),,$(BENCH_BUILD)/logs/gating_plain.log); \
+	    $(call pass_check,$(BENCH_BUILD)/logs/gating_plain.log)
+	$(call gating_stuck,spectrum,$(GATING_STUCK_SPECTRUM))
+	$(call gating_stuck,tile5_power9,$(GATING_STUCK_OTHER))
