@@ -49,6 +49,8 @@ early_check() {
 # function: lock, design, bench, coverage and mutants at both levels
 step top-function function_checks alpheratz_cfo lock,design,bench,coverage,mutants
 step tile-function function_checks cfo_tile lock,design,bench,coverage,mutants
+step gating make gating
+step gating-negative make test-gating
 
 # reference model and its analyses
 step model make model-check
