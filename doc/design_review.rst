@@ -95,9 +95,11 @@ covers the fix, and whether it is in place yet.
      - The 595 ps insertion limit was not split. A stock tile tree of 400 to
        480 ps plus about 231 ps in the top came to 631 to 711 ps.
      - serious
-     - Tile tree 280 ps, top to tile pin 270 ps, both at SS; the tile clock
+     - Tile tree 200 ps, top to tile pin 350 ps, both at SS; the tile clock
        pin sits at the middle of the north edge and an NDR M7 trunk runs up
-       the column.
+       the column. The split was re-derived from the routed tree, where the
+       candidate 1582a3b read 124.1 to 130.9 ps in the tile trees and 275.4
+       to 282.5 ps to the tile pins against the first split of 280 and 270 ps.
      - ``make flat-timing``: insertion to every register at SS, the tile's
        tree and the top's path to each tile pin; passes
        (``runs/release.rst``).

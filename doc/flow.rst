@@ -299,10 +299,17 @@ with the RTL holds at the tile pins too.
 Clock budget and the top's tree
 -------------------------------
 
-The budget is 595 ps from ``clk`` to any register at SS: 280 ps for the
-tile's own tree, 270 ps for the top's path to the tile clock pin and 45 ps
+The budget is 595 ps from ``clk`` to any register at SS: 200 ps for the
+tile's own tree, 350 ps for the top's path to the tile clock pin and 45 ps
 for derates. The tile's models carry its insertion delay, so the top's tree
-can wait for it.
+can wait for it. The split was re-derived from the routed tree of the
+release candidate 1582a3b, where flat timing on sign-off's parasitics at SS
+read 124.1 to 130.9 ps in the tile trees and 275.4 to 282.5 ps on the top's
+path to the tile pins. The first split, 280 ps for the tile and 270 ps for
+the top, came before any tree and left the top short, because each tile
+section carries delay buffers ahead of its tap to meet the band's gated
+registers. The whole insertion (443.6 ps in that run) is still well inside
+595 ps.
 
 The top's tree is built by ``flow/clock_tree_top.tcl`` in three parts. A
 ``BUFx24`` at the south pin drives an M7 trunk north to a second ``BUFx24``

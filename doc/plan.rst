@@ -567,8 +567,13 @@ Clock tree
 The clock enters at the middle of the south edge and runs north on a
 non-default-rule M7 trunk up the column, with a tap for each tile and its strip
 segments. Of the 595 ps allowed from ``clk`` to any register at SS, the tile's
-own tree gets 280 ps and the top's path to the tile clock pin 270 ps, leaving
-45 ps for derates. Skew is within 100 ps over both levels, the top's port
+own tree gets 200 ps and the top's path to the tile clock pin 350 ps, leaving
+45 ps for derates. This split was re-derived from the routed design. The first
+one (280 ps for the tile, 270 ps for the top) was set before any tree existed,
+and the release candidate 1582a3b showed it wrong both ways: on sign-off's
+parasitics at SS the tile trees took 124.1 to 130.9 ps and the top's path to
+the tile pins 275.4 to 282.5 ps, because every section of the top's tree is
+delayed to meet the band's gated registers. Skew is within 100 ps over both levels, the top's port
 registers stay within 30 ps of their mean at every corner, and each tile's
 boundary registers and the strip registers facing them stay within 20 ps of
 each other. The top's tree allows for the tile's own insertion delay from its
@@ -584,6 +589,6 @@ Period, uncertainty                                941 ps, 28 ps setup, 8 ps hol
 Derates                                            5% early and late; 10% on SRAMs
 Logic per stage after clock-to-Q, setup and mux    about 750 ps
 Logic after an SRAM read                           about 600 ps
-Clock insertion at SS                              tile 280 ps, top 270 ps, at most 595 ps
+Clock insertion at SS                              tile 200 ps, top 350 ps, at most 595 ps
 SLVT share                                         at most 32% of cells (synthesis maps to LVT)
 =================================================  ===============================

@@ -240,8 +240,8 @@ if {!$propagated} {
                 dict get $arrival $name
             }]
             set tree [expr {[tcl::mathfunc::max {*}$inside] - $top_path}]
-            judge [expr {$top_path <= 270}] "$tile: top's path to the clock pin [ps $top_path] ps at most 270"
-            judge [expr {$tree <= 280}] "$tile: own tree [ps $tree] ps at most 280"
+            judge [expr {$top_path <= 350}] "$tile: top's path to the clock pin [ps $top_path] ps at most 350"
+            judge [expr {$tree <= 200}] "$tile: own tree [ps $tree] ps at most 200"
         }
     }
 
