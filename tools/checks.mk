@@ -23,7 +23,7 @@ fingerprint = stat -L -c '%n %s %Y' $(1) 2>&1 | md5sum
 unchanged = test "$(2)" = "$$($(call fingerprint,$(1)))" || { echo "FAIL  inputs changed during the run"; failed=1; }
 
 .PHONY: flat-timing flat-timing-placed check-views check-handoff-views check-targets \
-        test-own-checks test-flat-timing test-check-views test-check-targets
+        test-own-checks test-flat-timing test-flat-timing-split test-check-views test-check-targets
 
 # Flat timing
 
@@ -114,7 +114,7 @@ check-targets: $(TARGET_BENCH_LOGS)
 # Negative tests: each check must fail on a bad input, for the reason given.
 NEGATIVE := $(CHECKS)/negative
 
-test-own-checks: test-flat-timing test-check-views test-check-targets
+test-own-checks: test-flat-timing test-flat-timing-split test-check-views test-check-targets
 
 # tile 3's clock 85 ps late, at FF
 test-flat-timing:
@@ -123,6 +123,15 @@ test-flat-timing:
 	    $(TIMING) scripts/flat_timing.tcl > $(NEGATIVE)/flat_late_tile.log 2>&1
 	grep '^FAIL  u_tile3: [0-9]* boundary and strip registers within' $(NEGATIVE)/flat_late_tile.log | awk '{ exit !($$9 >= 60) }'
 	grep -q '^FAIL  u_tile3: [0-9]* boundary pairs, worst hold slack -' $(NEGATIVE)/flat_late_tile.log
+
+# tile 3's clock pin 85 ps late and tile 5's tree 90 ps late, at SS
+test-flat-timing-split:
+	@mkdir -p $(NEGATIVE)
+	! CORNER=SS OUT=$(NEGATIVE)/flat_split EXTRA=tests/cases/flat_split.tcl $(flat_settings) \
+	    $(TIMING) scripts/flat_timing.tcl > $(NEGATIVE)/flat_split.log 2>&1
+	grep "^FAIL  u_tile3: top's path to the clock pin" $(NEGATIVE)/flat_split.log | awk '{ exit !($$8 > 350) }'
+	grep '^FAIL  u_tile5: own tree' $(NEGATIVE)/flat_split.log | awk '{ exit !($$5 > 200) }'
+	! grep -E "^FAIL  u_tile[0-24-7]: top's path|^FAIL  u_tile[0-46-7]: own tree" $(NEGATIVE)/flat_split.log
 
 # the SS layout against the TT view, and an abstract with in_data[1] on M3
 test-check-views:
