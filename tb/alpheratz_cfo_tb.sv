@@ -1346,6 +1346,20 @@ module alpheratz_cfo_tb;
     end
   endfunction
 
+  // In manual mode a decision makes no update, so the integrator keeps its
+  // value, except that a decision leaving TRACK clears it.
+  function automatic void check_manual_decision(string where, record_t previous, record_t current);
+    if (previous.status[9:8] == 2'(STAGE_TRACK) && current.status[9:8] != 2'(STAGE_TRACK)) begin
+      if (current.integrator != 0) begin
+        fail($sformatf("%s: INTEGRATOR %0d at a decision in manual mode that leaves TRACK, 0 expected", where,
+                       int'(current.integrator)));
+      end
+    end else if (current.integrator != previous.integrator) begin
+      fail($sformatf("%s: INTEGRATOR %0d changed from %0d at a decision in manual mode", where,
+                     int'(current.integrator), int'(previous.integrator)));
+    end
+  endfunction
+
   // decisions due, by frame, with the check and stage their periods ended with
   bit decision_due [FRAMES_KEPT];
   bit decision_checked [FRAMES_KEPT];
@@ -1533,7 +1547,10 @@ module alpheratz_cfo_tb;
       history[f] = record;
       // decision of window f - 2
       residual = f - 2 < 4 ? int'(signed'(offset - manual)) : 50000;
-      if (f >= 3) check_estimates($sformatf("frame %0d", f), record, residual, 1'b1, acquiring_stage(history[f-2]), history[f-1]);
+      if (f >= 3) begin
+        check_estimates($sformatf("frame %0d", f), record, residual, 1'b1, acquiring_stage(history[f-2]), history[f-1]);
+        check_manual_decision($sformatf("frame %0d", f), history[f-1], record);
+      end
     end
     if (history[4].status[9:8] != 2'(STAGE_COARSE) || abs_int(int'(history[6].acquire)) < ACQUIRE_ENTER ||
         abs_int(int'(history[6].acquire)) >= ACQUIRE_LEAVE) begin
@@ -1837,8 +1854,12 @@ module alpheratz_cfo_tb;
     for (int f = 3; f < 7; f++) begin
       previous_record = record;
       observe_frame(f, record);
-      if (f < 6) check_quiet($sformatf("frame %0d, period restarted by the write", f), record);
-      else check_estimates($sformatf("frame %0d", f), record, int'(signed'(offset - first_word)), 1'b1, 1'b1, previous_record);
+      if (f < 6) begin
+        check_quiet($sformatf("frame %0d, period restarted by the write", f), record);
+      end else begin
+        check_estimates($sformatf("frame %0d", f), record, int'(signed'(offset - first_word)), 1'b1, 1'b1, previous_record);
+        check_manual_decision($sformatf("frame %0d", f), previous_record, record);
+      end
     end
 
     // loop mode from frame 7: windows 7 and 8 give the update at frame 11,
@@ -1915,6 +1936,12 @@ module alpheratz_cfo_tb;
     check_estimates("frame 19", records[12], int'(signed'(offset - second_word)), 1'b1, acquiring_stage(records[9]), records[10]);
     check_update("frame 22", records[14], records[15], 32'h0000_0120, int'(records[12].integrator));
     check_update("frame 25", records[17], records[18], 32'h0000_0120, int'(records[15].integrator));
+
+    // the first decision in manual mode, from TRACK
+    if (records[19].status[9:8] != 2'(STAGE_TRACK) || (records[20].fine == records[19].fine && records[20].peak == records[19].peak)) begin
+      fail("bench: frame 27 shows no decision from TRACK for the integrator to hold");
+    end
+    check_manual_decision("frame 27", records[19], records[20]);
     finish_run();
   endtask
 
@@ -2404,6 +2431,7 @@ module alpheratz_cfo_tb;
     previous_record = record;
     observe_frame(3, record);
     check_estimates("frame 3", record, -50000, 1'b1, 1'b1, previous_record);
+    check_manual_decision("frame 3", previous_record, record);
 
     // in the FFT of window 3: the estimates clear at once, window 5 is
     // the first after it
@@ -2423,8 +2451,12 @@ module alpheratz_cfo_tb;
     for (int f = 4; f < 8; f++) begin
       previous_record = record;
       observe_frame(f, record);
-      if (f < 7) check_quiet($sformatf("frame %0d, restart in the FFT", f), record);
-      else check_estimates("frame 7", record, -50000, 1'b1, 1'b1, previous_record);
+      if (f < 7) begin
+        check_quiet($sformatf("frame %0d, restart in the FFT", f), record);
+      end else begin
+        check_estimates("frame 7", record, -50000, 1'b1, 1'b1, previous_record);
+        check_manual_decision("frame 7", previous_record, record);
+      end
     end
 
     // in the capture of window 8: window 9 is the first after it
@@ -2433,8 +2465,12 @@ module alpheratz_cfo_tb;
     for (int f = 8; f < 12; f++) begin
       previous_record = record;
       observe_frame(f, record);
-      if (f < 11) check_quiet($sformatf("frame %0d, restart in the window", f), record);
-      else check_estimates("frame 11", record, -50000, 1'b1, 1'b1, previous_record);
+      if (f < 11) begin
+        check_quiet($sformatf("frame %0d, restart in the window", f), record);
+      end else begin
+        check_estimates("frame 11", record, -50000, 1'b1, 1'b1, previous_record);
+        check_manual_decision("frame 11", previous_record, record);
+      end
     end
 
     // applied in the cycle of the frame start of frame 12: window 13 is
@@ -2444,8 +2480,12 @@ module alpheratz_cfo_tb;
     for (int f = 12; f < 16; f++) begin
       previous_record = record;
       observe_frame(f, record);
-      if (f < 15) check_quiet($sformatf("frame %0d, restart at the frame start", f), record);
-      else check_estimates("frame 15", record, -50000, 1'b1, 1'b1, previous_record);
+      if (f < 15) begin
+        check_quiet($sformatf("frame %0d, restart at the frame start", f), record);
+      end else begin
+        check_estimates("frame 15", record, -50000, 1'b1, 1'b1, previous_record);
+        check_manual_decision("frame 15", previous_record, record);
+      end
     end
 
     // both together: the restart falls on the first edge in reset, then
@@ -2465,8 +2505,12 @@ module alpheratz_cfo_tb;
     for (int f = 0; f < 4; f++) begin
       previous_record = record;
       observe_frame(f, record);
-      if (f < 3) check_quiet($sformatf("frame %0d after reset and restart", f), record);
-      else check_estimates($sformatf("frame %0d after reset and restart", f), record, 120000, 1'b1, 1'b1, previous_record);
+      if (f < 3) begin
+        check_quiet($sformatf("frame %0d after reset and restart", f), record);
+      end else begin
+        check_estimates($sformatf("frame %0d after reset and restart", f), record, 120000, 1'b1, 1'b1, previous_record);
+        check_manual_decision($sformatf("frame %0d after reset and restart", f), previous_record, record);
+      end
     end
     finish_run();
   endtask
