@@ -357,6 +357,10 @@ which covers the drawn mutant in ``u_fft0``.
        instead of 16,447. The engine's outputs and every SRAM write were
        the same in every cycle of every run, and so were the butterfly's
        result registers in every cycle of ``test=acquire``.
+       The gating test sees it (section Clock gating): forced high, the
+       enable is high on all 859,228 edges of ``test=acquire`` that the test
+       judges, 141,851 of them outside the engine's schedule, and
+       ``make test-gating`` fails on it by the gate's name.
    * - ``cfo_sram_128x64.sv:27``, ``~write`` stuck at 1 in
        ``u_fft0.read_pending`` (top)
      - The wrapper's read register then also loads after a write. The engine
@@ -428,6 +432,180 @@ the last copy is compared in its cycle, with two cycles a copy. The last run
 checked 440 words in 813 cycles and passed. This bench is not among the
 design description's runs, so sign-off's coverage and mutants do not count
 it.
+
+Clock gating
+------------
+
+``make gating`` runs ``tests/gating_tb.sv``, a top that runs the bench's
+``test=acquire`` as it stands and watches every ``cfo_clock_gate`` below the
+macro. There are 60. The estimator has twelve: ``u_entry_gate``,
+``u_write_gate`` and ``u_sum_gate`` of the capture writer, the two of its
+pair products (``u_pair.g_gate[12]`` and ``[13]``, a generate loop), the
+four of the sums (``u_entry_gate``, ``u_window_gate``, ``u_lag_gate``,
+``u_differential_gate``) and one each in the spectrum engine, the CORDIC and
+the loop filter. These are the twelve of the top level that the flow counts
+(:doc:`flow`), since the tiles are macros of their own. Each tile has six,
+the three of the fourth power (``g_gate[8]`` to ``[10]``, a generate loop)
+and the product, sum and end gates of the differential product, so the
+eight tiles add 48.
+
+At every edge, from the fifth edge of the first reset (when the reset has
+reached every register) to the end of the run, the test takes each gate's
+enable as the gate's latch holds it at the rising edge and compares it with
+the edges that the specification's schedule gives the gate's unit. The
+schedule is worked out from the macro's pins and from the start, done and
+abort handshakes at the ports of the spectrum engine, the CORDIC and the loop
+filter, never from the enable logic. The test keeps its own frame counter
+from ``rst_n`` by the reset rule of :doc:`interface` (and fails if the
+design's differs in any cycle), its own capture window from ``in_valid``
+(the first 256 valid beats at the NCO stage in frame cycles 0 to 2,046,
+with ``est_en`` high up to the 256th), and each window beat through the
+pipeline's edges, dropped by a reset. A run fails with ``$error`` and a last
+line ``BENCH FAIL: gating: ...`` when a gate is enabled on an edge outside
+its schedule, when a gate's gated clock does not pulse on exactly the edges
+with its enable high, when an enable is unknown, when a gate is never enabled
+for its work or the run gives it no work, and when the bench itself fails.
+It prints each gate's enabled edges, the edges judged and the fraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Gates
+     - Enabled only on
+     - From
+   * - each tile's ``g_gate[8]``, ``[9]``, ``[10]``
+     - edge 8, 9 or 10 of a window beat
+     - the output symbol at edge 7 and ``est_p`` from edge 10 (plan,
+       Pipeline; interface, tile ports), which leaves three stages
+   * - each tile's product and sum gates; the capture writer's entry
+     - edge 11 of a window beat (the tile's sum at 12)
+     - ``est_p`` holds a beat for one cycle when beats follow each other, so
+       it is taken at edge 11
+   * - the capture write, the pair products, the capture sum
+     - edge 12, edges 12 and 13, edge 14 of a window beat
+     - "for every window beat the top" writes the capture word and forms
+       the lag-1 products (plan, Frames and the capture window)
+   * - each tile's end gate
+     - the 16 edges after ``est_en`` falls in the band
+     - ``est_d`` is updated within 16 cycles after a window ends (interface)
+   * - the sums' entry and window gates (``est_d`` read and window sum of
+       ``d``), and the period sum of ``d``
+     - the frame after a complete window, from the 17th edge after that
+       window's end until the frame's own window ends; at most 8, 8 and 1
+       edges a frame
+     - the top reads ``est_d`` of all eight tiles and sums them in that
+       frame, one period sum a window (plan, Frames and the capture window;
+       Angles)
+   * - the sums' lag gate (the check sum of ``a``)
+     - the frame after a complete window, from the edge after its last beat's
+       edge 14 until the next window's first beat reaches edge 14; once a
+       frame
+     - every complete window adds its ``a`` to the check (plan, Acquisition
+       check)
+   * - the spectrum engine
+     - its start, which must come at frame cycle 16 after a complete window;
+       then while busy in that frame; after a period's last window until the
+       peak is given, before frame cycle 1,370 of the next frame; the edges
+       in reset and of an abort
+     - the spectrum schedule (plan, Spectrum), and the restart that stops
+       the engine (interface)
+   * - the CORDIC
+     - from its start until its done
+     - the angles of the period (plan, Angles)
+   * - the loop filter
+     - the edge of the peak, and from its start until its done; the edges in
+       reset and of an abort
+     - the loop filter (plan), and the estimates, stage and integrator that
+       a restart or a manual word clears
+
+Four conditions are chosen on purpose other than the specification words
+them. The plan says that the top reads ``est_d`` of all eight tiles at frame
+cycle 32. The design reads one tile a cycle in frame cycles 31 to 38, adds
+them in 32 to 39 and takes the period sum at 40 (the test prints these
+ranges). We allow the span in which the interface holds ``est_d`` at the
+window's sums, since every read within it takes the values that the plan
+names. Read as one cycle, the plan's frame cycle 32 would fail the design on
+seven read and seven sum edges of every processed window, so the plan's
+wording and the RTL differ here. The stage edges after edge 11 are the
+design's, which the specification leaves free, so a gate clocked one edge
+off its stage fails. The spectrum engine, the CORDIC and the loop filter
+end their runs at their own busy, done and peak handshakes, since the
+specification gives those durations only as "about". The processing gates
+also allow complete windows that join no period (after an update, a restart
+or a manual word), because the test does not follow the period bookkeeping.
+
+``make gating`` in a fresh clone at f3c203e, the commit that added the test,
+on the RTL as it stands (unchanged since 8f81a04), judged 859,228 edges
+(39 in reset) in 418 frames with 418 complete windows and 107,520 window
+beats, 349 engine starts, 698 CORDIC starts and two aborts (the ``RESTART``
+of each case's ``CONTROL`` write), and passed. No gate was enabled outside
+its schedule. Each tile's six gates gave the same figures in all eight
+tiles.
+
+=============================================  =======  =======  ========
+Gate                                           Enabled  Edges    Fraction
+=============================================  =======  =======  ========
+``u_est.u_capture.u_entry_gate``               107,520  859,228  12.514%
+``u_est.u_capture.u_write_gate``               107,520  859,228  12.514%
+``u_est.u_capture.u_pair.g_gate[12].u_gate``   107,520  859,228  12.514%
+``u_est.u_capture.u_pair.g_gate[13].u_gate``   107,520  859,228  12.514%
+``u_est.u_capture.u_sum_gate``                 107,520  859,228  12.514%
+``u_est.u_sums.u_entry_gate``                  2,792    859,228  0.325%
+``u_est.u_sums.u_window_gate``                 2,792    859,228  0.325%
+``u_est.u_sums.u_lag_gate``                    411      859,228  0.048%
+``u_est.u_sums.u_differential_gate``           349      859,228  0.041%
+``u_est.u_spectrum.u_clock_gate``              717,377  859,228  83.491%
+``u_est.u_cordic.u_gate``                      11,866   859,228  1.381%
+``u_est.u_loop.u_gate``                        1,445    859,228  0.168%
+``u_tileN.u_fourth_power.g_gate[8].u_gate``    107,520  859,228  12.514%
+``u_tileN.u_fourth_power.g_gate[9].u_gate``    107,520  859,228  12.514%
+``u_tileN.u_fourth_power.g_gate[10].u_gate``   107,520  859,228  12.514%
+``u_tileN.u_diff_product.u_product_gate``      107,520  859,228  12.514%
+``u_tileN.u_diff_product.u_sum_gate``          107,520  859,228  12.514%
+``u_tileN.u_diff_product.u_end_gate``          420      859,228  0.049%
+=============================================  =======  =======  ========
+
+``N`` is each of 0 to 7. Every window-beat gate was enabled on exactly the
+107,520 edges that its stage gives it. The 420 window ends include the two
+windows of the frames that the second reset and the run's end cut short. The
+spectrum engine's enable is high on 83.5% of the edges, 41 more than its
+schedule's work, which are the reset and abort edges. At ``M = 0`` every
+processed window ends a period, so its peak search runs into the next
+frame's load. The engine rests for about a frame after each complete window
+that is not processed (69 of 418 here, 141,851 edges in all).
+
+``make test-gating`` runs ``test=arithmetic``, in which every gate has work
+within 15,970 cycles, once as it stands and then twice with one enable
+forced high from the test (``+stuck=GATE``, no copy of the RTL). It passes
+only if the plain run passes and each forced run fails with one gate outside
+its schedule, names the forced gate and no other. With the spectrum engine's
+enable forced, the run failed at edge 24, the first after the start reset,
+in frame cycle 0 (lines wrapped here)::
+
+    gating: u_est.u_spectrum.u_clock_gate enabled outside its schedule (frame 0, frame cycle 0):
+    the engine is not between its start at frame cycle 16 and its return to idle
+    BENCH FAIL: gating: 1 gate outside the schedule on 11771 edges, 0 without work or enable,
+    5 errors, 0 bench mismatches
+
+and with ``u_tile5.u_fourth_power.g_gate[9].u_gate`` forced it failed at the
+first judged edge, ``no window beat at edge 9``, on 14,686 edges. The bench
+passed in both runs, and so did it with the same two gates forced through
+``test=acquire`` (``make test-gating GATING_NEGATIVE_TEST=acquire``), where
+141,851 and 751,708 edges fell outside the schedules. A stuck CORDIC enable,
+which we also tried, is seen by the bench as well (1,239 mismatches): after
+its 16 iterations the iteration count wraps to 0, and a running clock keeps
+turning the angle that the loop filter reads later. With a second top beside
+the test that forced an enable to a nearly right expression (not committed),
+the test failed by the gate's name each time: a fourth-power stage one edge
+late, the spectrum engine's enable with one more edge at frame cycle 2,000 of
+every frame, a tile's end gate also enabled on its sum beats, and the CORDIC's
+enable one edge past its done. The bench passed in the first three.
+
+``make gating`` takes 37 to 60 s on a shared machine, its build included, and
+``make test-gating`` about 5 s after it (65 s together in a fresh clone), so
+CI runs both. This test is not among the design description's runs, so
+sign-off's coverage and mutants do not count it.
 
 Four-state run
 --------------
@@ -612,9 +790,12 @@ What is not verified
 * The tile's ports are not observed directly. ``est_p`` and ``est_d`` are
   checked only through what the estimator makes of them, and the four tile
   survivors above change ``est_d`` in cycles that the top never reads.
-* Whether the clock gates save power is not checked. Stuck on, the spectrum
-  engine's enable changes no result (survivor above), so only a power figure
-  would show it.
+* Whether the clock gates save power is not measured. The gating test checks
+  that each of the 60 gates is enabled only on the edges that the
+  specification's schedule gives its unit, and at least once for its work,
+  and counts its enabled edges (the spectrum engine's on 83.5% of the edges of
+  ``test=acquire``). The power that this saves is still only in sign-off's
+  power figure.
 * Estimates outside the three expected-value files are checked within the
   allowances above, not exactly.
 * Settling across the whole capture range, every gain setting and every
