@@ -139,3 +139,17 @@ test-gating: $(BENCH_BUILD)/gating.f
 	    $(call pass_check,$(BENCH_BUILD)/logs/gating_plain.log)
 	$(call gating_stuck,spectrum,$(GATING_STUCK_SPECTRUM))
 	$(call gating_stuck,tile5_power9,$(GATING_STUCK_OTHER))
+
+# Bench checks seen failing: every run named with a patch of the RTL must
+# fail with its message, $(call bench_audit,PATCH,MESSAGE,RUNS)
+AUDIT_BUILD := $(BENCH_BUILD)/audit
+bench_audit = scripts/bench_mutant.sh $(AUDIT_BUILD)/$(1) tests/cases/$(1).patch '$(2)' $(3) || failed=1;
+
+.PHONY: test-bench-audit
+
+test-bench-audit:
+	@failed=0; \
+	$(call bench_audit,integrator_step_without_update,at a decision in manual mode,manual_write) \
+	$(call bench_audit,integrator_held_decision,in a period with no update,acquire period_m7 reset) \
+	$(call bench_audit,peak_power_zero,PEAK_POWER 0 at a decision,acquire track period_m7 reset) \
+	exit $$failed
