@@ -216,8 +216,10 @@ For every window beat the top:
 
   in two 32-bit window accumulators.
 
-At frame cycle 32 the top reads ``est_d`` of all eight tiles and sums them
-into a 32-bit window sum of ``d``, which starts from 1,020 in each component.
+In frame cycles 31 to 38 the top reads ``est_d`` of the eight tiles, one a
+cycle, and sums them into a 32-bit window sum of ``d``, which starts from
+1,020 in each component. The period sum takes the window sum at frame
+cycle 40.
 The tiles floor each product, which costs half an LSB per product on average,
 and 8 x 255 products lose 1,020. With 16-QAM ``d`` averages only about 21 at
 amplitude 90, and without this term the fine estimate read about 385 units

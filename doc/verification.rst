@@ -356,7 +356,9 @@ which covers the drawn mutant in ``u_fft0``.
        stuck, the engine clock ran on all 48,698 edges of ``test=acquire``
        instead of 16,447. The engine's outputs and every SRAM write were
        the same in every cycle of every run, and so were the butterfly's
-       result registers in every cycle of ``test=acquire``.
+       result registers in every cycle of ``test=acquire``. The 48,698 and
+       16,447 edges were counted on a shorter form of ``test=acquire`` than
+       the one that stands now.
        The gating test sees it (section Clock gating): forced high, the
        enable is high on all 859,228 edges of ``test=acquire`` that the test
        judges, 141,851 of them outside the engine's schedule, and
@@ -392,8 +394,9 @@ which covers the drawn mutant in ``u_fft0``.
        low, so the tile's valid and window tags are flushed 13 edges after it,
        while the shortest reset holds the design for 16. What remains is
        ``est_d``, which takes the partial sums of a window that the reset
-       cut short, and the fourth-power registers. The top reads ``est_d`` only at frame cycle 32 after a
-       complete window, whose end has rewritten it in every tile, and takes
+       cut short, and the fourth-power registers. The top reads ``est_d``
+       only in frame cycles 31 to 38 after a complete window, whose end has
+       rewritten it in every tile, and takes
        ``est_p`` only for window beats.
    * - ``cfo_tile.sv:61``, the reset of ``window_open_tag`` and of
        ``window_beat`` stuck off (tile, two mutants)
@@ -520,14 +523,14 @@ It prints each gate's enabled edges, the edges judged and the fraction.
        a restart or a manual word clears
 
 Four conditions are chosen on purpose other than the specification words
-them. The plan says that the top reads ``est_d`` of all eight tiles at frame
-cycle 32. The design reads one tile a cycle in frame cycles 31 to 38, adds
-them in 32 to 39 and takes the period sum at 40 (the test prints these
-ranges). We allow the span in which the interface holds ``est_d`` at the
-window's sums, since every read within it takes the values that the plan
-names. Read as one cycle, the plan's frame cycle 32 would fail the design on
-seven read and seven sum edges of every processed window, so the plan's
-wording and the RTL differ here. The stage edges after edge 11 are the
+them. The plan first said that the top reads ``est_d`` of all eight tiles at
+frame cycle 32. The design reads one tile a cycle in frame cycles 31 to 38,
+adds them in 32 to 39 and takes the period sum at 40 (the test prints these
+ranges), and the plan now says so. The test allows the span in which the
+interface holds ``est_d`` at the window's sums, since every read within it
+takes the values that the plan names. Read as one cycle, the first wording
+would have failed the design on seven read and seven sum edges of every
+processed window. The stage edges after edge 11 are the
 design's, which the specification leaves free, so a gate clocked one edge
 off its stage fails. The spectrum engine, the CORDIC and the loop filter
 end their runs at their own busy, done and peak handshakes, since the
@@ -737,13 +740,24 @@ Item                                                        Limit       Corners
 setup and hold WNS                                          0 ps        all
 timed or clock nets without full parasitics                 none        all
 insertion from ``clk`` to any register                      595 ps      SS
-top's path to each tile clock pin                           270 ps      SS
-tile's own tree                                             280 ps      SS
+top's path to each tile clock pin                           350 ps      SS
+tile's own tree                                             200 ps      SS
 skew over all registers                                     100 ps      all
 top's port registers about their mean                       30 ps       all
 each tile's boundary registers and the strip beside it      20 ps       all
 hold slack of every boundary pair                           0 ps        all
 ==========================================================  ==========  ==========
+
+The split of the insertion between the levels was re-derived from the
+routed tree. The first bounds, 280 ps for the tile's tree and 270 ps for the
+top's path to its pin, came before any tree existed. In the release
+candidate 1582a3b the tile trees took 124.1 to 130.9 ps and the top's path
+275.4 to 282.5 ps at SS, and those eight items failed. The bounds are now
+200 ps and 350 ps, with 45 ps left for derates, and the same layout passes
+them with those figures. On the bad case ``flat_split.tcl`` the check then
+failed as it should, with ``u_tile3: top's path to the clock pin 361.5 ps at
+most 350`` and ``u_tile5: own tree 210.3 ps at most 200``, and no other
+tile failed a split item (``make test-flat-timing-split`` at 40eb393).
 
 The boundary pairs are the registers at both ends of every timed path
 through a tile pin other than ``clk`` and the scan pins. The 20 ps alignment
@@ -777,6 +791,7 @@ fails for the stated reason.
 Case                          Expected failure
 ============================  ================================================
 ``flat_late_tile.tcl``        tile 3's clock 85 ps late: its alignment and hold
+``flat_split.tcl``            tile 3's pin past 350 ps, tile 5's tree past 200 ps
 SS layout, TT view            port times beyond 10 ps
 ``views_pin_layer.sed``       in_data[1] on M3 in the abstract
 ``targets_bad_tile.def``      aspect 2:1, SLVT 60%
