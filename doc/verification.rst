@@ -337,9 +337,10 @@ them can be seen at the macro's ports within the specification. For each of
 the six that survived before the acquisition check was added, we ran a
 mutated copy of the RTL through the twelve runs of that bench in the
 simulator and compared, cycle by cycle, the signals through which the mutated
-logic reaches the rest of the design. The seventh, in the check, is argued
-from the RTL below and was not simulated that way. The copy for the SRAM wrapper changes both FFT banks,
-which covers the drawn mutant in ``u_fft0``.
+logic reaches the rest of the design. The seventh, in the check, was run
+the same way through the twelve runs of the bench as it stands (table after
+the survivors). The copy for the SRAM wrapper changes both FFT banks, which
+covers the drawn mutant in ``u_fft0``.
 
 .. list-table::
    :header-rows: 1
@@ -380,14 +381,16 @@ which covers the drawn mutant in ``u_fft0``.
      - Sign-off describes it as the value after ``else if (frame_end)``
        inverted, which we read as the register taking the inverse of its
        next value on every edge outside reset. It then toggles on every
-       edge after a frame end, and after the eleven edges to ``LAG_CYCLE``
-       it holds the right value again, which is the only cycle in which it
-       is used. Only a restart in frame cycles 0 to 10, or the first frame
-       after reset, can leave it wrong there, and then the check sum takes
-       one window too many. A new check has started in both cases, its first
-       window clears the sum, and no check was ready, so no period takes the
-       wrong sum.
-       All twelve runs pass with it in sign-off's mutant runs.
+       edge, and eleven edges after a frame end, at ``LAG_CYCLE``, it holds
+       the right value again. That is the only cycle in which it is used. A
+       restart in an even frame cycle from 0 to 10, or the first frame after
+       a reset, leaves it at 1 there, and the check sum takes one window too
+       many. A new check has started in both cases, its first window clears
+       the sum, and no check is ready, so no period takes the wrong sum. In
+       the runs, ``check_done`` took the wrong sum only in ``test=restart``,
+       and the next check's end rewrote it before the CORDIC read it (below).
+       All twelve runs pass with it in sign-off's mutant runs and in the
+       simulator.
    * - ``cfo_tile.sv:34``, the tile's reset register stuck at 1 (tile)
      - The tile never enters reset. The top's band registers of ``in_valid``
        and ``est_en`` are reset three edges after ``rst_n`` is first sampled
@@ -421,6 +424,56 @@ sums) was the same in every cycle of every run. A bench cannot observe the
 tile's ports, since sign-off's bench may not reach inside ``dut``, and a
 reset shorter than 16 cycles, which might leave a tag set, is outside the
 specification.
+
+For the check mutant we compared 44 signals cycle by cycle with the design:
+``window_check_use``, ``lag_add``, the check sum and ``check_done``, the
+check's count, ready and end flags, the period sums' handover, the CORDIC and
+its angles, the loop filter's alias, error and step, the estimate registers,
+``freq``, the counters and every output port. The register was inverted as
+read above (``!window_check`` at the frame end, 1 at a restart and its own
+inverse otherwise). The first difference after the register is at cycle 34,
+frame cycle 11 of frame 0 after the start reset, in every run that does not
+restart in frame 0. The table gives the cycles in which each signal differed.
+
+==============  =======  =====  ====================  ===========  =========  ==============
+Run             Cycles   Bench  ``window_check_use``  ``lag_add``  Check sum  ``check_done``
+==============  =======  =====  ====================  ===========  =========  ==============
+workload        16,440   pass   8,209                 1            0          0
+gaps/1          17,432   pass   8,705                 1            0          0
+gaps/2          17,432   pass   8,705                 1            0          0
+registers       3,598    pass   1,788                 1            0          0
+malformed       131,733  pass   65,856                1            0          0
+manual_write    56,890   pass   28,434                0            0          0
+acquire         859,232  pass   429,596               0            0          0
+track           60,986   pass   30,482                0            0          0
+period_m7       267,834  pass   133,906               0            0          0
+arithmetic      15,970   pass   7,974                 1            0          0
+reset           22,317   pass   11,007                19           3,608      0
+restart         40,028   pass   19,997                3            8,192      8,192
+==============  =======  =====  ====================  ===========  =========  ==============
+
+Every other signal, the CORDIC's angles, the estimates, the loop, ``freq``,
+``out_valid``, ``out_data`` and every ``pkt_out_*`` signal, was the same in
+every cycle of every run. The runs ``acquire``, ``track``, ``period_m7`` and
+``manual_write`` show no extra add, because they write ``CONTROL.RESTART`` in
+frame cycle 5 or 7 of frame 0, an odd cycle, which puts the register right
+again before cycle 11. In ``test=restart`` ``check_done`` was wrong twice for
+4,096 cycles, after the restart at a frame start in frame 12 and in the first
+frame after one of its resets. Each time no period ended before the next
+check's end rewrote it. The simulator's unknown start leaves the check sum
+unknown in both copies in frame 0, so the add there showed in the check sum
+only from random starts. From starts 1 to 3 of ``make bench-random-start``
+the three runs also passed, and the check sum differed in 3,564 cycles
+(registers), 6,865 (reset) and 12,288 (restart), ``check_done`` in 8,192
+(restart), and nothing after it.
+
+Sign-off's text can also be read as the value assigned at the frame end
+inverted alone (``window_check_use <= !window_check``). That copy failed
+eight of the twelve runs, first with ``frame 3: EST_ACQUIRE -1163648, residual
+20000`` in ``test=workload``, and passed only ``gaps/1``, ``gaps/2``,
+``registers`` and ``malformed``, in which it changed nothing beyond the check
+sum. The monitor and the comparison script of these runs are not part of
+the repository.
 
 Four copies on one chain
 ------------------------
