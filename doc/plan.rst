@@ -378,8 +378,9 @@ fraction bits in 32 bits::
     acc  = acc + ((e << 8) >>> KI)       if KI_EN, else acc is held at 0
     freq = freq + (e >>> KP) + (acc >>> 8)
 
-``freq`` wraps modulo 2^24. The integrator tracks a drifting offset. Leaving
-TRACK clears ``acc``. The loop is stable for every setting: with the error
+``freq`` wraps modulo 2^24. The integrator tracks a drifting offset. An
+update that leaves TRACK clears ``acc``. In manual mode no update is applied,
+so ``acc`` holds at every decision, whichever stage the decision gives. The loop is stable for every setting: with the error
 taken from a period at the current word, the residual obeys
 ``x' = (1-a-b) x - acc`` and ``acc' = acc + b x`` with ``a = 2^-KP`` and
 ``b = 2^-KI``, whose roots lie inside the unit circle for ``0 < a <= 1`` and

@@ -227,11 +227,55 @@ ending with a period's last window not taken (acquire), TRACK updates
 restarting the check and TRACK never left on a check (``false_lock``), the alias
 taken nearest the acquisition estimate without a check (acquire, reset), a
 manual word keeping the stage or clearing the estimates (manual_write), and a
-window sum of ``d`` from 0 (arithmetic). Two audit messages were never seen
-failing: an ``INTEGRATOR`` change at a held or manual decision, and a zero
-``PEAK_POWER`` at a decision, because in these runs the integrator is already
-0 whenever the loop holds. The audit follows runs with no restart or manual
+window sum of ``d`` from 0 (arithmetic). The audit follows runs with no restart or manual
 word after frame 0, and fails rather than skips if it meets one.
+
+Two audit messages, an ``INTEGRATOR`` change at a held or manual decision and
+a zero ``PEAK_POWER`` at a decision, cannot fail on the design's own runs,
+because the integrator is already 0 whenever the loop holds. A held decision
+needs the stage at NONE or ACQUIRE, and in loop mode the stage gets there
+only through a reset, a restart or an ACQUIRE update, each of which clears
+the integrator. Both are seen failing on changed copies of the RTL, whose
+patches are kept in ``tests/cases``. ``make test-bench-audit`` applies each
+to a copy of the RTL under ``build/tb/audit`` with ``scripts/bench_mutant.sh``
+and passes only if every run named with the patch fails with the patch's
+message. In the first copy a decision without an update adds its step to the
+integrator (``integrator_held_decision.patch``), and in the second the
+estimator loads 0 into ``PEAK_POWER`` (``peak_power_zero.patch``).
+
+The bench also judges ``INTEGRATOR`` at every manual-mode decision that a
+run reads together with the frame before it. In manual mode no update is
+applied, so the value must stay as it was (plan, Loop filter). These
+decisions are frames 6 and 27 of ``test=manual_write`` (frame 27 comes after
+``MODE`` was set to manual in frame 23, with the integrator at -49,024),
+frames 3 to 7 of ``test=workload`` and the five decisions of
+``test=restart``. The judgement was added because a copy in which the
+integrator's step loses its update term (``stepping && update`` to
+``stepping`` in ``cfo_loop_filter.sv``, ``integrator_step_without_update.patch``)
+passed all twelve runs of the bench as it was. That copy clears an integrator
+that is already 0 at a held decision, and takes a step at a manual-mode
+decision in TRACK, which only ``test=manual_write`` makes. No run makes a
+manual-mode decision that leaves TRACK.
+
+``make test-bench-audit`` took 94 s with three simulator threads. The first
+matching error of each run was as follows.
+
+==================================  ============  =================================================================
+Patch                               Run           First matching error
+==================================  ============  =================================================================
+``integrator_step_without_update``  manual_write  ``frame 6: INTEGRATOR 16064 changed from 0 at a decision in manual mode``
+``integrator_held_decision``        acquire       ``acquire frame 3: INTEGRATOR -493440 changed from 0 in a period with no update``
+\                                   period_m7     ``manual_m7 frame 130: INTEGRATOR 1599488 changed from 0 in a period with no update``
+\                                   reset         ``reset frame 2: INTEGRATOR 320000 changed from 0 in a period with no update``
+``peak_power_zero``                 acquire       ``acquire frame 3: PEAK_POWER 0 at a decision``
+\                                   track         ``track_m2 frame 6: PEAK_POWER 0 at a decision``
+\                                   period_m7     ``manual_m7 frame 130: PEAK_POWER 0 at a decision``
+\                                   reset         ``reset frame 2: PEAK_POWER 0 at a decision``
+==================================  ============  =================================================================
+
+The first copy also fails at frame 27 of ``test=manual_write`` with
+``INTEGRATOR -36736 changed from -49024 at a decision in manual mode``. The
+held-decision copy passes ``test=track``, which has no held decision.
 
 Assertions
 ~~~~~~~~~~
@@ -875,6 +919,8 @@ What is not verified
   not fix the cycle of that decision. The bench keeps ``FREQ_MANUAL`` writes
   out of the last four and the first three cycles of a frame, and fails its
   own schedule otherwise.
+* No run makes a manual-mode decision that takes the stage out of TRACK, so
+  the integrator's hold there is judged only where the stage stays.
 * Resets shorter than 16 cycles are not tested, since they are not
   supported.
 * The random starts cover three runs from three starts each.

@@ -51,6 +51,7 @@ step top-function function_checks alpheratz_cfo lock,design,bench,coverage,mutan
 step tile-function function_checks cfo_tile lock,design,bench,coverage,mutants
 step gating make gating
 step gating-negative make test-gating
+step bench-audit make test-bench-audit
 
 # reference model and its analyses
 step model make model-check

@@ -1347,14 +1347,9 @@ module alpheratz_cfo_tb;
   endfunction
 
   // In manual mode a decision makes no update, so the integrator keeps its
-  // value, except that a decision leaving TRACK clears it.
+  // value whichever stage the decision gives.
   function automatic void check_manual_decision(string where, record_t previous, record_t current);
-    if (previous.status[9:8] == 2'(STAGE_TRACK) && current.status[9:8] != 2'(STAGE_TRACK)) begin
-      if (current.integrator != 0) begin
-        fail($sformatf("%s: INTEGRATOR %0d at a decision in manual mode that leaves TRACK, 0 expected", where,
-                       int'(current.integrator)));
-      end
-    end else if (current.integrator != previous.integrator) begin
+    if (current.integrator != previous.integrator) begin
       fail($sformatf("%s: INTEGRATOR %0d changed from %0d at a decision in manual mode", where,
                      int'(current.integrator), int'(previous.integrator)));
     end
