@@ -90,8 +90,9 @@ The rest are not failed checks.
 - Hold cells: the input registers hold about 1,200 cells more than the two
   delay cells a port that their 45 ps need at FF would take.
 - Mutants: four survive in the tile and three at the top, because no output
-  can see them (`doc/verification.rst`). The newest, in the acquisition
-  check, is argued from the RTL and was not simulated cycle by cycle.
+  can see them. Each was run through the twelve runs beside the design and
+  compared cycle by cycle (`doc/verification.rst`). The spectrum engine's
+  stuck clock enable is seen by the own gating test, not by sign-off's bench.
 - Estimates: SRAM timing rests on typical-only views with a 10% derate.
   Power and drop rest on a workload without cell delays, and on 2 mW a SRAM.
   The top's DRC runs on the windows that the sign-off command draws
@@ -110,8 +111,10 @@ The rest are not failed checks.
   noise-free. From reset the loop holds for one acquisition check of 64
   windows before its first update, and a `CHECK` below 6 trades the
   false-lock margin with 16-QAM for speed.
-- Bench: two audit messages were never seen failing, and the loop audit
-  covers only runs without a restart or manual word after frame 0.
+- Bench: the loop audit covers only runs without a restart or manual word
+  after frame 0, and no run makes a manual-mode decision that leaves TRACK.
+  The gating test bounds the spectrum engine, the CORDIC and the loop
+  filter by their own busy and done handshakes.
 - No Vt swaps: SLVT is 0% at both levels.
 
 ## Documents
@@ -143,8 +146,9 @@ bash .ci/run
 ```
 
 It installs what it uses and runs `make ci`: the sign-off command's lock,
-design, bench, coverage and mutant checks at both levels, the reference
-model's checks, the tile and the top through placement, equivalence of the
+design, bench, coverage and mutant checks at both levels, the clock gating
+test and the bench's audit on changed copies of the RTL, each with its
+negative cases, the reference model's checks, the tile and the top through placement, equivalence of the
 tile's stitched netlist with its RTL, early sign-off at both levels, the
 scan shift simulation, the floorplan check and the pin order check with
 their negative cases.
