@@ -1,14 +1,4 @@
-// Clock gates of alpheratz_cfo against the schedule of the specification.
-// The bench runs as it stands (+test=NAME, +seed=N) and this top watches
-// every cfo_clock_gate below the macro: the twelve of the estimator and the
-// six of each tile. At every edge it compares each gate's enable with the
-// edges that the specification gives to the gate's unit, worked out here from
-// the macro's pins (rst_n, in_valid) and from the start, done and abort
-// handshakes at the ports of the spectrum engine, the CORDIC and the loop
-// filter, never from the enable logic itself. A run fails when a gate is
-// enabled outside its schedule, when its gated clock does not follow its
-// enable, when a gate is never enabled for its work, or when the run gives a
-// gate no work. +stuck=NAME forces the enable of the gate NAME high.
+// Clock gate enables of the macro against the specification's schedule
 
 `timescale 1ns/1ps
 
@@ -39,9 +29,7 @@ module gating_tb;
     LOOP         // the peak's arrival, and from the filter's start until its done
   } schedule_t;
 
-  // ------------------------------------------------------------------
-  // The gates
-  // ------------------------------------------------------------------
+  // the gates
 
   logic [GATES-1:0] enable;
   logic [GATES-1:0] gated;
@@ -59,7 +47,8 @@ module gating_tb;
   // sums after them are the later stages of the same beat (d at 12, the
   // capture write and pair products at 12 and 13, the window sum of a at 14).
   //
-  // index, path below the macro, schedule, stage edge, most enabled edges in one frame (0: no bound)
+  // index, path below the macro, schedule, stage edge, most enabled edges in one frame (0: no bound).
+  // The negative runs name a gate with +stuck=PATH, whose enable is then forced high.
   `define GATE(I, PATH, SCHEDULE, STAGE, LIMIT) \
     assign enable[I] = u_bench.dut.PATH.enable; \
     assign gated[I] = u_bench.dut.PATH.gated_clk; \
@@ -107,9 +96,7 @@ module gating_tb;
   `TILE_GATES(48, u_tile6)
   `TILE_GATES(54, u_tile7)
 
-  // ------------------------------------------------------------------
-  // Observed signals: the macro's pins and the units' handshakes
-  // ------------------------------------------------------------------
+  // observed signals: the macro's pins and the units' handshakes
 
   wire clk = u_bench.clk;
   wire pin_rst_n = u_bench.rst_n;
@@ -130,9 +117,7 @@ module gating_tb;
   // compared with the frame counter of the model below, not used by it
   wire [10:0] design_frame_cycle = u_bench.dut.u_est.frame_cycle;
 
-  // ------------------------------------------------------------------
-  // Schedule model, from the pins
-  // ------------------------------------------------------------------
+  // schedule model, from the pins
 
   // rst_n and in_valid as sampled at the last four edges, [1] the latest
   logic [4:1] rst_seen = '1;
@@ -484,9 +469,7 @@ module gating_tb;
     end
   end
 
-  // ------------------------------------------------------------------
-  // Report
-  // ------------------------------------------------------------------
+  // report
 
   function automatic string pad(string text, int width);
     string padded = text;
