@@ -1,4 +1,4 @@
-# Testbench targets: bench, chain, xprop, bench-random-start, bench-verilator
+# Testbench targets: bench, chain, xprop, gating, bench-random-start, bench-verilator and the negative runs
 
 include tools/sim.mk
 
