@@ -32,6 +32,7 @@ release, acquisition check                  both         make signoff     +53.2 
 hold closure, chains by clock leaf          top          sign-off slack   +43.2 s  0       +14.7 s  n/a       0      6,041.0      f6d9fd4
 hold closure, ECO on sign-off's extraction  top          sign-off slack   +35.0 s  0       +8.2 s   2 edges   0      5,985.8      33e77b2
 release candidate of 1.0                    both         make signoff     +33.5 s  0       +9.9 s   2 edges   0      5,977.0      1582a3b
+release 1.0, split of the insertion        both         make signoff     +33.5 s  0       +9.9 s   2 edges   0      5,977.0      92012e8
 ==========================================  ===========  ===============  =======  ======  =======  ========  =====  ===========  ==========
 
 ``*`` hold at SS without repair, before the tree. ``s`` from the sign-off

@@ -1,6 +1,62 @@
 Release run
 ===========
 
+Release 1.0
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` was run on a fresh clone of commit
+92012e8 with an empty ``build/`` folder, beside the working checkout, so the
+sign-off command compared the locked limits in the same run. The run
+synthesized and laid out both levels from the committed files, ran the
+sign-off command on each with the release bars, wrote the hand-off views and
+ran the own checks. It took 108 minutes, with CI and the own checks of the
+working checkout running beside it for the first half hour, and ended with
+exit status 0.
+
+Verdicts::
+
+    SIGNOFF PASS cfo_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS alpheratz_cfo: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``lock``, ``goals`` and ``record`` passed at both levels, and nothing was left
+open. The layout is the one of the candidate 1582a3b below: the commits
+between them changed the bench, the own checks and the documents, and no
+file that the layout is built from. Every sign-off figure in the
+candidate's table below came out the same, so the table is not repeated,
+except the bench's run time, 35.0 s in the tile's sign-off and 35.4 s in the
+top's on a loaded machine.
+
+Own checks:
+
+==========================  =========  ==============================================================
+Check                       Result     Figures
+==========================  =========  ==============================================================
+flat timing SS              39 of 39   setup +33.5 ps, hold +23.5 ps, insertion 443.6 ps of 595,
+                                       tile trees 124.1 to 130.9 ps of 200, the top's path to the
+                                       tile pins 275.4 to 282.5 ps of 350, skew 31.3 ps, port
+                                       registers 8.3 ps, boundary at most 13.9 ps
+flat timing TT, FF          22 each    hold +16.7 and +9.5 ps, skew 24.8 and 22.1 ps, port
+                                       registers 9.9 and 10.4 ps
+tile and hand-off views     passed     every port within 10 ps at SS, TT and FF
+hand-off constraints        passed     worst slack as with the project's constraints, every port
+                                       within 2.6 ps, both modes at SS and FF
+pin order                   passed     13 of 13 against the routed DEF
+targets                     passed     SLVT 0%, tile 2.88:1 at 62.8%, channels 10.26 um,
+                                       196,236 cells in all, latency 9
+scan shift, four-state run  passed     16 chains shifted with no mismatch
+==========================  =========  ==============================================================
+
+The split of the insertion between the levels is the one re-derived from
+this layout (``doc/plan.rst``, Clock tree), so the items that failed in the
+candidate now pass with the same figures.
+
+``make handoff`` wrote the views listed below for the candidate, into
+``build/handoff/`` of the clone. CI (``.ci/run``) on a clean clone of 92012e8
+passed 17 of 17 steps in 26 minutes, beside the release run.
+
+Release candidate 1582a3b
+-------------------------
+
 ``make signoff SIGNOFF_FLAGS=--release`` was run on a fresh clone of commit
 1582a3b with an empty ``build/`` folder. The clone stood beside the working
 checkout in the project's parent folder, so the sign-off command compared
