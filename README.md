@@ -41,6 +41,7 @@ All figures are from the release run of 92012e8 (`runs/release.rst`).
 | Timing models | within 10 ps of the routed design | every port within 10 ps at SS, TT and FF | `make check-views`, `make check-handoff-views` |
 | Cells | about 227,000 placed | 196,236 (`LANES` = 8) | `make check-targets` |
 | Function | bench, coverage, mutants, gate-level runs | 12 of 12 runs; 99.3% lines and branches; mutants 29 of 30 and 18 of 20 | sign-off at the top |
+| Clock gating | on the estimator, full scan | 60 gates, each enabled only within its schedule; over `test=acquire` the spectrum engine's clock runs on 83.5% of edges, the CORDIC's on 1.4%, the window-beat gates on 12.5% (CI on 92012e8) | `make gating` |
 | Estimator | no false lock at multiples of Rs/128 | 16-QAM and QPSK lock from all 31, and leave a lock one alias off at the next check | model `false_lock`, `settling`; bench `test=acquire` |
 
 `LANES` was set to 8 from the first synthesis of both levels: eight tiles
