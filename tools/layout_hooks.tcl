@@ -26,3 +26,10 @@ proc route_on_layers {layers nets} {
 proc stream_layout {tech cells empty path} {
     write_gds -tech $tech -cells $cells -allow_empty $empty $path
 }
+
+# Hold repair to the stage's margin alone. Without -hold_missed_only the
+# repair also pads every end within its own reserve for coupling and
+# variation, stage after stage, on top of the margin.
+proc repair_hold {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+}
