@@ -6,6 +6,7 @@ include tools/scan.mk
 include tb/bench.mk
 include model/model.mk
 include tools/checks.mk
+include scripts/clock_power.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -204,7 +205,7 @@ tile_settings = DESIGN=cfo_tile BUILD=$(TILE) LEVEL=tile FLOW_DIR=flow THREADS=$
 top_settings = DESIGN=alpheratz_cfo BUILD=$(TOP) LEVEL=top FLOW_DIR=flow THREADS=$(THREADS) \
     NETLIST=$(TOP)/synth/alpheratz_cfo.v SDC=constraints/alpheratz_cfo.func.sdc BOTTOM_LAYER=$(alpheratz_cfo_BOTTOM_LAYER) TOP_LAYER=$(alpheratz_cfo_TOP_LAYER) PLACE_DENSITY=$(alpheratz_cfo_PLACE_DENSITY) \
     HOLD_MARGIN_CTS=$(alpheratz_cfo_HOLD_MARGIN_CTS) HOLD_MARGIN_GROUTE=$(alpheratz_cfo_HOLD_MARGIN_GROUTE) HOLD_MARGIN_ECO=$(alpheratz_cfo_HOLD_MARGIN_ECO) \
-    TILE_LEF=$(TILE)/cfo_tile.lef TILE_LIB=$(TILE)/cfo_tile_ss.lib
+    TILE_LEF=$(TILE)/cfo_tile.lef TILE_LIB=$(TILE)/cfo_tile_ss.lib PLACE_REPAIR=$(alpheratz_cfo_PLACE_REPAIR)
 
 $(eval $(call stages,tile,cfo_tile,$(TILE),$(tile_settings),0.1))
 $(eval $(call stages,top,alpheratz_cfo,$(TOP),$(top_settings),0.4))

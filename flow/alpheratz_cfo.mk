@@ -5,8 +5,9 @@
 alpheratz_cfo_BOTTOM_LAYER = M2
 alpheratz_cfo_TOP_LAYER = M7
 
-# global placement
+# global placement, without the placer's own timing repair
 alpheratz_cfo_PLACE_DENSITY = 0.62
+alpheratz_cfo_PLACE_REPAIR = 0
 
 # hold margins by stage, from the flow's hold slack against sign-off's on
 # one routed database (doc/flow.rst)
