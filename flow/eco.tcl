@@ -32,7 +32,7 @@ set before [net_pins]
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_ECO)
+repair_hold $::env(HOLD_MARGIN_ECO)
 detailed_placement
 check_placement -verbose
 

@@ -15,7 +15,9 @@ report_stage groute_first
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_GROUTE)
+if {$::env(HOLD_MARGIN_GROUTE) ne ""} {
+    repair_hold $::env(HOLD_MARGIN_GROUTE)
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repaired.rpt
