@@ -10,11 +10,20 @@ set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 # M4 and M5 at about 19, so it would be built for a far slower wire.
 set_wire_rc -clock -layer M5
 
-# A balanced tree of strong buffers from the pin at the middle of the north
-# edge. The clock gates' branches are balanced against the free ones.
-set_cts_config -root_buf BUFx12f_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis {*}[tree_limits 20 45] -apply_ndr root_only
+# Three levels of BUFx6f to BUFx24 cells from the pin at the middle of the
+# north edge: root, branch buffers and leaves of up to 64 registers. With
+# leaves aimed at 50 ps of slew at SS the builder makes three levels where it
+# made four at 45 ps, and the slew at TT stays near 37 ps against sign-off's
+# 60 ps. The clock gates are driven from the branch buffers.
+set_cts_config -root_buf BUFx24_ASAP7_75t_L \
+    -buf_list {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+clock_tree_synthesis {*}[tree_limits 20 50] -apply_ndr root_only
+
+# The builder plans its levels with the BUFx24 root, which ends up driving
+# six branch buffers only. A BUFx16f drives that load about 2 ps sooner.
+foreach iterm [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { replace_cell [[$iterm getInst] getName] BUFx16f_ASAP7_75t_L }
+}
 report_stage cts_tree
 
 # Port budgets count from the mean arrival of the built tree, so the
@@ -23,8 +32,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# Setup is repaired to 50 ps on placement parasitics. The routed tile reads
+# its worst path a few ps lower, and without the margin the tree's skew
+# between two lane leaves left 38.7 ps at sign-off.
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin 50
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_CTS)
 detailed_placement
 check_placement -verbose
