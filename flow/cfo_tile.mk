@@ -11,6 +11,6 @@ cfo_tile_PLACE_DENSITY = 0.66
 
 # hold margins by stage, from the flow's hold slack against sign-off's on
 # one routed database (doc/flow.rst)
-cfo_tile_HOLD_MARGIN_CTS = 13
-cfo_tile_HOLD_MARGIN_GROUTE = 10
+cfo_tile_HOLD_MARGIN_CTS = 10
+cfo_tile_HOLD_MARGIN_GROUTE = 8
 cfo_tile_HOLD_MARGIN_ECO = 13
