@@ -126,7 +126,7 @@ $(3)/flow.sdc: constraints/$(2).func.sdc flow/scan_free.sdc
 
 $(3)/7_cts.stamp: $(3)/6_place.odb $(3)/flow.sdc FORCE
 	@$$(stamp) $$@ $(3)/6_place.odb $(3)/flow.sdc flow/setup.tcl $(LAYOUT_HOOKS) flow/stage_report.tcl flow/clock_tree_$(1).tcl '=$$($(1)_late)' \
-	    $(if $(filter top,$(1)),flow/scan_reorder.tcl $(TILE)/cfo_tile_ss.lib $(TILE)/cfo_tile_ff.lib)
+	    $(if $(filter top,$(1)),flow/clock_sections.tcl flow/scan_reorder.tcl $(TILE)/cfo_tile_ss.lib $(TILE)/cfo_tile_ff.lib)
 $(3)/7_cts.odb: $(3)/7_cts.stamp
 	$$($(1)_late) $$(LAYOUT) flow/clock_tree_$(1).tcl > $(3)/logs/7_cts.log 2>&1
 

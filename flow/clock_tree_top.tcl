@@ -1,6 +1,7 @@
-# Top clock: an M7 trunk from the south pin to the middle of the column,
-# legs from there to a tap above each tile and to the margins and the band,
-# and the tree builder's subtrees below the taps
+# Top clock: an M7 trunk with repeaters from the south pin to the middle of
+# the column, legs from there to a tap above each tile, to the margins, the
+# band and the band's clock gates, and the tree builder's subtrees below the
+# taps and the gates
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/stage_report.tcl
@@ -61,6 +62,22 @@ dict set tap_place south [list $column_x [um 8]]
 dict set tap_place band [list [um 35] [expr {($band_low + $band_high) / 2}]]
 dict set tap_place north [list [um 35] [expr {$die_top - [um 5]}]]
 
+# The estimator's clock gates get a tap of their own at their centre and
+# hang on it directly. Behind the band's tap they sat one to three levels of
+# its tree deep, and the spectrum engine's gate, whose tree is the deepest,
+# set the insertion of the whole macro.
+set gates [lmap inst [$block getInsts] {
+    expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
+}]
+set gate_x 0
+set gate_y 0
+foreach inst $gates {
+    lassign [[$inst findITerm CLK] getAvgXY] found x y
+    incr gate_x $x
+    incr gate_y $y
+}
+dict set tap_place gates [list [expr {$gate_x / [llength $gates]}] [expr {$gate_y / [llength $gates]}]]
+
 # Buffers and nets get names of their own, since a Verilog module holds
 # both in one name space.
 proc add_buffer {name master x y} {
@@ -75,40 +92,69 @@ proc add_net {name} {
     return $net
 }
 
-# root at the pin, trunk to the middle of the column
+# Root at the pin and a trunk up the column, split halfway into two
+# repeaters that each carry it on to the legs of one half of the column.
+# Unrepeated, the 262 um of least-width M7 reached the centre with a slew of
+# 141 to 151 ps at SS and the centre buffer that drove all the legs took
+# 55 ps. Each buffer on the way costs about 30 ps at SS, so the trunk gets
+# no more stages than before: root, repeaters, legs and taps.
 set clock_net [[$block findBTerm clk] getNet]
 set centre_y [expr {([lindex $tile_high 0] + [lindex $tile_high 7]) / 2 + [um 2]}]
 set sinks [$clock_net getITerms]
 set root [add_buffer clock_root_buffer BUFx24_ASAP7_75t_L $column_x [um 1]]
-set trunk [add_net clock_trunk]
 [$root findITerm A] connect $clock_net
+set trunk [add_net clock_trunk]
 [$root findITerm Y] connect $trunk
-set centre [add_buffer clock_centre_buffer BUFx24_ASAP7_75t_L $column_x $centre_y]
-set spread [add_net clock_spread]
-[$centre findITerm A] connect $trunk
-[$centre findITerm Y] connect $spread
+set trunk_names [list clock_trunk]
+set halves [dict create south {south tile0 tile1 tile2 tile3 band} north {tile4 tile5 tile6 tile7 north gates}]
+set centre_nets [dict create]
+dict for {half sections} $halves {
+    set repeater [add_buffer clock_trunk_buffer_$half BUFx24_ASAP7_75t_L $column_x [expr {([um 1] + $centre_y) / 2}]]
+    set net [add_net clock_trunk_$half]
+    [$repeater findITerm A] connect $trunk
+    [$repeater findITerm Y] connect $net
+    lappend trunk_names clock_trunk_$half
+    foreach section $sections { dict set centre_nets $section $net }
+}
 
-# a leg and a tap for each section
+# A leg and a tap for each section. The band's and the gates' taps lie
+# within 60 um of the centre and hang on the trunk without a leg, so that
+# the deep gated trees start one buffer earlier. A leg of more than 180 um
+# gets a repeater halfway. Unrepeated, the 207 um leg of tile 0 took 47 ps
+# of wire at FF as at SS, where a buffer takes 15 and 28 ps, so the sections
+# that the trim had padded with cells came 45 ps apart at FF and the input
+# registers needed more hold cells than their derates ask for.
 set tap_nets {}
 set legs {}
 foreach section [dict keys $tap_place] {
     lassign [dict get $tap_place $section] x y
-    set leg [add_buffer clock_leg_buffer_$section BUFx16f_ASAP7_75t_L $column_x $centre_y]
-    set leg_net [add_net clock_leg_$section]
-    [$leg findITerm A] connect $spread
-    [$leg findITerm Y] connect $leg_net
+    set feed [dict get $centre_nets $section]
+    if {$section ni {band gates}} {
+        set leg [add_buffer clock_leg_buffer_$section BUFx16f_ASAP7_75t_L $column_x $centre_y]
+        set feed [add_net clock_leg_$section]
+        [$leg findITerm A] connect [dict get $centre_nets $section]
+        [$leg findITerm Y] connect $feed
+        lappend legs $feed
+        if {abs($y - $centre_y) + abs($x - $column_x) > [um 180]} {
+            set repeater [add_buffer clock_leg_repeater_$section BUFx16f_ASAP7_75t_L $column_x [expr {($y + $centre_y) / 2}]]
+            [$repeater findITerm A] connect $feed
+            set feed [add_net clock_leg_far_$section]
+            [$repeater findITerm Y] connect $feed
+            lappend legs $feed
+        }
+    }
     set tap [add_buffer clock_tap_buffer_$section BUFx12f_ASAP7_75t_L $x $y]
     set tap_net [add_net clock_tap_$section]
-    [$tap findITerm A] connect $leg_net
+    [$tap findITerm A] connect $feed
     [$tap findITerm Y] connect $tap_net
     dict set tap_nets $section $tap_net
-    lappend legs $leg_net
 }
 foreach iterm $sinks {
     lassign [$iterm getAvgXY] found x y
     if {!$found} { set y [[[$iterm getInst] getBBox] yMin] }
+    set section [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "gates" : [section_of $y]}]
     $iterm disconnect
-    $iterm connect [dict get $tap_nets [section_of $y]]
+    $iterm connect [dict get $tap_nets $section]
 }
 foreach {section net} $tap_nets {
     puts [format "clock section %-6s %5d sinks" $section [llength [$net getITerms]]]
@@ -121,11 +167,14 @@ foreach {section net} $tap_nets {
 # earlier than sign-off's at FF.
 create_ndr -name clock_trunk -spacing {M7 0.072}
 create_ndr -name clock_leg -spacing {M7 0.072}
-assign_ndr -ndr clock_trunk -net [$trunk getName]
-foreach net $legs {
-    assign_ndr -ndr clock_leg -net [$net getName]
+set leg_names [lmap net $legs { $net getName }]
+foreach name $trunk_names {
+    assign_ndr -ndr clock_trunk -net $name
 }
-route_on_layers M7 [list clock_trunk {*}[lmap net $legs { $net getName }]]
+foreach name $leg_names {
+    assign_ndr -ndr clock_leg -net $name
+}
+route_on_layers M7 [concat $trunk_names $leg_names]
 detailed_placement
 
 # Subtrees below the taps and behind the clock gates. They are balanced
@@ -139,7 +188,8 @@ foreach inst [$block getInsts] {
 set_cts_config -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # The gated trees come first, so that the taps' trees count their delay.
 clock_tree_synthesis -clk_nets [lmap net $gated { $net getName }] {*}[tree_limits 20 45] -apply_ndr none
-clock_tree_synthesis -clk_nets [lmap net [dict values $tap_nets] { $net getName }] \
+# The gates' tap drives the gates' clock pins as wired.
+clock_tree_synthesis -clk_nets [lmap net [dict values [dict remove $tap_nets gates]] { $net getName }] \
     {*}[tree_limits 20 45] -apply_ndr none
 
 # SRAM clock pins on the nearest leaf of their own clock that clocks
@@ -215,26 +265,41 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# The legs differ in length and the taps' trees in depth, so the sections'
-# registers are evened out at SS by buffers ahead of the early taps. The
-# tiles' registers follow their pins by the insertion delay of the tile
-# view, which the taps' trees have already matched.
-proc clock_arrival {pin scene} {
-    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
-    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return "" }
-    expr {($early + $late) / 2}
+# The legs differ in length and the trees in depth, so the gates' registers
+# are evened out first, by buffers ahead of the early gates, and then the
+# sections', by buffers ahead of the early taps. The tiles' registers
+# follow their pins by the insertion delay of the tile view, which the
+# taps' trees have already matched. A register belongs to the tap and the
+# gate that its clock passes through.
+source $::env(FLOW_DIR)/clock_sections.tcl
+clock_groups
+proc section_mean {section scene} { mean_arrival [dict get $::section_pins $section] $scene }
+
+set gate_target 0
+dict for {gate pins} $gate_pins {
+    set gate_target [expr {max($gate_target, [mean_arrival $pins SS])}]
 }
-set section_pins [dict create]
-foreach pin [all_registers -edge_triggered -clock_pins] {
-    set inst [$block findInst [get_full_name [$pin instance]]]
-    if {[[$inst getMaster] isBlock]} continue
-    dict lappend section_pins [section_of [[$inst getBBox] yMin]] $pin
+set gate_serial 0
+dict for {gate pins} $gate_pins {
+    set count 0
+    set mean [mean_arrival $pins SS]
+    while {$gate_target - $mean > 5 && $count < 8} {
+        set delay [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $gate/CLK] \
+            -buffer_name clock_delay_buffer_gate_[incr gate_serial] -net_name clock_delay_gate_$gate_serial]
+        estimate_parasitics -placement
+        set padded [mean_arrival $pins SS]
+        if {$padded - $gate_target > $gate_target - $mean} {
+            remove_buffers [list [expr {[catch {$delay getName} name] ? [get_full_name $delay] : $name}]]
+            estimate_parasitics -placement
+            break
+        }
+        incr count
+        set mean $padded
+    }
+    puts [format "clock gate %-44s %4d registers, %d delay buffers, mean %.1f ps at SS" \
+        $gate [llength $pins] $count [mean_arrival $pins SS]]
 }
-proc section_mean {section scene} {
-    set times [lmap pin [dict get $::section_pins $section] { clock_arrival $pin $scene }]
-    set times [lsearch -all -inline -not $times {}]
-    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
-}
+
 set target 0
 dict for {section pins} $section_pins {
     set target [expr {max($target, [section_mean $section SS])}]
@@ -261,8 +326,8 @@ estimate_parasitics -placement
 report_stage cts_balanced
 
 # Trim against the mean arrival of every register, which the port budgets
-# and the skew limit of the port registers count from. The band holds half
-# the registers and stays as built. Each section's tap is sized to the
+# and the skew limit of the port registers count from. The gates hold half
+# the registers and stay as built. Each section's tap is sized to the
 # master that brings it nearest the mean, and where more than 3 ps remain a
 # delay buffer is added or taken out if the tap can then do better.
 # Sections with port registers are judged by those alone.
@@ -275,7 +340,7 @@ foreach inst [concat [get_fanout -from [get_ports $data_inputs] -endpoints_only 
 set all_pins [concat {*}[dict values $section_pins]]
 set trim_pins [dict create]
 dict for {section pins} $section_pins {
-    if {$section eq "band"} continue
+    if {$section eq "gates"} continue
     set ports [lsearch -all -inline -not [lmap pin $pins {
         expr {[dict exists $port_registers [get_full_name [$pin instance]]] ? $pin : ""}
     }] {}]
@@ -364,11 +429,14 @@ report_stage cts_trimmed
 source $::env(FLOW_DIR)/scan_reorder.tcl
 
 # The trunk and legs stay as built through the repairs.
-set_dont_touch [list clock_trunk clock_spread {*}[lmap net $legs { $net getName }]]
+set fixed_nets [concat $trunk_names $leg_names]
+set_dont_touch $fixed_nets
 
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_CTS)
+if {$::env(HOLD_MARGIN_CTS) ne ""} {
+    repair_hold $::env(HOLD_MARGIN_CTS)
+}
 detailed_placement
 check_placement -verbose
 
@@ -376,6 +444,6 @@ estimate_parasitics -placement
 report_stage cts
 
 # The router must be free to move the trunk's wires.
-unset_dont_touch [list clock_trunk clock_spread {*}[lmap net $legs { $net getName }]]
+unset_dont_touch $fixed_nets
 
 save_stage 7_cts
