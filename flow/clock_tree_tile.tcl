@@ -37,7 +37,7 @@ set_propagated_clock [all_clocks]
 # between two lane leaves left 38.7 ps at sign-off.
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -setup_margin 50
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_CTS)
+repair_hold $::env(HOLD_MARGIN_CTS)
 detailed_placement
 check_placement -verbose
 
