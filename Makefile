@@ -146,10 +146,13 @@ $(1)-eco: $(3)/9_eco.odb
 .PHONY: $(1)-eco
 $(3)/9_route.spef: $(3)/9_route.odb flow/extract.tcl
 	DEF=$(3)/9_route.def SPEF=$$@ $(if $(filter top,$(1)),TILE_LEF=$(TILE)/cfo_tile.lef) $$(EXTRACT) > $(3)/logs/9_extract.log 2>&1
-$(3)/9_eco.stamp: $(3)/9_route.odb $(3)/9_route.spef FORCE
-	@$$(stamp) $$@ $$< $(3)/9_route.spef flow/setup.tcl $(LAYOUT_HOOKS) flow/stage_report.tcl flow/eco.tcl '=$$($(1)_late) $($(2)_ECO_CORNERS)'
+$(1)_eco_from = $(or $($(2)_ECO_FROM),9_route)
+$(3)/9_eco.stamp: $(3)/$$($(1)_eco_from).odb $(3)/$$($(1)_eco_from).spef FORCE
+	@$$(stamp) $$@ $$< $(3)/$$($(1)_eco_from).spef flow/setup.tcl $(LAYOUT_HOOKS) flow/stage_report.tcl \
+	    flow/touched_nets.tcl flow/eco.tcl '=$$($(1)_late) $($(2)_ECO_CORNERS) $$($(1)_eco_from)'
 $(3)/9_eco.odb: $(3)/9_eco.stamp
-	$$($(1)_late) $(if $($(2)_ECO_CORNERS),CORNERS=$($(2)_ECO_CORNERS)) $$(LAYOUT) flow/eco.tcl > $(3)/logs/9_eco.log 2>&1
+	$$($(1)_late) $(if $($(2)_ECO_CORNERS),CORNERS=$($(2)_ECO_CORNERS)) ECO_FROM=$$($(1)_eco_from) \
+	    $$(LAYOUT) flow/eco.tcl > $(3)/logs/9_eco.log 2>&1
 
 # At the top the routed tile's GDS goes into the empty tile cell.
 $(1)_routed = $(if $(filter 1,$($(2)_ECO)),9_eco,9_route)
@@ -199,13 +202,24 @@ $(1)-early: $(3)/6_place.odb
 	$$(SIGNOFF) run signoff/$(2).toml --early $(3)/6_place.def --out $(3)/early
 endef
 
+# The top's clock sections are evened out once more on the routed and
+# extracted design at SS, ahead of its ECO.
+$(TOP)/9_trim.stamp: $(TOP)/9_route.odb $(TOP)/9_route.spef FORCE
+	@$(stamp) $@ $< $(TOP)/9_route.spef flow/setup.tcl $(LAYOUT_HOOKS) flow/stage_report.tcl flow/clock_sections.tcl \
+	    flow/touched_nets.tcl flow/clock_trim.tcl '=$(top_late)'
+$(TOP)/9_trim.odb: $(TOP)/9_trim.stamp
+	$(top_late) CORNERS=SS $(LAYOUT) flow/clock_trim.tcl > $(TOP)/logs/9_trim.log 2>&1
+$(TOP)/9_trim.spef: $(TOP)/9_trim.odb flow/extract.tcl
+	DEF=$(TOP)/9_trim.def SPEF=$@ TILE_LEF=$(TILE)/cfo_tile.lef $(EXTRACT) > $(TOP)/logs/9_trim_extract.log 2>&1
+
 tile_settings = DESIGN=cfo_tile BUILD=$(TILE) LEVEL=tile FLOW_DIR=flow THREADS=$(THREADS) \
     NETLIST=$(TILE)/synth/cfo_tile.v SDC=constraints/cfo_tile.func.sdc BOTTOM_LAYER=$(cfo_tile_BOTTOM_LAYER) TOP_LAYER=$(cfo_tile_TOP_LAYER) PLACE_DENSITY=$(cfo_tile_PLACE_DENSITY) \
     HOLD_MARGIN_CTS=$(cfo_tile_HOLD_MARGIN_CTS) HOLD_MARGIN_GROUTE=$(cfo_tile_HOLD_MARGIN_GROUTE) HOLD_MARGIN_ECO=$(cfo_tile_HOLD_MARGIN_ECO)
 top_settings = DESIGN=alpheratz_cfo BUILD=$(TOP) LEVEL=top FLOW_DIR=flow THREADS=$(THREADS) \
     NETLIST=$(TOP)/synth/alpheratz_cfo.v SDC=constraints/alpheratz_cfo.func.sdc BOTTOM_LAYER=$(alpheratz_cfo_BOTTOM_LAYER) TOP_LAYER=$(alpheratz_cfo_TOP_LAYER) PLACE_DENSITY=$(alpheratz_cfo_PLACE_DENSITY) \
     HOLD_MARGIN_CTS=$(alpheratz_cfo_HOLD_MARGIN_CTS) HOLD_MARGIN_GROUTE=$(alpheratz_cfo_HOLD_MARGIN_GROUTE) HOLD_MARGIN_ECO=$(alpheratz_cfo_HOLD_MARGIN_ECO) \
-    TILE_LEF=$(TILE)/cfo_tile.lef TILE_LIB=$(TILE)/cfo_tile_ss.lib PLACE_REPAIR=$(alpheratz_cfo_PLACE_REPAIR)
+    TILE_LEF=$(TILE)/cfo_tile.lef TILE_LIB=$(TILE)/cfo_tile_ss.lib PLACE_REPAIR=$(alpheratz_cfo_PLACE_REPAIR) \
+    PLACE_SETUP_MARGIN=$(alpheratz_cfo_PLACE_SETUP_MARGIN)
 
 $(eval $(call stages,tile,cfo_tile,$(TILE),$(tile_settings),0.1))
 $(eval $(call stages,top,alpheratz_cfo,$(TOP),$(top_settings),0.4))

@@ -9,6 +9,9 @@ alpheratz_cfo_TOP_LAYER = M7
 alpheratz_cfo_PLACE_DENSITY = 0.62
 alpheratz_cfo_PLACE_REPAIR = 0
 
+# setup repair after detailed placement on the failing ends alone
+alpheratz_cfo_PLACE_SETUP_MARGIN = -1
+
 # hold margins by stage, from the flow's hold slack against sign-off's on
 # one routed database (doc/flow.rst)
 alpheratz_cfo_HOLD_MARGIN_CTS = 7
@@ -21,3 +24,4 @@ alpheratz_cfo_HOLD_MARGIN_ECO = 1
 # 10.6 ps missed by 0.09 ps at sign-off.
 alpheratz_cfo_ECO = 1
 alpheratz_cfo_ECO_CORNERS = FF
+alpheratz_cfo_ECO_FROM = 9_trim

@@ -28,9 +28,15 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     }
 }
 
+# At the top a margin below zero ends the repair as soon as no end misses
+# by more than it, in place of aiming past zero for the wires to come.
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+if {[info exists ::env(PLACE_SETUP_MARGIN)] && $::env(PLACE_SETUP_MARGIN) ne ""} {
+    repair_timing -setup -skip_pin_swap -setup_margin $::env(PLACE_SETUP_MARGIN)
+} else {
+    repair_timing -setup -skip_pin_swap
+}
 detailed_placement
 improve_placement
 check_placement -verbose

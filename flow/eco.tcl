@@ -4,8 +4,9 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/stage_report.tcl
 set ::clock_tree_built 1
-load_stage 9_route
-read_spef $build/9_route.spef
+set routed [expr {[info exists ::env(ECO_FROM)] && $::env(ECO_FROM) ne "" ? $::env(ECO_FROM) : "9_route"}]
+load_stage $routed
+read_spef $build/$routed.spef
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 report_stage eco_before
@@ -13,19 +14,7 @@ report_stage eco_before
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 set block [ord::get_db_block]
 
-# pins and places of every net, to find those that the repair touches
-proc net_pins {} {
-    set found [dict create]
-    foreach net [$::block getNets] {
-        if {[$net isSpecial]} continue
-        set pins [lmap iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation] [$inst getOrient]
-        }]
-        dict set found [$net getName] [lsort $pins]
-    }
-    return $found
-}
+source $::env(FLOW_DIR)/touched_nets.tcl
 
 remove_fillers
 set before [net_pins]
@@ -38,15 +27,7 @@ check_placement -verbose
 
 # Wires of every net whose pins changed or moved are taken out, so that the
 # router builds them anew from the incremental guides.
-set touched 0
-dict for {name pins} [net_pins] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr touched
-}
-puts "eco: $touched nets touched"
+puts "eco: [drop_touched_wires $before] nets touched"
 global_route -end_incremental
 
 detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer $::env(BOTTOM_LAYER) \
