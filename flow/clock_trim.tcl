@@ -75,11 +75,12 @@ proc group_slack {pins direction} {
     get_property [lindex $paths 0] slack
 }
 
-# First the cell nearest each group's own pin is sized, the delay buffer
-# there or else the tap: a new size keeps the nets and their extracted
-# wires, so each master is timed exactly. It picks the master that brings
-# a late group nearest the mean without taking its paths below the margin.
-# Early groups are left as they are, since slowing them adds insertion.
+# First the delay buffers ahead of each late group's own pin are sized, the
+# nearest first, or else its tap: a new size keeps the nets and their
+# extracted wires, so each master is timed exactly. Each cell gets the
+# master that brings the group nearest the mean without taking its paths
+# below the margin. Early groups are left as they are, since slowing them
+# adds insertion.
 proc sample {pins} {
     set step [expr {max(1, [llength $pins] / 48)}]
     set picked {}
@@ -89,27 +90,29 @@ proc sample {pins} {
 set masters {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
 dict for {pin pins} $groups {
     set chain [delay_chain $pin]
-    set cell [expr {[llength $chain] ? [lindex $chain 0] : [lindex [split $pin /] 0]}]
-    if {![string match clock_* $cell]} continue
-    set kept [get_property [get_cells $cell] ref_name]
+    set cells [expr {[llength $chain] ? $chain : [list [lindex [split $pin /] 0]]}]
     set picks [sample $pins]
     set floor [expr {min($setup_margin, [group_slack $pins -to], [group_slack $pins -from])}]
-    set best $kept
-    set start [mean_arrival $picks SS]
-    set best_error [expr {abs($start - $mean_all)}]
-    if {$start <= $mean_all} continue
-    foreach master $masters {
-        replace_cell $cell ${master}_ASAP7_75t_L
-        set mean [mean_arrival $picks SS]
-        set error [expr {abs($mean - $mean_all)}]
-        set slack [expr {min([group_slack $pins -to], [group_slack $pins -from])}]
-        if {$error < $best_error - 0.5 && $mean < $start && $slack >= $floor} {
-            set best ${master}_ASAP7_75t_L
-            set best_error $error
+    foreach cell $cells {
+        if {![string match clock_* $cell]} continue
+        set kept [get_property [get_cells $cell] ref_name]
+        set best $kept
+        set start [mean_arrival $picks SS]
+        set best_error [expr {abs($start - $mean_all)}]
+        if {$start <= $mean_all} break
+        foreach master $masters {
+            replace_cell $cell ${master}_ASAP7_75t_L
+            set mean [mean_arrival $picks SS]
+            set error [expr {abs($mean - $mean_all)}]
+            set slack [expr {min([group_slack $pins -to], [group_slack $pins -from])}]
+            if {$error < $best_error - 0.5 && $mean < $start && $slack >= $floor} {
+                set best ${master}_ASAP7_75t_L
+                set best_error $error
+            }
         }
+        replace_cell $cell $best
+        puts [format "clock trim %-48s %s from %s to %s, %.1f ps from the mean" $pin $cell $kept $best $best_error]
     }
-    replace_cell $cell $best
-    puts [format "clock trim %-48s %s from %s to %s, %.1f ps from the mean" $pin $cell $kept $best $best_error]
 }
 
 # Then whole delay buffers are taken out where a late group stays more
