@@ -29,6 +29,7 @@ report     ``report.tcl``         timing at SS in ``func``, size and utilization
 cts        ``clock_tree_*.tcl``   clock tree, scan order, setup and hold repair      ``7_cts.odb``
 groute     ``global_route.tcl``   global route, repair on its parasitics             ``8_groute.odb``
 route      ``detail_route.tcl``   detailed route, fill of every row                  ``9_route.odb``
+trim       ``clock_trim.tcl``     top: clock sections on extracted parasitics        ``9_trim.odb``
 eco        ``eco.tcl``            repair on extracted parasitics, touched nets       ``9_eco.odb``
 final      ``final.tcl``          reports, DEF, netlist, GDS                         ``final.gds``
 extract    ``extract.tcl``        parasitics of the routed DEF                       ``*.spef``
@@ -56,6 +57,16 @@ with ``clock_tree_built`` set, so that the port budgets count from the mean
 arrival of the built tree. How hold is repaired is described below. The
 final stage fails if an instance shares a net's name, which a Verilog
 netlist cannot hold.
+
+At the top the global placement is timing driven but leaves the netlist
+alone (``alpheratz_cfo_PLACE_REPAIR = 0``). The placer's own repair passes
+at 30% and 18% overflow, kept by default, buffered about 9,700 nets of the
+estimator's adders while their cells still lay apart (18.6% more area),
+and those buffers stayed between the full adders once the chains had
+closed up. The setup repair after the detailed placement ends as soon as
+no end misses by more than 1 ps (``alpheratz_cfo_PLACE_SETUP_MARGIN``)
+instead of aiming past zero for the wires to come. The tile keeps both
+defaults, since its placer added under 1% of area.
 
 Every row is filled with ``FILLER`` and ``FILLERxp5`` cells after detailed
 routing (no decap cells, which can break the spacing to wires), and the GDS
@@ -108,10 +119,20 @@ eco           extracted       0.6 ps      0.7 ps     1 ps
 ============  ==============  ==========  =========  =======
 
 The gap is the flow's slack less sign-off's. The 8 ps hold uncertainty and
-the 5% derates are in both readings, so the margins carry none of them. The
-tile is not repaired after global route, so its margins stay at 13 and
-10 ps, and its hold slack at sign-off (8.4 ps at FF) leaves room for the
-tile's paths to read a few ps worse in the flat timing than alone.
+the 5% derates are in both readings, so the margins carry none of them.
+The tile has no ECO. Its margins were derived again on its three-level
+tree of release 1.1 from the p99 gap on placement parasitics (9.2 to
+9.3 ps at FF) and the largest gap on global routes (6.3 to 7.2 ps), so it
+repairs to 10 ps after the tree and 8 ps after global route
+(``runs/cfo_tile_tree.rst``).
+
+Every stage repairs hold to its margin alone (``repair_hold`` in the
+layout hooks). Left to itself the router's repair also pads every end that
+meets hold within a reserve of its own for coupling and variation, up to
+0.6% of the area at each call. Stacked over three stages on top of margins
+that already cover the gap to sign-off, that reserve left every data input
+of the top 27 to 60 ps over its need at FF, with three to five cells each,
+and the top at 6,482 hold cells (``runs/alpheratz_cfo_tree.rst``).
 
 The kit's ``HB3xp67`` and ``HB4xp67`` delay cells are freed for repair (the
 dont-use list bars every ``*xp*`` cell to keep the weak logic cells off).
@@ -181,12 +202,17 @@ placer's repair is kept off the net until then. Inputs that meet logic
 rather than a register (``in_valid`` and ``est_en``, which meet the enable
 gates) get a ``BUFx2`` of their own.
 
-The clock tree is a balanced tree of ``BUFx4`` to ``BUFx12f`` cells from the
-pin, built with the clock wires priced as M5 (about 19 ohm/um, against the
-platform's 51) and with 20 ps of skew allowed. The six clock gates are sinks
-of the tree, and their branches are balanced with the free ones. Routed,
-the tile's registers sit 119.5 to 127.4 ps from its pin at SS
-(``runs/cfo_tile_route.rst``). The tile's views are written from the routed
+The clock tree is a balanced tree of three levels of ``BUFx6f`` to
+``BUFx24`` cells from the pin, built with the clock wires priced as M5
+(about 19 ohm/um, against the platform's 51), with 20 ps of skew allowed
+and the leaves aimed at 50 ps of slew, which is what gives three levels in
+place of four. The root is built as a ``BUFx24`` and then changed to a
+``BUFx16f``, which drives its six branch buffers about 2 ps sooner. The six
+clock gates are sinks of the tree, driven from the branch buffers, and
+their branches are balanced with the free ones. Setup is repaired to a
+50 ps margin after the tree, because the tree's skew between two leaves of
+64 registers otherwise cost the worst path 3 ps at sign-off
+(``runs/cfo_tile_tree.rst``). The tile's views are written from the routed
 and extracted database, one corner a session, from constraints without the
 ``set_driving_cell`` lines.
 
@@ -312,32 +338,62 @@ registers. The whole insertion (443.6 ps in that run) is still well inside
 595 ps.
 
 The top's tree is built by ``flow/clock_tree_top.tcl`` in three parts. A
-``BUFx24`` at the south pin drives an M7 trunk north to a second ``BUFx24``
-in the middle of the column, halfway between the taps of tiles 0 and 7,
-which lies in the band. That buffer drives one
-``BUFx16f`` leg for each of eleven sections, and each leg runs on M7 to the
-section's tap, a ``BUFx12f``. The sections are the eight tiles, each with
-its strip registers and the channel below it, the south margin, the band
-and the north margin. The tile taps stand 2 um above the tile's clock pin
-in the channel. The trunk and the legs run at the least M7 width with a
-non-default spacing of 0.072 um. A wider trunk or leg gains nothing at
-sign-off, whose extraction reads a wide M7 wire as one of the least width
-(2.8 kOhm for the 207 um leg to tile 7, against 0.70 kOhm in the router's
-at 0.16 um).
+``BUFx24`` at the south pin drives an M7 trunk north. Halfway to the middle
+of the column the trunk ends on two ``BUFx24`` repeaters, each of which
+carries it on to the middle and there drives the legs of one half of the
+column: one ``BUFx16f`` leg for each tile, the south and north margins, and
+the taps of the band and of the clock gates. Each leg runs on M7 to the
+section's tap, a ``BUFx12f``, and a leg longer than 180 um (tiles 0 and 7
+and the margins) gets a ``BUFx16f`` repeater halfway. The sections are the
+eight tiles, each with its strip registers and the channel below it, the
+south margin, the band, the north margin and the twelve clock gates. The
+tile taps stand 2 um above the tile's clock pin in the channel. The band's
+tap and the gates' tap, at the centre of the gates, lie within 60 um of
+the middle and hang on the trunk without a leg. The trunk and the legs run
+at the least M7 width with a non-default spacing of 0.072 um. A wider
+trunk or leg gains nothing at sign-off, whose extraction reads a wide M7
+wire as one of the least width (2.8 kOhm for the 207 um leg to tile 7,
+against 0.70 kOhm in the router's at 0.16 um).
+
+Each buffer on the way costs about 30 ps at SS, so the trunk gets no more
+stages than it had with one centre buffer: root, repeaters, legs and taps.
+Unrepeated, the 262 um trunk reached the centre with a slew of 141 to
+151 ps and the centre buffer that drove all the legs took 55 ps. Repeated
+twice with a splitter behind the centre, the trunk was 6 ps later than
+that (``runs/alpheratz_cfo_tree.rst``). The far legs are repeated for the
+corners rather than for speed: their 47 ps of wire is the same at FF as at
+SS, where a buffer takes 15 and 28 ps, so without the repeater the
+sections padded with cells came early at FF against the wire-heavy ones.
 
 Below the taps the tree builder makes the subtrees, first those behind the
 twelve clock gates and then those of the taps, so that a tap's tree counts
-the delay behind each gate. Within a tile's section the tile pin is a sink
-with the insertion delay of the tile's model, and the strip registers are
-delayed to meet the tile's own registers. The legs differ in length and the
-subtrees in depth, so the script then measures the mean arrival of each
-section's registers at SS and puts ``BUFx4`` cells ahead of every tap whose
-section is more than 10 ps earlier than the latest, which is about half the
-delay of one such buffer. Three trim passes follow against the mean of all
-registers (the reference of the port budgets), judged on each section's
-port registers: each tap is sized between ``BUFx2`` and ``BUFx24``, and a
-delay buffer is added or taken off only where the tap then comes closer.
-The band is left alone, since its registers set the mean. The SRAMs' clock pins are taken off before the
+the delay behind each gate. The gates' tap drives the gates' clock pins as
+wired. Within a tile's section the tile pin is a sink with the insertion
+delay of the tile's model, and the strip registers are delayed to meet the
+tile's own registers. A register belongs to the tap and the gate that its
+clock passes through. The gates' registers are evened out first: a
+``BUFx4`` goes ahead of every gate whose registers are more than 5 ps
+earlier at SS than those of the latest gate, and is taken back where it
+overshoots by more than it gains. The sections are then evened out the
+same way by ``BUFx4`` cells ahead of their taps, with 10 ps left to the
+trim. Three trim passes follow against the mean of all registers (the
+reference of the port budgets), judged on each section's port registers:
+each tap is sized between ``BUFx2`` and ``BUFx24``, and a delay buffer is
+added or taken off only where the tap then comes closer. The gates' section
+is left alone, since its registers set the mean.
+
+Those passes time the tree on placement estimates, and routed the gated
+registers came 15 to 30 ps after the tiles' at SS, though only 3 ps at
+FF. So after routing the top takes one more stage, ``9_trim``
+(``flow/clock_trim.tcl``), on the extracted wires at SS. Each group, a
+tap's section or a clock gate, is judged once against the mean of all
+registers. For a late group the delay buffer nearest its pin, or else
+its tap, is sized to the master that brings it nearest the mean (a new
+size keeps the nets, so each master is timed on the extracted wires), and
+whole delay buffers are taken out where it stays more than 0.6 of one
+late. No move may leave the group's own paths under 35 ps of setup at SS,
+and early groups are left as they are. The touched nets are routed again
+and the ECO reads the result. The SRAMs' clock pins are taken off before the
 tree. Afterwards each gets a buffer of its own beside its pin, of the same
 cell as the nearest leaf buffer of its clock that drives registers and
 driven from that buffer's input net, so that it has the leaf's latency

@@ -206,12 +206,23 @@ behind four gates). Along the mean path 99.4 ps go to cells and 21.0 ps
 to wire. The gated registers come out at 116.3 to 126.3 ps and the free
 ones at 115.9 to 124.0 ps.
 
-Not checked
------------
+Hold repair to the margin alone
+-------------------------------
 
-Only ``slack``, ``clocks`` and ``electrical`` were run, so the tile is not
-signed off on this tree. The top was not rebuilt on the new views, so the
-flat timing and the top's check of the boundary and strip registers
-within 20 ps are not judged here. The three-level tree rests on the
-builder's choice at 50 ps, which the settings table shows is narrow.
-``doc/flow.rst`` still gives the 1.0 tree and hold margins.
+Run 6 still repaired hold with the router's own reserve for coupling and
+variation on top of the 10 and 8 ps margins. The flow now repairs every
+stage to its margin alone (``repair_hold`` in the layout hooks, see
+``runs/alpheratz_cfo_tree.rst``). On the same tree that gives 389 hold
+cells (87 on scan links, 299 at the input registers, 3 at other
+registers), and the tile's run of ``slack``, ``clocks`` and ``electrical``
+passed with setup at SS +65.6 ps and hold at FF +6.8 ps. The input
+registers keep two cells on most of their 178 ports for the reason given
+under Hold cells.
+
+Checked later
+-------------
+
+The release run of 1.1 signs the tile off in full, and the top was rebuilt
+on the new views with the flat timing and the boundary check
+(``runs/release.rst``). The three-level tree rests on the builder's
+choice at 50 ps, which the settings table shows is narrow.
