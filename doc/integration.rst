@@ -126,9 +126,9 @@ Clock
 
 ``clk`` is the only clock, at 941 ps in mode ``func`` and 10 ns in mode
 ``shift``. The chip drives it at the middle of the south edge, on M5 at
-x = 69.180 um. From the pin the macro's tree runs north on an M7 trunk to a
-buffer in the middle of the column, which drives a leg to each tile and to
-the margins and the estimator band.
+x = 69.180 um. From the pin the macro's tree runs north on an M7 trunk,
+which splits halfway into two repeaters that drive a leg to each tile and
+to the margins, and the taps of the estimator band and of its clock gates.
 
 The chip balances its tree against the mean clock arrival at the macro's
 registers, which is the insertion delay that it sees at the ``clk`` pin.

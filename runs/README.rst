@@ -33,15 +33,22 @@ hold closure, chains by clock leaf          top          sign-off slack   +43.2 
 hold closure, ECO on sign-off's extraction  top          sign-off slack   +35.0 s  0       +8.2 s   2 edges   0      5,985.8      33e77b2
 release candidate of 1.0                    both         make signoff     +33.5 s  0       +9.9 s   2 edges   0      5,977.0      1582a3b
 release 1.0, split of the insertion        both         make signoff     +33.5 s  0       +9.9 s   2 edges   0      5,977.0      92012e8
+split trunk, gates' tap, far legs repeated  top          GDS              +33.6    0       +10.2             0      6,034.6      work
+three-level tile tree (``cfo_tile_tree``)   tile         sign-off slack   +66.2 s  0       +8.7 s            0      2,605.7      91fd808
+hold to each stage's margin alone           top          GDS              +40.2    0       +0.9              0      5,891.8      work
+tile, hold to each stage's margin alone     tile         sign-off slack   +65.6 s  0       +6.8 s            0      2,600.4      9c8d806
+clock trim on extracted wires               top          sign-off slack   +35.8 s  0       +1.9 s   8 edges  0      5,827.2      e06af88
 ==========================================  ===========  ===============  =======  ======  =======  ========  =====  ===========  ==========
 
 ``*`` hold at SS without repair, before the tree. ``s`` from the sign-off
 run. ``~`` working tree of the commit's parent, before the fix that the
 commit holds; the top's rows up to the first routed top give the figures
 at global route. ``†`` one gcell edge was over before the router's extra
-rounds, whose final report was not kept.
+rounds, whose final report was not kept. ``work`` the working tree
+between commits (``alpheratz_cfo_tree.rst`` runs d and h).
 
 Records: ``placement_trial.rst``, ``cfo_tile_route.rst``,
-``alpheratz_cfo_route.rst``, ``hold_closure.rst``, ``release.rst``. Short excerpts of the sign-off reports are in
+``alpheratz_cfo_route.rst``, ``hold_closure.rst``, ``clock_power.rst``,
+``cfo_tile_tree.rst``, ``alpheratz_cfo_tree.rst``, ``release.rst``. Short excerpts of the sign-off reports are in
 ``signoff_cfo_tile.txt`` and ``signoff_alpheratz_cfo.txt``, and the routed
 layouts in ``cfo_tile_routed.png`` and ``alpheratz_cfo_routed.png``.

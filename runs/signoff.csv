@@ -1,29 +1,29 @@
 name,figure,value
 alpheratz_cfo,bench_latency_cycles,9
 alpheratz_cfo,bench_symbols_per_cycle,64
-alpheratz_cfo,cell_area_um2,5985.79
+alpheratz_cfo,cell_area_um2,5827.17
 alpheratz_cfo,core_area_um2,64826.8
 alpheratz_cfo,die_area_um2,66004.4
 alpheratz_cfo,excepted_endpoints,0
 alpheratz_cfo,exceptions,2
-alpheratz_cfo,hold_slack_ns,0.008157
+alpheratz_cfo,hold_slack_ns,0.00187
 alpheratz_cfo,period_ns,0.941
-alpheratz_cfo,power_mw,127.832
-alpheratz_cfo,setup_slack_ns,0.034981
-alpheratz_cfo,synth_cells,28366
+alpheratz_cfo,power_mw,128.148
+alpheratz_cfo,setup_slack_ns,0.035845
+alpheratz_cfo,synth_cells,28419
 alpheratz_cfo,timed_endpoints,29208
-alpheratz_cfo,wire_length_um,362528
+alpheratz_cfo,wire_length_um,361311
 cfo_tile,bench_latency_cycles,9
 cfo_tile,bench_symbols_per_cycle,64
-cfo_tile,cell_area_um2,2571.71
+cfo_tile,cell_area_um2,2600.42
 cfo_tile,core_area_um2,4142.79
 cfo_tile,die_area_um2,4468.1
 cfo_tile,excepted_endpoints,0
 cfo_tile,exceptions,2
-cfo_tile,hold_slack_ns,0.008378
+cfo_tile,hold_slack_ns,0.00683
 cfo_tile,period_ns,0.941
-cfo_tile,power_mw,10.5935
-cfo_tile,setup_slack_ns,0.041592
+cfo_tile,power_mw,10.7161
+cfo_tile,setup_slack_ns,0.065609
 cfo_tile,synth_cells,18020
 cfo_tile,timed_endpoints,8036
-cfo_tile,wire_length_um,78826.1
+cfo_tile,wire_length_um,79501.8
