@@ -6,8 +6,8 @@ concrete cases through it (normal operation, limits, errors and mode changes)
 and recomputing its budgets. Every finding below showed a failing case, and
 the plan was changed to remove it. The last column names the test or run that
 covers the fix, and whether it is in place yet. Where a row names
-``runs/release.rst``, the run is the release run of commit 92012e8
-(release 1.0).
+``runs/release.rst``, the run is the release run of commit 0e1139d
+(release 1.1).
 
 .. list-table::
    :header-rows: 1

@@ -62,7 +62,7 @@ views.
 requires every port's setup, hold and clock-to-output at SS, TT and FF to be
 within 10 ps of the routed design in mode ``func``, and it compares the
 LEF's size, pins, layers and shapes with the routed DEF. The release run
-(commit 92012e8, release 1.0) passed it with every port within 10 ps at all three
+(commit 0e1139d, release 1.1) passed it with every port within 10 ps at all three
 corners. What the check does not cover is listed under What the views leave
 out.
 
@@ -134,16 +134,16 @@ The chip balances its tree against the mean clock arrival at the macro's
 registers, which is the insertion delay that it sees at the ``clk`` pin.
 Sign-off's arrivals include the delay of the ``BUFx4_ASAP7_75t_R`` that the
 constraints put on the pin as its driver. The figures below are from the
-release run of commit 92012e8 (release 1.0).
+release run of commit 0e1139d (release 1.1).
 
 ==================================================  =====================
 Figure                                              Value
 ==================================================  =====================
-Mean clock arrival at the registers, SS             400.1 ps
-Mean clock arrival at the registers, TT             311.8 ps
-Mean clock arrival at the registers, FF             261.1 ps
-Clock skew (sign-off's figure)                      27.4 ps
-Port registers about their mean, SS / TT / FF       8.2 / 11.2 / 11.9 ps
+Mean clock arrival at the registers, SS             373.8 ps
+Mean clock arrival at the registers, TT             294.3 ps
+Mean clock arrival at the registers, FF             249.0 ps
+Clock skew (sign-off's figure)                      42.3 ps
+Port registers about their mean, SS / TT / FF       14.6 / 11.6 / 10.7 ps
 ==================================================  =====================
 
 The port budgets are the share of the period that belongs to the chip. They
@@ -221,7 +221,7 @@ buffer tree (Top clock tree, routing and sign-off, section Clock tree), so
 stopped.
 
 The lengths were traced by ``make scan-shift-top`` on the routed netlist of
-the release run of commit 92012e8 (release 1.0), which also shifted 5,272 cycles
+the release run of commit 0e1139d (release 1.1), which also shifted 5,272 cycles
 through all 16 chains with no mismatch.
 
 ============================  ======  ===============  ==============  ========================
@@ -291,13 +291,13 @@ feed.
 
 The static drop limit is 2% of the supply per rail, shared as 1.7% at the
 macro's top level and 0.3% in the tile. Each of the five SRAMs is counted at
-2 mW. The measured figures are from the release run of commit 92012e8 (release 1.0).
+2 mW. The measured figures are from the release run of commit 0e1139d (release 1.1).
 
 ======================================  =========  ===================
 Figure                                  Limit      Release run
 ======================================  =========  ===================
-Static drop, top level, worst rail      1.7%       1.53%
-Static drop, tile, worst rail           0.3%       0.23%
+Static drop, top level, worst rail      1.7%       1.57%
+Static drop, tile, worst rail           0.3%       0.29%
 Power at TT, workload                              128.1 mW
 ======================================  =========  ===================
 

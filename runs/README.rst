@@ -38,6 +38,7 @@ three-level tile tree (``cfo_tile_tree``)   tile         sign-off slack   +66.2 
 hold to each stage's margin alone           top          GDS              +40.2    0       +0.9              0      5,891.8      work
 tile, hold to each stage's margin alone     tile         sign-off slack   +65.6 s  0       +6.8 s            0      2,600.4      9c8d806
 clock trim on extracted wires               top          sign-off slack   +35.8 s  0       +1.9 s   8 edges  0      5,827.2      e06af88
+release 1.1                                 both         make signoff     +35.8 s  0       +1.9 s   8 edges  0      5,827.2      0e1139d
 ==========================================  ===========  ===============  =======  ======  =======  ========  =====  ===========  ==========
 
 ``*`` hold at SS without repair, before the tree. ``s`` from the sign-off

@@ -81,6 +81,35 @@ therefore came early at FF against the wire-heavy far sections. A repeater
 halfway along every leg over 180 um (run d) gives those legs the same mix
 of cells and wire as the near ones.
 
+Trim after routing
+------------------
+
+The trim passes of the tree stage run on placement estimates, and routed
+the gated registers came 15 to 30 ps after the tiles' at SS, though only
+3 ps apart at FF (run d with the 1.1 tile: tiles 361 to 379 ps, gates 380
+to 404 ps). The stage ``9_trim`` now judges each group once on the
+extracted wires at SS. It sizes the delay buffers ahead of a late group,
+nearest first, and takes whole ones out, but never below 35 ps of setup on
+the group's own paths. On the final layout it changed the size of 16
+delay buffers and took none out::
+
+    clock trim u_est.u_sums.u_window_gate.u_cell/CLK  +11.3 ps, setup 45.2 ps, 2 delay buffers, 0 taken out
+    clock trim u_est.u_capture.u_write_gate.u_cell/CLK  +20.4 ps, setup 35.8 ps, 2 delay buffers, 0 taken out
+
+==============================  ===================  ===================
+Routed at SS, no derates        before the trim      after the trim
+==============================  ===================  ===================
+all registers                   355.3-405.4, 375.2   355.0-397.4, 373.8
+tile sections, means            360-379              360-375
+clock gates, means              380-404              376-395
+flat insertion (late, derates)  437.4 ps             429.4 ps
+flat port registers             35.5 ps (fails 30)   18.2 ps
+==============================  ===================  ===================
+
+The write gate stays 20 ps late, since its capture path (the first of the
+five below) would drop under 35 ps, and the window gate 11 ps late for
+the same reason.
+
 Hold cells
 ----------
 
@@ -186,8 +215,8 @@ Run 2 ends that repair at -1 ps and still buffers the chains in its first
 pass. Run 3 restricts the repair to the failing paths, which then changed
 nothing at all, and the scan return paths stayed 305 ps short after the
 tree, so it was dropped. The release keeps runs 1 and 2. The pair
-product's own clocks are now 4 ps apart, not 64, and its worst path meets
-by 51.5 ps, so the chains' buffers cost no margin, but they are still
+product's own clocks are now within a few ps of each other, not 64 apart,
+and its worst path meets by 67.3 ps, but the chains' buffers are still
 there, and the target of no repair buffer between full adders on the 100
 worst paths is missed. What is left is the repair's pass over the paths
 that meet, which no option of the router restricts without losing the
@@ -195,20 +224,55 @@ failing ones, or an adder structure that synthesis would have to choose
 (a change that the flow's equivalence step would then have to prove on
 the final netlist).
 
-The first five paths of the final top at SS, on the flow's extraction:
+The first five paths of the final top at SS, on the flow's extraction of
+the working tree's layout of 0e1139d (launch late and capture early, with
+the 5% derates):
 
-===  =======  ==============================================  ==============================================
-#    Slack    Path                                            What limits it
-===  =======  ==============================================  ==============================================
-1    +35.4    ``u_capture.power[112]`` to ``write_data[30]``  the entry gate's registers clocked 13 ps after
-                                                              the write gate's, and a carry chain of ten full
-                                                              adders with six buffers between them
-2    +41.7    ``u_loop.integrator[8]`` to ``freq[23]``        the loop filter's sum, six full adders and eight
-                                                              majority cells, two repair buffers
-3    +46.2    ``butterfly.factor[50]`` to ``q_sine[25]``      the butterfly's product, logic depth, three
-                                                              buffers
-4    +46.6    ``u_capture.power[70]`` to ``product_ii[38]``   the pair product's multiplier, six full adders
-                                                              with six buffers
-5    +49.7    ``u_capture.power[215]`` to ``product_qq[78]``  the same multiplier, seven full adders with four
-                                                              buffers
-===  =======  ==============================================  ==============================================
+===  =======  ===================================================  ==============================================
+#    Slack    Path                                                 What limits it
+===  =======  ===================================================  ==============================================
+1    +35.8    ``u_capture.power[112]`` to ``write_data[30]``       ten full adders and seven repair buffers; the
+                                                                   two clocks are within 2 ps of each other, and
+                                                                   their unshared paths carry 41 ps of derate
+2    +42.1    ``u_loop.integrator[8]`` to ``u_est.freq[23]``       the loop filter's sum, six full adders and two
+                                                                   repair buffers
+3    +43.8    ``u_cordic.iteration[1]`` to ``u_cordic.y[31]``      the CORDIC's shift and add, seven full adders
+                                                                   and seven repair buffers
+4    +45.1    ``u_window.frame_cycle[2]`` to                       ten full adders with nine repair buffers; the
+              ``u_sums.differential_window_q[23]``                 trim left the window gate 11 ps late here to
+                                                                   keep this path over 35 ps
+5    +46.2    ``butterfly.factor[50]`` to ``q_sine[25]``           the butterfly's product, five full adders and
+                                                                   two repair buffers
+===  =======  ===================================================  ==============================================
+
+The pair product's path of 1.0 (``product_qi[61]`` to ``sum_q[21]``) is no
+longer among the worst: ``sum_q[21]`` is now reached at +67.3 ps from
+``product_qi[49]``, with four buffers between its full adders. On the 100
+worst paths there are 425 repair buffers, 330 of them between full adders.
+
+Result
+------
+
+=========================================  ==================  ==================
+Figure (working tree of 0e1139d)           1.0                 1.1
+=========================================  ==================  ==================
+flat insertion at SS                       443.6 ps            429.4 ps
+top's path to the tile pins (flat, SS)     275.4-282.5 ps      249.4-264.1 ps
+tile trees (flat, SS)                      124.1-130.9 ps      112.8-117.6 ps
+flat skew at SS                            31.3 ps             43.3 ps
+port registers at SS, TT, FF (flat)        8.3, 9.9, 10.4 ps   18.2, 11.6, 11.8 ps
+top hold cells                             4,330               2,976
+tile hold cells                            528                 389
+=========================================  ==================  ==================
+
+The insertion target of 360 ps is missed after the four tree runs above
+and the trim. What limits it is the depth of the sections: the far tiles
+reach their pin through root, repeater, leg, leg repeater and tap, about
+250 ps, and the tile adds 113 to 118 ps of its own. The gates' registers
+sit behind the gate and up to four levels of tree (1,464 registers behind
+the spectrum engine's gate), and with the trim's setup margin the write
+and window gates stay 11 to 20 ps past the mean.
+
+The message of commit e06af88 gave the flat check's port registers as
+about 19 ps before that run was measured. The release run of 0e1139d
+measured 18.2 ps at SS.

@@ -1,5 +1,5 @@
-Clock power of release 1.0
-==========================
+Clock power of releases 1.0 and 1.1
+===================================
 
 Before release 1.1 changes the clock tree, we measured what the clock network,
 the hold cells and the timing repair cost in release 1.0. ``make clock-power``
@@ -166,6 +166,54 @@ expects (48 s, run with
 
     FAIL  /var/cache/alpheratz/power_work/negative/absent.tcl is missing
     clock power cfo_tile: 0 passed, 1 failed
+
+Release 1.1
+-----------
+
+The same measurement on the layout of 0e1139d, with the sign-off run's
+activity and TT parasitics of that layout: the tile's from its full
+sign-off run in the working tree, the top's from a run of ``power`` and
+``levels`` there (power 10.716 and 128.148 mW, the figures that the
+release run of 0e1139d repeated)::
+
+    make clock-power CLOCK_POWER_BUILD=/var/cache/alpheratz/cp11 \
+        CLOCK_POWER_OUT=/var/cache/alpheratz/power_work/r11
+
+=========================  ========  ========  ========  ========  ========  ========
+Row, mW at TT              tile 1.0  tile 1.1  top 1.0   top 1.1   macro     macro
+                                                                   1.0       1.1
+=========================  ========  ========  ========  ========  ========  ========
+tree buffers, inverters    0.278     0.239     1.960     1.613     4.181     3.528
+clock gates                0.007     0.007     0.015     0.006     0.075     0.064
+registers' clock pins      2.048     2.125     5.370     5.531     21.754    22.532
+clock wires                0.136     0.135     0.717     0.736     1.807     1.812
+clock pin loads            0.499     0.492     1.537     1.496     5.527     5.428
+clock network              2.968     2.998     9.600     9.382     33.343    33.365
+level total                10.599    10.716    32.782    32.089    117.574   117.815
+clock share                28.0%     28.0%     29.3%     29.2%     28.4%     28.3%
+=========================  ========  ========  ========  ========  ========  ========
+
+==================  =====================  =====================  =====================
+Class, 1.1          tile: cells, µm², mW   top: cells, µm², mW    macro: cells, µm², mW
+==================  =====================  =====================  =====================
+hold                389, 32.6, 0.086       2976, 282.9, 0.660     6088, 543.4, 1.345
+setup repair        391, 29.9, 0.114       4423, 368.0, 0.872     7551, 607.2, 1.781
+slew, load, length  0                      4931, 416.7, 1.301     4931, 416.7, 1.301
+port buffers        212, 15.5, 0.122       41, 3.6, 0.014         1737, 127.3, 0.991
+scan-enable tree    84, 8.1, 0.000         248, 26.6, 0.001       920, 91.0, 0.002
+clock tree          42, 11.3, 0.861        430, 87.3, 3.779       766, 177.8, 10.668
+==================  =====================  =====================  =====================
+
+The tile's tree costs less (42 buffers against 73), but its registers'
+clock pins cost more, since the setup repair to a 50 ps margin after the
+new tree upsized cells (the registers' internal power is 3.460 mW against
+3.300). The top's own cells fell by 0.69 mW. Its tree and hold cells cost
+less, and the setup-repair buffers fell from 9,288 to 4,423, but 4,931
+buffers for slew and load now stand where the placer's repair had put
+setup buffers. The four leg repeaters of the top's tree carry a name of
+their own (``clock_leg_repeater_*``) and are counted on the network, not in
+the clock-tree class by name. In this session 9,017 annotated pins of the
+top fed from macro outputs are left without activity, as in 1.0.
 
 Limits
 ------

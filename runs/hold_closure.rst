@@ -166,3 +166,32 @@ clock pins at 275 to 283 ps at SS, over the plan's 270 ps share, which the
 router's extraction had hidden (``runs/release.rst``). The 19
 to 23 ps that the router reads too low at output ports are left to
 sign-off rather than mended in the flow.
+
+Release 1.1
+-----------
+
+The router's hold repair also padded every end within a reserve of its own
+for coupling and variation at each of the three stages, on top of margins
+that already cover the gap to sign-off, and on the new trees of 1.1 that
+left the data inputs 27 to 60 ps over their need at FF. Each stage now
+repairs to its margin alone (``runs/alpheratz_cfo_tree.rst``, Hold cells).
+The top's margins stay at 7, 8 and 1 ps and the tile's were derived again
+on its three-level tree, at 10 and 8 ps (``runs/cfo_tile_tree.rst``).
+
+=====================  ===========  ==========  ==========
+Class                  f3fb5c6      1582a3b     0e1139d
+=====================  ===========  ==========  ==========
+scan inputs            4,193        195         164
+input registers        6,075        3,265       2,355
+output ports           1,600        0           0
+SRAM pins              416          204         46
+other registers        541          456         116
+other pins             1,095        210         295
+total                  13,920       4,330       2,976
+=====================  ===========  ==========  ==========
+
+The tile holds 389 (87 on scan links, 299 at the input registers, 3 at
+other registers). Hold is met at SS, TT and FF in both modes, at the top by
++22.3, +10.3 and +1.9 ps at sign-off on the working tree's layout of
+0e1139d. Most data inputs take two delay cells, since one ``HB4`` gives
+about 30 ps at FF against a need of 35 to 40 ps.

@@ -1,6 +1,64 @@
 Release run
 ===========
 
+Release 1.1
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` was run on a fresh clone of commit
+0e1139d with an empty ``build/`` folder, beside the working checkout, so the
+sign-off command compared the locked limits and the locked testbench in the
+same run. The run synthesized and laid out both levels from the committed
+files, ran the sign-off command on each with the release bars, wrote the
+hand-off views and ran the own checks. It took 103 minutes, with CI running
+beside it for the first 27 minutes, and ended with exit status 0.
+
+Verdicts::
+
+    SIGNOFF PASS cfo_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS alpheratz_cfo: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``lock`` (limits and testbench), ``goals`` and ``record`` passed at both
+levels, and nothing was left open.
+
+=====================================  ========================  ========================
+Sign-off figure                        ``cfo_tile``              ``alpheratz_cfo``
+=====================================  ========================  ========================
+Setup at SS                            +65.6 ps                  +35.8 ps
+Hold at SS, TT, FF (func = shift)      +19.6, +11.5, +6.8 ps     +22.3, +10.3, +1.9 ps
+Mean clock arrival at SS, TT, FF       115.1, 86.1, 70.9 ps      373.8, 294.3, 249.0 ps
+Clock skew, port registers at SS       12.1 ps, 4.0 ps           42.3 ps, 14.6 ps
+Clock slew at TT                       36.8 ps                   32.9 ps
+Power at TT, workload                  10.72 mW                  128.15 mW
+Static drop, worst rail                0.29%                     1.57%
+Cells placed, cell area                19,039, 2,600.4 um2       41,478, 5,827.2 um2
+Coverage, lines and branches           100%, 100%                99.3%, 99.3%
+Mutants, all and control               30 of 30, 16 of 20        29 of 30, 18 of 20
+=====================================  ========================  ========================
+
+Own checks:
+
+==========================  =========  ==============================================================
+Check                       Result     Figures
+==========================  =========  ==============================================================
+flat timing SS              39 of 39   setup +35.8 ps, hold +21.8 ps, insertion 429.4 ps of 595,
+                                       tile trees 112.8 to 117.6 ps of 200, the top's path to the
+                                       tile pins 249.4 to 264.1 ps of 350, skew 43.3 ps, port
+                                       registers 18.2 ps, boundary at most 10.7 ps
+flat timing TT, FF          22 each    hold +10.3 and +2.0 ps, skew 32.1 and 26.7 ps, port
+                                       registers 11.6 and 11.8 ps
+tile and hand-off views     passed     every port within 10 ps at SS, TT and FF, 12 of 12 each
+hand-off constraints        passed     14 of 14, worst slacks as with the project's constraints
+                                       within 0.14 ps, both modes at SS and FF
+pin order                   passed     13 of 13 against the routed DEF
+targets                     passed     20 of 20: SLVT 0%, tile 2.88:1 at 63.4%, channels 10.26 um,
+                                       193,790 cells in all, latency 9
+scan shift, four-state run  passed     16 chains of 1,316 to 1,318 shifted with no mismatch
+==========================  =========  ==============================================================
+
+``make handoff`` wrote the same set of views as for release 1.0 into
+``build/handoff/`` of the clone. CI (``.ci/run``) on a clean clone of 0e1139d
+passed 17 of 17 steps in 27 minutes, beside the release run.
+
 Release 1.0
 -----------
 

@@ -11,42 +11,125 @@ its five SRAMs and the configuration packet node.
 
 <img src="runs/alpheratz_cfo_routed.png" alt="routed macro, south at the bottom" width="160">
 
-Release 1.0 is commit 92012e8. `make signoff SIGNOFF_FLAGS=--release` on a
+Release 1.1 is commit 0e1139d. `make signoff SIGNOFF_FLAGS=--release` on a
 clean clone of it, beside the working checkout so that the locked limits
-were compared in the same run, gave `SIGNOFF PASS` for `cfo_tile` and for
-`alpheratz_cfo` with nothing open, every own check passed, and `make
-handoff` wrote the views for integration (`runs/release.rst`). SRAM timing
-rests on their typical-only views with a 10% derate, so it is an estimate.
+and the locked testbench were compared in the same run, gave `SIGNOFF PASS`
+for `cfo_tile` and for `alpheratz_cfo` with nothing open, every own check
+passed, and `make handoff` wrote the views for integration
+(`runs/release.rst`). SRAM timing rests on their typical-only views with a
+10% derate, so it is an estimate.
+
+Release 1.0 is commit 92012e8, signed off the same way (`runs/release.rst`,
+Release 1.0). To rebuild it, clone the repository beside the checkout that
+holds the locked files, check out 92012e8 and run `make signoff
+SIGNOFF_FLAGS=--release` there with an empty `build/`.
+
+## Release 1.1 against 1.0
+
+Release 1.1 recovers part of what the clock tree and the timing repairs
+cost, with the function, the outline, the pins and the RTL unchanged.
+Figures of 1.1 are from its release run, except the clock power rows,
+which `make clock-power` measured on the working tree's build of 0e1139d,
+whose sign-off power figures the release run repeated.
+
+| Figure | Release 1.0 (92012e8) | Release 1.1 (0e1139d) | Target for 1.1 |
+| --- | --- | --- | --- |
+| Insertion at SS, flat | 443.6 ps | 429.4 ps, skew 43.3 ps | at most 360 ps: missed |
+| Top's path to the tile pins, flat at SS | 275.4 to 282.5 ps | 249.4 to 264.1 ps | within 350 ps |
+| Tile trees, flat at SS | 124.1 to 130.9 ps | 112.8 to 117.6 ps | within 200 ps |
+| Top hold cells | 4,330 | 2,976 | at most 3,000 |
+| Tile hold cells | 528 | 389 | at most 400 |
+| Power at TT, sign-off | top 128.05 mW, tile 10.60 mW | top 128.15 mW, tile 10.72 mW | lower: missed at both |
+| Clock network at TT (`make clock-power`) | tile 2.968 mW (28.0%), top's own 9.600 mW (29.3%), macro 33.34 mW (28.4%) | tile 2.998 mW (28.0%), top's own 9.382 mW (29.2%), macro 33.37 mW (28.3%) | |
+| Repair buffers between full adders, 100 worst paths at SS | 363, eleven on the worst path | 330, six on the worst path | none: missed |
+| Setup at SS, sign-off | top +33.5 ps, tile +41.8 ps | top +35.8 ps, tile +65.6 ps | not lower |
+| Hold at FF, sign-off | top +9.9 ps, tile +9.2 ps | top +1.9 ps, tile +6.8 ps | met |
+
+The misses and what limits them:
+
+- Insertion: four tree layouts were routed, and a trim on the extracted
+  wires follows the tree (`runs/alpheratz_cfo_tree.rst`). The far tiles
+  reach their pin through root, repeater, leg, leg repeater and tap, about
+  250 ps, and the tile adds 113 to 118 ps. The estimator's gated registers
+  sit behind the gate and up to four levels of tree, and the trim keeps
+  the capture's write gate 20 ps and the window gate 11 ps past the mean
+  to hold their paths above 35 ps of setup.
+- Power: the top's own cells fell from 32.78 to 32.09 mW in the clock power
+  session, but the tile rose by 0.12 mW, eight times over. The tile's
+  setup repair to a 50 ps margin after its new tree upsized cells (the
+  registers' internal power went from 3.30 to 3.46 mW) and outweighed the
+  139 hold cells and the lighter tree that it saved. At the top, about
+  4,900 buffers for slew and load took much of the place of the 4,900
+  setup-repair buffers that the placer no longer put in. No attempt was
+  made on power beyond these.
+- Carry chains: three changes were tried at the placer's and the repair's
+  passes (`runs/alpheratz_cfo_tree.rst`, Carry chains). The repair before
+  routing sizes and buffers every path together, met or not, and
+  restricting it to failing paths left the scan return paths 305 ps short.
+  The adders' structure was not changed.
 
 ## Targets and results
 
-All figures are from the release run of 92012e8 (`runs/release.rst`).
+All figures are from the release run of 0e1139d (`runs/release.rst`).
 
 | Target | Specification | Measured | From |
 | --- | --- | --- | --- |
-| Clock, setup | 941 ps at SS 0.63 V 100 C, 28 ps uncertainty, 5% derates | tile +41.8 ps, top +33.5 ps; flat +33.5 ps | sign-off `slack`; `make flat-timing` |
-| Hold | SS, TT and FF, 8 ps uncertainty | tile +9.2 ps, top +9.9 ps (FF); flat +9.5 ps (FF) | sign-off `slack`; `make flat-timing` |
+| Clock, setup | 941 ps at SS 0.63 V 100 C, 28 ps uncertainty, 5% derates | tile +65.6 ps, top +35.8 ps; flat +35.8 ps | sign-off `slack`; `make flat-timing` |
+| Hold | SS, TT and FF, 8 ps uncertainty | tile +6.8 ps, top +1.9 ps (FF); flat +2.0 ps (FF) | sign-off `slack`; `make flat-timing` |
 | Throughput | 64 symbols per cycle at full rate | 64 | bench `test=workload` |
 | Latency | at most 10 cycles, equal on every lane | 9 on every lane and beat | bench `test=workload` |
-| Clock latency | at most 595 ps: tile 200, top to the tile pin 350 | 443.6 ps; tile trees 124.1 to 130.9 ps, top to the tile pins 275.4 to 282.5 ps | `make flat-timing` at SS |
-| Clock skew | 100 ps over all registers | 31.3 ps | `make flat-timing` at SS |
-| Port registers | within 30 ps of their mean | 8.2 ps at SS and 11.9 ps at FF (sign-off), 8.3 ps (flat, SS) | sign-off `clocks`; `make flat-timing` |
-| Tile boundary | boundary and strip registers within 20 ps | 13.9 ps at most | `make flat-timing` |
+| Clock latency | at most 595 ps: tile 200, top to the tile pin 350 | 429.4 ps; tile trees 112.8 to 117.6 ps, top to the tile pins 249.4 to 264.1 ps | `make flat-timing` at SS |
+| Clock skew | 100 ps over all registers | 43.3 ps | `make flat-timing` at SS |
+| Port registers | within 30 ps of their mean | 14.6 ps at SS and 10.7 ps at FF (sign-off), 18.2 ps (flat, SS) | sign-off `clocks`; `make flat-timing` |
+| Tile boundary | boundary and strip registers within 20 ps | 10.7 ps at most | `make flat-timing` |
 | I/O budgets | 330 ps data, 376 ps packets, from the mean arrival | met in both modes at every corner | sign-off `sdc`, `slack` |
 | Vt mix | SLVT at most 32% of cells | 0% at both levels | `make check-targets` |
-| Tile | about 3:1, 60% utilization, M1 to M5 | 113.35 x 39.42 um (2.88:1), 62.8%, 4,468 um2 of at most 4,700 | `make check-targets`, sign-off `routing`, `goals` |
+| Tile | about 3:1, 60% utilization, M1 to M5 | 113.35 x 39.42 um (2.88:1), 63.4%, 4,468 um2 of at most 4,700 | `make check-targets`, sign-off `routing`, `goals` |
 | Macro outline | tall rectangle, channels within 12 um | 138.35 x 477.09 um, channels 10.26 um, 66,004 um2 of at most 68,200 | `make check-targets`, sign-off `goals` |
 | Macro routing | signals to M7, M8 and M9 for power | met | sign-off `routing` |
-| Static IR drop | 2% per rail: tile 0.3%, top 1.7%, 2 mW a SRAM | tile 0.23%, top 1.53% | sign-off `ir` |
+| Static IR drop | 2% per rail: tile 0.3%, top 1.7%, 2 mW a SRAM | tile 0.29%, top 1.57% | sign-off `ir` |
 | Timing models | within 10 ps of the routed design | every port within 10 ps at SS, TT and FF | `make check-views`, `make check-handoff-views` |
-| Cells | about 227,000 placed | 196,236 (`LANES` = 8) | `make check-targets` |
+| Cells | about 227,000 placed | 193,790 (`LANES` = 8) | `make check-targets` |
 | Function | bench, coverage, mutants, gate-level runs | 12 of 12 runs; 99.3% lines and branches; mutants 29 of 30 and 18 of 20 | sign-off at the top |
-| Clock gating | on the estimator, full scan | 60 gates, each enabled only within its schedule; over `test=acquire` the spectrum engine's clock runs on 83.5% of edges, the CORDIC's on 1.4%, the window-beat gates on 12.5% (CI on 92012e8) | `make gating` |
+| Clock gating | on the estimator, full scan | 60 gates, each enabled only within its schedule; over `test=acquire` the spectrum engine's clock runs on 83.5% of edges, the CORDIC's on 1.4%, the window-beat gates on 12.5% (CI on 0e1139d) | `make gating` |
 | Estimator | no false lock at multiples of Rs/128 | 16-QAM and QPSK lock from all 31, and leave a lock one alias off at the next check | model `false_lock`, `settling`; bench `test=acquire` |
 
 `LANES` was set to 8 from the first synthesis of both levels: eight tiles
 plus the top came to 172,412 synthesized cells, the nearest of the legal
 settings to the planned 227,000 (`runs/cell_counts.rst`).
+
+## Closed for release 1.1
+
+- Clock power measured: `make clock-power` gives the clock network's power
+  at TT on the sign-off workload (tree cells, clock gates, registers' clock
+  pins, wires and pin loads) and the hold and repair cells' power and area
+  by class, for the tile, the top's own cells and the whole macro, and
+  `make test-clock-power` sees it fail on an activity file without the
+  clock pins, a stray line and a missing file (`runs/clock_power.rst`).
+- The top's tree (`runs/alpheratz_cfo_tree.rst`): the trunk splits halfway
+  into two repeaters that drive the legs, without a centre buffer that saw
+  the trunk's 141 to 151 ps edge and drove all eleven legs. Legs over
+  180 um get a repeater halfway, the estimator's twelve clock gates hang on
+  a tap of their own, and after routing the sections are evened out once
+  more on the extracted wires. The mean clock arrival at SS fell from 400.1
+  to 373.8 ps (sign-off), the top's path to the tile pins from 275 to 283 ps
+  to 249 to 264 ps, and the pair product's clock gates came within a few ps
+  of each other, where they had been 64 ps apart on the worst path of 1.0.
+- The tile's tree in three levels (`runs/cfo_tile_tree.rst`): 112.8 to
+  117.6 ps, with setup at SS +65.6 ps at sign-off.
+- Hold cells at their cause: the router's hold repair also padded every
+  end within a reserve of its own, stage after stage, on top of margins
+  that already cover the gap to sign-off. Each stage now repairs to its
+  margin alone. The top holds 2,976 hold cells and the tile 389, with hold
+  met at SS, TT and FF in both modes. The tile's margins were derived again
+  on its new tree (10 and 8 ps), the top's kept (7, 8 and 1 ps).
+- The top's placement no longer lets the placer's own timing repair into
+  the netlist, which had buffered about 9,700 nets of the adders (18.6%
+  more area) while their cells lay apart, and its setup repair after the
+  detailed placement ends once no end misses by more than 1 ps.
+- The testbench is locked with the limits (`tb/pending` copied in from the
+  lock), and `lock` passes with it in the release run. The sign-off record
+  was renewed on the final layout.
 
 ## Closed for release 1.0
 
@@ -84,31 +167,45 @@ settings to the planned 227,000 (`runs/cell_counts.rst`).
 
 None of these is a failed check.
 
-- Cells: the tile has 19,016 against the planned 26,000 and the top
-  44,108 of its own against 19,000, because the first synthesis came out
+- Targets missed, each after the attempts recorded in
+  `runs/alpheratz_cfo_tree.rst`: the insertion (429.4 ps against 360 ps),
+  lower power at both levels (top 128.15 mW, tile 10.72 mW) and no repair
+  buffer between full adders on the 100 worst paths (330 remain, six on the
+  worst path). What limits each is given above, under Release 1.1 against
+  1.0.
+- Equivalence: sign-off's `rtl` check is not a full proof at either level.
+  In the release run of 0e1139d, 639 of the top's 20,472 compare points
+  (the pair products) and 623 of the tile's 5,911 (the lanes' sine and
+  cosine) rest on 20,000 random cycles. The tile's stitched netlist is
+  proved equal to its RTL by `make tile-equivalence`. No own equivalence
+  proof covers the top's pair products.
+- Cells: the tile has 19,039 against the planned 26,000 and the top
+  41,478 of its own against 19,000, because the first synthesis came out
   smaller than planned and the estimator larger (about 22,000 synthesized
   cells). Sign-off's size check, which holds each level to twice its
   planned cells, passes.
-- Setup: the worst path (+33.5 ps at SS) carries eleven repair buffers
-  between the full adders of one carry chain in the pair products, 314 ps
-  of the path (`runs/hold_closure.rst`).
-- Hold cells: the input registers hold about 1,200 cells more than the two
-  delay cells a port that their 45 ps need at FF would take.
-- Mutants: four survive in the tile and three at the top, because no output
-  can see them. Each was run through the twelve runs beside the design and
-  compared cycle by cycle (`doc/verification.rst`). The spectrum engine's
-  stuck clock enable is seen by the own gating test, not by sign-off's bench.
+- Hold: the top meets hold at FF by 1.9 ps at sign-off, against 9.9 ps in
+  1.0, since the ECO repairs to its 1 ps margin alone. About a tenth of the
+  data inputs keep one hold cell more than they need, put in by the repair
+  after the tree on placement parasitics, which no later stage takes back.
+- Mutants: four survive in the tile and three at the top, as in 1.0,
+  because no output can see them. Each was run through the twelve runs
+  beside the design and compared cycle by cycle (`doc/verification.rst`).
+  The spectrum engine's stuck clock enable is seen by the own gating test,
+  not by sign-off's bench.
 - Estimates: SRAM timing rests on typical-only views with a 10% derate.
   Power and drop rest on a workload without cell delays, and on 2 mW a SRAM.
   The top's DRC runs on the windows that the sign-off command draws
   (135 of 672).
-- Flow: the router reads hold at output ports 19 to 23 ps lower than
-  sign-off at FF, so output hold is left to sign-off. The top's global route
-  ended with 2 gcell edges over by one track each, which detailed routing
-  cleared. The clock sections are trimmed on placement estimates only.
-- Hand-off: one SDC a mode gives worst setup within 1.9 ps of the project's
-  constraints (every port within 3.2 ps), since one reference register
-  serves all three corners. The views check compares mode `func` only.
+- Flow: the router reads hold at output ports lower than sign-off at FF,
+  so output hold is left to sign-off. The top's global route ends with 8
+  gcell edges over by one track each (2 in 1.0), which detailed routing
+  clears. The trim after routing judges each group once, without timing
+  again after a delay buffer is taken out, and the tree stage still trims
+  on placement estimates. The three-level tile tree rests on the tree
+  builder's choice at 50 ps of slew.
+- Hand-off: one SDC a mode, with one reference register for all three
+  corners. The views check compares mode `func` only.
 - Model: with the QPSK test signal the fine estimate reads 7 to 23
   frequency units high near zero residual, four gain settings dither within
   a few units, and with 16-QAM the tracking residual is about 960 units RMS
@@ -119,7 +216,10 @@ None of these is a failed check.
 - Bench: the loop audit covers only runs without a restart or manual word
   after frame 0, and no run makes a manual-mode decision that leaves TRACK.
   The gating test bounds the spectrum engine, the CORDIC and the loop
-  filter by their own busy and done handshakes.
+  filter by their own busy and done handshakes. The bench is locked, and
+  no fault of its own was found in this release.
+- Drop: the tile's worst rail drops 0.29% against its 0.3% share (0.23% in
+  1.0), at a leaf buffer of the new tree.
 - No Vt swaps: SLVT is 0% at both levels.
 
 ## Documents
@@ -162,5 +262,7 @@ Every result is rebuilt from committed files. `make` places both levels,
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 sign-off command on each and then the own checks (`make own-checks`), and
 `make handoff` writes the views for integration into `build/handoff/`. The
-CI run took 26 minutes on this machine (clean clone of 92012e8) beside the
-release run, and `make signoff` 108 minutes.
+CI run took 27 minutes on this machine (clean clone of 0e1139d) beside the
+release run, and `make signoff` 103 minutes. `make clock-power` measures
+the clock network's power on a routed build whose sign-off run holds its
+activity (`runs/clock_power.rst`).
