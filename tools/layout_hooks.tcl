@@ -33,3 +33,8 @@ proc stream_layout {tech cells empty path} {
 proc repair_hold {margin} {
     repair_timing -hold -hold_margin $margin -hold_missed_only
 }
+
+# Setup repair gives the slack beyond its margin for area and power.
+proc spend_slack_on_power {} {
+    set_opt_config -spend_slack 1
+}
