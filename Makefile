@@ -214,7 +214,9 @@ $(TOP)/9_trim.spef: $(TOP)/9_trim.odb flow/extract.tcl
 
 tile_settings = DESIGN=cfo_tile BUILD=$(TILE) LEVEL=tile FLOW_DIR=flow THREADS=$(THREADS) \
     NETLIST=$(TILE)/synth/cfo_tile.v SDC=constraints/cfo_tile.func.sdc BOTTOM_LAYER=$(cfo_tile_BOTTOM_LAYER) TOP_LAYER=$(cfo_tile_TOP_LAYER) PLACE_DENSITY=$(cfo_tile_PLACE_DENSITY) \
-    HOLD_MARGIN_CTS=$(cfo_tile_HOLD_MARGIN_CTS) HOLD_MARGIN_GROUTE=$(cfo_tile_HOLD_MARGIN_GROUTE) HOLD_MARGIN_ECO=$(cfo_tile_HOLD_MARGIN_ECO)
+    HOLD_MARGIN_CTS=$(cfo_tile_HOLD_MARGIN_CTS) HOLD_MARGIN_GROUTE=$(cfo_tile_HOLD_MARGIN_GROUTE) HOLD_MARGIN_ECO=$(cfo_tile_HOLD_MARGIN_ECO) \
+    SETUP_MARGIN_CTS=$(cfo_tile_SETUP_MARGIN_CTS) SETUP_MARGIN_GROUTE=$(cfo_tile_SETUP_MARGIN_GROUTE) RECOVER_POWER=$(cfo_tile_RECOVER_POWER) \
+    SLACK_FOR_POWER=$(cfo_tile_SLACK_FOR_POWER)
 top_settings = DESIGN=alpheratz_cfo BUILD=$(TOP) LEVEL=top FLOW_DIR=flow THREADS=$(THREADS) \
     NETLIST=$(TOP)/synth/alpheratz_cfo.v SDC=constraints/alpheratz_cfo.func.sdc BOTTOM_LAYER=$(alpheratz_cfo_BOTTOM_LAYER) TOP_LAYER=$(alpheratz_cfo_TOP_LAYER) PLACE_DENSITY=$(alpheratz_cfo_PLACE_DENSITY) \
     HOLD_MARGIN_CTS=$(alpheratz_cfo_HOLD_MARGIN_CTS) HOLD_MARGIN_GROUTE=$(alpheratz_cfo_HOLD_MARGIN_GROUTE) HOLD_MARGIN_ECO=$(alpheratz_cfo_HOLD_MARGIN_ECO) \

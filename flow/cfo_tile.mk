@@ -14,3 +14,12 @@ cfo_tile_PLACE_DENSITY = 0.66
 cfo_tile_HOLD_MARGIN_CTS = 10
 cfo_tile_HOLD_MARGIN_GROUTE = 8
 cfo_tile_HOLD_MARGIN_ECO = 13
+
+# setup margins by stage, from the flow's setup slack against sign-off's on
+# the routed tile (doc/flow.rst)
+cfo_tile_SETUP_MARGIN_CTS = 30
+cfo_tile_SETUP_MARGIN_GROUTE = 30
+
+# power recovery on the paths that meet, after each setup repair
+cfo_tile_RECOVER_POWER = 100
+cfo_tile_SLACK_FOR_POWER = 1

@@ -32,11 +32,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# Setup is repaired to 50 ps on placement parasitics. The routed tile reads
-# its worst path a few ps lower, and without the margin the tree's skew
-# between two lane leaves left 38.7 ps at sign-off.
+# Setup margin on placement parasitics (doc/flow.rst, Setup margins)
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap -setup_margin 50
+if {$::env(SLACK_FOR_POWER)} { spend_slack_on_power }
+repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_MARGIN_CTS)
+repair_timing -recover_power $::env(RECOVER_POWER) -setup_margin $::env(SETUP_MARGIN_CTS)
 repair_hold $::env(HOLD_MARGIN_CTS)
 detailed_placement
 check_placement -verbose

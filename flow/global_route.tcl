@@ -14,7 +14,15 @@ report_stage groute_first
 # repair on the routes, then the touched nets routed again
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_pin_swap
+if {[info exists ::env(SLACK_FOR_POWER)] && $::env(SLACK_FOR_POWER)} { spend_slack_on_power }
+set setup_margin [expr {[info exists ::env(SETUP_MARGIN_GROUTE)] ? $::env(SETUP_MARGIN_GROUTE) : 0}]
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+
+# Power recovery gives back the sizes on paths that meet the margin. Hold
+# repair follows it, since smaller cells change the short paths too.
+if {[info exists ::env(RECOVER_POWER)] && $::env(RECOVER_POWER) ne ""} {
+    repair_timing -recover_power $::env(RECOVER_POWER) -setup_margin $setup_margin
+}
 if {$::env(HOLD_MARGIN_GROUTE) ne ""} {
     repair_hold $::env(HOLD_MARGIN_GROUTE)
 }
