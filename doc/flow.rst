@@ -160,6 +160,47 @@ so that they follow the placed registers, and the netlist written at that
 point (``5_stitch.v``) is the one that ``make tile-equivalence`` proves against
 the RTL.
 
+Setup margins
+~~~~~~~~~~~~~
+
+Setup is repaired at two stages of the tile, after the tree on placement
+parasitics and after global route on its routes, and each repair keeps a
+margin over the flow's own reading. A margin must cover the most that the
+stage reads above sign-off at any endpoint, so that sign-off keeps +20 ps.
+We measured that gap on the routed tile of release 1.1 against its sign-off
+run at SS, endpoint by endpoint, with each stage's database timed on that
+stage's parasitics (``flow/setup_slacks.tcl``, ``scripts/setup_margin.py``).
+The gap is the flow's slack less sign-off's, over all 4,018 endpoints:
+
+==========  ==============  ========  ==========  =========
+Stage       Parasitics      Median    p99 gap     Max gap
+==========  ==============  ========  ==========  =========
+cts         placement       -1.7 ps   4.5 ps      23.0 ps
+groute      global route    -3.0 ps   1.2 ps      5.9 ps
+final       extracted       0.0 ps    0.6 ps      0.7 ps
+==========  ==============  ========  ==========  =========
+
+On placement parasitics the flow reads some lane paths (``sine[2]`` of
+lane 0, for example) up to 23 ps better than sign-off, because their wires
+come out longer once routed. On global routes the largest gap is 5.9 ps,
+on scan links far from a miss, and every endpoint within 200 ps of a miss
+reads at least 4.9 ps worse than at sign-off. The flow has no clock
+reconvergence credit, which sign-off gives (5.8 ps on the worst path).
+
+Global route is the last stage that repairs setup, so its margin is the one
+that sign-off depends on: 20 ps, plus the 5.9 ps gap, plus 4 ps of reserve
+for another layout, which gives 30 ps. The tree's repair only has to leave
+global route little to do, and it uses the same 30 ps. Where its reading
+was optimistic, global route repairs the path again. Note that the repair
+aims about 1% of the period past the margin on global routes and 1 to 1.5%
+on a placement, which the figures above already contain.
+
+Power recovery follows each setup repair on the tile and keeps the same
+margin, so only paths that meet it give back their sizes. Hold repair
+comes after it. Setup repair also gives the slack beyond its margin for
+area and power (``spend_slack_on_power`` in the layout hooks). The runs
+are in ``runs/power_sizing.rst``.
+
 Tile
 ----
 
@@ -210,9 +251,8 @@ place of four. The root is built as a ``BUFx24`` and then changed to a
 ``BUFx16f``, which drives its six branch buffers about 2 ps sooner. The six
 clock gates are sinks of the tree, driven from the branch buffers, and
 their branches are balanced with the free ones. Setup is repaired to a
-50 ps margin after the tree, because the tree's skew between two leaves of
-64 registers otherwise cost the worst path 3 ps at sign-off
-(``runs/cfo_tile_tree.rst``). The tile's views are written from the routed
+30 ps margin after the tree and after global route (Setup margins above).
+The tile's views are written from the routed
 and extracted database, one corner a session, from constraints without the
 ``set_driving_cell`` lines.
 
