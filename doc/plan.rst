@@ -463,7 +463,11 @@ The estimator units and the tile's fourth-power unit are clock gated through
 ``cfo_clock_gate``, which wraps an ``ICGx*`` cell with its test enable on
 ``scan_en``. The tile gates its fourth-power and ``d`` registers with the
 window tag, and the top gates the spectrum engine, the CORDIC and the loop
-filter when they are idle.
+filter when they are idle. The fourth-power unit's sample is also held at
+zero in cycles without a window beat. Its squares are fed from the lane
+outputs, which change every cycle, and without the hold they drew about
+0.18 mW of each tile's 10.72 mW in release 1.1 while their registers were
+gated off.
 
 SRAMs
 -----

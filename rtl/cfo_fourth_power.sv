@@ -1,7 +1,8 @@
 // Fourth power of the estimator sample z = I + jQ. Stage 8 forms
 // a = I*I - Q*Q and c = I*Q (b = 2c), stage 9 the products a*a, c*c and a*c,
 // and stage 10 the power p = {p_Q, p_I} = z^4 / 2^15. Each stage is clocked
-// only when a window beat enters it, so the registers hold between windows.
+// only when a window beat enters it, so the registers hold between windows,
+// and the sample is held at zero outside the beats.
 
 module cfo_fourth_power (
   input  logic        clk,
@@ -23,14 +24,18 @@ module cfo_fourth_power (
   end
 
   // a and c = b / 2, edge 8
+  // The sample changes every cycle, so it is held at zero between window
+  // beats to keep the squares still while their registers are gated off.
+  logic [15:0]        held_sample;
   logic signed [7:0]  sample_i;
   logic signed [7:0]  sample_q;
   logic signed [15:0] square_real;
   logic signed [15:0] square_imaginary;
 
   always_comb begin
-    sample_i = sample[7:0];
-    sample_q = sample[15:8];
+    held_sample = window[7] ? sample : 16'h0000;
+    sample_i = held_sample[7:0];
+    sample_q = held_sample[15:8];
   end
 
   always_ff @(posedge stage_clk[8]) begin
