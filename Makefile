@@ -7,6 +7,7 @@ include tb/bench.mk
 include model/model.mk
 include tools/checks.mk
 include scripts/clock_power.mk
+include scripts/power_split.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
