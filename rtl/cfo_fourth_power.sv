@@ -26,7 +26,9 @@ module cfo_fourth_power (
   // a and c = b / 2, edge 8
   // The sample changes every cycle, so it is held at zero between window
   // beats to keep the squares still while their registers are gated off.
-  logic [15:0]        held_sample;
+  // The net is kept, since synthesis otherwise folds the hold into a reset
+  // of the square registers and the squares switch again.
+  (* keep *) logic [15:0] held_sample;
   logic signed [7:0]  sample_i;
   logic signed [7:0]  sample_q;
   logic signed [15:0] square_real;
