@@ -15,11 +15,24 @@ cp "$reference" "$folder/in/ref.v"
 cp "$reference.boxes" "$folder/in/ref.v.boxes"
 python3 flow/remove_port.py "$netlist" "$folder/in/net.v" scan_out
 cp -r "$stages" "$folder/in/stages"
+
+# The stages of a level synthesized around black boxes instantiate them
+# undeclared, and eqcheck then leaves the whole ladder out. The boxes are
+# declared in each copied stage, which changes no claim since hints are
+# never believed.
+if grep -q '^module' "$reference.boxes"; then
+    for stage in "$folder"/in/stages/*.v; do
+        cat "$reference.boxes" >> "$stage"
+    done
+fi
 libs=$FLOW_HOME/platforms/asap7/lib/NLDM
 for group in AO_LVT_SS_nldm_211120 INVBUF_LVT_SS_nldm_220122 OA_LVT_SS_nldm_211120 SIMPLE_LVT_SS_nldm_211120; do
     gunzip -c "$libs/asap7sc7p5t_$group.lib.gz" > "$folder/in/$group.lib"
 done
 cp "$libs/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib" "$folder/in/SEQ_LVT_SS_nldm_220123.lib"
+for macro in fakeram_256x64 fakeram7_128x64 fakeram7_256x32; do
+    cp "$libs/$macro.lib" "$folder/in/$macro.lib"
+done
 cp "$job" "$folder/job.yaml"
 cd "$(realpath "$folder")"
 exec $eqcheck --config job.yaml
