@@ -345,7 +345,7 @@ signoff:
 # views and the hand-off constraints against the layouts, the pin order,
 # the targets, and the four-state run.
 .PHONY: own-checks own-scan-shift
-own-checks: own-scan-shift flat-timing check-views check-handoff-views check-handoff-sdc check-pin-order check-targets xprop
+own-checks: own-scan-shift flat-timing check-views check-handoff-views check-handoff-sdc check-pin-order check-targets xprop tile-equivalence top-equivalence
 own-scan-shift:
 	$(MAKE) scan-shift-tile scan-shift-top SCAN_TILE_NETLIST=$(TILE)/final.v SCAN_TOP_NETLIST=$(TOP)/final.v
 
@@ -368,6 +368,29 @@ tile-equivalence: $(TILE)/5_stitch.odb
 	$(REFERENCE) cfo_tile $(TILE)/reference/ref.v $(call sources,cfo_tile) > $(TILE)/logs/reference.log 2>&1
 	$(EQUIVALENCE) $(TILE)/equivalence tools/equivalence_tile.yaml $(TILE)/reference/ref.v $(TILE)/5_stitch.v \
 	    $(TILE)/synth/stages > $(TILE)/logs/equivalence.log 2>&1
+
+# The same for the top, synthesized around the tile as a black box. The tiles
+# and the SRAMs are compared at their pins.
+.PHONY: top-equivalence test-equivalence
+top-equivalence: $(TOP)/5_stitch.odb
+	@mkdir -p $(TOP)/reference
+	$(REFERENCE) alpheratz_cfo $(TOP)/reference/ref.v blackbox=cfo_tile $(call sources,alpheratz_cfo) \
+	    > $(TOP)/logs/reference.log 2>&1
+	$(EQUIVALENCE) $(TOP)/equivalence tools/equivalence_top.yaml $(TOP)/reference/ref.v $(TOP)/5_stitch.v \
+	    $(TOP)/synth/stages > $(TOP)/logs/equivalence.log 2>&1 || { tail -n 3 $(TOP)/logs/equivalence.log; exit 1; }
+
+# The top's proof must fail on its netlist with one AND2 of the NCO's start
+# phase turned into an OR2, at a tile_phase pin of tile 2 or 6. The instance
+# name holds for the netlist of release 1.1 only, so the test fails if the
+# gate is not there.
+EQUIVALENCE_NEGATIVE := build/checks/negative/equivalence
+test-equivalence: top-equivalence
+	rm -rf $(EQUIVALENCE_NEGATIVE) && mkdir -p $(EQUIVALENCE_NEGATIVE)
+	sed 's/^ AND2x2_ASAP7_75t_L _43962_ (/ OR2x2_ASAP7_75t_L _43962_ (/' $(TOP)/5_stitch.v \
+	    > $(EQUIVALENCE_NEGATIVE)/5_stitch.v
+	test "$$(grep -c '^ OR2x2_ASAP7_75t_L _43962_ (' $(EQUIVALENCE_NEGATIVE)/5_stitch.v)" = 1
+	tools/equivalence_fails.sh "$(EQUIVALENCE)" $(EQUIVALENCE_NEGATIVE)/job tools/equivalence_top.yaml \
+	    $(TOP)/reference/ref.v $(EQUIVALENCE_NEGATIVE)/5_stitch.v $(TOP)/synth/stages 'u_tile[26]\.tile_phase\['
 
 # Checks of every landing (the README's test command)
 .PHONY: ci test
