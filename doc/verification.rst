@@ -802,6 +802,38 @@ bits on chain 0, and the tied SE was named by the trace and gave 2,854 of
 2,854 wrong bits on chain 1. The shift timing is left to timing analysis in
 mode ``shift``, and capture cycles are not simulated.
 
+Equivalence
+-----------
+
+The stitched netlist of each level (``5_stitch.v``, the last one through
+global placement) is proved equal to its RTL by the equivalence checker, with
+``scan_en`` held at 0 and the scan outputs removed from both sides.
+``make tile-equivalence`` proves the tile and ``make top-equivalence`` the top.
+The top's reference keeps ``cfo_tile`` as a black box, as synthesis does, so
+the eight tiles and the five SRAMs are compared at their pins, and the two
+proofs together cover the macro. A proof passes only when every compare point
+is proved. An undecided point fails it. CI runs the tile's proof, and
+``make signoff`` runs both among its own checks.
+
+On release 1.1's netlists (built at 0e1139d) every compare point was proved,
+the tile at b3be618 and the top at 7c6a686, both on 4 threads:
+
+=====  ==============  =========  =======
+Level  Compare points  Registers  Wall
+=====  ==============  =========  =======
+tile   226             1,907      54.4 s
+top    2,909           5,878      18.0 s
+=====  ==============  =========  =======
+
+The top's points are 1,060 output bits, 1,813 box pins and 36 clock gate
+pins. The registers are not compare points of their own, since the checker
+relates them itself. ``make test-equivalence`` changes one AND2 of the NCO's
+start phase into an OR2 and passes only if the top's proof fails at a
+``tile_phase`` pin of tile 2 or 6. It failed at ``u_tile2.tile_phase[23]``.
+A changed gate in the pair product also failed the proof, but with no answer
+after 657 s and no point named. The netlists after the clock tree, repair and
+ECO are not proved. ``runs/equivalence.rst`` holds the runs.
+
 Own checks of the layout
 ------------------------
 
