@@ -64,8 +64,8 @@ Edge  Stage
 3     tile control-pin registers (``tile_phase``, ``freq``, ``in_valid``, ``est_en``); data delay
 4     lane phase ``tile_phase + j * freq``; data delay
 5     sine and cosine from the quarter-wave table; data delay
-6     four products per lane
-7     sums, rounding half-to-even, saturation
+6     sums of products per lane, ``I cos + Q sin`` and ``Q cos - I sin``
+7     rounding half-to-even, saturation
 8     tile output registers
 9     east output registers in the top's east strip, ``out_valid``
 ====  ===========================================================================

@@ -1,7 +1,7 @@
 // One derotator lane. The symbol is delayed while the lane phase
 // tile_phase + INDEX * freq is formed and its top ten bits address the
-// quarter-wave table. The four products of the complex multiply are summed,
-// divided by 256 with rounding half to even and saturated to 8 bits.
+// quarter-wave table. The four products of the complex multiply are summed
+// in pairs, divided by 256 with rounding half to even and saturated to 8 bits.
 
 module cfo_lane #(
   parameter int INDEX = 0
@@ -51,27 +51,34 @@ module cfo_lane #(
     cosine <= cosine_table;
   end
 
-  // products, edge 6
+  // sums of products, edge 6
+  // Each rotated part is registered as one sum of two products, which
+  // synthesis builds as a single adder tree, so the lane keeps 36 product
+  // registers in place of 68.
   logic signed [7:0]  symbol_i;
   logic signed [7:0]  symbol_q;
   logic signed [16:0] i_cosine;
   logic signed [16:0] q_sine;
   logic signed [16:0] q_cosine;
   logic signed [16:0] i_sine;
+  logic signed [17:0] rotated_i;
+  logic signed [17:0] rotated_q;
 
   always_comb begin
     symbol_i = symbol_delay[5][7:0];
     symbol_q = symbol_delay[5][15:8];
+    i_cosine = symbol_i * cosine;
+    q_sine = symbol_q * sine;
+    q_cosine = symbol_q * cosine;
+    i_sine = symbol_i * sine;
   end
 
   always_ff @(posedge clk) begin
-    i_cosine <= symbol_i * cosine;
-    q_sine <= symbol_q * sine;
-    q_cosine <= symbol_q * cosine;
-    i_sine <= symbol_i * sine;
+    rotated_i <= 18'(i_cosine) + 18'(q_sine);
+    rotated_q <= 18'(q_cosine) - 18'(i_sine);
   end
 
-  // sums, rounding and saturation, edge 7
+  // rounding and saturation, edge 7
   function automatic logic [7:0] round_saturate(input logic signed [17:0] sum);
     logic signed [9:0] whole;
     logic [7:0]        fraction;
@@ -91,14 +98,6 @@ module cfo_lane #(
     end
     return value;
   endfunction
-
-  logic signed [17:0] rotated_i;
-  logic signed [17:0] rotated_q;
-
-  always_comb begin
-    rotated_i = 18'(i_cosine) + 18'(q_sine);
-    rotated_q = 18'(q_cosine) - 18'(i_sine);
-  end
 
   always_ff @(posedge clk) begin
     result <= {round_saturate(rotated_q), round_saturate(rotated_i)};
