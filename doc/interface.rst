@@ -35,6 +35,10 @@ Port budgets in ``func``: data in and out 330 ps each, packet chain and
 ``rst_n`` 376 ps, all counted from the mean clock arrival at the port
 registers. In ``shift`` every port has 35% of the 10 ns period.
 
+While ``scan_en`` is high every clock gate is open, the SRAMs' included, so
+in ``shift`` each SRAM is clocked on every edge. In ``func`` an SRAM is
+clocked only in the cycles in which its enable is high.
+
 Data stream
 -----------
 

@@ -465,6 +465,19 @@ The estimator units and the tile's fourth-power unit are clock gated through
 window tag, and the top gates the spectrum engine, the CORDIC and the loop
 filter when they are idle.
 
+Every SRAM wrapper also gates the macro's clock with the access enable that
+drives ``ce_in``, so the macro is clocked only in cycles with an access. The
+fakeram Liberty views put all of an SRAM's power in the internal power of its
+clock pin, drawn on every rising and falling edge whatever ``ce_in`` is
+(1.345 pJ an edge for ``fakeram_256x64``). In the release 1.1 sign-off run
+(0e1139d) the five SRAMs took 12.8 mW of the macro's 128.15 mW at TT, while the
+workload had ``ce_in`` high in about 11% of the cycles at ``u_cap0/1``, 47% at
+``u_fft0/1`` and 18.5% at ``u_pow``. The ICG latches its enable while the
+clock is low, so it opens for exactly the edge at which the macro samples
+``ce_in``. The wrapper's ``read_pending`` and ``read_data`` registers stay on
+the clock that the wrapper receives, and the read data behave as before. The FFT and power
+SRAMs' gates sit behind the spectrum engine's gate.
+
 SRAMs
 -----
 
@@ -480,8 +493,9 @@ Every SRAM is single-port and sits behind a wrapper (``cfo_sram_256x64``,
 ``cfo_sram_128x64``, ``cfo_sram_256x32``). A read returns the addressed word
 after the next edge, and the wrapper registers it again before any logic, so
 read data is used two cycles after the address. The enable is low on idle
-cycles. The SRAM Liberty views are typical only, so timing at SS and FF
-derates them by 10% and figures that rest on them are estimates. Synthesis
+cycles, and the wrapper's clock gate then holds the macro's clock low. The
+SRAM Liberty views are typical only, so timing at SS and FF derates them by
+10% and figures that rest on them are estimates. Synthesis
 must keep the stores as these macros; the reference document "Yosys 数组展开成
 寄存器：memory_map 后的 stat 排查" (section 三) shows how an inferred array
 turns into flops and read muxes instead, which is why the RTL instantiates
@@ -514,7 +528,7 @@ Module                   Contents
 ``cfo_sincos_table``     quarter-wave sine and cosine
 ``cfo_fourth_power``     fourth power of the estimator sample
 ``cfo_diff_product``     beat-spaced product and its window sum
-``cfo_sram_*``           SRAM wrappers
+``cfo_sram_*``           SRAM wrappers with the macro's clock gate
 ``cfo_clock_gate``       ICG wrapper
 =======================  ==================================================================
 

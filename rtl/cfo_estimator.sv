@@ -311,6 +311,7 @@ module cfo_estimator #(
 
   cfo_sram_256x64 u_cap0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (sram_enable[0]),
     .write      (sram_write[0]),
     .address    (sram_address[0]),
@@ -320,6 +321,7 @@ module cfo_estimator #(
 
   cfo_sram_256x64 u_cap1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (sram_enable[1]),
     .write      (sram_write[1]),
     .address    (sram_address[1]),

@@ -225,6 +225,7 @@ module cfo_spectrum (
 
   cfo_sram_128x64 u_fft0 (
     .clk        (engine_clk),
+    .scan_en    (scan_en),
     .enable     (bank_read[0] || bank_write[0]),
     .write      (bank_write[0]),
     .address    (bank_address[0]),
@@ -234,6 +235,7 @@ module cfo_spectrum (
 
   cfo_sram_128x64 u_fft1 (
     .clk        (engine_clk),
+    .scan_en    (scan_en),
     .enable     (bank_read[1] || bank_write[1]),
     .write      (bank_write[1]),
     .address    (bank_address[1]),
@@ -423,6 +425,7 @@ module cfo_spectrum (
 
   cfo_sram_256x32 u_pow (
     .clk        (engine_clk),
+    .scan_en    (scan_en),
     .enable     (power_enable),
     .write      (power_write),
     .address    (power_address),

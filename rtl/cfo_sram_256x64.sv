@@ -1,7 +1,8 @@
-// Wrapper of the fakeram_256x64 SRAM with its read data registered
+// fakeram_256x64 SRAM behind a clock gate on its enable, with its read data registered
 
 module cfo_sram_256x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -10,10 +11,20 @@ module cfo_sram_256x64 (
 );
 
   logic [63:0] ram_data;
+  logic        ram_clk;
   logic        read_pending;
 
+  // The macro's clock pin draws its internal power on every edge, whatever
+  // ce_in is, so the macro is clocked only in cycles with an access.
+  cfo_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .scan_en   (scan_en),
+    .gated_clk (ram_clk)
+  );
+
   fakeram_256x64 u_ram (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),
