@@ -6,7 +6,8 @@ module gating_tb;
 
   alpheratz_cfo_tb u_bench ();
 
-  localparam int GATES = 60;
+  localparam int GATES = 65;
+  localparam int SCHEDULES = 8;
   localparam int FRAME = 2048;
   localparam int WINDOW = 256;
   // est_d is updated within 16 cycles after a window ends (interface, tile ports)
@@ -15,6 +16,12 @@ module gating_tb;
   localparam int START_CYCLE = 16;
   // the peak search overlaps only the next frame's load and FFT, which end about cycle 1,370
   localparam int PEAK_LIMIT_CYCLE = 1370;
+  // the window load reads its 256 words from the capture SRAM in the 256 cycles after the start
+  localparam int LOAD_READS = 256;
+  // A completed engine run accesses each FFT bank 1,280 times: 128 writes in
+  // the load, 128 reads and 128 writes in each of the four passes and 128
+  // reads in the power accumulation.
+  localparam int BANK_ACCESSES = 1280;
   // messages printed per gate before only the count goes on
   localparam int REPORTS = 5;
 
@@ -26,7 +33,8 @@ module gating_tb;
     CHECK_ADD,   // the frame after a complete window, while its sum of a is final
     SPECTRUM,    // from the engine's start until it is idle again
     CORDIC,      // from the CORDIC's start until its done
-    LOOP         // the peak's arrival, and from the filter's start until its done
+    LOOP,        // the peak's arrival, and from the filter's start until its done
+    CAPTURE      // the capture SRAM's writes at edge 13 of its frame's beats, and the load's reads
   } schedule_t;
 
   // the gates
@@ -38,6 +46,10 @@ module gating_tb;
   int               gate_stage [GATES];
   int               gate_limit [GATES];
   bit               stuck_found = 1'b0;
+  // ce_in of the SRAM behind each SRAM clock gate, and its accesses in one engine run (0: no bound)
+  logic [GATES-1:0] access;
+  logic [GATES-1:0] access_mask = '0;
+  int               run_bound [GATES] = '{default: 0};
 
   // Stage edges count as in the plan's pipeline, edge 2 being the band that
   // registers est_en. The output symbol is formed at edge 7 and est_p leaves
@@ -65,6 +77,17 @@ module gating_tb;
       end \
     end
 
+  // An SRAM's clock gate must be enabled exactly at the edges at which its
+  // macro sees ce_in high, and only within the schedule of its unit. For a
+  // capture SRAM the stage edge field holds the SRAM's number.
+  `define SRAM_GATE(I, WRAPPER, SCHEDULE, SRAM, RUN) \
+    `GATE(I, WRAPPER.u_clock_gate, SCHEDULE, SRAM, 0) \
+    assign access[I] = u_bench.dut.WRAPPER.u_ram.ce_in; \
+    initial begin \
+      access_mask[I] = 1'b1; \
+      run_bound[I] = RUN; \
+    end
+
   `define TILE_GATES(BASE, TILE) \
     `GATE(BASE + 0, TILE.u_fourth_power.g_gate[8].u_gate, BEAT, 8, 0) \
     `GATE(BASE + 1, TILE.u_fourth_power.g_gate[9].u_gate, BEAT, 9, 0) \
@@ -86,6 +109,12 @@ module gating_tb;
   `GATE(9, u_est.u_spectrum.u_clock_gate, SPECTRUM, 0, 0)
   `GATE(10, u_est.u_cordic.u_gate, CORDIC, 0, 0)
   `GATE(11, u_est.u_loop.u_gate, LOOP, 0, 0)
+  // SRAMs
+  `SRAM_GATE(60, u_est.u_cap0, CAPTURE, 0, 0)
+  `SRAM_GATE(61, u_est.u_cap1, CAPTURE, 1, 0)
+  `SRAM_GATE(62, u_est.u_spectrum.u_fft0, SPECTRUM, 0, BANK_ACCESSES)
+  `SRAM_GATE(63, u_est.u_spectrum.u_fft1, SPECTRUM, 0, BANK_ACCESSES)
+  `SRAM_GATE(64, u_est.u_spectrum.u_pow, SPECTRUM, 0, 0)
   // tiles
   `TILE_GATES(12, u_tile0)
   `TILE_GATES(18, u_tile1)
@@ -137,6 +166,8 @@ module gating_tb;
   logic [13:2] tag = '0;
   logic [13:2] tag_first = '0;
   logic [13:2] tag_last = '0;
+  // the parity of the frame of each tagged beat, which names its capture SRAM
+  logic [13:2] tag_parity = '0;
   longint last_beat_frame = -1;
   // the window sum of a is final, and for which frame's window
   bit     lag_final = 1'b0;
@@ -146,6 +177,7 @@ module gating_tb;
   bit     engine_run = 1'b0;
   bit     engine_last = 1'b0;
   longint engine_frame = 0;
+  longint engine_age = 0;        // edges since the engine's start
   bit     peak_run = 1'b0;
   longint peak_frame = 0;
   bit     cordic_run = 1'b0;
@@ -169,12 +201,15 @@ module gating_tb;
   longint in_frame [GATES];
   int     first_cycle [GATES];   // frame cycles of the enabled edges, for the gates with a bound a frame
   int     last_cycle [GATES];
-  longint work_of_schedule [7];  // edges on which the schedule gives work, by schedule
+  longint accesses [GATES];      // edges with ce_in high at an SRAM
+  longint run_accesses [GATES];  // and in the engine's current run
+  longint runs_counted = 0;
+  longint work_of_schedule [SCHEDULES];  // edges on which the schedule gives work, by schedule
   longint work_of_stage [15];    // and by stage edge for the window beats
 
   // gates by schedule and by stage edge, filled at the first edge
   bit                 masks_ready = 1'b0;
-  logic [GATES-1:0]   schedule_mask [7];
+  logic [GATES-1:0]   schedule_mask [SCHEDULES];
   logic [GATES-1:0]   stage_mask [15];
   logic [GATES-1:0]   limit_mask;
   logic [GATES-1:0]   expect_high = '0;
@@ -187,8 +222,10 @@ module gating_tb;
       in_frame[g] = 0;
       first_cycle[g] = FRAME;
       last_cycle[g] = -1;
+      accesses[g] = 0;
+      run_accesses[g] = 0;
     end
-    for (int c = 0; c < 7; c++) work_of_schedule[c] = 0;
+    for (int c = 0; c < SCHEDULES; c++) work_of_schedule[c] = 0;
     for (int k = 0; k < 15; k++) work_of_stage[k] = 0;
   end
 
@@ -213,15 +250,17 @@ module gating_tb;
       CHECK_ADD: return "not in the frame after a complete window while its sum of a is final";
       SPECTRUM: return "the engine is not between its start at frame cycle 16 and its return to idle";
       CORDIC: return "the CORDIC is not between its start and its done";
+      CAPTURE: return $sformatf("no write of a beat of an %s frame at edge 13, and no window load from SRAM %0d",
+                                gate_stage[g] == 0 ? "even" : "odd", gate_stage[g]);
       default: return "no peak, and the loop filter is not between its start and its done";
     endcase
   endfunction
 
   // index of the lowest set bit
   function automatic int lowest(logic [GATES-1:0] bits);
-    logic [63:0] word;
-    word = 64'(bits);
-    return $clog2(word & (~word + 64'd1));
+    logic [127:0] word;
+    word = 128'(bits);
+    return $clog2(word & (~word + 128'd1));
   endfunction
 
   always @(posedge clk) begin
@@ -232,8 +271,9 @@ module gating_tb;
     bit fell;
     bit frame_end;
     bit start_ok;
-    bit work_of [7];
-    bit other_of [7];
+    bit work_of [SCHEDULES];
+    bit other_of [SCHEDULES];
+    bit load_read;
     logic [GATES-1:0] work;
     logic [GATES-1:0] other;
     logic [GATES-1:0] high;
@@ -243,7 +283,7 @@ module gating_tb;
     if (!masks_ready) begin
       masks_ready = 1'b1;
       limit_mask = '0;
-      for (int c = 0; c < 7; c++) schedule_mask[c] = '0;
+      for (int c = 0; c < SCHEDULES; c++) schedule_mask[c] = '0;
       for (int k = 0; k < 15; k++) stage_mask[k] = '0;
       for (int i = 0; i < GATES; i++) begin
         if (gate_schedule[i] == BEAT) stage_mask[gate_stage[i]][i] = 1'b1;
@@ -269,6 +309,16 @@ module gating_tb;
     // the peak search of a period's last window runs until the peak is given.
     if (engine_run && spectrum_busy !== 1'b1) begin
       engine_run = 1'b0;
+      if (edge_judged) begin
+        runs_counted++;
+        for (int i = 0; i < GATES; i++) begin
+          if (run_bound[i] > 0 && run_accesses[i] != run_bound[i]) begin
+            outside[i]++;
+            fail($sformatf("%s: %0d accesses in the engine run of frame %0d, where a run gives %0d", gate_name[i],
+                           run_accesses[i], engine_frame, run_bound[i]));
+          end
+        end
+      end
       if (engine_last) begin
         peak_run = 1'b1;
         peak_frame = engine_frame;
@@ -289,6 +339,8 @@ module gating_tb;
                                       (frame_number == peak_frame + 1 && frame_cycle < PEAK_LIMIT_CYCLE)));
     work_of[CORDIC] = cordic_start === 1'b1 || cordic_run;
     work_of[LOOP] = loop_peak === 1'b1 || loop_start === 1'b1 || loop_run;
+    work_of[CAPTURE] = 1'b0;
+    load_read = engine_run && engine_age < LOAD_READS;
     // a reset or an abort (a restart, or a manual word at a frame start) clears the engine and the loop filter
     other_of[BEAT] = 1'b0;
     other_of[WINDOW_END] = 1'b0;
@@ -297,14 +349,22 @@ module gating_tb;
     other_of[SPECTRUM] = in_reset || spectrum_abort === 1'b1;
     other_of[CORDIC] = 1'b0;
     other_of[LOOP] = in_reset || loop_abort === 1'b1;
+    other_of[CAPTURE] = 1'b0;
     work = '0;
     other = '0;
-    for (int c = 0; c < 7; c++) begin
+    for (int c = 0; c < SCHEDULES; c++) begin
       if (work_of[c]) work |= schedule_mask[c];
       if (other_of[c]) other |= schedule_mask[c];
     end
     for (int k = 3; k < 15; k++) begin
       if (tag[k - 1]) work |= stage_mask[k];
+    end
+    // the load reads the SRAM that the frame before the engine's wrote
+    for (int i = 0; i < GATES; i++) begin
+      if (gate_schedule[i] == CAPTURE) begin
+        if (tag[12] && tag_parity[12] == gate_stage[i][0]) work[i] = 1'b1;
+        if (load_read && engine_frame[0] != gate_stage[i][0]) work[i] = 1'b1;
+      end
     end
 
     if (judging) begin
@@ -324,7 +384,8 @@ module gating_tb;
       if (cordic_start === 1'b1) cordic_starts++;
       if (loop_start === 1'b1) loop_starts++;
       if (spectrum_abort === 1'b1) aborts++;
-      for (int c = 0; c < 7; c++) if (work_of[c]) work_of_schedule[c]++;
+      for (int c = 0; c < SCHEDULES; c++) if (work_of[c]) work_of_schedule[c]++;
+      if (tag[12] || load_read) work_of_schedule[CAPTURE]++;
       for (int k = 3; k < 15; k++) if (tag[k - 1]) work_of_stage[k]++;
 
       if ($isunknown(enable)) begin
@@ -358,6 +419,21 @@ module gating_tb;
         bits[g] = 1'b0;
         other_only[g]++;
       end
+      // an SRAM's gate against its accesses
+      for (int i = 0; i < GATES; i++) begin
+        if (access_mask[i]) begin
+          if (access[i] === 1'b1) begin
+            accesses[i]++;
+            run_accesses[i]++;
+          end
+          if (high[i] && access[i] !== 1'b1) begin
+            outside_schedule(i, "enabled at an edge without an access");
+          end else if (!high[i] && access[i] === 1'b1) begin
+            outside[i]++;
+            fail($sformatf("%s not enabled at an edge with an access", gate_name[i]));
+          end
+        end
+      end
       // the most enabled edges that a frame gives a gate
       bits = high & limit_mask;
       while (bits != '0) begin
@@ -384,6 +460,7 @@ module gating_tb;
       tag = '0;
       tag_first = '0;
       tag_last = '0;
+      tag_parity = '0;
     end else begin
       if (tag_last[13]) begin
         lag_final = 1'b1;
@@ -394,15 +471,19 @@ module gating_tb;
       tag = {tag[12:2], beat};
       tag_first = {tag_first[12:2], beat && window_beats == 0};
       tag_last = {tag_last[12:2], beat && window_beats == WINDOW - 1};
+      tag_parity = {tag_parity[12:2], frame_number[0]};
       if (beat && window_beats == WINDOW - 1) last_beat_frame = frame_number;
     end
 
     // spectrum engine, CORDIC and loop filter runs after this edge
     if (peak_run && spectrum_peak === 1'b1) peak_run = 1'b0;
+    engine_age++;
     if (spectrum_start === 1'b1 && start_ok) begin
       engine_run = 1'b1;
       engine_last = spectrum_last === 1'b1;
       engine_frame = frame_number;
+      engine_age = 0;
+      for (int i = 0; i < GATES; i++) run_accesses[i] = 0;
     end
     if (cordic_start === 1'b1) cordic_run = 1'b1;
     if (loop_start === 1'b1) loop_run = 1'b1;
@@ -491,12 +572,18 @@ module gating_tb;
              edges, reset_edges, frames_seen, complete_windows, beats_seen);
     $display("gating: %0d engine starts, %0d CORDIC starts, %0d loop filter starts, %0d aborts",
              engine_starts, cordic_starts, loop_starts, aborts);
+    $display("gating: %0d completed engine runs with the FFT banks' accesses counted", runs_counted);
     $display("gating: %s  enabled     edges  fraction      work  outside", pad("gate", 42));
     for (int g = 0; g < GATES; g++) begin
       work_edges[g] = gate_schedule[g] == BEAT ? work_of_stage[gate_stage[g]] : work_of_schedule[gate_schedule[g]];
       enabled_work[g] = enabled[g] - outside[g] - other_only[g];
       $display("gating: %s %9d %9d %8.3f%% %9d %8d", pad(gate_name[g], 42), enabled[g], edges,
                edges > 0 ? 100.0 * real'(enabled[g]) / real'(edges) : 0.0, work_edges[g], outside[g]);
+    end
+    for (int g = 0; g < GATES; g++) begin
+      if (access_mask[g]) begin
+        $display("gating: %s %0d accesses, %0d enabled edges", gate_name[g], accesses[g], enabled[g]);
+      end
     end
     for (int g = 0; g < GATES; g++) begin
       if (gate_limit[g] > 0 && last_cycle[g] >= 0) begin
@@ -516,10 +603,18 @@ module gating_tb;
         missing++;
         $error("gating: %s was never enabled for its work", gate_name[g]);
       end
+      if (access_mask[g] && accesses[g] == 0) begin
+        missing++;
+        $error("gating: the SRAM behind %s was never accessed", gate_name[g]);
+      end
     end
     if ($value$plusargs("stuck=%s", stuck) && !stuck_found) begin
       missing++;
       $error("gating: no gate is named %s", stuck);
+    end
+    if (runs_counted == 0) begin
+      missing++;
+      $error("gating: no engine run was completed");
     end
     if (edges == 0) begin
       missing++;
