@@ -28,16 +28,22 @@ set tile_high [lmap tile $tiles { [$tile getBBox] yMax }]
 set band_low [lindex $tile_high 3]
 set band_high [lindex $tile_low 4]
 
-# The SRAMs' clock pins are taken off before the tree, which would else
-# clock them on a macro branch of its own far from their registers, and
-# are hung on the nearest leaf of their own clock afterwards.
-set srams {}
+# Each SRAM's clock pin sits behind a clock gate of its own. The gates'
+# clock pins are taken off before the tree, which would else clock them on
+# a branch of their own far from their registers, and are hung on the
+# nearest leaf of their own clock afterwards.
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {![string match fakeram* [[$inst getMaster] getName]]} continue
-    set pin [$inst findITerm clk]
-    lappend srams [list $pin [$pin getNet]]
+    set gate [[[$inst findITerm clk] getNet] getFirstOutput]
+    if {$gate eq "NULL" || $gate eq "" || ![string match ICG* [[[$gate getInst] getMaster] getName]]} {
+        error "[$inst getName]: the clock pin is not behind a clock gate"
+    }
+    set pin [[$gate getInst] findITerm CLK]
+    lappend sram_gates [list $pin [$pin getNet] $inst]
     $pin disconnect
 }
+set sram_gate_names [lmap item $sram_gates { [[lindex $item 0] getInst] getName }]
 
 # Sections: one for each tile with its strip registers and the channel
 # below it, the south margin, the band and the north margin.
@@ -67,6 +73,7 @@ dict set tap_place north [list [um 35] [expr {$die_top - [um 5]}]]
 # its tree deep, and the spectrum engine's gate, whose tree is the deepest,
 # set the insertion of the whole macro.
 set gates [lmap inst [$block getInsts] {
+    if {[$inst getName] in $sram_gate_names} continue
     expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
 }]
 set gate_x 0
@@ -179,12 +186,7 @@ detailed_placement
 
 # Subtrees below the taps and behind the clock gates. They are balanced
 # with the tile's own insertion delay from its timing view.
-set gated {}
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        lappend gated [[$inst findITerm GCLK] getNet]
-    }
-}
+set gated [lmap inst $gates { [$inst findITerm GCLK] getNet }]
 set_cts_config -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # The gated trees come first, so that the taps' trees count their delay.
 clock_tree_synthesis -clk_nets [lmap net $gated { $net getName }] {*}[tree_limits 20 45] -apply_ndr none
@@ -192,9 +194,9 @@ clock_tree_synthesis -clk_nets [lmap net $gated { $net getName }] {*}[tree_limit
 clock_tree_synthesis -clk_nets [lmap net [dict values [dict remove $tap_nets gates]] { $net getName }] \
     {*}[tree_limits 20 45] -apply_ndr none
 
-# SRAM clock pins on the nearest leaf of their own clock that clocks
-# registers. Leaves that feed clock gates come earlier by the gated trees'
-# delay, so they are passed over.
+# SRAM gates on the nearest leaf of their own clock that clocks registers.
+# Leaves that feed clock gates come earlier by the gated trees' delay, so
+# they are passed over.
 proc register_leaves {root} {
     set leaves {}
     set nets [list $root]
@@ -215,15 +217,17 @@ proc register_leaves {root} {
     }
     return $leaves
 }
+proc driver_of {net} {
+    lindex [lmap iterm [$net getITerms] {
+        expr {[$iterm getIoType] eq "OUTPUT" ? [$iterm getInst] : [continue]}
+    }] 0
+}
 proc nearest_leaf {root pin} {
     lassign [$pin getAvgXY] found px py
     set best ""
     set best_distance 0
     foreach net [register_leaves $root] {
-        set driver [lindex [lmap iterm [$net getITerms] {
-            expr {[$iterm getIoType] eq "OUTPUT" ? [$iterm getInst] : [continue]}
-        }] 0]
-        set box [$driver getBBox]
+        set box [[driver_of $net] getBBox]
         set distance [expr {abs([$box xMin] - $px) + abs([$box yMin] - $py)}]
         if {$best eq "" || $distance < $best_distance} {
             set best $net
@@ -233,27 +237,28 @@ proc nearest_leaf {root pin} {
     if {$best eq ""} { error "no register leaf below [$root getName]" }
     return $best
 }
-# Each SRAM gets a buffer of its own beside its clock pin, a twin of the
-# leaf buffer driven from the same net, so that the long way to the pin
-# does not slow the leaf's registers.
+# Each gate moves beside its SRAM's clock pin and gets a buffer of its own
+# there, a twin of the leaf buffer driven from the same net, so that the
+# long way to the pin does not slow the leaf's registers.
 set index 0
-foreach item $srams {
-    lassign $item pin old_net
+set sram_feeds {}
+foreach item $sram_gates {
+    lassign $item pin old_net sram
     set root [expr {[$old_net getName] eq [$clock_net getName] ? [dict get $tap_nets band] : $old_net}]
-    set leaf [nearest_leaf $root $pin]
-    set leaf_buffer [lindex [lmap iterm [$leaf getITerms] {
-        expr {[$iterm getIoType] eq "OUTPUT" ? [$iterm getInst] : [continue]}
-    }] 0]
-    set sram [$pin getInst]
+    set sram_pin [$sram findITerm clk]
+    set leaf [nearest_leaf $root $sram_pin]
+    set leaf_buffer [driver_of $leaf]
     set box [$sram getBBox]
-    lassign [$pin getAvgXY] found px py
-    set x [expr {$px <= ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - [um 1.5] : [$box xMax] + [um 0.5]}]
+    lassign [$sram_pin getAvgXY] found px py
+    set x [expr {$px <= ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - [um 3] : [$box xMax] + [um 0.5]}]
+    [$pin getInst] setLocation $x $py
     set buffer [add_buffer clock_sram_buffer_[incr index] [[$leaf_buffer getMaster] getName] $x $py]
     set net [add_net clock_sram_$index]
     [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
     [$buffer findITerm Y] connect $net
     $pin connect $net
-    puts "clock of [$sram getName] from the net of [$leaf_buffer getName]"
+    lappend sram_feeds [list $pin $buffer $leaf [expr {$root eq $old_net ? "" : [dict get $tap_nets gates]}] $sram $root]
+    puts "clock of [[$pin getInst] getName] from the net of [$leaf_buffer getName]"
 }
 detailed_placement
 report_stage cts_tree
@@ -425,6 +430,70 @@ dict for {section pins} $section_pins {
         $section [section_mean $section SS] [section_mean $section FF]]
 }
 report_stage cts_trimmed
+
+# The gate adds its own delay ahead of the SRAM's clock pin. On the twin
+# buffer an ICGx1, which drives the pin's 25 fF, put the pin 129 to 135 ps
+# after its leaf's registers at SS, and the SRAM's 50 ps hold time then
+# took hold cells on its inputs. Each gate is tried on its twin buffer, on
+# every net of the leaf's way up to its root and, on the free clock, on the
+# gates' tap, each at every size, and keeps the feed and size that bring the
+# SRAM's pin nearest the mean arrival of its leaf's registers at SS.
+proc leaf_registers {net} {
+    lsearch -all -inline -not [lmap pin [get_pins -of_objects [get_nets [$net getName]]] {
+        expr {[get_property $pin direction] eq "input" &&
+              [string match SDFH* [get_property [$pin instance] ref_name]] ? $pin : ""}
+    }] {}
+}
+set gate_masters {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+foreach item $sram_feeds {
+    lassign $item pin buffer leaf tap sram root
+    set gate [[$pin getInst] getName]
+    set sram_pin [get_pins [$sram getName]/clk]
+    set target [mean_arrival [leaf_registers $leaf] SS]
+    set feeds [dict create twin [[$buffer findITerm Y] getNet]]
+    set net [[$buffer findITerm A] getNet]
+    set level 1
+    while {1} {
+        dict set feeds up$level $net
+        if {[$net getName] eq [$root getName]} break
+        set net [[[driver_of $net] findITerm A] getNet]
+        incr level
+    }
+    if {$tap ne ""} { dict set feeds tap $tap }
+    set best ""
+    set text {}
+    dict for {feed net} $feeds {
+        $pin disconnect
+        $pin connect $net
+        estimate_parasitics -placement
+        foreach master $gate_masters {
+            replace_cell $gate ${master}_ASAP7_75t_L
+            set arrival [clock_arrival $sram_pin SS]
+            if {$master eq "ICGx1"} { lappend text [format "%s %.1f" $feed $arrival] }
+            if {$best eq "" || abs($arrival - $target) < $best_error - 0.5} {
+                set best [list $feed $master]
+                set best_error [expr {abs($arrival - $target)}]
+                set best_arrival $arrival
+            }
+        }
+    }
+    lassign $best feed master
+    $pin disconnect
+    $pin connect [dict get $feeds $feed]
+    replace_cell $gate ${master}_ASAP7_75t_L
+    if {$feed ne "twin"} {
+        set twin_net [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $twin_net
+    }
+    estimate_parasitics -placement
+    puts [format "clock sram %-40s ICGx1 %s ps at SS" $gate [join $text ", "]]
+    puts [format "clock sram %-40s kept %s %s, %.1f ps against %.1f ps of its leaf's registers" $gate $feed $master \
+        $best_arrival $target]
+}
+detailed_placement
+estimate_parasitics -placement
+report_stage cts_srams
 
 source $::env(FLOW_DIR)/scan_reorder.tcl
 
