@@ -346,7 +346,8 @@ signoff:
 # The project's own checks of the final layouts, beside the sign-off command:
 # scan shift through every chain, flat timing across the hierarchy, the
 # views and the hand-off constraints against the layouts, the pin order,
-# the targets, and the four-state run.
+# the targets, the four-state run, and both levels' stitched netlists
+# proved equal to their RTL.
 .PHONY: own-checks own-scan-shift
 own-checks: own-scan-shift flat-timing check-views check-handoff-views check-handoff-sdc check-pin-order check-targets xprop tile-equivalence top-equivalence
 own-scan-shift:
