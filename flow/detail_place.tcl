@@ -12,15 +12,12 @@ if {$::env(LEVEL) eq "tile"} {
 }
 
 # An input that meets logic rather than a register gets a buffer of its own
-# (in_valid and est_en meet the enable gates). In the tile every input gets
-# one, since sign-off counts a port register as logic too, and an input
-# whose hold needed no padding was left bare once the tile's setup repair
-# gave its slack back for power.
+# (in_valid and est_en meet the enable gates).
 foreach bterm [[ord::get_db_block] getBTerms] {
     set name [$bterm getName]
     if {[$bterm getIoType] ne "INPUT" || $name in {clk scan_en}} continue
     set net [$bterm getNet]
-    set logic [expr {$::env(LEVEL) eq "tile"}]
+    set logic 0
     foreach iterm [$net getITerms] {
         if {![string match {SDFH*} [[[$iterm getInst] getMaster] getName]]} { set logic 1 }
     }

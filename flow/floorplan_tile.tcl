@@ -32,6 +32,15 @@ set core_width [expr {sqrt($core_area * $aspect)}]
 set rows [expr {2 * int(ceil($core_width / $aspect / $row_height / 2.0))}]
 set sites [expr {int(ceil($core_width / $site_width))}]
 
+# The outline and pins are frozen at the size that the first synthesis gave
+# (138 rows of 2,059 sites), which the top's floorplan and the neighbours'
+# pin order rest on. A smaller netlist keeps it and leaves more room.
+if {$rows > 138 || $sites > 2059} {
+    error "floorplan: the cells need $rows rows of $sites sites, beyond the frozen outline"
+}
+set rows 138
+set sites 2059
+
 # The margin keeps the first and last rows clear of the pins, and is a
 # whole number of rows and sites.
 set margin_y [expr {4 * $row_height}]
@@ -41,7 +50,8 @@ initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites \
 source $platform/openRoad/make_tracks.tcl
 align_tracks_to_rows
 
-puts [format "floorplan: cells %.1f um2, core %.2f x %.2f um, %d rows of %d sites" \
-    $cell_area [expr {$sites * $site_width}] [expr {$rows * $row_height}] $rows $sites]
+puts [format "floorplan: cells %.1f um2, core %.2f x %.2f um, %d rows of %d sites, %.1f%% utilization" \
+    $cell_area [expr {$sites * $site_width}] [expr {$rows * $row_height}] $rows $sites \
+    [expr {100.0 * $cell_area / ($sites * $site_width * $rows * $row_height)}]]
 
 save_stage 1_floorplan 1

@@ -26,6 +26,26 @@ if {[info exists ::env(RECOVER_POWER)] && $::env(RECOVER_POWER) ne ""} {
 if {$::env(HOLD_MARGIN_GROUTE) ne ""} {
     repair_hold $::env(HOLD_MARGIN_GROUTE)
 }
+
+# An input that still meets a register with no buffer or hold cell between
+# gets a buffer of its own, since sign-off counts the register as logic at
+# the port. In the tile, with its setup slack given back for power, one
+# input met hold without padding and was left bare.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {$::env(LEVEL) ne "tile" || [$bterm getIoType] ne "INPUT" || $name in {clk scan_en}} continue
+    set net [$bterm getNet]
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {$bare} {
+        set label [regsub -all {\W} $name _]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
+            -buffer_name input_$label -net_name ${label}_buffered
+        puts "input $name buffered"
+    }
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repaired.rpt
