@@ -25,7 +25,7 @@ RULES = {
             ("lane symbol delay", LANE + r"symbol_(input|delay)\["),
             ("lane phase", LANE + r"table_phase\["),
             ("lane sine and cosine table", LANE + r"(sine|cosine)\["),
-            ("lane products", LANE + r"(i_cosine|q_sine|q_cosine|i_sine)\["),
+            ("lane products", LANE + r"(i_cosine|q_sine|q_cosine|i_sine|rotated_i|rotated_q)\["),
             ("lane sums, rounding, saturation", LANE + r"result\["),
             ("lane output register", LANE + r"out_data\["),
             ("fourth power, stage 8", r"^u_fourth_power\.(square_real\[|square_imaginary\[|g_gate\[8\]\.)"),
