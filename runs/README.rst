@@ -39,6 +39,13 @@ hold to each stage's margin alone           top          GDS              +40.2 
 tile, hold to each stage's margin alone     tile         sign-off slack   +65.6 s  0       +6.8 s            0      2,600.4      9c8d806
 clock trim on extracted wires               top          sign-off slack   +35.8 s  0       +1.9 s   8 edges  0      5,827.2      e06af88
 release 1.1                                 both         make signoff     +35.8 s  0       +1.9 s   8 edges  0      5,827.2      0e1139d
+tile sizing run 3 (``power_sizing.rst``)    tile         sign-off slack   +53.5 s  0       +9.0 s            0      2,570.8      987f4e9
+SRAM clocks gated (``sram_clock_gating``)   top          sign-off slack   +27.5 s  0       +3.0 s            0      n/a          2d17f6c
+sample hold, 1.1 settings                   tile         sign-off slack   +56.4 s  0       +3.0 s            0      n/a          aa9274c
+kept hold and sizing                        tile         sign-off slack   +54.1 s  0       +6.4 s            0      n/a          74b5f52
+lane sums at edge 6, port_buffers miss      tile         sign-off FAIL    +50.0 s  0       +5.7 s            0      n/a          253321c
+1.2 work, outline frozen                    tile         sign-off PASS    +49.9 s  0       +9.3 s            0      2,558.0      9a2adbf
+1.2 work, flat timing                       both         flat timing      +35.0    0       +3.5     n/a      0      n/a          9a2adbf
 ==========================================  ===========  ===============  =======  ======  =======  ========  =====  ===========  ==========
 
 ``*`` hold at SS without repair, before the tree. ``s`` from the sign-off
@@ -46,10 +53,13 @@ run. ``~`` working tree of the commit's parent, before the fix that the
 commit holds; the top's rows up to the first routed top give the figures
 at global route. ``†`` one gcell edge was over before the router's extra
 rounds, whose final report was not kept. ``work`` the working tree
-between commits (``alpheratz_cfo_tree.rst`` runs d and h).
+between commits (``alpheratz_cfo_tree.rst`` runs d and h). ``n/a`` not
+taken from that run.
 
 Records: ``placement_trial.rst``, ``cfo_tile_route.rst``,
 ``alpheratz_cfo_route.rst``, ``hold_closure.rst``, ``clock_power.rst``,
-``cfo_tile_tree.rst``, ``alpheratz_cfo_tree.rst``, ``release.rst``. Short excerpts of the sign-off reports are in
+``cfo_tile_tree.rst``, ``alpheratz_cfo_tree.rst``, ``release.rst``,
+``power_split.rst``, ``power_sizing.rst``, ``sram_clock_gating.rst``,
+``tile_activity.rst``, ``equivalence.rst``. Short excerpts of the sign-off reports are in
 ``signoff_cfo_tile.txt`` and ``signoff_alpheratz_cfo.txt``, and the routed
 layouts in ``cfo_tile_routed.png`` and ``alpheratz_cfo_routed.png``.

@@ -316,3 +316,31 @@ Limits
   direction and the clock network had no other load.
 - The savings above are estimates from the figures. None was tried, and
   none was timed.
+
+Release 1.2 work
+----------------
+
+The tile of the 1.2 work (build of 9a2adbf in the working tree, its full
+sign-off run) split with the same script, after the products unit was given
+the lanes' new sum registers (``rotated_i``, ``rotated_q``). The top's own
+cells are summed from the instance table of a ``power`` run on the same
+build, whose verdict was not yet written, so the top was not split.
+
+==================================  ========  ==========
+Tile unit, mW at TT                 1.1       1.2 work
+==================================  ========  ==========
+lane products (1.2: with the sums)  4.030     4.258
+lane sums, rounding, saturation     0.804     0.434
+lane sine and cosine table          1.974     1.959
+lane symbol delay                   1.453     1.391
+lane output register                0.564     0.570
+clock tree                          0.873     0.998
+fourth power, stage 8               0.206     0.045
+tile                                10.716    10.437
+==================================  ========  ==========
+
+The held sample took stage 8 from 0.206 to 0.045 mW, and registering the
+sums took the lanes' products and sums together from 4.834 to 4.692 mW.
+The tile's clock tree rose by 0.125 mW with the new synthesis and
+placement. The five SRAMs came to 4.51 mW against 12.84 mW in 1.1, and the
+top's own cells to 23.90 mW against 32.42 mW.

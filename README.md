@@ -24,6 +24,73 @@ Release 1.0). To rebuild it, clone the repository beside the checkout that
 holds the locked files, check out 92012e8 and run `make signoff
 SIGNOFF_FLAGS=--release` there with an empty `build/`.
 
+## Release 1.2 work, not declared
+
+Release 1.2 recovers power at the causes that the power split names
+(`runs/power_split.rst`), and proves both levels' netlists equal to their
+RTL at every compare point. The work is committed, but 1.2 is not
+declared: no clean-clone release run (`make signoff
+SIGNOFF_FLAGS=--release`) and no `make handoff` were made on it. The
+figures of the 1.2 column come from the working tree's build of
+9a2adbf: a full sign-off run of the tile with `--record`, a run of the top's `power`, `slack`, `clocks` and `electrical` checks that had written its power table but not yet its verdict when this was written,
+`make flat-timing`, `make tile-equivalence` and `make top-equivalence`.
+
+| Figure | Release 1.0 (92012e8) | Release 1.1 (0e1139d) | 1.2 work (9a2adbf) | Target for 1.2 |
+| --- | --- | --- | --- | --- |
+| Power at TT, macro | 128.05 mW | 128.15 mW | 117.39 mW (top own 23.90, 8 tiles, 10.0 stated for the SRAMs) | at most 121.6 mW: met |
+| Power at TT, tile | 10.60 mW | 10.72 mW | 10.437 mW (SIGNOFF PASS) | at most 10.07 mW: missed |
+| Setup at SS, sign-off | top +33.5, tile +41.8 ps | top +35.8, tile +65.6 ps | tile +49.9 ps (sign-off); top +35.0 ps (flat timing) | at least +20 ps |
+| Hold, sign-off | met | met | tile +9.3 ps (sign-off); flat +14.5, +7.0 and +3.5 ps at SS, TT and FF | met at SS, TT and FF |
+| Hold cells | 4,330 and 528 | 2,976 and 389 | top 3,161 (missed), tile 330 | not above 1.1's |
+| Insertion at SS, flat | 443.6 ps | 429.4 ps, skew 43.3 ps | 410.7 ps, skew 29.4 ps, port registers within 11.2 ps | not above 1.1's, skew within 100 ps |
+| Equivalence | partial at both levels | partial at both levels | every compare point proved: tile 226 of 226, top 2,924 of 2,924 | every compare point |
+
+The three attempts, each judged on a routed layout with the split and
+sign-off's `power`:
+
+1. Sizing (`runs/power_sizing.rst`). The tile's setup margin was derived
+   from the measured gap between the flow's timing and sign-off's (5.9 ps
+   at most on global routes, so 30 ps where it was 50), and power
+   recovery follows each setup repair. The tile went from 10.716 to
+   10.562 mW, with its hold cells from 389 to 399 on that layout.
+2. SRAM clocks gated by their access enables (`runs/sram_clock_gating.rst`).
+   The SRAM views charge their clock pin on every edge, whatever `ce_in`
+   is, and the workload accesses them in 11 to 47% of the cycles. On a
+   routed top with the 1.1 tile the five SRAMs went from 12.84 to 4.50 mW
+   and the macro from 128.15 to 119.77 mW.
+3. Tile activity and registers (`runs/tile_activity.rst`). The
+   fourth-power unit's sample is held at zero between window beats, and
+   each lane registers its two sums of products at edge 6 in place of the
+   four products, 256 registers fewer in a tile. With the sizing, the
+   tile went from 10.481 to 10.221 mW.
+
+The tile's target is missed by 0.37 mW. Most of what remains is the
+lanes' products (37.6% of the tile in 1.1), their sine and cosine tables
+(18.4%) and the symbol delay registers (13.6%), which the split names and
+which need a change of the lane's structure, such as a symbol delay in
+slots written in turn, not tried here.
+
+Power of the largest items, mW at TT (`make power-split`; 1.1 from its
+release run, 1.2 from the working tree's build of 9a2adbf):
+
+| Item | 1.1 | 1.2 work |
+| --- | --- | --- |
+| SRAMs' Liberty power, five | 12.84 | 4.51 |
+| tile: lanes' products and sums | 4.834 | 4.692 |
+| tile: sine and cosine tables | 1.974 | 1.959 |
+| tile: symbol delay | 1.453 | 1.391 |
+| tile: clock tree | 0.873 | 0.998 |
+| tile: fourth power, stage 8 | 0.206 | 0.045 |
+| tile, total | 10.716 | 10.437 |
+| top's own cells, total | 32.419 | 23.897 |
+
+The top's own cells are taken from that run's instance table, and the macro
+is added up as the split adds it (own cells, eight tiles at the tile's
+figure, 2 mW a SRAM). The top's hold cells rose with the SRAM gates (the
+input registers took 504 more on the first layout with them, cause not
+found), so that target is missed. The targets table below still holds the
+figures of the release run of 1.1.
+
 ## Release 1.1 against 1.0
 
 Release 1.1 recovers part of what the clock tree and the timing repairs
@@ -167,18 +234,30 @@ settings to the planned 227,000 (`runs/cell_counts.rst`).
 
 None of these is a failed check.
 
+- Release 1.2 is not declared (see Release 1.2 work). Its tile misses the
+  power target (10.437 against 10.07 mW) and its top the hold cell target
+  (3,161 against 2,976). The top's full sign-off run, the record of its
+  figures (`runs/signoff.csv` still holds 1.1's top rows), `make handoff`,
+  the own checks other than flat timing and the equivalence proofs, and
+  the clock power of the 1.2 work were not run.
+
 - Targets missed, each after the attempts recorded in
   `runs/alpheratz_cfo_tree.rst`: the insertion (429.4 ps against 360 ps),
   lower power at both levels (top 128.15 mW, tile 10.72 mW) and no repair
   buffer between full adders on the 100 worst paths (330 remain, six on the
   worst path). What limits each is given above, under Release 1.1 against
   1.0.
-- Equivalence: sign-off's `rtl` check is not a full proof at either level.
-  In the release run of 0e1139d, 639 of the top's 20,472 compare points
-  (the pair products) and 623 of the tile's 5,911 (the lanes' sine and
-  cosine) rest on 20,000 random cycles. The tile's stitched netlist is
-  proved equal to its RTL by `make tile-equivalence`. No own equivalence
-  proof covers the top's pair products.
+- Equivalence: sign-off's `rtl` check is still not a full proof. On the
+  1.2 work's tile 444 of its 5,143 compare points (the lanes' sine and
+  cosine) rest on 20,000 random cycles, as 623 of 5,911 did in 1.1. The
+  own proofs (`make tile-equivalence`, `make top-equivalence`,
+  `runs/equivalence.rst`) prove every compare point of both levels'
+  stitched netlists, but not the netlists after the tree, the repairs, the
+  trim and the ECO. A changed gate in the pair products makes the top's
+  proof end with no answer rather than a named difference, so
+  `make test-equivalence` changes a gate in the NCO, and it names that gate
+  of 1.1's netlist: after a new synthesis it fails at its own guard until
+  another gate is named.
 - Cells: the tile has 19,039 against the planned 26,000 and the top
   41,478 of its own against 19,000, because the first synthesis came out
   smaller than planned and the estimator larger (about 22,000 synthesized
