@@ -1,10 +1,16 @@
 #!/bin/sh
 # Proves a layout netlist against the RTL reference:
 #   equivalence.sh EQCHECK FOLDER JOB REFERENCE NETLIST STAGES
+# or a routed netlist against the stitched one:
+#   equivalence.sh EQCHECK routed FOLDER JOB GOLDEN CANDIDATE BOXES
 # eqcheck refuses paths through links and inputs in its working folder, so
 # the inputs are copied one folder below the real path of FOLDER.
 set -e
 eqcheck=$1
+if [ "$2" = routed ]; then
+    shift 2
+    exec "$(dirname "$0")/equivalence_routed.sh" "$eqcheck" "$@"
+fi
 folder=$2
 job=$3
 reference=$4

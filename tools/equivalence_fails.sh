@@ -1,13 +1,14 @@
 #!/bin/sh
 # Proof that must find a difference:
-#   equivalence_fails.sh "EQUIVALENCE" FOLDER JOB REFERENCE NETLIST STAGES POINT
-# POINT is an extended regular expression for the failing compare point.
+#   equivalence_fails.sh FOLDER POINT COMMAND..
+# COMMAND runs the proof in FOLDER. POINT is an extended regular expression
+# for the failing compare point.
 set -u
-equivalence=$1
-folder=$2
-point=$7
+folder=$1
+point=$2
+shift 2
 
-$equivalence "$2" "$3" "$4" "$5" "$6" > "$folder.log" 2>&1
+"$@" > "$folder.log" 2>&1
 status=$?
 log=$folder/eqcheck.log
 test -f "$log" || { echo "FAIL  no log of the proof, see $folder.log"; exit 1; }
