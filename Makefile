@@ -346,10 +346,11 @@ signoff:
 # The project's own checks of the final layouts, beside the sign-off command:
 # scan shift through every chain, flat timing across the hierarchy, the
 # views and the hand-off constraints against the layouts, the pin order,
-# the targets, the four-state run, and both levels' stitched netlists
-# proved equal to their RTL.
+# the targets, the four-state run, both levels' stitched netlists proved
+# equal to their RTL and their routed netlists to the stitched ones.
 .PHONY: own-checks own-scan-shift
-own-checks: own-scan-shift flat-timing check-views check-handoff-views check-handoff-sdc check-pin-order check-targets xprop tile-equivalence top-equivalence
+own-checks: own-scan-shift flat-timing check-views check-handoff-views check-handoff-sdc check-pin-order check-targets xprop \
+    tile-equivalence top-equivalence tile-equivalence-routed top-equivalence-routed
 own-scan-shift:
 	$(MAKE) scan-shift-tile scan-shift-top SCAN_TILE_NETLIST=$(TILE)/final.v SCAN_TOP_NETLIST=$(TOP)/final.v
 
@@ -383,18 +384,53 @@ top-equivalence: $(TOP)/5_stitch.odb
 	$(EQUIVALENCE) $(TOP)/equivalence tools/equivalence_top.yaml $(TOP)/reference/ref.v $(TOP)/5_stitch.v \
 	    $(TOP)/synth/stages > $(TOP)/logs/equivalence.log 2>&1 || { tail -n 3 $(TOP)/logs/equivalence.log; exit 1; }
 
-# The top's proof must fail on its netlist with one AND2 of the NCO's start
-# phase turned into an OR2, at a tile_phase pin of tile 2 or 6. The instance
-# name holds for the netlist of release 1.1 only, so the test fails if the
-# gate is not there.
+# Libraries that the changed gate of a negative case is picked from
+EQUIVALENCE_CELLS := $(foreach vt,LVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
+    AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+    SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
+
+# The top's proof must fail on its netlist with one gate changed in the cone
+# of the NCO register that gives tile 2 bit 23 of its start phase, at a
+# tile_phase pin of tile 2 or 6. The gate is picked on the current netlist,
+# and the test fails if none is found.
 EQUIVALENCE_NEGATIVE := build/checks/negative/equivalence
 test-equivalence: top-equivalence
 	rm -rf $(EQUIVALENCE_NEGATIVE) && mkdir -p $(EQUIVALENCE_NEGATIVE)
-	sed 's/^ AND2x2_ASAP7_75t_L _43962_ (/ OR2x2_ASAP7_75t_L _43962_ (/' $(TOP)/5_stitch.v \
-	    > $(EQUIVALENCE_NEGATIVE)/5_stitch.v
-	test "$$(grep -c '^ OR2x2_ASAP7_75t_L _43962_ (' $(EQUIVALENCE_NEGATIVE)/5_stitch.v)" = 1
-	tools/equivalence_fails.sh "$(EQUIVALENCE)" $(EQUIVALENCE_NEGATIVE)/job tools/equivalence_top.yaml \
-	    $(TOP)/reference/ref.v $(EQUIVALENCE_NEGATIVE)/5_stitch.v $(TOP)/synth/stages 'u_tile[26]\.tile_phase\['
+	$(PYTHON) tools/equivalence_fault.py $(TOP)/5_stitch.v $(EQUIVALENCE_NEGATIVE)/5_stitch.v 'u_nco.tile_phase[71]' \
+	    $(EQUIVALENCE_CELLS)
+	tools/equivalence_fails.sh $(EQUIVALENCE_NEGATIVE)/job 'u_tile[26]\.tile_phase\[' \
+	    $(EQUIVALENCE) $(EQUIVALENCE_NEGATIVE)/job tools/equivalence_top.yaml $(TOP)/reference/ref.v \
+	    $(EQUIVALENCE_NEGATIVE)/5_stitch.v $(TOP)/synth/stages
+
+# Equivalence of each level's routed netlist with its stitched one, scan_en
+# held low and every register paired with its namesake. With the proofs of
+# the stitched netlists, the netlists in the GDS are proved equal to the RTL.
+.PHONY: tile-equivalence-routed top-equivalence-routed test-equivalence-routed
+tile-equivalence-routed: tile-equivalence $(TILE)/final.gds
+	$(EQUIVALENCE) routed $(TILE)/equivalence_routed tools/equivalence_tile_routed.yaml $(TILE)/5_stitch.v \
+	    $(TILE)/final.v $(TILE)/reference/ref.v.boxes > $(TILE)/logs/equivalence_routed.log 2>&1 || \
+	    { tail -n 3 $(TILE)/logs/equivalence_routed.log; exit 1; }
+top-equivalence-routed: top-equivalence $(TOP)/final.gds
+	$(EQUIVALENCE) routed $(TOP)/equivalence_routed tools/equivalence_top_routed.yaml $(TOP)/5_stitch.v \
+	    $(TOP)/final.v $(TOP)/reference/ref.v.boxes > $(TOP)/logs/equivalence_routed.log 2>&1 || \
+	    { tail -n 3 $(TOP)/logs/equivalence_routed.log; exit 1; }
+
+# Each routed proof must fail on its routed netlist with one gate changed,
+# at the data pin of the register whose cone holds the gate: the tile's bit 9
+# of lane 7's table phase and the top's NCO register of the proof above.
+EQUIVALENCE_ROUTED_NEGATIVE := build/checks/negative/equivalence_routed
+test-equivalence-routed: tile-equivalence-routed top-equivalence-routed
+	rm -rf $(EQUIVALENCE_ROUTED_NEGATIVE) && mkdir -p $(EQUIVALENCE_ROUTED_NEGATIVE)
+	$(PYTHON) tools/equivalence_fault.py $(TILE)/final.v $(EQUIVALENCE_ROUTED_NEGATIVE)/cfo_tile.v \
+	    'g_lane[7].u_lane.table_phase[9]' $(EQUIVALENCE_CELLS)
+	tools/equivalence_fails.sh $(EQUIVALENCE_ROUTED_NEGATIVE)/tile 'g_lane\[7\]\.u_lane\.table_phase\[9\][^ ]*:data' \
+	    $(EQUIVALENCE) routed $(EQUIVALENCE_ROUTED_NEGATIVE)/tile tools/equivalence_tile_routed.yaml $(TILE)/5_stitch.v \
+	    $(EQUIVALENCE_ROUTED_NEGATIVE)/cfo_tile.v $(TILE)/reference/ref.v.boxes
+	$(PYTHON) tools/equivalence_fault.py $(TOP)/final.v $(EQUIVALENCE_ROUTED_NEGATIVE)/alpheratz_cfo.v \
+	    'u_nco.tile_phase[71]' $(EQUIVALENCE_CELLS)
+	tools/equivalence_fails.sh $(EQUIVALENCE_ROUTED_NEGATIVE)/top 'u_nco\.tile_phase\[71\][^ ]*:data' \
+	    $(EQUIVALENCE) routed $(EQUIVALENCE_ROUTED_NEGATIVE)/top tools/equivalence_top_routed.yaml $(TOP)/5_stitch.v \
+	    $(EQUIVALENCE_ROUTED_NEGATIVE)/alpheratz_cfo.v $(TOP)/reference/ref.v.boxes
 
 # Checks of every landing (the README's test command)
 .PHONY: ci test
