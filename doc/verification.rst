@@ -805,34 +805,55 @@ mode ``shift``, and capture cycles are not simulated.
 Equivalence
 -----------
 
-The stitched netlist of each level (``5_stitch.v``, the last one through
-global placement) is proved equal to its RTL by the equivalence checker, with
-``scan_en`` held at 0 and the scan outputs removed from both sides.
-``make tile-equivalence`` proves the tile and ``make top-equivalence`` the top.
+Each level is proved equal to its RTL in two steps by the equivalence
+checker, with ``scan_en`` held at 0 and the scan outputs removed from both
+sides. The stitched netlist (``5_stitch.v``, the last one through global
+placement) is proved equal to the RTL with the registers free, so the checker
+relates them itself. The routed netlist (``final.v``, the one in the GDS) is
+then proved equal to the stitched one with every register paired with its
+namesake, so every input pin of every register and clock gate is a compare
+point. The clock tree's buffers and resized clock gates are read through
+their Liberty functions. The fill and tap cells, which have no pins, are the
+only cells left out, and they are counted.
+
+``make tile-equivalence`` and ``make top-equivalence`` run the first step, and
+``make tile-equivalence-routed`` and ``make top-equivalence-routed`` run both.
 The top's reference keeps ``cfo_tile`` as a black box, as synthesis does, so
 the eight tiles and the five SRAMs are compared at their pins, and the two
-proofs together cover the macro. A proof passes only when every compare point
-is proved. An undecided point fails it. CI runs the tile's proof, and
-``make signoff`` runs both among its own checks.
+levels' proofs together cover the macro as built. A proof passes only when
+every compare point is proved. An undecided point fails it. CI runs the
+tile's first step, and ``make signoff`` runs all four proofs among its own
+checks.
 
-On release 1.1's netlists (built at 0e1139d) every compare point was proved,
-the tile at b3be618 and the top at 7c6a686, both on 4 threads:
+On the 1.2 work's build (9a2adbf, run at f1f99d1 on 3 threads) every compare
+point was proved:
 
-=====  ==============  =========  =======
-Level  Compare points  Registers  Wall
-=====  ==============  =========  =======
-tile   226             1,907      54.4 s
-top    2,909           5,878      18.0 s
-=====  ==============  =========  =======
+=====  ===============  ================  =========  ==========  ==========
+Level  Stitched to RTL  Routed to         Registers  Stitched    Routed
+                        stitched                     proof wall  proof wall
+=====  ===============  ================  =========  ==========  ==========
+tile   226              6,806             1,651      25.0 s      1.5 s
+top    2,924            26,388            5,883      21.5 s      2.6 s
+=====  ===============  ================  =========  ==========  ==========
 
-The top's points are 1,060 output bits, 1,813 box pins and 36 clock gate
-pins. The registers are not compare points of their own, since the checker
-relates them itself. ``make test-equivalence`` changes one AND2 of the NCO's
-start phase into an OR2 and passes only if the top's proof fails at a
-``tile_phase`` pin of tile 2 or 6. It failed at ``u_tile2.tile_phase[23]``.
-A changed gate in the pair product also failed the proof, but with no answer
-after 657 s and no point named. The netlists after the clock tree, repair and
-ECO are not proved. ``runs/equivalence.rst`` holds the runs.
+The top's stitched points are 1,060 output bits, 1,813 box pins and 51 clock
+gate pins. Its routed points add the other input pins of every register. The top's
+chains are reordered after the clock tree, which is why ``scan_en`` must be
+held low in the routed step.
+
+The negative cases change one gate, picked by a rule on the current netlist.
+The cone of a named register is searched back from its D pin, and the first
+cell with a twin of the other function and the same pins is swapped. A case
+fails if no such gate is found, and passes only if the proof fails at the
+expected point. ``make test-equivalence`` changes a gate in the cone of the
+NCO register ``u_nco.tile_phase[71]`` (tile 2's start phase, bit 23) in the
+top's stitched netlist. It failed at ``u_tile2.tile_phase[23]``.
+``make test-equivalence-routed`` does the same in the routed netlists, with
+``g_lane[7].u_lane.table_phase[9]`` in the tile and the same NCO register at
+the top, and each routed proof failed at the data pin of its register. A
+changed gate in the pair product failed the stitched proof on release 1.1,
+but with no answer after 657 s and no point named. ``runs/equivalence.rst``
+holds the runs.
 
 Own checks of the layout
 ------------------------
