@@ -122,6 +122,13 @@ of bit 23 of the start phase, so the top's routed case names both registers.
 The targets took 139 s (``test-equivalence-routed``, with both levels' positive proofs first)
 and 120 s (``test-equivalence``, with the top's stitched proof first).
 
+The guards were tried once each on the tile. With the register
+``phase[0]``, whose D pin is reached through buffers alone, the picker
+printed ``FAIL  no gate with a twin in the cone of \phase[0]$_DFF_P_ (2 cells
+searched)`` and exited 1 without writing a netlist. The must-fail runner
+given the unchanged routed tile printed ``FAIL  the proof ended with exit 0,
+not 1`` and exited 1.
+
 The former ``test-equivalence`` named the instance ``_43962_`` of release
 1.1's netlist. In the 1.2 netlist that name belongs to an ``INVx3``, so the old
 target failed at its check of the changed netlist.
