@@ -20,8 +20,14 @@ def main():
             continue
         digest.update(item.encode() + b"\0")
         with open(item, "rb") as handle:
-            for block in iter(lambda: handle.read(1 << 20), b""):
-                digest.update(block)
+            if item.endswith(".spef"):
+                # the extractor writes its run date into the header
+                for line in handle:
+                    if not line.startswith(b"*DATE"):
+                        digest.update(line)
+            else:
+                for block in iter(lambda: handle.read(1 << 20), b""):
+                    digest.update(block)
     line = digest.hexdigest() + "\n"
     if os.path.exists(stamp) and open(stamp).read() == line:
         return
