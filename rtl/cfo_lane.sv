@@ -1,5 +1,5 @@
-// One derotator lane. The symbol is delayed while the lane phase
-// tile_phase + INDEX * freq is formed and its top ten bits address the
+// One derotator lane. The symbol waits in one of two slots while the lane
+// phase tile_phase + INDEX * freq is formed and its top ten bits address the
 // quarter-wave table. The four products of the complex multiply are summed
 // in pairs, divided by 256 with rounding half to even and saturated to 8 bits.
 
@@ -7,6 +7,8 @@ module cfo_lane #(
   parameter int INDEX = 0
 ) (
   input  logic        clk,
+  input  logic [1:0]  slot_clk,
+  input  logic [1:0]  slot_select,
   input  logic [15:0] in_data,
   input  logic [23:0] tile_phase,
   input  logic [23:0] freq,
@@ -16,15 +18,31 @@ module cfo_lane #(
 
   localparam logic [23:0] MULTIPLE = 24'(INDEX);
 
-  // symbol delay, edges 2 to 5
+  // port register, edge 2
   logic [15:0] symbol_input;
-  logic [5:3][15:0] symbol_delay;
 
   always_ff @(posedge clk) begin
     symbol_input <= in_data;
-    symbol_delay[3] <= symbol_input;
-    symbol_delay[4] <= symbol_delay[3];
-    symbol_delay[5] <= symbol_delay[4];
+  end
+
+  // symbol slots, edge 3
+  // The tile clocks one slot an edge, in turn, so a slot keeps its symbol
+  // for two edges.
+  logic [1:0][15:0] symbol_slot;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    always_ff @(posedge slot_clk[slot]) begin
+      symbol_slot[slot] <= symbol_input;
+    end
+  end
+
+  // slot read, edge 5
+  // The selected slot is the one written at this same edge, so the register
+  // takes the symbol that the slot got two edges before.
+  logic [15:0] symbol_read;
+
+  always_ff @(posedge clk) begin
+    symbol_read <= slot_select[0] ? symbol_slot[0] : symbol_slot[1];
   end
 
   // lane phase, edge 4
@@ -52,55 +70,60 @@ module cfo_lane #(
   end
 
   // sums of products, edge 6
-  // Each rotated part is registered as one sum of two products, which
-  // synthesis builds as a single adder tree, so the lane keeps 36 product
-  // registers in place of 68.
+  // Each rotated part is one sum of two products, which synthesis builds as
+  // a single adder tree. Only the whole part and the rounding decision are
+  // registered, since the fraction matters only for rounding.
   logic signed [7:0]  symbol_i;
   logic signed [7:0]  symbol_q;
   logic signed [16:0] i_cosine;
   logic signed [16:0] q_sine;
   logic signed [16:0] q_cosine;
   logic signed [16:0] i_sine;
-  logic signed [17:0] rotated_i;
-  logic signed [17:0] rotated_q;
+  logic signed [17:0] sum_i;
+  logic signed [17:0] sum_q;
+  logic signed [9:0]  rotated_i;
+  logic signed [9:0]  rotated_q;
+  logic               round_i;
+  logic               round_q;
+
+  // half to even: up above one half, and at one half when the whole part is odd
+  function automatic logic round_up(input logic [8:0] low);
+    return low[7] & (low[8] | (low[6:0] != 7'd0));
+  endfunction
 
   always_comb begin
-    symbol_i = symbol_delay[5][7:0];
-    symbol_q = symbol_delay[5][15:8];
+    symbol_i = symbol_read[7:0];
+    symbol_q = symbol_read[15:8];
     i_cosine = symbol_i * cosine;
     q_sine = symbol_q * sine;
     q_cosine = symbol_q * cosine;
     i_sine = symbol_i * sine;
+    sum_i = 18'(i_cosine) + 18'(q_sine);
+    sum_q = 18'(q_cosine) - 18'(i_sine);
   end
 
   always_ff @(posedge clk) begin
-    rotated_i <= 18'(i_cosine) + 18'(q_sine);
-    rotated_q <= 18'(q_cosine) - 18'(i_sine);
+    rotated_i <= sum_i[17:8];
+    rotated_q <= sum_q[17:8];
+    round_i <= round_up(sum_i[8:0]);
+    round_q <= round_up(sum_q[8:0]);
   end
 
   // rounding and saturation, edge 7
-  function automatic logic [7:0] round_saturate(input logic signed [17:0] sum);
-    logic signed [9:0] whole;
-    logic [7:0]        fraction;
-    logic              round_up;
+  function automatic logic [7:0] saturate(input logic signed [9:0] whole, input logic round);
     logic signed [9:0] rounded;
-    logic [7:0]        value;
-    whole = sum[17:8];
-    fraction = sum[7:0];
-    round_up = (fraction > 8'd128) | ((fraction == 8'd128) & whole[0]);
-    rounded = whole + 10'(round_up);
+    rounded = whole + 10'(round);
     if (rounded > 10'sd127) begin
-      value = 8'h7f;
+      return 8'h7f;
     end else if (rounded < -10'sd128) begin
-      value = 8'h80;
+      return 8'h80;
     end else begin
-      value = rounded[7:0];
+      return rounded[7:0];
     end
-    return value;
   endfunction
 
   always_ff @(posedge clk) begin
-    result <= {round_saturate(rotated_q), round_saturate(rotated_i)};
+    result <= {saturate(rotated_q, round_q), saturate(rotated_i, round_i)};
   end
 
   // output register, edge 8

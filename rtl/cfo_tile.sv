@@ -75,6 +75,29 @@ module cfo_tile #(
     window_end = window_open_tag[12] & ~window_open_tag[11];
   end
 
+  // symbol slot pointer and gates
+  // The lanes move in lockstep, so one pointer and two gates serve them all.
+  // The pointer rests on slot 0 in reset.
+  logic [1:0] slot_pointer;
+  logic [1:0] slot_clk;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      slot_pointer <= 2'b01;
+    end else begin
+      slot_pointer <= {slot_pointer[0], slot_pointer[1]};
+    end
+  end
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    cfo_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (slot_pointer[slot]),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk[slot])
+    );
+  end
+
   // lanes
   logic [LANES-1:0][15:0] lane_result;
 
@@ -82,12 +105,14 @@ module cfo_tile #(
     cfo_lane #(
       .INDEX (j)
     ) u_lane (
-      .clk        (clk),
-      .in_data    (in_data[16*j +: 16]),
-      .tile_phase (phase),
-      .freq       (frequency),
-      .result     (lane_result[j]),
-      .out_data   (out_data[16*j +: 16])
+      .clk         (clk),
+      .slot_clk    (slot_clk),
+      .slot_select (slot_pointer),
+      .in_data     (in_data[16*j +: 16]),
+      .tile_phase  (phase),
+      .freq        (frequency),
+      .result      (lane_result[j]),
+      .out_data    (out_data[16*j +: 16])
     );
   end
 
