@@ -110,6 +110,7 @@ GATING_STUCK_SPECTRUM := u_est.u_spectrum.u_clock_gate
 GATING_STUCK_OTHER := u_tile5.u_fourth_power.g_gate[9].u_gate
 GATING_STUCK_CAPTURE := u_est.u_cap1.u_clock_gate
 GATING_STUCK_POWER := u_est.u_spectrum.u_pow.u_clock_gate
+GATING_STUCK_SLOT := u_tile2.g_slot[1].u_gate
 gating_run = $(SIMULATE) gating_tb -f $(BENCH_BUILD)/gating.f tests/gating_tb.sv +test=$(1) +seed=1 \
 	+period_ns=$(BENCH_PERIOD) $(2) > $(3) 2>&1
 
@@ -125,9 +126,10 @@ gating: $(BENCH_BUILD)/gating.f
 	$(call gating_run,$(GATING_TEST),,$(BENCH_BUILD)/logs/gating.log); $(call pass_check,$(BENCH_BUILD)/logs/gating.log)
 
 # The test must pass on the design as it stands and fail with the spectrum
-# engine's enable forced high, with a tile's fourth-power stage forced high
-# and with the clock gates of a capture SRAM and of the power SRAM forced
-# high, naming that gate and no other: $(call gating_stuck,LABEL,GATE)
+# engine's enable forced high, with a tile's fourth-power stage forced high,
+# with the clock gates of a capture SRAM and of the power SRAM forced high
+# and with a tile's symbol slot gate forced high, naming that gate and no
+# other: $(call gating_stuck,LABEL,GATE)
 define gating_stuck
 	$(call gating_run,$(GATING_NEGATIVE_TEST),'+stuck=$(2)',$(BENCH_BUILD)/logs/gating_stuck_$(1).log); \
 	    ! ( $(call pass_check,$(BENCH_BUILD)/logs/gating_stuck_$(1).log) )
@@ -144,6 +146,7 @@ test-gating: $(BENCH_BUILD)/gating.f
 	$(call gating_stuck,tile5_power9,$(GATING_STUCK_OTHER))
 	$(call gating_stuck,cap1,$(GATING_STUCK_CAPTURE))
 	$(call gating_stuck,pow,$(GATING_STUCK_POWER))
+	$(call gating_stuck,tile2_slot1,$(GATING_STUCK_SLOT))
 
 # Bench checks seen failing: every run named with a patch of the RTL must
 # fail with its message, $(call bench_audit,PATCH,MESSAGE,RUNS)

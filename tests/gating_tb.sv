@@ -6,8 +6,8 @@ module gating_tb;
 
   alpheratz_cfo_tb u_bench ();
 
-  localparam int GATES = 65;
-  localparam int SCHEDULES = 8;
+  localparam int GATES = 81;
+  localparam int SCHEDULES = 9;
   localparam int FRAME = 2048;
   localparam int WINDOW = 256;
   // est_d is updated within 16 cycles after a window ends (interface, tile ports)
@@ -18,6 +18,8 @@ module gating_tb;
   localparam int PEAK_LIMIT_CYCLE = 1370;
   // the window load reads its 256 words from the capture SRAM in the 256 cycles after the start
   localparam int LOAD_READS = 256;
+  // a lane's symbol waits in one of this many slots, written in turn
+  localparam int SLOTS = 2;
   // A completed engine run accesses each FFT bank 1,280 times: 128 writes in
   // the load, 128 reads and 128 writes in each of the four passes and 128
   // reads in the power accumulation.
@@ -34,7 +36,8 @@ module gating_tb;
     SPECTRUM,    // from the engine's start until it is idle again
     CORDIC,      // from the CORDIC's start until its done
     LOOP,        // the peak's arrival, and from the filter's start until its done
-    CAPTURE      // the capture SRAM's writes at edge 13 of its frame's beats, and the load's reads
+    CAPTURE,     // the capture SRAM's writes at edge 13 of its frame's beats, and the load's reads
+    SLOT         // every other edge, in turn from slot 0 after the last reset edge
   } schedule_t;
 
   // the gates
@@ -88,13 +91,16 @@ module gating_tb;
       run_bound[I] = RUN; \
     end
 
+  // For a symbol slot the stage edge field holds the slot's number.
   `define TILE_GATES(BASE, TILE) \
     `GATE(BASE + 0, TILE.u_fourth_power.g_gate[8].u_gate, BEAT, 8, 0) \
     `GATE(BASE + 1, TILE.u_fourth_power.g_gate[9].u_gate, BEAT, 9, 0) \
     `GATE(BASE + 2, TILE.u_fourth_power.g_gate[10].u_gate, BEAT, 10, 0) \
     `GATE(BASE + 3, TILE.u_diff_product.u_product_gate, BEAT, 11, 0) \
     `GATE(BASE + 4, TILE.u_diff_product.u_sum_gate, BEAT, 12, 0) \
-    `GATE(BASE + 5, TILE.u_diff_product.u_end_gate, WINDOW_END, 0, 0)
+    `GATE(BASE + 5, TILE.u_diff_product.u_end_gate, WINDOW_END, 0, 0) \
+    `GATE(BASE + 6, TILE.g_slot[0].u_gate, SLOT, 0, 0) \
+    `GATE(BASE + 7, TILE.g_slot[1].u_gate, SLOT, 1, 0)
 
   // estimator
   `GATE(0, u_est.u_capture.u_entry_gate, BEAT, 11, 0)
@@ -110,20 +116,20 @@ module gating_tb;
   `GATE(10, u_est.u_cordic.u_gate, CORDIC, 0, 0)
   `GATE(11, u_est.u_loop.u_gate, LOOP, 0, 0)
   // SRAMs
-  `SRAM_GATE(60, u_est.u_cap0, CAPTURE, 0, 0)
-  `SRAM_GATE(61, u_est.u_cap1, CAPTURE, 1, 0)
-  `SRAM_GATE(62, u_est.u_spectrum.u_fft0, SPECTRUM, 0, BANK_ACCESSES)
-  `SRAM_GATE(63, u_est.u_spectrum.u_fft1, SPECTRUM, 0, BANK_ACCESSES)
-  `SRAM_GATE(64, u_est.u_spectrum.u_pow, SPECTRUM, 0, 0)
+  `SRAM_GATE(76, u_est.u_cap0, CAPTURE, 0, 0)
+  `SRAM_GATE(77, u_est.u_cap1, CAPTURE, 1, 0)
+  `SRAM_GATE(78, u_est.u_spectrum.u_fft0, SPECTRUM, 0, BANK_ACCESSES)
+  `SRAM_GATE(79, u_est.u_spectrum.u_fft1, SPECTRUM, 0, BANK_ACCESSES)
+  `SRAM_GATE(80, u_est.u_spectrum.u_pow, SPECTRUM, 0, 0)
   // tiles
   `TILE_GATES(12, u_tile0)
-  `TILE_GATES(18, u_tile1)
-  `TILE_GATES(24, u_tile2)
-  `TILE_GATES(30, u_tile3)
-  `TILE_GATES(36, u_tile4)
-  `TILE_GATES(42, u_tile5)
-  `TILE_GATES(48, u_tile6)
-  `TILE_GATES(54, u_tile7)
+  `TILE_GATES(20, u_tile1)
+  `TILE_GATES(28, u_tile2)
+  `TILE_GATES(36, u_tile3)
+  `TILE_GATES(44, u_tile4)
+  `TILE_GATES(52, u_tile5)
+  `TILE_GATES(60, u_tile6)
+  `TILE_GATES(68, u_tile7)
 
   // observed signals: the macro's pins and the units' handshakes
 
@@ -182,6 +188,8 @@ module gating_tb;
   longint peak_frame = 0;
   bit     cordic_run = 1'b0;
   bit     loop_run = 1'b0;
+  // the symbol slot that the tiles write at this edge
+  int     slot_turn = 0;
 
   // figures
   longint edges = 0;
@@ -206,6 +214,7 @@ module gating_tb;
   longint runs_counted = 0;
   longint work_of_schedule [SCHEDULES];  // edges on which the schedule gives work, by schedule
   longint work_of_stage [15];    // and by stage edge for the window beats
+  longint work_of_slot [SLOTS];  // and by slot for the symbol slots
 
   // gates by schedule and by stage edge, filled at the first edge
   bit                 masks_ready = 1'b0;
@@ -227,6 +236,7 @@ module gating_tb;
     end
     for (int c = 0; c < SCHEDULES; c++) work_of_schedule[c] = 0;
     for (int k = 0; k < 15; k++) work_of_stage[k] = 0;
+    for (int k = 0; k < SLOTS; k++) work_of_slot[k] = 0;
   end
 
   function automatic void fail(string message);
@@ -252,6 +262,7 @@ module gating_tb;
       CORDIC: return "the CORDIC is not between its start and its done";
       CAPTURE: return $sformatf("no write of a beat of an %s frame at edge 13, and no window load from SRAM %0d",
                                 gate_stage[g] == 0 ? "even" : "odd", gate_stage[g]);
+      SLOT: return $sformatf("the tiles write slot %0d at this edge, not slot %0d", slot_turn, gate_stage[g]);
       default: return "no peak, and the loop filter is not between its start and its done";
     endcase
   endfunction
@@ -340,6 +351,7 @@ module gating_tb;
     work_of[CORDIC] = cordic_start === 1'b1 || cordic_run;
     work_of[LOOP] = loop_peak === 1'b1 || loop_start === 1'b1 || loop_run;
     work_of[CAPTURE] = 1'b0;
+    work_of[SLOT] = 1'b0;
     load_read = engine_run && engine_age < LOAD_READS;
     // a reset or an abort (a restart, or a manual word at a frame start) clears the engine and the loop filter
     other_of[BEAT] = 1'b0;
@@ -350,6 +362,7 @@ module gating_tb;
     other_of[CORDIC] = 1'b0;
     other_of[LOOP] = in_reset || loop_abort === 1'b1;
     other_of[CAPTURE] = 1'b0;
+    other_of[SLOT] = 1'b0;
     work = '0;
     other = '0;
     for (int c = 0; c < SCHEDULES; c++) begin
@@ -365,6 +378,7 @@ module gating_tb;
         if (tag[12] && tag_parity[12] == gate_stage[i][0]) work[i] = 1'b1;
         if (load_read && engine_frame[0] != gate_stage[i][0]) work[i] = 1'b1;
       end
+      if (gate_schedule[i] == SLOT && gate_stage[i] == slot_turn) work[i] = 1'b1;
     end
 
     if (judging) begin
@@ -386,6 +400,8 @@ module gating_tb;
       if (spectrum_abort === 1'b1) aborts++;
       for (int c = 0; c < SCHEDULES; c++) if (work_of[c]) work_of_schedule[c]++;
       if (tag[12] || load_read) work_of_schedule[CAPTURE]++;
+      work_of_schedule[SLOT]++;
+      work_of_slot[slot_turn]++;
       for (int k = 3; k < 15; k++) if (tag[k - 1]) work_of_stage[k]++;
 
       if ($isunknown(enable)) begin
@@ -449,6 +465,7 @@ module gating_tb;
     end
 
     // state after this edge
+    slot_turn = in_reset ? 0 : (slot_turn + 1) % SLOTS;
     fell = band_en && !(en && !in_reset);
     band_en = en && !in_reset;
     if (fell) begin
@@ -575,7 +592,11 @@ module gating_tb;
     $display("gating: %0d completed engine runs with the FFT banks' accesses counted", runs_counted);
     $display("gating: %s  enabled     edges  fraction      work  outside", pad("gate", 42));
     for (int g = 0; g < GATES; g++) begin
-      work_edges[g] = gate_schedule[g] == BEAT ? work_of_stage[gate_stage[g]] : work_of_schedule[gate_schedule[g]];
+      case (gate_schedule[g])
+        BEAT: work_edges[g] = work_of_stage[gate_stage[g]];
+        SLOT: work_edges[g] = work_of_slot[gate_stage[g]];
+        default: work_edges[g] = work_of_schedule[gate_schedule[g]];
+      endcase
       enabled_work[g] = enabled[g] - outside[g] - other_only[g];
       $display("gating: %s %9d %9d %8.3f%% %9d %8d", pad(gate_name[g], 42), enabled[g], edges,
                edges > 0 ? 100.0 * real'(enabled[g]) / real'(edges) : 0.0, work_edges[g], outside[g]);
