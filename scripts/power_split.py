@@ -22,10 +22,11 @@ LANE = r"^g_lane\[\d+\]\.u_lane\."
 RULES = {
     "cfo_tile": {
         "cells": [
-            ("lane symbol delay", LANE + r"symbol_(input|delay)\["),
+            ("lane symbol delay", LANE + r"symbol_(input|delay|slot|read)\["),
+            ("lane symbol delay", r"^(slot_pointer\[|g_slot\[\d+\]\.)"),
             ("lane phase", LANE + r"table_phase\["),
             ("lane sine and cosine table", LANE + r"(sine|cosine)\["),
-            ("lane products", LANE + r"(i_cosine|q_sine|q_cosine|i_sine|rotated_i|rotated_q)\["),
+            ("lane products", LANE + r"((i_cosine|q_sine|q_cosine|i_sine|rotated_i|rotated_q)\[|round_[iq]\$)"),
             ("lane sums, rounding, saturation", LANE + r"result\["),
             ("lane output register", LANE + r"out_data\["),
             ("fourth power, stage 8", r"^u_fourth_power\.(square_real\[|square_imaginary\[|g_gate\[8\]\.)"),
