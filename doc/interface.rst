@@ -35,9 +35,11 @@ Port budgets in ``func``: data in and out 330 ps each, packet chain and
 ``rst_n`` 376 ps, all counted from the mean clock arrival at the port
 registers. In ``shift`` every port has 35% of the 10 ns period.
 
-While ``scan_en`` is high every clock gate is open, the SRAMs' included, so
-in ``shift`` each SRAM is clocked on every edge. In ``func`` an SRAM is
-clocked only in the cycles in which its enable is high.
+While ``scan_en`` is high every clock gate is open, the SRAMs' and the
+tiles' symbol slot gates included, so in ``shift`` each SRAM and every slot
+register is clocked on every edge. In ``func`` an SRAM is clocked only in the
+cycles in which its enable is high, and a tile's two symbol slots on every
+other edge, in turn.
 
 Data stream
 -----------
@@ -217,7 +219,7 @@ Port             Dir    Width        Function and timing
 ===============  =====  ===========  ======================================================
 ``clk``          in     1            clock
 ``rst_n``        in     1            reset from the top's tree (level 2), registered in the tile
-``in_data``      in     16*LANES     lane data, sampled at edge 2
+``in_data``      in     16*LANES     lane data, sampled at edge 2, then held in a symbol slot until edge 5
 ``in_valid``     in     1            beat valid, sampled at edge 3 (one edge after the data)
 ``tile_phase``   in     24           start phase of lane 0, sampled at edge 3
 ``freq``         in     24           frequency word, sampled at edge 3

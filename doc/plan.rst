@@ -61,14 +61,25 @@ Edge  Stage
 ====  ===========================================================================
 1     west input registers in the top's west strip; ``in_valid`` register beside the NCO
 2     tile input registers (data); NCO: tile phases, ``freq``, ``in_valid`` and ``est_en`` registered in the band
-3     tile control-pin registers (``tile_phase``, ``freq``, ``in_valid``, ``est_en``); data delay
-4     lane phase ``tile_phase + j * freq``; data delay
-5     sine and cosine from the quarter-wave table; data delay
-6     sums of products per lane, ``I cos + Q sin`` and ``Q cos - I sin``
+3     tile control-pin registers (``tile_phase``, ``freq``, ``in_valid``, ``est_en``); data written into a symbol slot
+4     lane phase ``tile_phase + j * freq``; data held in its slot
+5     sine and cosine from the quarter-wave table; data read from its slot
+6     sums of products per lane, ``I cos + Q sin`` and ``Q cos - I sin``, registered as whole part and rounding decision
 7     rounding half-to-even, saturation
 8     tile output registers
 9     east output registers in the top's east strip, ``out_valid``
 ====  ===========================================================================
+
+Symbol slots. Between the input register at edge 2 and the read register at
+edge 5 the symbol waits in one of two slots per lane. The slots are written
+in turn, one at each edge, and each slot has its own clock gate, so a slot
+register is clocked on every other edge only. The read register takes the
+slot that is written at the same edge, which still holds the symbol of two
+edges before. The lanes of a tile move in lockstep, so the tile has one slot
+pointer (two bits, one hot) and two gates for all its lanes. In reset the
+pointer rests on slot 0, so beats that pass the slots during reset come out
+with other data, which the reset rule already leaves unspecified. Every beat
+that reaches its slot after the last edge in reset has latency 9.
 
 No pipeline stage sits in the channels between tiles. The band's registers
 drive the tile control pins directly, so every lane of one beat uses one
@@ -116,7 +127,10 @@ two's complement), which is ``(I + jQ) * exp(-j*angle)`` scaled by 256. Each
 result is divided by 256 and rounded half-to-even: with ``v`` the 18-bit sum,
 ``r = v[7:0]`` and ``f = v >>> 8``, the result is ``f + 1`` if ``r > 128`` or
 if ``r = 128`` and ``f`` is odd, else ``f``. It is then saturated to -128..127
-and forms the output symbol, I in the low byte.
+and forms the output symbol, I in the low byte. The decision to round up
+depends on ``r`` and the lowest bit of ``f`` only, so edge 6 registers ``f``
+(10 bits) and that decision (1 bit) in place of the 18-bit sum, 14 registers
+fewer a lane, and edge 7 adds the decision and saturates.
 
 Error budget. The table trades area against the error that it adds to the
 8-bit output. The reference model (``model/``) measures, over 400,000 random
@@ -462,8 +476,10 @@ ties ``scan_out`` low and the chains are stitched after placement.
 The estimator units and the tile's fourth-power unit are clock gated through
 ``cfo_clock_gate``, which wraps an ``ICGx*`` cell with its test enable on
 ``scan_en``. The tile gates its fourth-power and ``d`` registers with the
-window tag, and the top gates the spectrum engine, the CORDIC and the loop
-filter when they are idle. The fourth-power unit's sample is also held at
+window tag and its symbol slots with the slot pointer (Pipeline), and the top
+gates the spectrum engine, the CORDIC and the loop filter when they are
+idle. The slot pointer is reset and on the tile's chains like every other
+register, and its gates are open in ``shift``. The fourth-power unit's sample is also held at
 zero in cycles without a window beat. Its squares are fed from the lane
 outputs, which change every cycle, and without the hold they drew about
 0.18 mW of each tile's 10.72 mW in release 1.1 while their registers were
@@ -527,8 +543,8 @@ Module                   Contents
 ``cfo_peak_search``      peak search and interpolation divider
 ``cfo_cordic``           vectoring CORDIC
 ``cfo_loop_filter``      stage choice, alias choice, PI update
-``cfo_tile``             tile: control-pin registers, lanes, fourth power, ``d`` sum
-``cfo_lane``             one lane: phase, table, products, rounding, saturation
+``cfo_tile``             tile: control-pin registers, symbol slot pointer and gates, lanes, fourth power, ``d`` sum
+``cfo_lane``             one lane: symbol slots, phase, table, products, rounding, saturation
 ``cfo_sincos_table``     quarter-wave sine and cosine
 ``cfo_fourth_power``     fourth power of the estimator sample
 ``cfo_diff_product``     beat-spaced product and its window sum
