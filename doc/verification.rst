@@ -538,16 +538,16 @@ Clock gating
 
 ``make gating`` runs ``tests/gating_tb.sv``, a top that runs the bench's
 ``test=acquire`` as it stands and watches every ``cfo_clock_gate`` below the
-macro. There are 60. The estimator has twelve: ``u_entry_gate``,
+macro. There are 76. The estimator has twelve: ``u_entry_gate``,
 ``u_write_gate`` and ``u_sum_gate`` of the capture writer, the two of its
 pair products (``u_pair.g_gate[12]`` and ``[13]``, a generate loop), the
 four of the sums (``u_entry_gate``, ``u_window_gate``, ``u_lag_gate``,
 ``u_differential_gate``) and one each in the spectrum engine, the CORDIC and
 the loop filter. These are the twelve of the top level that the flow counts
-(:doc:`flow`), since the tiles are macros of their own. Each tile has six,
-the three of the fourth power (``g_gate[8]`` to ``[10]``, a generate loop)
-and the product, sum and end gates of the differential product, so the
-eight tiles add 48.
+(:doc:`flow`), since the tiles are macros of their own. Each tile has eight,
+the three of the fourth power (``g_gate[8]`` to ``[10]``, a generate loop),
+the product, sum and end gates of the differential product and the two
+symbol slot gates (``g_slot[0]`` and ``[1]``), so the eight tiles add 64.
 
 At every edge, from the fifth edge of the first reset (when the reset has
 reached every register) to the end of the run, the test takes each gate's
@@ -613,6 +613,10 @@ It prints each gate's enabled edges, the edges judged and the fraction.
    * - the CORDIC
      - from its start until its done
      - the angles of the period (plan, Angles)
+   * - each tile's symbol slot gates
+     - slot 0 at the edge after every edge in reset, then the two slots in
+       turn, one at each edge
+     - the symbol slots written in turn (plan, Pipeline)
    * - the loop filter
      - the edge of the peak, and from its start until its done; the edges in
        reset and of an abort
@@ -675,8 +679,14 @@ processed window ends a period, so its peak search runs into the next
 frame's load. The engine rests for about a frame after each complete window
 that is not processed (69 of 418 here, 141,851 edges in all).
 
+With the symbol slots (a5eb17c, ``runs/symbol_delay.rst``) the same run
+judged the same 859,228 edges, 39 of them in reset, and passed. In every
+tile ``g_slot[0]`` was enabled on 429,634 edges and ``g_slot[1]`` on
+429,594, each exactly the edges that its schedule gives it. The 40 edges
+between them come from the resets, in which the pointer rests on slot 0.
+
 ``make test-gating`` runs ``test=arithmetic``, in which every gate has work
-within 15,970 cycles, once as it stands and then twice with one enable
+within 15,970 cycles, once as it stands and then with one enable at a time
 forced high from the test (``+stuck=GATE``, no copy of the RTL). It passes
 only if the plain run passes and each forced run fails with one gate outside
 its schedule, names the forced gate and no other. With the spectrum engine's
@@ -692,7 +702,11 @@ and with ``u_tile5.u_fourth_power.g_gate[9].u_gate`` forced it failed at the
 first judged edge, ``no window beat at edge 9``, on 14,686 edges. The bench
 passed in both runs, and so did it with the same two gates forced through
 ``test=acquire`` (``make test-gating GATING_NEGATIVE_TEST=acquire``), where
-141,851 and 751,708 edges fell outside the schedules. A stuck CORDIC enable,
+141,851 and 751,708 edges fell outside the schedules. With
+``u_tile2.g_slot[1].u_gate`` forced (a5eb17c) the run failed at the first
+judged edge, ``the tiles write slot 0 at this edge, not slot 1``, on 7,993
+edges, and there the bench failed too, with 11,128 mismatches, since that
+slot then takes every symbol. A stuck CORDIC enable,
 which we also tried, is seen by the bench as well (1,239 mismatches): after
 its 16 iterations the iteration count wraps to 0, and a running clock keeps
 turning the angle that the loop filter reads later. With a second top beside
