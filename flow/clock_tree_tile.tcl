@@ -14,10 +14,12 @@ set_wire_rc -clock -layer M5
 # north edge: root, branch buffers and leaves of up to 64 registers. With
 # leaves aimed at 50 ps of slew at SS the builder makes three levels where it
 # made four at 45 ps, and the slew at TT stays near 37 ps against sign-off's
-# 60 ps. The clock gates are driven from the branch buffers.
+# 60 ps. The clock gates are driven from the branch buffers. The cluster size
+# is given, since the builder's own filled the leaves to about 28 registers
+# once the lanes had fewer registers, with 64 leaves where 1.1 had 38.
 set_cts_config -root_buf BUFx24_ASAP7_75t_L \
     -buf_list {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-clock_tree_synthesis {*}[tree_limits 20 50] -apply_ndr root_only
+clock_tree_synthesis {*}[tree_limits 20 50] -apply_ndr root_only -sink_clustering_size 64
 
 # The builder plans its levels with the BUFx24 root, which ends up driving
 # six branch buffers only. A BUFx16f drives that load about 2 ps sooner.
