@@ -270,6 +270,25 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# reference register of the port budgets, as the constraints now stand
+proc budget_reference {} {
+    set path $::build/reports/cts_budgets.sdc
+    write_sdc -digits 3 $path
+    set file [open $path]
+    set text [read $file]
+    close $file
+    if {![regexp {set_input_delay [^\n]*-min [^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $text -> pin]} {
+        error "no reference pin in the port budgets"
+    }
+    return $pin
+}
+proc report_budgets {when} {
+    set pin [budget_reference]
+    puts [format "port budgets %s from %s, %s" $when $pin [join [lmap scene $::corners {
+        format "%.1f ps at %s" [clock_arrival [get_pins $pin] $scene] $scene
+    }] ", "]]
+}
+
 # The legs differ in length and the trees in depth, so the gates' registers
 # are evened out first, by buffers ahead of the early gates, and then the
 # sections', by buffers ahead of the early taps. The tiles' registers
@@ -501,7 +520,45 @@ source $::env(FLOW_DIR)/scan_reorder.tcl
 set fixed_nets [concat $trunk_names $leg_names]
 set_dont_touch $fixed_nets
 
+# clock mean of each section against that of every register
+proc report_sections {when} {
+    set port_pins [lsearch -all -inline -not [lmap pin $::all_pins {
+        expr {[dict exists $::port_registers [get_full_name [$pin instance]]] ? $pin : ""}
+    }] {}]
+    foreach scene $::corners {
+        set mean [mean_arrival $::all_pins $scene]
+        set text [format "clock mean %s at %s: %.1f ps, port registers %+.1f ps" $when $scene $mean \
+            [expr {[mean_arrival $port_pins $scene] - $mean}]]
+        dict for {section pins} $::section_pins {
+            append text [format ", %s %+.1f" $section [expr {[mean_arrival $pins $scene] - $mean}]]
+        }
+        puts $text
+    }
+}
+
+# The repairs read the tree on estimates that foretell the extraction of
+# its routed wires, which the extraction rules set by the hook give them.
+# On the plain estimates the trunk and the far tiles' subtrees came out
+# slow, and at FF the registers of tile 0 stood 16.3 ps after the mean
+# arrival against 4.3 ps on these estimates and 4.1 ps routed. The repair
+# then gave the input registers of the far tiles a third hold cell that
+# the routed layout does not need. Nothing is routed yet, so the
+# extraction itself finds every net open.
 estimate_parasitics -placement
+report_budgets "on the bare tree"
+report_sections "on placement estimates"
+suppress_message RCX 570
+extract_routed $platform/rcx_patterns.rules
+estimate_parasitics -placement
+
+# The constraints pick the register nearest the mean arrival when they are
+# read, and the one picked on the bare tree above kept its name through the
+# balancing, the trim and the SRAM gates. They are read again here, so that
+# the repairs count from the mean of the finished tree.
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+report_budgets "on the finished tree"
+report_sections "on estimates of the extraction"
 repair_timing -setup -skip_pin_swap
 if {$::env(HOLD_MARGIN_CTS) ne ""} {
     repair_hold $::env(HOLD_MARGIN_CTS)
