@@ -8,6 +8,10 @@ load_stage final
 set parasitics $::env(PARASITICS)
 if {$parasitics eq "placement"} {
     estimate_parasitics -placement
+} elseif {$parasitics eq "foretold"} {
+    suppress_message RCX 570
+    extract_routed $platform/rcx_patterns.rules
+    estimate_parasitics -placement
 } elseif {$parasitics eq "global_route"} {
     set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
     global_route
