@@ -543,11 +543,10 @@ proc report_sections {when} {
 # arrival against 4.3 ps on these estimates and 4.1 ps routed. The repair
 # then gave the input registers of the far tiles a third hold cell that
 # the routed layout does not need. Nothing is routed yet, so the
-# extraction itself finds every net open.
+# extraction itself finds every net open and warns once for each.
 estimate_parasitics -placement
 report_budgets "on the bare tree"
 report_sections "on placement estimates"
-suppress_message RCX 570
 extract_routed $platform/rcx_patterns.rules
 estimate_parasitics -placement
 

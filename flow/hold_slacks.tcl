@@ -9,7 +9,6 @@ set parasitics $::env(PARASITICS)
 if {$parasitics eq "placement"} {
     estimate_parasitics -placement
 } elseif {$parasitics eq "foretold"} {
-    suppress_message RCX 570
     extract_routed $platform/rcx_patterns.rules
     estimate_parasitics -placement
 } elseif {$parasitics eq "global_route"} {

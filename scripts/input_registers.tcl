@@ -55,7 +55,6 @@ source $::platform/setRC.tcl
 if {$::env(PARASITICS) eq "placement"} {
     estimate_parasitics -placement
 } elseif {$::env(PARASITICS) eq "foretold"} {
-    suppress_message RCX 570
     extract_routed $platform/rcx_patterns.rules
     estimate_parasitics -placement
 } else {
