@@ -93,8 +93,22 @@ if {$::env(LEVEL) eq "tile"} {
     # Two chains, the west and the east half. Each runs from the south up
     # and ends next to the scan pins at the middle of the north edge, since
     # its last register drives scan_out in every mode.
+    # The registers of each gated clock take a stretch of their own, ahead
+    # of the free-running ones, so that few links cross from one gate's
+    # branch to another, where the unshared tree takes a hold cell.
     foreach half [split_by $flops 0 2] chain {0 1} {
-        set cells [serpentine $half 0 [expr {$chain == 0}]]
+        set domains [dict create]
+        foreach inst $half {
+            dict lappend domains [[[$inst findITerm CLK] getNet] getName] $inst
+        }
+        set free [dict get $domains clk]
+        set gated [lsort [lsearch -all -inline -not -exact [dict keys $domains] clk]]
+        set cells {}
+        set count [llength $gated]
+        foreach name $gated index [lsearch -all $gated *] {
+            lappend cells {*}[serpentine [dict get $domains $name] [expr {($count - $index) % 2}] 1]
+        }
+        lappend cells {*}[serpentine $free 0 [expr {$chain == 0}]]
         set tail [link_chain [port_net "scan_in\[$chain\]"] $cells]
         drive_port "scan_out\[$chain\]" $tail
         lappend lengths [llength $cells]
