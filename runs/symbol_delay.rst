@@ -145,7 +145,7 @@ by cell                  19 BUFx12f,           60 BUFx12f,           41 BUFx12f,
                                                8 BUFx6f              18 BUFx6f
 clock gates              6                     6                     8
 registers clocked        1,901                 1,645                 1,535
-leaf buffers (CTS-0100)  38                    64                    57
+leaf buffers             38                    64                    57
 registers a BUFx12f      54.4                  28.4                  31.0
 leaf, mean
 clock net wire           2,510 um              2,535 um              2,920 um
