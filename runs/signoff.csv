@@ -15,15 +15,15 @@ alpheratz_cfo,timed_endpoints,29208
 alpheratz_cfo,wire_length_um,361311
 cfo_tile,bench_latency_cycles,9
 cfo_tile,bench_symbols_per_cycle,64
-cfo_tile,cell_area_um2,2558.05
+cfo_tile,cell_area_um2,2518.65
 cfo_tile,core_area_um2,4142.79
 cfo_tile,die_area_um2,4468.1
 cfo_tile,excepted_endpoints,0
 cfo_tile,exceptions,2
-cfo_tile,hold_slack_ns,0.009298
+cfo_tile,hold_slack_ns,0.004991
 cfo_tile,period_ns,0.941
-cfo_tile,power_mw,10.4366
-cfo_tile,setup_slack_ns,0.04987
-cfo_tile,synth_cells,18650
-cfo_tile,timed_endpoints,7012
-cfo_tile,wire_length_um,83378.6
+cfo_tile,power_mw,9.83844
+cfo_tile,setup_slack_ns,0.048497
+cfo_tile,synth_cells,18403
+cfo_tile,timed_endpoints,6576
+cfo_tile,wire_length_um,85181.6
