@@ -150,8 +150,18 @@ registers, those of one leaf buffer follow each other in their stitched
 order, and the last register stays last since its way to ``scan_out`` can
 share buffers with its logic. A link under one leaf shares the whole clock
 path of its two registers, so the derates cancel and no hold cell is
-needed. The links that cross leaves fell from 1,915 to 372. The tile's
-chains are left as stitched.
+needed. The links that cross leaves fell from 1,915 to 372.
+
+The tile's chains are not reordered after the tree. Instead the stitching
+gives the registers of each gated clock a stretch of their own, ahead of
+the free-running registers, each stretch in serpentine order over its half
+of the tile. Since the symbol slots were added, a quarter of the tile's
+registers sit behind the two slot gates and are spread over every lane.
+Stitched by location alone, most of their links came from or went to an
+ungated neighbour, whose clock does not pass the gate, and 264 hold cells
+went to scan inputs. With the stretches, 244 of the 1,533 links cross
+leaves (587 before), and the tile holds 302 hold cells in all
+(``runs/symbol_delay.rst``).
 
 The scan swap runs after the floorplan because the core is sized with the
 ``SDFH`` areas already counted (``SDFHx1`` is 1.35 um wide against 1.08 um
@@ -421,6 +431,16 @@ reference of the port budgets), judged on each section's port registers:
 each tap is sized between ``BUFx2`` and ``BUFx24``, and a delay buffer is
 added or taken off only where the tap then comes closer. The gates' section
 is left alone, since its registers set the mean.
+
+The setup and hold repairs that close the tree stage read the tree on
+placement estimates that follow the extraction rules (the extraction hook
+run on the unrouted design, ahead of ``estimate_parasitics -placement``),
+and the constraints are read again on the finished tree, so that the port
+budgets count from a register at the mean of the finished tree and not
+from the one nearest the mean of the bare tree. On the plain estimates the
+far tiles' sections read up to 16 ps late against the mean at FF (4 ps
+routed), and their input registers took a third hold cell that the routed
+layout does not need (``runs/top_hold_cells.rst``).
 
 Those passes time the tree on placement estimates, and routed the gated
 registers came 15 to 30 ps after the tiles' at SS, though only 3 ps at
