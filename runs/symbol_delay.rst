@@ -193,19 +193,48 @@ Run                             Result
 ``make bench-random-start``     9 of 9 passed
 ==============================  ====================================================
 
+Chains by clock gate
+--------------------
+
+The 268 extra hold cells came with the chain order, so the tile's stitching
+now gives the registers of each gated clock a stretch of their own, ahead
+of the free-running ones (``flow/scan_stitch.tcl``, b12d352). The tile was
+then built again from the stitching on, with eight threads as the release
+builds it, in the working tree's build of b12d352, and signed off in full
+with ``--record`` (``SIGNOFF PASS``, 27 passed). Hold cells are from
+``make tile-hold-cells``.
+
+==============================  =============  =============  ================
+Figure                          1.2 work       slots and      chains by gate
+                                (9a2adbf)      tree, 4        (b12d352), 8
+                                               threads        threads
+==============================  =============  =============  ================
+tile power at TT                10.437 mW      9.902 mW       9.838 mW
+setup at SS                     +49.9 ps       +50.8 ps       +48.5 ps
+hold at SS, TT, FF              +9.3 ps (FF)   +6.5 ps (FF)   +19.3, +9.2, +5.0 ps
+hold cells                      330            598            302
+of these on scan inputs         57             264            26
+at input registers              270            313            246
+links across clock leaves       460 of 1,626   587 of 1,533   244 of 1,533
+static drop, worst rail         0.22%          n/a            0.23%
+==============================  =============  =============  ================
+
+The same netlist and tree built with eight threads (before the chain
+change) gave 598 hold cells and 9.902 mW as well, so the thread count did
+not move these figures. The top built on this tile holds 2,811 hold cells
+(``runs/top_hold_cells.rst``).
+
 What failed or was not checked
 ------------------------------
 
-* The tile's hold cells rose from 330 to 598, above the 389 of release 1.1.
-  The 198 on the slots' scan inputs come from the chain order next to the
-  gated slots, which we did not change.
+* With the chains as stitched by location, the tile's hold cells rose from
+  330 to 598. The chains by clock gate took them to 302 (above).
 * The symbol delay unit came to 1.355 mW, not the 0.9 mW estimated. Three
   slots, which would clock fewer registers, did not fit the frozen outline.
 * The clock tree setting was tried on the slot netlist only, not on the
   netlist of 9a2adbf, so its share of the 0.125 mW rise of the 1.2 work was
   not measured. Why the builder fills its leaves less than in 1.1 was not
   found.
-* The full sign-off failed its ``record`` check on power and timed
-  endpoints, since no ``--record`` run was made on the new tile.
-* The top was not built, so the macro's power with these tiles, the top's
-  flat timing and the top's equivalence proof were not run.
+* The full sign-off of 05c71f2 failed its ``record`` check on power and
+  timed endpoints, since the record still held the 1.2 work's figures. The
+  run on b12d352 renewed the record.
