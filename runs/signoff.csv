@@ -1,18 +1,18 @@
 name,figure,value
 alpheratz_cfo,bench_latency_cycles,9
 alpheratz_cfo,bench_symbols_per_cycle,64
-alpheratz_cfo,cell_area_um2,5827.17
+alpheratz_cfo,cell_area_um2,5762.51
 alpheratz_cfo,core_area_um2,64826.8
 alpheratz_cfo,die_area_um2,66004.4
 alpheratz_cfo,excepted_endpoints,0
 alpheratz_cfo,exceptions,2
-alpheratz_cfo,hold_slack_ns,0.00187
+alpheratz_cfo,hold_slack_ns,0.001179
 alpheratz_cfo,period_ns,0.941
-alpheratz_cfo,power_mw,128.148
-alpheratz_cfo,setup_slack_ns,0.035845
-alpheratz_cfo,synth_cells,28419
-alpheratz_cfo,timed_endpoints,29208
-alpheratz_cfo,wire_length_um,361311
+alpheratz_cfo,power_mw,112.369
+alpheratz_cfo,setup_slack_ns,0.035729
+alpheratz_cfo,synth_cells,28216
+alpheratz_cfo,timed_endpoints,29218
+alpheratz_cfo,wire_length_um,362348
 cfo_tile,bench_latency_cycles,9
 cfo_tile,bench_symbols_per_cycle,64
 cfo_tile,cell_area_um2,2518.65
