@@ -206,6 +206,38 @@ No pin moved, since the floorplan and pin stages were not redone. The
 tiles get no hold cell at their pins in any of the three layouts. The
 port skew rose from 14.6 to 18.4 ps against 1.1, within the 30 ps limit.
 
+With the release tile
+---------------------
+
+The tile of the symbol slots (``runs/symbol_delay.rst``) came after this
+fix, and the top's count moved with each tile view, as the step described
+above makes it do. The top was rebuilt from synthesis on each tile with
+the fix in place, eight threads, and counted with ``make top-hold-cells``:
+
+=====================================  ==========  ==========  ==========
+Top built on                           hold cells  input regs  SRAM pins
+=====================================  ==========  ==========  ==========
+tile of 9a2adbf (``b_hold``)           2,697       2,144       59
+slot tile, chains by location          3,188       2,611       110
+slot tile, chains by gate (b12d352)    2,811       2,332       170
+=====================================  ==========  ==========  ==========
+
+The reference of the port budgets, picked on the finished tree, lay at
+243.2, 241.6 and 240.7 ps at FF in the three builds, so the counts do not
+follow the reference alone, and the sections' arrivals against it were
+not compared register by register for the second and third builds. The
+last build is the release layout. Its full sign-off run with ``--record``
+in the working tree of 72dd314 passed (``SIGNOFF PASS``, 29 passed):
+
+    PASS  slack        36 of 36 items passed, 569 s
+    PASS  clocks       10 of 10 items passed, 1626 s
+    figures: ... power_mw=112.37 period_ns=0.941 setup_slack_ns=0.035729 hold_slack_ns=0.001179
+
+Setup is +35.7 ps at SS and hold +17.8, +7.6 and +1.2 ps at SS, TT and FF in
+both modes. The worst hold at FF is now at an SRAM data input
+(``u_est.u_cap0.u_ram/wd_in[27]``). The port registers stand within
+20.0 ps of their mean at SS.
+
 Failed or unchecked
 -------------------
 
