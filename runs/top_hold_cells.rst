@@ -211,7 +211,7 @@ With the release tile
 
 The tile of the symbol slots (``runs/symbol_delay.rst``) came after this
 fix, and the top's count moved with each tile view, as the step described
-above makes it do. The top was rebuilt from synthesis on each tile with
+above makes it do. The top was rebuilt on each tile's views with
 the fix in place, eight threads, and counted with ``make top-hold-cells``:
 
 =====================================  ==========  ==========  ==========
