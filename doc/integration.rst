@@ -134,16 +134,18 @@ The chip balances its tree against the mean clock arrival at the macro's
 registers, which is the insertion delay that it sees at the ``clk`` pin.
 Sign-off's arrivals include the delay of the ``BUFx4_ASAP7_75t_R`` that the
 constraints put on the pin as its driver. The figures below are from the
-release run of commit 0e1139d (release 1.1).
+release run of commit 72dd314 (release 1.2). The mean arrival is 9.6 ps
+earlier at SS than in release 1.1 (373.8 ps), so a chip tree balanced to
+1.1 must be balanced again.
 
 ==================================================  =====================
 Figure                                              Value
 ==================================================  =====================
-Mean clock arrival at the registers, SS             373.8 ps
-Mean clock arrival at the registers, TT             294.3 ps
-Mean clock arrival at the registers, FF             249.0 ps
-Clock skew (sign-off's figure)                      42.3 ps
-Port registers about their mean, SS / TT / FF       14.6 / 11.6 / 10.7 ps
+Mean clock arrival at the registers, SS             364.2 ps
+Mean clock arrival at the registers, TT             285.3 ps
+Mean clock arrival at the registers, FF             240.6 ps
+Clock skew (sign-off's figure)                      40.0 ps
+Port registers about their mean, SS / TT / FF       20.0 / 14.0 / 16.0 ps
 ==================================================  =====================
 
 The port budgets are the share of the period that belongs to the chip. They
@@ -214,22 +216,22 @@ chain's length.
 Shift runs at 10 ns (100 MHz) with ``scan_en`` high, and every port has 35%
 of the shift period on the chip's side. In mode ``func`` ``scan_en`` must be
 held low. Sign-off holds it constant in both modes, so its own paths into the
-5,886 cells on it are not timed. On the placed layout, with the pin's
+5,891 cells on it are not timed. On the placed layout, with the pin's
 376 ps budget, those paths missed the functional clock by 235 ps through the
 buffer tree (Top clock tree, routing and sign-off, section Clock tree), so
 ``scan_en`` should change only while the clock runs at the shift rate or is
 stopped.
 
 The lengths were traced by ``make scan-shift-top`` on the routed netlist of
-the release run of commit 0e1139d (release 1.1), which also shifted 5,272 cycles
+the release run of commit 72dd314 (release 1.2), which also shifted 4,540 cycles
 through all 16 chains with no mismatch.
 
 ============================  ======  ===============  ==============  ========================
 Chains                        Length  Tile registers   Top registers   At ``scan_out``
 ============================  ======  ===============  ==============  ========================
-0, 2, 4, 8, 10, 12            1,316   950              366             the data as shifted in
-6, 14                         1,317   950              367             the data inverted
-1, 3, 5, 7, 9, 11, 13, 15     1,318   951              367             the data as shifted in
+0, 2, 4, 8, 10, 12            1,133   767              366             the data inverted
+6, 14                         1,134   767              367             the data as shifted in
+1, 3, 5, 7, 9, 11, 13, 15     1,135   768              367             the data inverted
 ============================  ======  ===============  ==============  ========================
 
 The top's share of every chain is linked in the order of the registers'
@@ -291,18 +293,25 @@ feed.
 
 The static drop limit is 2% of the supply per rail, shared as 1.7% at the
 macro's top level and 0.3% in the tile. Each of the five SRAMs is counted at
-2 mW. The measured figures are from the release run of commit 0e1139d (release 1.1).
+2 mW. The measured figures are from the release run of commit 72dd314 (release 1.2).
 
 ======================================  =========  ===================
 Figure                                  Limit      Release run
 ======================================  =========  ===================
-Static drop, top level, worst rail      1.7%       1.57%
-Static drop, tile, worst rail           0.3%       0.29%
-Power at TT, workload                              128.1 mW
+Static drop, top level, worst rail      1.7%       1.23%
+Static drop, tile, worst rail           0.3%       0.23%
+Power at TT, workload                              112.4 mW
+Power at TT, one tile                              9.84 mW
+Power at TT, five SRAMs (Liberty)                  4.51 mW
 ======================================  =========  ===================
 
 The power counts each tile at the figure of its own run and each SRAM at
-2 mW.
+2 mW on top of its Liberty power. In release 1.1 the macro took 128.1 mW.
+Each SRAM's clock now runs behind a clock gate enabled by its access, and
+each tile's lanes hold their symbols in two gated slots, so the power
+follows the workload's access and symbol rates more closely than before.
+A workload that accesses the SRAMs on more cycles than the sign-off
+workload (11 to 47% of the cycles) will draw more.
 
 Routing over the macro
 ----------------------

@@ -46,6 +46,11 @@ kept hold and sizing                        tile         sign-off slack   +54.1 
 lane sums at edge 6, port_buffers miss      tile         sign-off FAIL    +50.0 s  0       +5.7 s            0      n/a          253321c
 1.2 work, outline frozen                    tile         sign-off PASS    +49.9 s  0       +9.3 s            0      2,558.0      9a2adbf
 1.2 work, flat timing                       both         flat timing      +35.0    0       +3.5     n/a      0      n/a          9a2adbf
+top: reference on the finished tree         top          sign-off slack   +38.3 s  0       +1.4 s             0      n/a          9bbb1e9
+symbol slots and tree (``symbol_delay``)    tile         sign-off FAIL    +50.8 s  0       +6.5 s             0      n/a          05c71f2
+tile chains by clock gate                   tile         sign-off PASS    +48.5 s  0       +5.0 s             0      2,518.7      b12d352
+release layout, record (``top_hold_cells``) top          sign-off PASS    +35.7 s  0       +1.2 s             0      5,762.5      72dd314
+release 1.2                                 both         make signoff     +35.7 s  0       +1.2 s             0      5,762.5      72dd314
 ==========================================  ===========  ===============  =======  ======  =======  ========  =====  ===========  ==========
 
 ``*`` hold at SS without repair, before the tree. ``s`` from the sign-off

@@ -1,5 +1,5 @@
-Clock power of releases 1.0 and 1.1
-===================================
+Clock power of releases 1.0 to 1.2
+==================================
 
 Before release 1.1 changes the clock tree, we measured what the clock network,
 the hold cells and the timing repair cost in release 1.0. ``make clock-power``
@@ -214,6 +214,51 @@ setup buffers. The four leg repeaters of the top's tree carry a name of
 their own (``clock_leg_repeater_*``) and are counted on the network, not in
 the clock-tree class by name. In this session 9,017 annotated pins of the
 top fed from macro outputs are left without activity, as in 1.0.
+
+Release 1.2
+-----------
+
+The same measurement on the release layout of 72dd314, with the activity and
+TT parasitics of the release run's sign-off of each level::
+
+    make clock-power CLOCK_POWER_BUILD=/var/cache/alpheratz/release_72dd314_build \
+        CLOCK_POWER_OUT=/var/cache/alpheratz/cp12
+
+It took 7 min 38 s with three threads. The tile's total equals sign-off's
+9.838 mW, and the macro with the stated SRAM figure comes to 112.057 mW
+against 112.370 mW at sign-off (-0.28%), with 8,578 pins of the top fed
+from macro outputs left without activity.
+
+=========================  ========  ========  ========  ========  ========  ========
+Row, mW at TT              tile 1.1  tile 1.2  top 1.1   top 1.2   macro     macro
+                                                                   1.1       1.2
+=========================  ========  ========  ========  ========  ========  ========
+tree buffers, inverters    0.239     0.330     1.613     1.639     3.528     4.277
+clock gates                0.007     0.009     0.006     0.011     0.064     0.085
+registers' clock pins      2.125     1.452     5.531     5.436     22.532    17.051
+clock wires                0.135     0.133     0.736     0.753     1.812     1.821
+clock pin loads            0.492     0.380     1.496     1.450     5.428     4.486
+clock network              2.998     2.304     9.382     9.288     33.365    27.720
+level total                10.716    9.838     32.089    23.351    117.815   102.057
+clock share                28.0%     23.4%     29.2%     39.8%     28.3%     27.2%
+=========================  ========  ========  ========  ========  ========  ========
+
+==================  =====================  =====================  =====================
+Class, 1.2          tile: cells, µm², mW   top: cells, µm², mW    macro: cells, µm², mW
+==================  =====================  =====================  =====================
+hold                302, 26.0, 0.066       2811, 272.8, 0.689     5227, 481.0, 1.219
+setup repair        190, 13.3, 0.122       4910, 398.8, 0.903     6430, 505.3, 1.878
+slew, load, length  0                      4831, 387.5, 1.284     4831, 387.5, 1.284
+port buffers        212, 15.5, 0.120       49, 4.1, 0.022         1745, 127.8, 0.983
+scan-enable tree    68, 6.8, 0.000         241, 24.5, 0.001       785, 78.6, 0.002
+clock tree          66, 17.7, 0.837        506, 89.2, 3.758       1034, 230.5, 10.453
+==================  =====================  =====================  =====================
+
+The tile's registers' clock pins fell by 0.673 mW with the gated symbol
+slots and the 112 registers fewer at edge 6, and its tree buffers rose by
+0.091 mW against 1.1 with 66 buffers in place of 42. The top's network is
+nearly unchanged, and its share rose because the SRAMs' power, which the
+top's own total holds, fell from 12.8 to 4.5 mW with their clock gates.
 
 Limits
 ------

@@ -344,3 +344,53 @@ sums took the lanes' products and sums together from 4.834 to 4.692 mW.
 The tile's clock tree rose by 0.125 mW with the new synthesis and
 placement. The five SRAMs came to 4.51 mW against 12.84 mW in 1.1, and the
 top's own cells to 23.90 mW against 32.42 mW.
+
+Release 1.2
+-----------
+
+The release layout split with ``make power-split`` on the build folder of
+the release run of 72dd314, whose sign-off runs hold the instance tables
+(``POWER_SPLIT_BUILD=/var/cache/alpheratz/release_72dd314_build``). The
+working tree's build of the same commit gave the same tables to the last
+digit. Both levels passed every check of the split (tile 15, top 17), and
+the macro came to sign-off's figure::
+
+    PASS  macro: own 23.661 + 8 tiles x 9.838 + stated SRAM 10.000 = 112.369 mW,
+          112.369 mW at sign-off (-0.0000%)
+
+The largest items, mW at TT:
+
+====================================  ==========  ==========  ==========
+Tile unit                             1.1         1.2 work    1.2
+====================================  ==========  ==========  ==========
+lane products (1.2: with the sums)    4.030       4.258       3.971
+lane sine and cosine table            1.974       1.959       1.936
+lane symbol delay                     1.453       1.391       1.284
+lane sums, rounding, saturation       0.804       0.434       0.423
+lane output register                  0.564       0.570       0.556
+clock tree                            0.873       0.998       0.852
+fourth power, stage 8                 0.206       0.045       0.046
+tile                                  10.716      10.437      9.838
+====================================  ==========  ==========  ==========
+
+====================================  ==========  ==========
+Top unit (own cells and SRAMs)        1.1         1.2
+====================================  ==========  ==========
+feeders                               6.884       6.639
+FFT (SRAMs apart)                     4.311       4.240
+clock tree                            3.851       3.853
+NCO                                   1.466       1.400
+capture (SRAMs apart)                 1.019       1.014
+five SRAMs, Liberty power             12.835      4.508
+top's own cells                       32.419      23.661
+macro                                 128.148     112.369
+====================================  ==========  ==========
+
+In the tile the symbol delay fell by 0.107 mW from the 1.2 work and the
+products by 0.287 mW with the registers that edge 6 no longer holds. The
+tile's clock tree is back below 1.1's with the larger leaf clusters, though
+it now drives two more gates. The top's hold cells take 0.689 mW
+(2,811 cells) against 0.660 mW (2,976) in 1.1, so each draws more, a
+mix of cells that was not compared with 1.1's. What is left is the lanes' products and tables, 60% of
+the tile, and the top's feeder strips, whose 2,048 registers take the data
+on every cycle.
