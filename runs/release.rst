@@ -1,6 +1,76 @@
 Release run
 ===========
 
+Release 1.2
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=8`` was run on a fresh clone
+of commit 72dd314 with an empty ``build/`` folder, beside the working
+checkout, so the sign-off command compared the locked limits and the locked
+testbench in the same run. The run synthesized and laid out both levels from
+the committed files, ran the sign-off command on each with the release bars,
+wrote the hand-off views and ran the own checks, the four equivalence proofs
+among them. It took 113 minutes, with CI running beside it for the first
+25 minutes and ``make power-split`` and ``make clock-power`` on its build
+folder for the last 20, and ended with exit status 0.
+
+Verdicts::
+
+    SIGNOFF PASS cfo_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS alpheratz_cfo: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``lock`` (limits and testbench), ``goals`` and ``record`` passed at both
+levels, and nothing was left open. The record had been renewed from full
+runs with ``--record`` on the working tree's build of the same layout, and
+every figure of the release run lay within 2% of it.
+
+=====================================  ========================  ========================
+Sign-off figure                        ``cfo_tile``              ``alpheratz_cfo``
+=====================================  ========================  ========================
+Setup at SS                            +48.5 ps                  +35.7 ps
+Hold at SS, TT, FF (func = shift)      +19.3, +9.2, +5.0 ps      +17.8, +7.6, +1.2 ps
+Mean clock arrival at SS, TT, FF       127.0, 94.7, 77.0 ps      364.2, 285.3, 240.6 ps
+Clock skew, port registers at SS       9.6 ps, 6.7 ps            40.0 ps, 20.0 ps
+Clock slew at TT                       32.2 ps                   30.1 ps
+Power at TT, workload                  9.838 mW                  112.37 mW
+Static drop, worst rail                0.23%                     1.23%
+Cells placed, cell area                19,160, 2,518.7 um2       41,574, 5,762.5 um2
+Coverage, lines and branches           100%, 100%                99.3%, 99.3%
+Mutants, all and control               30 of 30, 18 of 20        30 of 30, 18 of 20
+=====================================  ========================  ========================
+
+Own checks:
+
+==========================  =========  ==============================================================
+Check                       Result     Figures
+==========================  =========  ==============================================================
+flat timing SS              39 of 39   setup +35.7 ps, hold +17.8 ps, insertion 417.4 ps of 595,
+                                       tile trees 121.9 to 128.7 ps of 200, the top's path to the
+                                       tile pins 231.2 to 248.9 ps of 350, skew 40.1 ps, port
+                                       registers 21.9 ps, boundary at most 14.8 ps
+flat timing TT, FF          22 each    hold +7.6 and +1.2 ps, skew 27.6 and 26.9 ps, port
+                                       registers 11.4 and 16.4 ps
+tile and hand-off views     passed     every port within 10 ps at SS, TT and FF, 12 of 12 each
+hand-off constraints        passed     14 of 14, worst slacks as with the project's constraints
+                                       within 0.7 ps, both modes at SS and FF
+pin order                   passed     13 of 13 against the routed DEF
+targets                     passed     20 of 20: SLVT 0%, tile 2.88:1 at 61.5%, 194,854 cells in
+                                       all, latency 9
+scan shift, four-state run  passed     16 chains of 1,133 to 1,135 shifted with no mismatch,
+                                       7,853 cycles of the four-state run
+equivalence, stitched       passed     every compare point: tile 232 of 232, top 2,924 of 2,924
+equivalence, routed         passed     every compare point: tile 6,372 of 6,372 (1,543 registers
+                                       and gates paired), top 26,388 of 26,388 (5,883 paired)
+==========================  =========  ==============================================================
+
+``make handoff`` wrote the same set of views as for release 1.1 into
+``build/handoff/`` of the clone. CI (``.ci/run``) on a clean clone of
+72dd314 passed 17 of 17 steps in 24 min 44 s, beside the release run.
+``make power-split`` and ``make clock-power`` on the release build folder
+gave the figures of ``runs/power_split.rst`` and ``runs/clock_power.rst``
+(Release 1.2). The routed pictures ``runs/cfo_tile_routed.png`` and
+``runs/alpheratz_cfo_routed.png`` are the ones this run wrote.
+
 Release 1.1
 -----------
 

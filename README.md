@@ -11,85 +11,90 @@ its five SRAMs and the configuration packet node.
 
 <img src="runs/alpheratz_cfo_routed.png" alt="routed macro, south at the bottom" width="160">
 
-Release 1.1 is commit 0e1139d. `make signoff SIGNOFF_FLAGS=--release` on a
+Release 1.2 is commit 72dd314. `make signoff SIGNOFF_FLAGS=--release` on a
 clean clone of it, beside the working checkout so that the locked limits
 and the locked testbench were compared in the same run, gave `SIGNOFF PASS`
 for `cfo_tile` and for `alpheratz_cfo` with nothing open, every own check
 passed, and `make handoff` wrote the views for integration
-(`runs/release.rst`). SRAM timing rests on their typical-only views with a
-10% derate, so it is an estimate.
+(`runs/release.rst`, Release 1.2). SRAM timing rests on their typical-only
+views with a 10% derate, so it is an estimate.
 
-Release 1.0 is commit 92012e8, signed off the same way (`runs/release.rst`,
-Release 1.0). To rebuild it, clone the repository beside the checkout that
-holds the locked files, check out 92012e8 and run `make signoff
-SIGNOFF_FLAGS=--release` there with an empty `build/`.
+Release 1.1 is commit 0e1139d and release 1.0 is commit 92012e8, both
+signed off the same way (`runs/release.rst`). To rebuild one, clone the
+repository beside the checkout that holds the locked files, check out its
+commit and run `make signoff SIGNOFF_FLAGS=--release` there with an empty
+`build/`.
 
-## Release 1.2 work, not declared
+## Release 1.2 against 1.1 and 1.0
 
 Release 1.2 recovers power at the causes that the power split names
-(`runs/power_split.rst`), and proves both levels' netlists equal to their
-RTL at every compare point. The work is committed, but 1.2 is not
-declared: no clean-clone release run (`make signoff
-SIGNOFF_FLAGS=--release`) and no `make handoff` were made on it. The
-figures of the 1.2 column come from the working tree's build of
-9a2adbf: a full sign-off run of the tile with `--record`, a run of the top's `power`, `slack`, `clocks` and `electrical` checks that had written its power table but not yet its verdict when this was written,
-`make flat-timing`, `make tile-equivalence` and `make top-equivalence`.
+(`runs/power_split.rst`), brings the hold cells back under 1.1's at their
+causes, and proves both levels' netlists equal to their RTL at every
+compare point, from the RTL to the stitched netlist and from there to the
+routed one. The function, the outline, the pins, the clock and the
+constraints are unchanged, and so is the locked testbench. The 1.2 figures
+are from the release run of 72dd314, except CI, which ran on a clean clone
+of 72dd314 beside that run.
 
-| Figure | Release 1.0 (92012e8) | Release 1.1 (0e1139d) | 1.2 work (9a2adbf) | Target for 1.2 |
+| Figure | Release 1.0 (92012e8) | Release 1.1 (0e1139d) | Release 1.2 (72dd314) | Target for 1.2 |
 | --- | --- | --- | --- | --- |
-| Power at TT, macro | 128.05 mW | 128.15 mW | 117.39 mW (top own 23.90, 8 tiles, 10.0 stated for the SRAMs) | at most 121.6 mW: met |
-| Power at TT, tile | 10.60 mW | 10.72 mW | 10.437 mW (SIGNOFF PASS) | at most 10.07 mW: missed |
-| Setup at SS, sign-off | top +33.5, tile +41.8 ps | top +35.8, tile +65.6 ps | tile +49.9 ps (sign-off); top +35.0 ps (flat timing) | at least +20 ps |
-| Hold, sign-off | met | met | tile +9.3 ps (sign-off); flat +14.5, +7.0 and +3.5 ps at SS, TT and FF | met at SS, TT and FF |
-| Hold cells | 4,330 and 528 | 2,976 and 389 | top 3,161 (missed), tile 330 | not above 1.1's |
-| Insertion at SS, flat | 443.6 ps | 429.4 ps, skew 43.3 ps | 410.7 ps, skew 29.4 ps, port registers within 11.2 ps | not above 1.1's, skew within 100 ps |
-| Equivalence | partial at both levels | partial at both levels | every compare point proved: tile 226 of 226, top 2,924 of 2,924 | every compare point |
+| Power at TT, macro | 128.05 mW | 128.15 mW | 112.37 mW | at most 121.6 mW: met |
+| Power at TT, tile | 10.60 mW | 10.72 mW | 9.838 mW | at most 10.07 mW: met |
+| Setup at SS, sign-off | top +33.5, tile +41.8 ps | top +35.8, tile +65.6 ps | top +35.7, tile +48.5 ps | at least +20 ps: met |
+| Hold at FF, sign-off | top +9.9, tile +9.2 ps | top +1.9, tile +6.8 ps | top +1.2, tile +5.0 ps (SS +17.8 and +19.3, TT +7.6 and +9.2) | met at SS, TT and FF in both modes: met |
+| Hold cells, top and tile | 4,330 and 528 | 2,976 and 389 | 2,811 and 302 | not above 2,976 and 389: met |
+| Insertion at SS, flat | 443.6 ps, skew 31.3 ps | 429.4 ps, skew 43.3 ps | 417.4 ps, skew 40.1 ps | not above 429.4 ps, skew within 100 ps: met |
+| Equivalence | partial at both levels | partial at both levels | RTL to stitched to routed proved at every compare point: tile 232 and 6,372, top 2,924 and 26,388 | proved at both levels: met |
+| CI | 26 min, 17 steps | 27 min, 17 steps | 24.7 min, 17 steps, beside the release run | steps not grown: met |
 
-The three attempts, each judged on a routed layout with the split and
+The tile's own tree takes 121.9 to 128.7 ps and the top's path to the tile pins
+231.2 to 248.9 ps at SS in flat timing, within the plan's 200 and 350 ps.
+
+The four power attempts, each judged on a routed layout with the split and
 sign-off's `power`:
 
-1. Sizing (`runs/power_sizing.rst`). The tile's setup margin was derived
-   from the measured gap between the flow's timing and sign-off's (5.9 ps
-   at most on global routes, so 30 ps where it was 50), and power
-   recovery follows each setup repair. The tile went from 10.716 to
-   10.562 mW, with its hold cells from 389 to 399 on that layout.
-2. SRAM clocks gated by their access enables (`runs/sram_clock_gating.rst`).
-   The SRAM views charge their clock pin on every edge, whatever `ce_in`
-   is, and the workload accesses them in 11 to 47% of the cycles. On a
-   routed top with the 1.1 tile the five SRAMs went from 12.84 to 4.50 mW
-   and the macro from 128.15 to 119.77 mW.
-3. Tile activity and registers (`runs/tile_activity.rst`). The
-   fourth-power unit's sample is held at zero between window beats, and
-   each lane registers its two sums of products at edge 6 in place of the
-   four products, 256 registers fewer in a tile. With the sizing, the
-   tile went from 10.481 to 10.221 mW.
+| Attempt | Record | Before | After |
+| --- | --- | --- | --- |
+| 1. Sizing: the tile's setup margin derived from the measured gap to sign-off (30 ps where it was 50), power recovery after each setup repair | `runs/power_sizing.rst` | tile 10.716 mW | tile 10.562 mW |
+| 2. SRAM clocks gated by their access enables | `runs/sram_clock_gating.rst` | SRAMs 12.84 mW, macro 128.15 mW | SRAMs 4.50 mW, macro 119.77 mW |
+| 3. Tile activity: the fourth-power sample held at zero between beats, the lane sums registered at edge 6 in place of four products | `runs/tile_activity.rst` | tile 10.481 mW | tile 10.221 mW |
+| 4. Symbol delay in two gated slots, edge 6 holding only the whole parts and rounding decisions, larger leaf clusters in the tile's tree, and the tile's chains by clock gate | `runs/symbol_delay.rst` | tile 10.437 mW | tile 9.838 mW |
 
-The tile's target is missed by 0.37 mW. Most of what remains is the
-lanes' products (37.6% of the tile in 1.1), their sine and cosine tables
-(18.4%) and the symbol delay registers (13.6%), which the split names and
-which need a change of the lane's structure, such as a symbol delay in
-slots written in turn, not tried here.
+The fourth attempt gave less in the symbol delay itself than the split had
+estimated (1.391 to 1.284 mW against about 0.9 mW), since its slot mux,
+its read register and its scan links cost back much of the clock that the
+gates save. Three slots, which would have saved more, did not fit the
+frozen outline. The rest of its gain is in the products, with the 112
+registers that edge 6 no longer holds, and in the tile's clock tree, whose
+leaves the builder had been filling only halfway (0.998 to 0.852 mW).
 
-Power of the largest items, mW at TT (`make power-split`; 1.1 from its
-release run, 1.2 from the working tree's build of 9a2adbf):
+The hold cells (`runs/top_hold_cells.rst`, `runs/symbol_delay.rst`): the
+top's first repair after the tree counted the input budgets from a
+reference register picked on the bare tree, and read the far tiles'
+sections up to 16 ps late on plain placement estimates. The repair now
+reads estimates that follow the extraction rules, with the reference
+picked again on the finished tree. In the tile, the slot registers behind
+their gates took a hold cell at most scan links from or to an ungated
+neighbour, so the chains now give each gated clock a stretch of its own.
 
-| Item | 1.1 | 1.2 work |
+Power of the largest items, mW at TT (`make power-split`, both from the
+release runs):
+
+| Item | 1.1 | 1.2 |
 | --- | --- | --- |
-| SRAMs' Liberty power, five | 12.84 | 4.51 |
-| tile: lanes' products and sums | 4.834 | 4.692 |
-| tile: sine and cosine tables | 1.974 | 1.959 |
-| tile: symbol delay | 1.453 | 1.391 |
-| tile: clock tree | 0.873 | 0.998 |
-| tile: fourth power, stage 8 | 0.206 | 0.045 |
-| tile, total | 10.716 | 10.437 |
-| top's own cells, total | 32.419 | 23.897 |
-
-The top's own cells are taken from that run's instance table, and the macro
-is added up as the split adds it (own cells, eight tiles at the tile's
-figure, 2 mW a SRAM). The top's hold cells rose with the SRAM gates (the
-input registers took 504 more on the first layout with them, cause not
-found), so that target is missed. The targets table below still holds the
-figures of the release run of 1.1.
+| SRAMs' Liberty power, five | 12.835 | 4.508 |
+| top: feeders | 6.884 | 6.639 |
+| top: FFT (SRAMs apart) | 4.311 | 4.240 |
+| top: clock tree | 3.851 | 3.853 |
+| top: NCO | 1.466 | 1.400 |
+| top's own cells, total | 32.419 | 23.661 |
+| tile: lanes' products and sums | 4.834 | 4.394 |
+| tile: sine and cosine tables | 1.974 | 1.936 |
+| tile: symbol delay | 1.453 | 1.284 |
+| tile: clock tree | 0.873 | 0.852 |
+| tile: output register | 0.564 | 0.556 |
+| tile, total | 10.716 | 9.838 |
+| macro (own cells, eight tiles, 10 mW stated for the SRAMs) | 128.148 | 112.369 |
 
 ## Release 1.1 against 1.0
 
@@ -137,33 +142,58 @@ The misses and what limits them:
 
 ## Targets and results
 
-All figures are from the release run of 0e1139d (`runs/release.rst`).
+All figures are from the release run of 72dd314 (`runs/release.rst`).
 
 | Target | Specification | Measured | From |
 | --- | --- | --- | --- |
-| Clock, setup | 941 ps at SS 0.63 V 100 C, 28 ps uncertainty, 5% derates | tile +65.6 ps, top +35.8 ps; flat +35.8 ps | sign-off `slack`; `make flat-timing` |
-| Hold | SS, TT and FF, 8 ps uncertainty | tile +6.8 ps, top +1.9 ps (FF); flat +2.0 ps (FF) | sign-off `slack`; `make flat-timing` |
+| Clock, setup | 941 ps at SS 0.63 V 100 C, 28 ps uncertainty, 5% derates | tile +48.5 ps, top +35.7 ps; flat +35.7 ps | sign-off `slack`; `make flat-timing` |
+| Hold | SS, TT and FF, 8 ps uncertainty | tile +5.0 ps, top +1.2 ps (FF); flat +1.2 ps (FF) | sign-off `slack`; `make flat-timing` |
 | Throughput | 64 symbols per cycle at full rate | 64 | bench `test=workload` |
 | Latency | at most 10 cycles, equal on every lane | 9 on every lane and beat | bench `test=workload` |
-| Clock latency | at most 595 ps: tile 200, top to the tile pin 350 | 429.4 ps; tile trees 112.8 to 117.6 ps, top to the tile pins 249.4 to 264.1 ps | `make flat-timing` at SS |
-| Clock skew | 100 ps over all registers | 43.3 ps | `make flat-timing` at SS |
-| Port registers | within 30 ps of their mean | 14.6 ps at SS and 10.7 ps at FF (sign-off), 18.2 ps (flat, SS) | sign-off `clocks`; `make flat-timing` |
-| Tile boundary | boundary and strip registers within 20 ps | 10.7 ps at most | `make flat-timing` |
+| Clock latency | at most 595 ps: tile 200, top to the tile pin 350 | 417.4 ps; tile trees 121.9 to 128.7 ps, top to the tile pins 231.2 to 248.9 ps | `make flat-timing` at SS |
+| Clock skew | 100 ps over all registers | 40.1 ps | `make flat-timing` at SS |
+| Port registers | within 30 ps of their mean | 20.0 ps at SS and 16.0 ps at FF (sign-off), 21.9 ps (flat, SS) | sign-off `clocks`; `make flat-timing` |
+| Tile boundary | boundary and strip registers within 20 ps | 14.8 ps at most | `make flat-timing` |
 | I/O budgets | 330 ps data, 376 ps packets, from the mean arrival | met in both modes at every corner | sign-off `sdc`, `slack` |
 | Vt mix | SLVT at most 32% of cells | 0% at both levels | `make check-targets` |
-| Tile | about 3:1, 60% utilization, M1 to M5 | 113.35 x 39.42 um (2.88:1), 63.4%, 4,468 um2 of at most 4,700 | `make check-targets`, sign-off `routing`, `goals` |
+| Tile | about 3:1, 60% utilization, M1 to M5 | 113.35 x 39.42 um (2.88:1), 61.5%, 4,468 um2 of at most 4,700 | `make check-targets`, sign-off `routing`, `goals` |
 | Macro outline | tall rectangle, channels within 12 um | 138.35 x 477.09 um, channels 10.26 um, 66,004 um2 of at most 68,200 | `make check-targets`, sign-off `goals` |
 | Macro routing | signals to M7, M8 and M9 for power | met | sign-off `routing` |
-| Static IR drop | 2% per rail: tile 0.3%, top 1.7%, 2 mW a SRAM | tile 0.29%, top 1.57% | sign-off `ir` |
+| Static IR drop | 2% per rail: tile 0.3%, top 1.7%, 2 mW a SRAM | tile 0.23%, top 1.23% | sign-off `ir` |
+| Power at TT | at most 121.6 mW for the macro and 10.07 mW for the tile (release 1.2) | macro 112.37 mW, tile 9.838 mW | sign-off `power` |
 | Timing models | within 10 ps of the routed design | every port within 10 ps at SS, TT and FF | `make check-views`, `make check-handoff-views` |
-| Cells | about 227,000 placed | 193,790 (`LANES` = 8) | `make check-targets` |
-| Function | bench, coverage, mutants, gate-level runs | 12 of 12 runs; 99.3% lines and branches; mutants 29 of 30 and 18 of 20 | sign-off at the top |
-| Clock gating | on the estimator, full scan | 60 gates, each enabled only within its schedule; over `test=acquire` the spectrum engine's clock runs on 83.5% of edges, the CORDIC's on 1.4%, the window-beat gates on 12.5% (CI on 0e1139d) | `make gating` |
+| Cells | about 227,000 placed | 194,854 (`LANES` = 8) | `make check-targets` |
+| Function | bench, coverage, mutants, gate-level runs | 12 of 12 runs; lines and branches 99.3% at the top and 100% in the tile; mutants 30 of 30 and 18 of 20 at both levels | sign-off at both levels |
+| Clock gating | on the estimator, full scan | 81 gates (twelve in the estimator, five at the SRAMs, eight in each tile), each enabled only within its schedule; over `test=acquire` the spectrum engine's clock runs on 83.5% of edges, the CORDIC's on 1.4%, the window-beat gates on 12.5% and each symbol slot gate on 50.0% (CI on 72dd314) | `make gating` |
 | Estimator | no false lock at multiples of Rs/128 | 16-QAM and QPSK lock from all 31, and leave a lock one alias off at the next check | model `false_lock`, `settling`; bench `test=acquire` |
 
 `LANES` was set to 8 from the first synthesis of both levels: eight tiles
 plus the top came to 172,412 synthesized cells, the nearest of the legal
 settings to the planned 227,000 (`runs/cell_counts.rst`).
+
+## Closed for release 1.2
+
+- Power at both levels, at the causes that `make power-split` names: the
+  macro from 128.15 to 112.37 mW and the tile from 10.72 to 9.838 mW, in
+  the four attempts above. `make test-power-split` sees the split fail on
+  a register in no unit and on a row cut short.
+- The hold cells back under 1.1's, at their causes: 2,811 in the top and
+  302 in the tile, with hold met at SS, TT and FF in both modes.
+- Equivalence down to the routed netlists. `make tile-equivalence-routed`
+  and `make top-equivalence-routed` prove each level's `final.v` equal to
+  its stitched netlist with `scan_en` held low, registers paired by name
+  and nothing guessed or dropped but the fill and tap cells, which have no
+  pins. With the proofs of the stitched netlists against the RTL, RTL to
+  routed is proved at both levels, and all four run among the own checks
+  of every release build (`runs/equivalence.rst`). `make test-equivalence`
+  and `make test-equivalence-routed` change one gate chosen by a rule on
+  the current netlist (the first gate with a twin of the other function in
+  the cone of a named register) and see each proof fail at that register.
+- The tile's clock tree, which had risen from 0.873 to 0.998 mW with
+  half-filled leaves, is at 0.852 mW with the builder's clusters set to 64
+  registers.
+- Stage stamps read a SPEF without its `*DATE` line, so an extraction that
+  is redone with the same result no longer redoes the stages after it.
 
 ## Closed for release 1.1
 
@@ -234,57 +264,51 @@ settings to the planned 227,000 (`runs/cell_counts.rst`).
 
 None of these is a failed check.
 
-- Release 1.2 is not declared (see Release 1.2 work). Its tile misses the
-  power target (10.437 against 10.07 mW) and its top the hold cell target
-  (3,161 against 2,976). The top's full sign-off run, the record of its
-  figures (`runs/signoff.csv` still holds 1.1's top rows), `make handoff`,
-  the own checks other than flat timing and the equivalence proofs, and
-  the clock power of the 1.2 work were not run.
-
-- Targets missed, each after the attempts recorded in
-  `runs/alpheratz_cfo_tree.rst`: the insertion (429.4 ps against 360 ps),
-  lower power at both levels (top 128.15 mW, tile 10.72 mW) and no repair
-  buffer between full adders on the 100 worst paths (330 remain, six on the
-  worst path). What limits each is given above, under Release 1.1 against
+- Insertion: the target of 360 ps set for 1.1 is still missed (417.4 ps
+  in flat timing at SS), for the reasons given under Release 1.1 against
   1.0.
-- Equivalence: sign-off's `rtl` check is still not a full proof. On the
-  1.2 work's tile 444 of its 5,143 compare points (the lanes' sine and
-  cosine) rest on 20,000 random cycles, as 623 of 5,911 did in 1.1. The
-  own proofs (`make tile-equivalence`, `make top-equivalence`,
-  `runs/equivalence.rst`) prove every compare point of both levels'
-  stitched netlists, but not the netlists after the tree, the repairs, the
-  trim and the ECO. A changed gate in the pair products makes the top's
-  proof end with no answer rather than a named difference, so
-  `make test-equivalence` changes a gate in the NCO, and it names that gate
-  of 1.1's netlist: after a new synthesis it fails at its own guard until
-  another gate is named.
-- Cells: the tile has 19,039 against the planned 26,000 and the top
-  41,478 of its own against 19,000, because the first synthesis came out
-  smaller than planned and the estimator larger (about 22,000 synthesized
-  cells). Sign-off's size check, which holds each level to twice its
-  planned cells, passes.
-- Hold: the top meets hold at FF by 1.9 ps at sign-off, against 9.9 ps in
-  1.0, since the ECO repairs to its 1 ps margin alone. About a tenth of the
-  data inputs keep one hold cell more than they need, put in by the repair
-  after the tree on placement parasitics, which no later stage takes back.
-- Mutants: four survive in the tile and three at the top, as in 1.0,
-  because no output can see them. Each was run through the twelve runs
-  beside the design and compared cycle by cycle (`doc/verification.rst`).
-  The spectrum engine's stuck clock enable is seen by the own gating test,
-  not by sign-off's bench.
+- Carry chains: repair buffers between full adders on the worst paths at
+  SS, missed in 1.1 (330 on the 100 worst paths), were not counted again.
+- Hold margins are thin at FF: the top meets hold by 1.2 ps at an SRAM data
+  input (`u_est.u_cap0.u_ram/wd_in[27]`) and the tile by 5.0 ps at a lane's
+  port register, since each stage repairs to its own margin alone. The
+  top's count moves in steps with each tile view (3,188 cells on the slot
+  tile with chains by location, 2,811 with chains by gate) because the
+  inputs of a tile section need nearly the same delay, and the tree stage's
+  7 ps margin does not cover the p99 gap to sign-off on this layout. The
+  global route stage still reads the constraints before its parasitics
+  exist. The margins were not derived again.
+- Equivalence: sign-off's `rtl` check is still not a full proof. It leaves
+  395 of the tile's 4,813 compare points (the lanes' sine and cosine) and
+  634 of the top's 20,477 (the pair products) to 20,000 random cycles. The
+  own proofs cover every compare point, but with `scan_en` held low and the
+  scan outputs taken off, so the scan path itself is proved by neither;
+  the scan shift simulation flushes every chain. A changed gate in the
+  pair products makes the top's proof end with no answer rather than a
+  named difference, so the negative tests change gates in the NCO and a
+  lane's phase. The routed proofs read the SS Liberty only.
+- Symbol delay: the slots save less than estimated (1.284 mW left in the
+  unit), and why the tree builder left the tile's leaves half filled with
+  its own cluster size was not found.
+- Cells: the tile has 19,160 against the planned 26,000 and the top
+  41,574 of its own against 19,000. Sign-off's size check, which holds
+  each level to twice its planned cells, passes.
+- Mutants: two control mutants survive at each level. The tile's are
+  `reset_n` stuck at 1 in the window tags, and the top's a write enable
+  stuck at 1 in the logic of `u_fft0.read_pending` and an inverted reset
+  branch of `window_check_use`. They were not run through the bench beside
+  the design in this release, so whether an output can see them was not
+  settled again. The spectrum engine's stuck clock enable is seen by the
+  own gating test, not by sign-off's bench.
 - Estimates: SRAM timing rests on typical-only views with a 10% derate.
-  Power and drop rest on a workload without cell delays, and on 2 mW a SRAM.
-  The top's DRC runs on the windows that the sign-off command draws
-  (135 of 672).
+  Power and drop rest on a workload without cell delays, and on 2 mW a
+  SRAM. The top's DRC runs on the windows that the sign-off command draws.
 - Flow: the router reads hold at output ports lower than sign-off at FF,
-  so output hold is left to sign-off. The top's global route ends with 8
-  gcell edges over by one track each (2 in 1.0), which detailed routing
-  clears. The trim after routing judges each group once, without timing
-  again after a delay buffer is taken out, and the tree stage still trims
-  on placement estimates. The three-level tile tree rests on the tree
-  builder's choice at 50 ps of slew.
+  so output hold is left to sign-off. The trim after routing judges each
+  group once, and the tree stage still trims on placement estimates.
 - Hand-off: one SDC a mode, with one reference register for all three
   corners. The views check compares mode `func` only.
+- No Vt swaps: SLVT is 0% at both levels.
 - Model: with the QPSK test signal the fine estimate reads 7 to 23
   frequency units high near zero residual, four gain settings dither within
   a few units, and with 16-QAM the tracking residual is about 960 units RMS
@@ -297,9 +321,6 @@ None of these is a failed check.
   The gating test bounds the spectrum engine, the CORDIC and the loop
   filter by their own busy and done handshakes. The bench is locked, and
   no fault of its own was found in this release.
-- Drop: the tile's worst rail drops 0.29% against its 0.3% share (0.23% in
-  1.0), at a leaf buffer of the new tree.
-- No Vt swaps: SLVT is 0% at both levels.
 
 ## Documents
 
@@ -341,7 +362,7 @@ Every result is rebuilt from committed files. `make` places both levels,
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 sign-off command on each and then the own checks (`make own-checks`), and
 `make handoff` writes the views for integration into `build/handoff/`. The
-CI run took 27 minutes on this machine (clean clone of 0e1139d) beside the
-release run, and `make signoff` 103 minutes. `make clock-power` measures
+CI run took 24.7 minutes on this machine (clean clone of 72dd314, 17 steps
+as in 1.1) beside the release run, and `make signoff` 113 minutes. `make clock-power` measures
 the clock network's power on a routed build whose sign-off run holds its
 activity (`runs/clock_power.rst`).
