@@ -58,6 +58,28 @@ the stitched one. The routed step alone was timed by running its command
 from the target by hand. Most of the top's goes into copying its 31 MB
 netlist without its fill cells.
 
+Release run
+-----------
+
+The release run of 72dd314 (``runs/release.rst``, Release 1.2) ran all four
+proofs among its own checks on the netlists of the slot tile and the top
+built on it. Each ended ``EQUIVALENT`` with every compare point compared:
+
+=============================  ==============  ================
+Item                           Tile            Top
+=============================  ==============  ================
+stitched to RTL, points        232 of 232      2,924 of 2,924
+routed to stitched, points     6,372 of 6,372  26,388 of 26,388
+registers and gates paired     1,543           5,883
+stitched proof wall time       19.6 s          18.7 s
+routed proof wall time         1.0 s           2.1 s
+=============================  ==============  ================
+
+The counts come from each job's ``report.json`` in the release build
+folder. The tile has 1,535 registers and 8 clock gates with the symbol
+slots, where the 1.2 work had 1,645 and 6. The negative tests were not part
+of the release run.
+
 What the layout changes
 -----------------------
 
