@@ -77,8 +77,15 @@ routed proof wall time         1.0 s           2.1 s
 
 The counts come from each job's ``report.json`` in the release build
 folder. The tile has 1,535 registers and 8 clock gates with the symbol
-slots, where the 1.2 work had 1,645 and 6. The negative tests were not part
-of the release run.
+slots, where the 1.2 work had 1,645 and 6. The negative tests are not part
+of the release run. Run afterwards on the working tree's build of the same
+layout (``make test-equivalence-routed`` and ``make test-equivalence``),
+the rule picked other gates than on the 1.2 work's netlists, and each proof
+failed at its register::
+
+    changed _26194_ from XNOR2x2_ASAP7_75t_L to XOR2x2_ASAP7_75t_L, in the cone of \g_lane[7].u_lane.table_phase[9]$_DFF_P_
+    changed _43439_ from XOR2x2_ASAP7_75t_L to XNOR2x2_ASAP7_75t_L, in the cone of \u_nco.tile_phase[71]$_DFF_P_
+    PASS  the proof fails, at a compare point matching u_tile[26]\.tile_phase\[
 
 What the layout changes
 -----------------------
