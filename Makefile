@@ -64,11 +64,12 @@ $(1)-pins: $(3)/2_pins.tcl
 $(1)-grid: $(3)/2_grid.odb
 $(1)-swap: $(3)/3_swap.odb
 $(1)-gplace: $(3)/4_gplace.odb
+$(1)-spares: $(3)/4_spares.odb
 $(1)-stitch: $(3)/5_stitch.odb
 $(1)-dplace: $(3)/6_place.odb
 $(1)-place: $(3)/6_place.odb
 $(1)-report: $(3)/reports/summary.txt
-.PHONY: $(1)-floorplan $(1)-pins $(1)-grid $(1)-swap $(1)-gplace $(1)-stitch $(1)-dplace
+.PHONY: $(1)-floorplan $(1)-pins $(1)-grid $(1)-swap $(1)-gplace $(1)-spares $(1)-stitch $(1)-dplace
 
 $(3)/1_floorplan.stamp: $(3)/synth/$(2).v FORCE
 	@$$(stamp) $$@ $$< flow/setup.tcl $(LAYOUT_HOOKS) flow/floorplan_$(1).tcl constraints/$(2).func.sdc '=$(4)'
@@ -96,7 +97,17 @@ $(3)/4_gplace.stamp: $(3)/3_swap.odb FORCE
 $(3)/4_gplace.odb: $(3)/4_gplace.stamp
 	$(4) $$(LAYOUT) flow/global_place.tcl > $(3)/logs/4_gplace.log 2>&1
 
-$(3)/5_stitch.stamp: $(3)/4_gplace.odb FORCE
+# Spare groups and the revision cells between global placement and the
+# scan chains, so that the spare flops are stitched with the rest. Their
+# settings go to this stage alone.
+$(1)_spares = SPARE_SHARE=$($(2)_SPARE_SHARE) SPARE_BIN=$($(2)_SPARE_BIN) \
+    SPARE_RADIUS=$($(2)_SPARE_RADIUS) REVISION_CELLS=$($(2)_REVISION_CELLS)
+$(3)/4_spares.stamp: $(3)/4_gplace.odb FORCE
+	@$$(stamp) $$@ $$< flow/setup.tcl $(LAYOUT_HOOKS) flow/spares.tcl '=$(4) $$($(1)_spares)'
+$(3)/4_spares.odb: $(3)/4_spares.stamp
+	$(4) $$($(1)_spares) $$(LAYOUT) flow/spares.tcl > $(3)/logs/4_spares.log 2>&1
+
+$(3)/5_stitch.stamp: $(3)/4_spares.odb FORCE
 	@$$(stamp) $$@ $$< flow/setup.tcl $(LAYOUT_HOOKS) flow/scan_stitch.tcl '=$(4)'
 $(3)/5_stitch.odb: $(3)/5_stitch.stamp
 	$(4) $$(LAYOUT) flow/scan_stitch.tcl > $(3)/logs/5_stitch.log 2>&1

@@ -25,3 +25,10 @@ alpheratz_cfo_HOLD_MARGIN_ECO = 1
 alpheratz_cfo_ECO = 1
 alpheratz_cfo_ECO_CORNERS = FF
 alpheratz_cfo_ECO_FROM = 9_trim
+
+# Spare groups as in the tile, over bins of 20 um, with none in the
+# channels between tiles. The register file holds 16 revision tie cells.
+alpheratz_cfo_SPARE_SHARE = 0.015
+alpheratz_cfo_SPARE_BIN = 20
+alpheratz_cfo_SPARE_RADIUS = 6
+alpheratz_cfo_REVISION_CELLS = 0

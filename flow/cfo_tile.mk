@@ -23,3 +23,10 @@ cfo_tile_SETUP_MARGIN_GROUTE = 30
 # power recovery on the paths that meet, after each setup repair
 cfo_tile_RECOVER_POWER = 100
 cfo_tile_SLACK_FOR_POWER = 1
+
+# Spare groups: 1.5% of the standard-cell area, shared out over bins of
+# 14 um, each group within 5 um of its bin's centroid (doc/flow.rst)
+cfo_tile_SPARE_SHARE = 0.015
+cfo_tile_SPARE_BIN = 14
+cfo_tile_SPARE_RADIUS = 5
+cfo_tile_REVISION_CELLS = 0

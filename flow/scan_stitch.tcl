@@ -2,7 +2,7 @@
 # buffer tree on scan_en. SDFH has only QN, so every link inverts.
 
 source $::env(FLOW_DIR)/setup.tcl
-load_stage 4_gplace
+load_stage 4_spares
 
 set block [ord::get_db_block]
 set strip [ord::microns_to_dbu 5.4]
@@ -88,6 +88,10 @@ set flops [lsearch -all -inline -exact -index 1 \
     [lmap inst [$block getInsts] { list $inst [regexp {^SDFH} [[$inst getMaster] getName]] }] 1]
 set flops [lmap item $flops { lindex $item 0 }]
 set lengths {}
+set spare_counts {}
+proc spares_in {cells} {
+    llength [lsearch -all -glob [lmap cell $cells { $cell getName }] spare_*]
+}
 
 if {$::env(LEVEL) eq "tile"} {
     # Two chains, the west and the east half. Each runs from the south up
@@ -101,7 +105,11 @@ if {$::env(LEVEL) eq "tile"} {
         foreach inst $half {
             dict lappend domains [[[$inst findITerm CLK] getNet] getName] $inst
         }
+        # Spare flops hang on the free-running clock until the tree is built.
         set free [dict get $domains clk]
+        foreach name [lsearch -all -inline -not -exact [dict keys $domains] clk] {
+            if {[spares_in [dict get $domains $name]]} { error "spare flops on the gated clock $name" }
+        }
         set gated [lsort [lsearch -all -inline -not -exact [dict keys $domains] clk]]
         set cells {}
         set count [llength $gated]
@@ -112,6 +120,7 @@ if {$::env(LEVEL) eq "tile"} {
         set tail [link_chain [port_net "scan_in\[$chain\]"] $cells]
         drive_port "scan_out\[$chain\]" $tail
         lappend lengths [llength $cells]
+        lappend spare_counts [spares_in $cells]
     }
 } else {
     # Sixteen chains. Chain c enters tile c/2's chain c mod 2 from
@@ -134,10 +143,12 @@ if {$::env(LEVEL) eq "tile"} {
             set tail [link_chain [output_net $tile_out] $cells]
             drive_port "scan_out\[$chain\]" $tail
             lappend lengths [llength $cells]
+            lappend spare_counts [spares_in $cells]
         }
     }
 }
 puts "scan chains: [llength $lengths], register counts $lengths"
+puts "scan chains: spare flops $spare_counts"
 
 # scan_en tree: groups of nearby sinks get a buffer each, level by level,
 # until the port drives at most a few.
