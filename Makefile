@@ -38,20 +38,20 @@ top-synth: $(TOP)/synth/alpheratz_cfo.v
 $(TILE)/synth.stamp: FORCE
 	@$(PYTHON) flow/design_files.py designs/cfo_tile.json > /dev/null
 	@$(stamp) $@ designs/cfo_tile.json $(call sources,cfo_tile) constraints/cfo_tile.func.sdc \
-	    tools/synth.tcl =threads$(THREADS)
+	    tools/synth.tcl =threads$(cfo_tile_THREADS)
 $(TILE)/synth/cfo_tile.v: $(TILE)/synth.stamp
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(SYNTHESIZE) top=cfo_tile sdc=constraints/cfo_tile.func.sdc out=$(@D) threads=$(THREADS) \
+	$(SYNTHESIZE) top=cfo_tile sdc=constraints/cfo_tile.func.sdc out=$(@D) threads=$(cfo_tile_THREADS) \
 	    -- $(call sources,cfo_tile) > $(@D)/synth.log 2>&1
 
 # The top is synthesized with the tile as a hardened block, timed by its view.
 $(TOP)/synth.stamp: $(TILE)/cfo_tile_ss.lib $(TILE)/cfo_tile_tt.lib $(TILE)/cfo_tile_ff.lib FORCE
 	@$(PYTHON) flow/design_files.py designs/alpheratz_cfo.json > /dev/null
 	@$(stamp) $@ designs/alpheratz_cfo.json $(call sources,alpheratz_cfo) constraints/alpheratz_cfo.func.sdc \
-	    tools/synth.tcl $(TILE)/cfo_tile_ss.lib =threads$(THREADS)
+	    tools/synth.tcl $(TILE)/cfo_tile_ss.lib =threads$(alpheratz_cfo_THREADS)
 $(TOP)/synth/alpheratz_cfo.v: $(TOP)/synth.stamp
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(SYNTHESIZE) top=alpheratz_cfo sdc=constraints/alpheratz_cfo.func.sdc out=$(@D) threads=$(THREADS) \
+	$(SYNTHESIZE) top=alpheratz_cfo sdc=constraints/alpheratz_cfo.func.sdc out=$(@D) threads=$(alpheratz_cfo_THREADS) \
 	    blackbox=cfo_tile macro_lib=$(TILE)/cfo_tile_ss.lib -- $(call sources,alpheratz_cfo) > $(@D)/synth.log 2>&1
 
 # Layout stages. Each stage reads the database of the one before and saves
@@ -213,12 +213,12 @@ $(TOP)/9_trim.odb: $(TOP)/9_trim.stamp
 $(TOP)/9_trim.spef: $(TOP)/9_trim.odb flow/extract.tcl
 	DEF=$(TOP)/9_trim.def SPEF=$@ TILE_LEF=$(TILE)/cfo_tile.lef $(EXTRACT) > $(TOP)/logs/9_trim_extract.log 2>&1
 
-tile_settings = DESIGN=cfo_tile BUILD=$(TILE) LEVEL=tile FLOW_DIR=flow THREADS=$(THREADS) \
+tile_settings = DESIGN=cfo_tile BUILD=$(TILE) LEVEL=tile FLOW_DIR=flow THREADS=$(cfo_tile_THREADS) \
     NETLIST=$(TILE)/synth/cfo_tile.v SDC=constraints/cfo_tile.func.sdc BOTTOM_LAYER=$(cfo_tile_BOTTOM_LAYER) TOP_LAYER=$(cfo_tile_TOP_LAYER) PLACE_DENSITY=$(cfo_tile_PLACE_DENSITY) \
     HOLD_MARGIN_CTS=$(cfo_tile_HOLD_MARGIN_CTS) HOLD_MARGIN_GROUTE=$(cfo_tile_HOLD_MARGIN_GROUTE) HOLD_MARGIN_ECO=$(cfo_tile_HOLD_MARGIN_ECO) \
     SETUP_MARGIN_CTS=$(cfo_tile_SETUP_MARGIN_CTS) SETUP_MARGIN_GROUTE=$(cfo_tile_SETUP_MARGIN_GROUTE) RECOVER_POWER=$(cfo_tile_RECOVER_POWER) \
     SLACK_FOR_POWER=$(cfo_tile_SLACK_FOR_POWER)
-top_settings = DESIGN=alpheratz_cfo BUILD=$(TOP) LEVEL=top FLOW_DIR=flow THREADS=$(THREADS) \
+top_settings = DESIGN=alpheratz_cfo BUILD=$(TOP) LEVEL=top FLOW_DIR=flow THREADS=$(alpheratz_cfo_THREADS) \
     NETLIST=$(TOP)/synth/alpheratz_cfo.v SDC=constraints/alpheratz_cfo.func.sdc BOTTOM_LAYER=$(alpheratz_cfo_BOTTOM_LAYER) TOP_LAYER=$(alpheratz_cfo_TOP_LAYER) PLACE_DENSITY=$(alpheratz_cfo_PLACE_DENSITY) \
     HOLD_MARGIN_CTS=$(alpheratz_cfo_HOLD_MARGIN_CTS) HOLD_MARGIN_GROUTE=$(alpheratz_cfo_HOLD_MARGIN_GROUTE) HOLD_MARGIN_ECO=$(alpheratz_cfo_HOLD_MARGIN_ECO) \
     TILE_LEF=$(TILE)/cfo_tile.lef TILE_LIB=$(TILE)/cfo_tile_ss.lib PLACE_REPAIR=$(alpheratz_cfo_PLACE_REPAIR) \

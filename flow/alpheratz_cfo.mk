@@ -1,5 +1,10 @@
 # alpheratz_cfo layout settings
 
+# Synthesis and layout run at this thread count whatever make is given,
+# since placement and routing follow it and an ECO may only land on a base
+# rebuilt exactly as it was signed off.
+alpheratz_cfo_THREADS = 8
+
 # Routing: signals on M2 to M7, supply on M8 and M9. The router's wires
 # and patches on M1 at the cells' pins broke the kit's V0 width rule once.
 alpheratz_cfo_BOTTOM_LAYER = M2

@@ -1,5 +1,10 @@
 # cfo_tile layout settings
 
+# Synthesis and layout run at this thread count whatever make is given,
+# since placement and routing follow it and an ECO may only land on a base
+# rebuilt exactly as it was signed off.
+cfo_tile_THREADS = 8
+
 # Routing: signals on M2 to M5, supply pins on M5. M1 is left to the cells'
 # pins, since the router's wires there broke the kit's V0 width rule
 # (V0.M1.AUX.3) once the HB delay cells were in.
