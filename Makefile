@@ -377,6 +377,34 @@ test-floorplan-check:
 	    > build/flowtest/floorplan_bad_tile.txt
 	grep -q 'FAIL: out_data\[1\] is 0.096 um from the height of in_data\[1\]' build/flowtest/floorplan_bad_tile.txt
 
+# Spare groups of both levels: regions, cells and area by kind, share of the
+# standard-cell area, and the largest distance from a standard cell to a
+# complete group (every cell of the tile, the top's band)
+SPARE_TILE_DEF ?= $(TILE)/final.def
+SPARE_TOP_DEF ?= $(TOP)/final.def
+.PHONY: spare-report spare-report-tile spare-report-top test-spare-report
+spare-report: spare-report-tile spare-report-top
+spare-report-tile:
+	@mkdir -p $(TILE)/reports
+	$(PYTHON) scripts/spare_report.py tile $(SPARE_TILE_DEF) $(TILE)/spare_groups.txt > $(TILE)/reports/spares.txt; \
+	    status=$$?; cat $(TILE)/reports/spares.txt; exit $$status
+spare-report-top:
+	@mkdir -p $(TOP)/reports
+	$(PYTHON) scripts/spare_report.py top $(SPARE_TOP_DEF) $(TOP)/spare_groups.txt --lef $(TILE)/cfo_tile.lef \
+	    > $(TOP)/reports/spares.txt; status=$$?; cat $(TOP)/reports/spares.txt; exit $$status
+
+# The report must fail on the tile's DEF with group 12 taken out.
+SPARE_TEST := build/flowtest/spares
+test-spare-report:
+	rm -rf $(SPARE_TEST) && mkdir -p $(SPARE_TEST)
+	sed -f tests/cases/spare_group_removed.sed $(SPARE_TILE_DEF) > $(SPARE_TEST)/group_removed.def
+	grep -q '^ *- spare_11_flop_0 ' $(SPARE_TEST)/group_removed.def
+	! grep -q '^ *- spare_12_[a-z0-9]*_[0-9]* ' $(SPARE_TEST)/group_removed.def
+	! $(PYTHON) scripts/spare_report.py tile $(SPARE_TEST)/group_removed.def $(TILE)/spare_groups.txt \
+	    > $(SPARE_TEST)/group_removed.txt
+	grep -q '^FAIL: group 12 is missing' $(SPARE_TEST)/group_removed.txt
+	grep -q '^spare report: FAIL' $(SPARE_TEST)/group_removed.txt
+
 # Equivalence of the tile's last netlist through global placement (scan
 # chains stitched) with its RTL, scan_en held low
 tile-equivalence: $(TILE)/5_stitch.odb

@@ -5,7 +5,10 @@ source $::env(FLOW_DIR)/setup.tcl
 read_db $build/$::env(STAGE).odb
 set block [ord::get_db_block]
 
+# Repair names its hold cells hold*. The spare groups' HB cells are named
+# spare_* and stay out of the counts, listed apart.
 proc is_hold {inst} { string match hold* [$inst getName] }
+proc is_spare {inst} { regexp {^spare_\d+_[a-z0-9]+_\d+$} [$inst getName] }
 
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
@@ -113,12 +116,22 @@ proc launch_register {net} {
 }
 set hops 0
 set crossing 0
+set spare_hops 0
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set launch [launch_register [[$inst findITerm SI] getNet]]
     if {$launch eq ""} continue
     incr hops
     if {[clock_leaf $launch] ne [clock_leaf $inst]} { incr crossing }
+    if {[is_spare $inst] || [is_spare $launch]} { incr spare_hops }
+}
+
+set spare_cells 0
+set spare_holds 0
+foreach inst [$block getInsts] {
+    if {![is_spare $inst]} continue
+    incr spare_cells
+    if {[string match HB* [[$inst getMaster] getName]]} { incr spare_holds }
 }
 
 set report [open $build/reports/hold_cells_$::env(STAGE).txt w]
@@ -128,6 +141,7 @@ foreach class $order {
     puts $report [format "%-12s %6d %6d" $class [dict get $counts $class] [dict get $ends $class]]
 }
 puts $report "masters [lsort -stride 2 -index 1 -integer -decreasing $masters]"
-puts $report "scan hops $hops, across clock leaves $crossing"
+puts $report "scan hops $hops, across clock leaves $crossing, into or out of spare flops $spare_hops"
+puts $report "spare cells $spare_cells, of them HB spares $spare_holds, not counted above"
 close $report
 puts [exec cat $build/reports/hold_cells_$::env(STAGE).txt]

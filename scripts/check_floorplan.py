@@ -232,6 +232,8 @@ def follow_chains(check, layout, chains, level):
     check.expect(0 < len(loads) <= SCAN_ENABLE_FANOUT,
                  f"scan_en drives {len(loads)} pins straight, more than {SCAN_ENABLE_FANOUT}: no buffer tree")
 
+    spares = {n for n in flops if re.match(r"^spare_\d+_flop_\d+$", n)}
+    check.note(f"spare flops {len(spares)}, {len(spares & seen)} of them in the chains")
     unchained = flops - seen
     check.expect(not unchained, f"{len(unchained)} scan registers are in no chain")
     check.note(f"scan chains {len(lengths)}, registers {lengths}")

@@ -20,6 +20,9 @@ ROW_UM = 0.27
 # utilization, as in the floorplan check, while fill and decap cells do not.
 FILL = re.compile(r"^(FILLER|DECAP)")
 TAP = re.compile(r"^TAPCELL")
+# Spare cells (spare_<group>_<kind><n>) count in the utilization but not in
+# the logic's counts and shares; their own count is printed beside them.
+SPARE = re.compile(r"^spare_\d+_[a-z0-9]+_\d+$")
 VT = {"_ASAP7_75t_L": "LVT", "_ASAP7_75t_SL": "SLVT", "_ASAP7_75t_R": "RVT", "_ASAP7_75t_SRAM": "SRAM"}
 
 
@@ -89,11 +92,13 @@ def read_sizes(paths):
 
 
 def count_cells(layout, sizes, blocks):
-    """Cell counts by threshold voltage, the cell area for the utilization, and unknown masters."""
+    """Cell counts by threshold voltage without spares, the spare count, the cell area for the
+    utilization, and unknown masters."""
     counts = {}
+    spares = 0
     area = 0.0
     unknown = set()
-    for master, _ in layout.components.values():
+    for name, (master, _) in layout.components.items():
         if master in blocks or FILL.match(master):
             continue
         if master not in sizes:
@@ -103,9 +108,12 @@ def count_cells(layout, sizes, blocks):
         area += width * height
         if TAP.match(master):
             continue
+        if SPARE.match(name):
+            spares += 1
+            continue
         flavor = next((vt for suffix, vt in VT.items() if master.endswith(suffix)), "other")
         counts[flavor] = counts.get(flavor, 0) + 1
-    return counts, area, unknown
+    return counts, spares, area, unknown
 
 
 def share(counts):
@@ -142,7 +150,7 @@ def main():
     tile_box = tile.rectangle()
     check.judge(tile_box is not None, f"tile outline is a rectangle ({len(tile.outline)} points)")
     blocks = {"cfo_tile"} | {name for name in sizes if name.startswith("fakeram")}
-    tile_counts, tile_area, unknown = count_cells(tile, sizes, blocks)
+    tile_counts, tile_spares, tile_area, unknown = count_cells(tile, sizes, blocks)
     check.judge(not unknown, f"tile: every master has a size ({', '.join(sorted(unknown)[:5]) or 'none unknown'})")
     if tile_box:
         width, height = tile_box[2] - tile_box[0], tile_box[3] - tile_box[1]
@@ -185,11 +193,14 @@ def main():
             check.judge(0 <= gap <= CHANNEL_UM, f"channel {lower} to {upper}: {gap:.2f} um, at most {CHANNEL_UM:.0f}")
 
     # SLVT share and cell counts
-    top_counts, _, unknown = count_cells(top, sizes, blocks)
+    top_counts, top_spares, _, unknown = count_cells(top, sizes, blocks)
     check.judge(not unknown, f"top: every master has a size ({', '.join(sorted(unknown)[:5]) or 'none unknown'})")
     total_counts = {vt: 8 * tile_counts.get(vt, 0) + top_counts.get(vt, 0) for vt in set(tile_counts) | set(top_counts)}
+    spares = {"tile": tile_spares, "top": top_spares, "total": 8 * tile_spares + top_spares}
     for level, counts in (("tile", tile_counts), ("top", top_counts), ("total", total_counts)):
         cells = sum(counts.values())
+        print(f"note  {level}: {cells} cells without spares, {spares[level]} spare cells, "
+              f"{cells + spares[level]} with them")
         part = share(counts)
         mix = ", ".join(f"{vt} {count}" for vt, count in sorted(counts.items()))
         check.judge(part is not None and part <= SLVT_SHARE,

@@ -15,6 +15,8 @@ FILL = "fill and tap"
 SCAN = "scan ports"
 UNLOADED = "unloaded logic"
 TILES = "tiles"
+SPARES = "spare cells"
+SPARE_NAMES = r"^spare_\d+_[a-z0-9]+_\d+$"
 
 # Units by the registers, clock gates and macros they hold, first match wins.
 # Output ports and the pins of placed blocks are endpoints too.
@@ -22,6 +24,7 @@ LANE = r"^g_lane\[\d+\]\.u_lane\."
 RULES = {
     "cfo_tile": {
         "cells": [
+            (SPARES, SPARE_NAMES),
             ("lane symbol delay", LANE + r"symbol_(input|delay|slot|read)\["),
             ("lane symbol delay", r"^(slot_pointer\[|g_slot\[\d+\]\.)"),
             ("lane phase", LANE + r"table_phase\["),
@@ -45,6 +48,7 @@ RULES = {
     },
     "alpheratz_cfo": {
         "cells": [
+            (SPARES, SPARE_NAMES),
             ("feeders", r"^(in_data_q\[|in_valid_q\$|valid_stage\[|out_valid_q\$|out_data_q\[)"),
             ("reset tree", r"^(u_reset\.|stream_reset_n\$)"),
             ("NCO", r"^u_nco\."),
@@ -83,6 +87,7 @@ REPAIR = [
     ("port buffers", r"^(input|output)[0-9_]"),
     ("scan-enable tree", r"^scan_en_buffer"),
 ]
+REVISION = ("revision ties", r"\.u_revision\.g_bit\[\d+\]\.u_(high|low)$")
 TREE_NAMES = r"^(clkbuf|clkload|clock_[a-z_]*buffer)"
 PHYSICAL = r"^(FILLER|TAPCELL|DECAP)"
 
@@ -550,6 +555,11 @@ def main():
         elif sort == "macro":
             assignment[name] = (f"SRAM {name}",)
             classes[name] = f"SRAM {cell}"
+        elif re.match(SPARE_NAMES, name):
+            # Spare cells are a unit of their own, the flop with its gates,
+            # whatever their cones reach.
+            assignment[name] = (SPARES,)
+            classes[name] = "spare flop" if sort == "register" else "spare gates and ties"
         elif sort == "register":
             unit = first(rules["cells"], name)
             if unit is None:
@@ -558,11 +568,11 @@ def main():
             assignment[name] = (unit,)
             classes[name] = f"register {short}"
         else:
-            # A cell whose cone ends in no load at all, such as a spare tie
+            # A cell whose cone ends in no load at all, such as an unused tie
             # cell, is counted apart rather than failed.
             units = reached.get(name, frozenset()) or {UNLOADED}
             assignment[name] = tuple(sorted(units))
-            classes[name] = first(REPAIR, name) or "logic"
+            classes[name] = first(REPAIR + [REVISION], name) or "logic"
     judge(not unassigned, f"every instance in a unit and a class ({len(unassigned)} not)", unassigned)
 
     # Power from the sign-off run's instance table
