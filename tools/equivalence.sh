@@ -19,7 +19,18 @@ stages=$6
 rm -rf "$folder" && mkdir -p "$folder/in"
 cp "$reference" "$folder/in/ref.v"
 cp "$reference.boxes" "$folder/in/ref.v.boxes"
-python3 flow/remove_port.py "$netlist" "$folder/in/net.v" scan_out
+python3 flow/remove_port.py "$netlist" "$folder/in/net.removed.v" scan_out
+
+# The spare cells are taken out of the netlist and counted, so that their
+# flops stay out of the proof's registers. The RTL holds none.
+python3 "$(dirname "$0")/equivalence_netlist.py" "$folder/in/net.removed.v" "$folder/in/net.v" --drop-spares \
+    > "$folder/in/net.spares"
+rm "$folder/in/net.removed.v"
+cat "$folder/in/net.spares"
+if grep -q 'spare_[0-9]*_[a-z0-9]*_[0-9]' "$folder/in/ref.v"; then
+    echo "equivalence: the reference holds spare cells"
+    exit 1
+fi
 cp -r "$stages" "$folder/in/stages"
 
 # The stages of a level synthesized around black boxes instantiate them

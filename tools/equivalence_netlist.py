@@ -1,14 +1,18 @@
 #!/usr/bin/env python3
-"""Copies a flat netlist for eqcheck: named output ports taken off and
-instances with no pin connected (fill and tap cells) left out.
+"""Copies a flat netlist for eqcheck: named output ports taken off,
+instances with no pin connected (fill and tap cells) left out, and the
+spare cells (spare_<group>_<kind><n>) left out and counted.
 
-    equivalence_netlist.py SOURCE TARGET [--remove-port NAME].. [--drop-unconnected]
+    equivalence_netlist.py SOURCE TARGET [--remove-port NAME].. [--drop-unconnected] [--drop-spares]
 """
 
 import argparse
 import collections
+import hashlib
 import re
 import sys
+
+SPARE = re.compile(r"^[ \t]*(\w+)[ \t]+(spare_\d+_[a-z0-9]+_\d+)[ \t]*\((.*?)\);[ \t]*\n", re.S | re.M)
 
 
 def remove_port(text, name):
@@ -52,12 +56,38 @@ def drop_unconnected(text):
     return text, dropped
 
 
+def drop_spares(text):
+    """Takes the spare cells out. A spare flop's QN fed the next SI of its
+    chain, which is then tied low: with scan_en held low no SI is observed."""
+    names = []
+    kinds = collections.Counter()
+    links = []
+
+    def drop(match):
+        master, name, pins = match.groups()
+        names.append(f"{name} {master}")
+        kinds[name.split("_")[2]] += 1
+        if master.startswith("SDFH"):
+            found = re.search(r"\.QN\(\s*(\\?\S+?)\s*\)", pins)
+            if found:
+                links.append(found.group(1))
+        return ""
+
+    text = SPARE.sub(drop, text)
+    ties = "".join(f" assign {net} = 1'b0;\n" for net in links)
+    text = re.sub(r"^endmodule", lambda _: ties + "endmodule", text, count=1, flags=re.M)
+    digest = hashlib.sha256("\n".join(sorted(names)).encode()).hexdigest()[:16]
+    summary = ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items()))
+    return text, f"spare cells {len(names)} ({summary or 'none'}), names and masters sha256 {digest}"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--drop-unconnected", action="store_true")
+    parser.add_argument("--drop-spares", action="store_true")
     args = parser.parse_args()
 
     text = open(args.source).read()
@@ -67,6 +97,9 @@ def main():
         text, dropped = drop_unconnected(text)
         for master, count in sorted(dropped.items()):
             print(f"dropped {count} unconnected {master}")
+    if args.drop_spares:
+        text, summary = drop_spares(text)
+        print(summary)
     open(args.target, "w").write(text)
 
 

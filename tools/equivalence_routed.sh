@@ -4,6 +4,8 @@
 # Both copies lose their scan outputs, which the scan reorder after the
 # clock tree may move to another register, and their fill and tap cells,
 # which have no pins. BOXES declares the black boxes of the level, if any.
+# The spare cells are taken out of both and counted: the same spares must be
+# in both, and none of them then counts as a proved register.
 set -e
 eqcheck=$1
 folder=$2
@@ -14,9 +16,14 @@ boxes=$6
 rm -rf "$folder" && mkdir -p "$folder/in"
 here=$(dirname "$0")
 python3 "$here/equivalence_netlist.py" "$golden" "$folder/in/golden.v" --remove-port scan_out --drop-unconnected \
-    > "$folder/in/golden.dropped"
+    --drop-spares > "$folder/in/golden.dropped"
 python3 "$here/equivalence_netlist.py" "$candidate" "$folder/in/candidate.v" --remove-port scan_out --drop-unconnected \
-    > "$folder/in/candidate.dropped"
+    --drop-spares > "$folder/in/candidate.dropped"
+grep '^spare cells' "$folder/in/golden.dropped"
+if [ "$(grep '^spare cells' "$folder/in/golden.dropped")" != "$(grep '^spare cells' "$folder/in/candidate.dropped")" ]; then
+    echo "equivalence_routed: the spare cells differ: $(grep '^spare cells' "$folder/in/candidate.dropped")"
+    exit 1
+fi
 cp "$boxes" "$folder/in/boxes.v"
 
 # The layout may swap cells to SLVT, so both threshold groups are read.
