@@ -24,6 +24,7 @@
     "rtl/cfo_estimator.sv",
     "rtl/cfo_reset_tree.sv",
     "rtl/cfo_nco.sv",
+    "rtl/cfo_revision.sv",
     "rtl/cfo_regfile.sv",
     "rtl/cfo_packet_node.sv",
     "rtl/alpheratz_cfo.sv"

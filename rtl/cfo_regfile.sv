@@ -63,7 +63,17 @@ module cfo_regfile #(
   localparam logic [7:0] ADDRESS_PKT_CAUSE = 8'h0E;
   localparam logic [7:0] ADDRESS_INTEGRATOR = 8'h0F;
 
-  localparam logic [31:0] ID = 32'hCF0A_0100 | 32'(LANES);
+  // revision in tie cells, so that a metal change can raise it
+  logic [7:0] revision;
+  logic [31:0] id;
+
+  cfo_revision #(
+    .REVISION (8'h01)
+  ) u_revision (
+    .revision (revision)
+  );
+
+  assign id = {16'hCF0A, revision, 8'(LANES)};
 
   logic reset_n;
 
@@ -125,7 +135,7 @@ module cfo_regfile #(
   // read
   always_comb begin
     case (address)
-      ADDRESS_ID: read_data = ID;
+      ADDRESS_ID: read_data = id;
       ADDRESS_CONTROL: read_data = {31'd0, mode};
       ADDRESS_FREQ_MANUAL: read_data = {8'd0, freq_manual};
       ADDRESS_GAINS: read_data = {23'd0, ki_en, 1'b0, ki, 2'd0, kp};
