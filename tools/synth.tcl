@@ -55,6 +55,12 @@ foreach box $blackboxes { lappend read_options -blackbox $box }
 read_rtl {*}$read_options {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
+# Both tie cells of every revision bit stay, and the revision nets stay as
+# nets into the ID read, so that a metal change can move a bit to the other
+# cell. Without this the unused cells go and the ID folds to constants.
+set_dont_touch [get_cells -quiet -hierarchical {*u_revision.g_bit*u_high *u_revision.g_bit*u_low}]
+set_dont_touch [get_nets -quiet -hierarchical *u_revision.revision*]
+
 # Synthesis aims 5% beyond the layout's late derate. At 5% it built ripple
 # adders that the placed top missed by 48 ps, and at 10% it missed by 17.
 set_timing_derate -late 1.10
