@@ -8,6 +8,7 @@ include model/model.mk
 include tools/checks.mk
 include scripts/clock_power.mk
 include scripts/power_split.mk
+include eco/eco.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
