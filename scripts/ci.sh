@@ -39,6 +39,14 @@ function_checks() {
     verdict "$log_dir/$name-function.txt"
 }
 
+# the ECO's patched copy, with its own configuration
+eco_function() {
+    make eco-sources || return 1
+    signoff run signoff/alpheratz_cfo_eco.toml --only lock,design,bench --out "$log_dir/alpheratz_cfo_eco-function" \
+        | tee "$log_dir/alpheratz_cfo_eco-function.txt"
+    verdict "$log_dir/alpheratz_cfo_eco-function.txt"
+}
+
 early_check() {
     local name=$1
     local layout=$2
@@ -49,6 +57,7 @@ early_check() {
 # function: lock, design, bench, coverage and mutants at both levels
 step top-function function_checks alpheratz_cfo lock,design,bench,coverage,mutants
 step tile-function function_checks cfo_tile lock,design,bench,coverage,mutants
+step eco-function eco_function
 step gating make gating
 step gating-negative make test-gating
 step bench-audit make test-bench-audit
