@@ -143,6 +143,9 @@ Cause  Form                                    Outcome at the taking copy
 5      bad address                             unknown address, or a write to a read-only register; a read returns 0
 =====  ======================================  ======================================================================
 
+In revision 2, ``PKT_ERRORS`` takes writes, so a write to it is not a bad
+address (Revisions).
+
 Where a packet has several faults, the lowest cause number is recorded.
 Packets that a copy only passes on are not judged by it, apart from the
 framing and the hop count.
@@ -155,7 +158,7 @@ Registers are 32 bits; bits not listed read 0 and ignore writes.
 =======  ===============  ======  ==============  ============================================================
 Address  Name             Access  Reset           Fields
 =======  ===============  ======  ==============  ============================================================
-0x00     ``ID``           RO      ``0xCF0A0108``  [31:16] 0xCF0A, [15:8] revision 1, [7:0] ``LANES``
+0x00     ``ID``           RO      by revision     [31:16] 0xCF0A, [15:8] revision, [7:0] ``LANES``: ``0xCF0A0108`` in revision 1, ``0xCF0A0208`` in revision 2
 0x01     ``CONTROL``      RW      0               [0] ``MODE`` (0 manual, 1 loop), [1] ``RESTART`` (write 1; reads 0)
 0x02     ``FREQ_MANUAL``  RW      0               [23:0] frequency word, applied at the next frame start
 0x03     ``GAINS``        RW      ``0x00000141``  [1:0] ``KP``, [6:4] ``KI``, [8] ``KI_EN``
@@ -168,7 +171,7 @@ Address  Name             Access  Reset           Fields
 0x0A     ``STATUS``       RO      0               [7:0] peak bin, [9:8] stage (0 none, 1 ACQUIRE, 2 COARSE, 3 TRACK), [10] manual word pending, [31:16] updates applied (wraps)
 0x0B     ``FRAMES``       RO      0               frames started since reset (wraps)
 0x0C     ``DISCARDS``     RO      0               incomplete windows since reset (wraps)
-0x0D     ``PKT_ERRORS``   RO      0               [15:0] ``MALFORMED`` taken packets, [31:16] ``DROPPED`` words, both saturating
+0x0D     ``PKT_ERRORS``   RO      0               [15:0] ``MALFORMED`` taken packets, [31:16] ``DROPPED`` words, both saturating; in revision 2 a write clears
 0x0E     ``PKT_CAUSE``    RO      0               [2:0] cause of the last malformed packet
 0x0F     ``INTEGRATOR``   RO      0               loop integrator ``acc``
 =======  ===============  ======  ==============  ============================================================
@@ -188,6 +191,31 @@ against the 2^16 that the loop must tell apart (plan, section Estimator), at
 one alias off likely (model analysis ``false_lock``). With QPSK the test signal reads within 64 units at any
 ``N``.
 
+Revisions
+---------
+
+The revision is read in ``ID[15:8]``. Revision 1 is the base layout and
+revision 2 its metal-only change, which differ in ``ID`` and in what a write
+to ``PKT_ERRORS`` does:
+
+========  ==============  ===========================================================================
+Revision  ``ID``          Taken write to ``PKT_ERRORS`` (0x0D)
+========  ==============  ===========================================================================
+1         ``0xCF0A0108``  Malformed, cause 5 (a write to a read-only register). It is counted in ``MALFORMED`` and changes nothing else.
+2         ``0xCF0A0208``  Clears ``MALFORMED``, ``DROPPED`` and ``PKT_CAUSE``, whatever the data. It is not malformed and is not counted.
+========  ==============  ===========================================================================
+
+In revision 2 the clear acts at the edge at which the write is applied (the
+edge at which its last word enters the output register), so a read of
+``PKT_ERRORS`` returns 0 from the next cycle on until the next error. A count
+due at the clear's edge is lost. Such a count cannot arise at the copy that
+takes the write, because the write's last word holds its input register at
+that edge. A dropped word or a malformed packet that arrives right behind the
+write is counted one edge after the clear, so that count reads 1. A write to
+``PKT_ERRORS`` that is malformed itself (for example three words long) is
+counted with its cause and clears nothing, and a write passed on to another
+copy leaves this copy's counts alone.
+
 Where requests meet
 -------------------
 
@@ -205,6 +233,8 @@ same frame start                                      dropped. The period and th
 ``RESTART`` while the spectrum engine runs            The engine stops; SRAM contents are left and never used.
 read of ``FREQ`` in the cycle the word changes        The value at the edge named above (before or after is exact by that rule).
 a packet through a copy in reset                      Cut short; the next copy sees a gap and counts the packet malformed if taken.
+``PKT_ERRORS`` cleared (revision 2); a count due at   The clear wins and the count is lost. An error in the word right behind the
+the same edge                                         write comes one edge later and is counted (Revisions).
 ====================================================  ==========================================================
 
 Tile ports

@@ -521,6 +521,35 @@ must keep the stores as these macros; the reference document "Yosys 数组展开
 turns into flops and read muxes instead, which is why the RTL instantiates
 the macros through the wrappers and infers no array.
 
+Revisions
+---------
+
+The revision number in ``ID[15:8]`` sits in tie cells so that a later
+revision can be made in metal alone. ``cfo_revision`` places a
+``TIEHIx1_ASAP7_75t_L`` (``u_high``) and a ``TIELOx1_ASAP7_75t_L``
+(``u_low``) for every bit in ``g_bit[i]``, and its ``REVISION`` parameter
+wires each net ``revision[i]`` to one of the two. Synthesis keeps all sixteen
+cells and the eight nets into the ID read, so a bit changes by moving its net
+to the other cell of its pair.
+
+========  ==============  ===================================================================
+Revision  ``ID``          Write to ``PKT_ERRORS`` (0x0D)
+========  ==============  ===================================================================
+1         ``0xCF0A0108``  a write to a read-only register: malformed, cause 5, counted
+2         ``0xCF0A0208``  clears ``MALFORMED``, ``DROPPED`` and ``PKT_CAUSE``; not malformed
+========  ==============  ===================================================================
+
+Revision 1 is the base layout. Revision 2 is a metal-only ECO on the routed
+base, built from its spare cells, and its RTL is the base RTL with the
+patches in ``eco/``. In revision 2 ``PKT_ERRORS`` is a writable address, and
+the packet node clears the two counts and the cause through their existing
+synchronous reset at the edge at which the write applies, whatever the data.
+The clear wins over a count at that edge, but no count can fall there at the
+copy that takes the write, because its last word holds the node's input
+register (:doc:`interface`, Revisions). The writable addresses of revision 2
+are 0x01 to 0x04 and 0x0D, and only 0x0D has address bit 3, so the node
+takes the clear from the write enable and that bit.
+
 RTL structure
 -------------
 
@@ -534,6 +563,7 @@ Module                   Contents
 ``cfo_nco``              phase accumulator, tile phase, ``freq``, ``in_valid`` and ``est_en`` band registers
 ``cfo_packet_node``      packet framing, hop count, read substitution, write apply, errors
 ``cfo_regfile``          configuration and status registers
+``cfo_revision``         revision number in tie cells
 ``cfo_estimator``        frame counter, windows, capture writer, acquisition check, sums of ``a`` and ``d``, period control
 ``cfo_pair_product``     lag-1 products of the four tile pairs
 ``cfo_spectrum``         window load, FFT, power accumulation, peak search, interpolation

@@ -962,6 +962,69 @@ SS layout, TT view            port times beyond 10 ps
 ``targets_slow_bench.log``    latency 11 cycles
 ============================  ================================================
 
+Revision 2
+----------
+
+Revision 2 is verified on a patched copy of the sources. ``make
+eco-sources`` copies ``rtl/`` and ``tb/`` into ``build/eco/`` and applies
+``eco/rtl.patch`` and ``eco/tb.patch``, and a hunk that does not apply
+exactly stops it. ``designs/alpheratz_cfo_eco.json`` names the copy, and
+``signoff/alpheratz_cfo_eco.toml`` judges it with the base's limits.
+
+The bench patch changes the bench's reference of one copy in two places
+only: ``ID`` reads ``0xCF0A0208``, and ``PKT_ERRORS`` is writable, a write
+clearing both counts and the cause at the edge at which it applies. It also
+adds ``test=errors_clear``, which takes the place of ``test=malformed`` in
+the design description because sign-off allows twelve runs. The new run is
+the malformed run as it stands, which ends with both counts at 65,535 and
+cause 3, followed by these steps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Drives
+     - Checks
+   * - A read of ``PKT_ERRORS``, a write to it with hop 1 and a
+       three-word write to it
+     - ``PKT_ERRORS`` still ``0xFFFFFFFF``
+   * - A write with random data
+     - ``PKT_ERRORS`` and ``PKT_CAUSE`` read 0
+   * - Three stray words, a read cut by a gap, and its last word, which is
+       then stray
+     - ``PKT_ERRORS`` ``0x00040001``, ``PKT_CAUSE`` 1
+   * - A write of ``0xFFFFFFFF``, with a stray word in the cycle after its
+       last word
+     - ``PKT_ERRORS`` ``0x00010000``, ``PKT_CAUSE`` 0
+   * - A write of 0, with a one-word write in the cycle after its last word
+     - ``PKT_ERRORS`` ``0x00000001``, ``PKT_CAUSE`` 3
+   * - A read of ``ID``
+     - ``0xCF0A0208``
+
+Each of these values is checked on its own as well as by the reference,
+whose reads of ``PKT_ERRORS`` accept any of the last four values. The words
+right behind the clearing write are the nearest errors that the pins can
+give, and they reach the counters one edge after the clear. A count due at
+the clear's edge itself cannot arise at the copy that takes the write
+(interface, section Revisions), so the rule that such a count is lost is
+not exercised.
+
+``make test-eco-bench-base`` runs ``test=errors_clear`` of the patched bench
+on the base RTL in the simulator. It passes only if the run was built, ran
+to its end and failed at the clear. On the base RTL of b0d0c7a the run ended
+with ``BENCH FAIL: 14 mismatches``, the first ``read of register 0x00 (tag
+0x0012) gave 0xcf0a0108, expected 0xcf0a0208`` and, at the clear,
+``PKT_ERRORS 0xffffffff after the clear, expected 0``.
+
+=============================================  ============================  ===================================
+Run                                            Sources                       Result
+=============================================  ============================  ===================================
+``signoff/alpheratz_cfo.toml``, bench          base RTL of b0d0c7a           12 runs pass, 34.7 s in all
+``signoff/alpheratz_cfo_eco.toml``, bench      patches of a3fda62            12 runs pass, 36.0 s in all
+``test=errors_clear`` in the ECO run           patches of a3fda62            131,809 cycles, 72 reads checked
+``make test-eco-bench-base``                   base RTL, patched bench       run fails as required
+=============================================  ============================  ===================================
+
 What is not verified
 --------------------
 
@@ -994,3 +1057,6 @@ What is not verified
 * The chain bench and the four-state run are not counted in coverage or
   mutants.
 * Scan covers the shift path only, without shift timing or capture cycles.
+* Revision 2 has had lock, design and bench only. Its coverage, mutants and
+  gate-level runs, and ``make chain``, whose reference still expects
+  ``0xCF0A0108`` from every copy, were not run on the patched copy.
