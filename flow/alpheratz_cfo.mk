@@ -36,4 +36,4 @@ alpheratz_cfo_ECO_FROM = 9_trim
 alpheratz_cfo_SPARE_SHARE = 0.015
 alpheratz_cfo_SPARE_BIN = 20
 alpheratz_cfo_SPARE_RADIUS = 6
-alpheratz_cfo_REVISION_CELLS = 0
+alpheratz_cfo_REVISION_CELLS = 16

@@ -9,6 +9,17 @@ set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 # repair leaves it alone.
 set_dont_touch [get_nets scan_en]
 
+# The revision tie cells and their nets are held from here on. The repair
+# otherwise serves one bit's loads from a neighbouring bit's cell and
+# removes the cell, so the pair that a metal change needs is gone.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {u_revision\.g_bit\\?\[\d+\\?\]\.u_(high|low)$} [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
+    }
+}
+
 # The placer's own timing repair, kept from its passes at 30% and 18%
 # overflow, buffered the top's adders while their cells still lay apart
 # (18.6% more area, about 9,700 buffers, eleven of them inside one carry

@@ -197,6 +197,13 @@ set halo [um 1]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set box [$inst getBBox]
+    if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER} && ![$master isBlock]} {
+        set j [expr {([$box yMin] - [$core yMin]) / $row_height}]
+        for {set i [expr {([$box xMin] - [$core xMin]) / $slot_x}]} {$i <= ([$box xMax] - 1 - [$core xMin]) / $slot_x} {incr i} {
+            set occupied($i,$j) 1e9
+        }
+        continue
+    }
     if {[$master isBlock]} {
         for {set y [expr {[$box yMin] - $halo}]} {$y < [$box yMax] + $halo} {incr y $row_height} {
             for {set x [expr {[$box xMin] - $halo}]} {$x < [$box xMax] + $halo} {incr x $slot_x} {
@@ -212,7 +219,7 @@ foreach inst [$block getInsts] {
 
 # Best spot for a footprint of a few rows by some slots: the least covered
 # window within a search radius, a little distance weighed in.
-proc best_spot {x y rows_used slots radius} {
+proc best_spot {x y rows_used slots radius {claim 1.0}} {
     set i0 [expr {($x - [$::core xMin]) / $::slot_x - $slots / 2}]
     set j0 [expr {($y - [$::core yMin]) / $::row_height - $rows_used / 2}]
     set reach_i [expr {$radius / $::slot_x}]
@@ -242,18 +249,18 @@ proc best_spot {x y rows_used slots radius} {
     for {set r 0} {$r < $rows_used} {incr r} {
         for {set s 0} {$s < $slots} {incr s} {
             set key [expr {$i + $s}],[expr {$j + $r}]
-            set ::occupied($key) [expr {([info exists ::occupied($key)] ? $::occupied($key) : 0) + 1.0}]
+            set ::occupied($key) [expr {([info exists ::occupied($key)] ? $::occupied($key) : 0) + $claim}]
         }
     }
     list $i $j
 }
 
 # Cells packed row by row from the spot's lower left corner
-proc pack {insts i j rows_used} {
+proc pack {insts i j rows_used {status PLACED}} {
     set width 0
     foreach inst $insts { incr width [[$inst getMaster] getWidth] }
     set row_width [expr {($width + $rows_used - 1) / $rows_used}]
-    set x0 [expr {[$::core xMin] + $i * $::slot_x}]
+    set x0 [expr {[$::core xMin] + ($i * $::slot_x + $::site_width - 1) / $::site_width * $::site_width}]
     set x $x0
     set r 0
     foreach inst $insts {
@@ -264,7 +271,7 @@ proc pack {insts i j rows_used} {
         set row [expr {$j + $r}]
         $inst setOrient $::row_orient($row)
         $inst setLocation $x [expr {[$::core yMin] + $row * $::row_height}]
-        $inst setPlacementStatus PLACED
+        $inst setPlacementStatus $status
         incr x [[$inst getMaster] getWidth]
     }
 }
@@ -333,12 +340,13 @@ puts "spares: $index groups of [expr {[llength $kinds] / 3}] kinds, $slots um by
 # Revision cells: each bit's pair side by side next to the sinks of the one
 # that drives it. Their names come from the RTL's generate blocks.
 set revision [dict create]
+set found 0
 foreach inst [$block getInsts] {
-    if {[regexp {u_revision.*g_bit\\?\[(\d+)\\?\].*u_(high|low)$} [$inst getName] -> bit side]} {
+    if {[regexp {u_revision\.g_bit\\?\[(\d+)\\?\]\.u_(high|low)$} [$inst getName] -> bit side]} {
         dict set revision $bit $side $inst
+        incr found
     }
 }
-set found [expr {2 * [dict size $revision]}]
 if {$found != $::env(REVISION_CELLS)} {
     error "spares: found $found revision cells, expected $::env(REVISION_CELLS)"
 }
@@ -365,8 +373,10 @@ dict for {bit pair} [lsort -stride 2 -integer -index 0 $revision] {
     }
     if {$sinks == 0} { error "spares: revision bit $bit drives nothing" }
     set width [expr {[[[dict get $pair high] getMaster] getWidth] + [[[dict get $pair low] getMaster] getWidth]}]
-    lassign [best_spot [expr {$sx / $sinks}] [expr {$sy / $sinks}] 1 [expr {int(ceil(double($width) / $slot_x))}] [um 3]] i j
-    pack [list [dict get $pair high] [dict get $pair low]] $i $j 1
+    # The pair is held in place, so that legalization keeps its two cells
+    # side by side, and its spot is closed to the next pair.
+    lassign [best_spot [expr {$sx / $sinks}] [expr {$sy / $sinks}] 1 [expr {int(ceil(double($width) / $slot_x))}] [um 3] 1e9] i j
+    pack [list [dict get $pair high] [dict get $pair low]] $i $j 1 FIRM
 }
 puts "revision cells: $found"
 

@@ -167,7 +167,20 @@ def main():
     if worst[0] > limit:
         failures.append(f"{worst[1]} is {worst[0]:.1f} um from group {worst[2]}, more than {limit} um")
 
-    revision = sorted(n for n in layout.components if re.search(r"u_revision\.g_bit\[\d+\]\.u_(high|low)$", n))
+    # revision tie pairs: both cells of every bit, side by side
+    revision = {}
+    for name, (master, status, place, orient) in layout.components.items():
+        found = re.search(r"u_revision\.g_bit\[(\d+)\]\.u_(high|low)$", name)
+        if found:
+            revision.setdefault(int(found.group(1)), {})[found.group(2)] = (master, place)
+    gaps = []
+    for bit, pair in sorted(revision.items()):
+        if len(pair) != 2 or any(p is None for _, p in pair.values()):
+            failures.append(f"revision bit {bit} lacks a placed u_high or u_low")
+            continue
+        (high_master, high), (low_master, low) = pair["high"], pair["low"]
+        gaps.append(max(0.0, abs(high[0] - low[0]) - sizes[high_master if high[0] < low[0] else low_master][0])
+                    + abs(high[1] - low[1]))
 
     print(f"spare report of {args.def_file} ({args.level})")
     print(f"groups: {len(groups)} found, {len(complete)} complete, {len(inserted)} inserted by the spare stage")
@@ -184,7 +197,10 @@ def main():
     print(f"standard cells: {len(cells)}, {cell_area:.1f} um2 (no macros, taps, fill, ties or spares)")
     if cell_area:
         print(f"spare share: {100 * spare_area / cell_area:.2f}% of the standard-cell area")
-    print(f"revision cells: {len(revision)}")
+    if gaps:
+        print(f"revision cells: {2 * len(gaps)} in {len(gaps)} pairs, cells of a pair at most {max(gaps):.2f} um apart")
+    else:
+        print(f"revision cells: {sum(len(p) for p in revision.values())}")
     if worst[1]:
         print(f"largest distance: {worst[0]:.1f} um from {worst[1]} to group {worst[2]} "
               f"({scope}, limit {limit} um)")
