@@ -23,6 +23,7 @@ pins       ``pins.py``            pin plan, written as ``place_pin`` commands   
 grid       ``grid_*.tcl``         pins, well taps, power grid                        ``2_grid.odb``
 swap       ``scan_swap.tcl``      every ``DFFHQN`` to the ``SDFH`` of its drive      ``3_swap.odb``
 gplace     ``global_place.tcl``   timing-driven global placement, slew repair        ``4_gplace.odb``
+spares     ``spares.tcl``         spare groups, revision tie cells                   ``4_spares.odb``
 stitch     ``scan_stitch.tcl``    chains by location, ``scan_en`` buffer tree        ``5_stitch.odb``
 dplace     ``detail_place.tcl``   legalization, setup repair, detailed placement     ``6_place.odb``
 report     ``report.tcl``         timing at SS in ``func``, size and utilization     ``reports/``
@@ -83,6 +84,79 @@ and ``NAME_ECO_CORNERS`` can give it other corners. The top uses it to
 repair hold at FF in a session of that corner alone, as sign-off times it,
 because with both corners loaded the port budgets count from another
 register. The tile does not use it.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare stage (``flow/spares.tcl``) runs between global placement and
+scan stitching, so the spare flops are stitched with the rest and every
+later stage times, legalizes and routes the spares like any other cell. A
+group holds 14 cells: two ``NAND2x1``, a ``NOR2x1``, an ``XOR2x2``, two
+``INVx1``, an ``AOI21x1``, an ``OAI21x1``, an ``AO21x1``, a ``BUFx2``, an
+``HB4xp67``, an ``SDFHx1`` and one ``TIEHIx1`` and ``TIELOx1``, all LVT.
+Together they take 5.40 um of row, 1.458 um2. Cells are named
+``spare_<group>_<kind><n>`` (``spare_07_nand2_0``), and every gate input is
+tied to the group's ``spare_<group>_tie_low``. Outputs stay open, and
+``spare_<group>_tie_high`` is left for the change that needs a 1.
+
+The count is 1.5% of the standard-cell area at global placement (cells
+that are not macros, taps, fill, tie cells or spares), rounded:
+
+=====  ==============  ==========  ===========  ======
+Level  Standard cells  Area        1.5%         Groups
+=====  ==============  ==========  ===========  ======
+tile   18,513          2,456 um2   36.8 um2     25
+top    32,834          4,819 um2   72.3 um2     50
+=====  ==============  ==========  ===========  ======
+
+The core is cut into square bins (14 um in the tile, 20 um at the top,
+``NAME_SPARE_BIN``), and the groups are shared out in proportion to each
+bin's standard-cell area, the largest remainders taking the last ones. A
+bin with several groups is cut into parts of equal cell area, and each
+group is packed four rows high into the emptiest 3 um window within a few
+microns of its part's centroid, away from taps and macros. At the top the
+channels between stacked tiles take no cells into the count, so the band's
+control logic draws most of the groups. In the tile 25 groups on 4,143 um2
+of core leave 166 um2 per group, a square of 12.9 um whose corners lie
+9.1 um from its centre, which is inside the 15 um we aim for.
+
+Gates and ties are ``dont_touch``. The flop is not, because the tree
+builder stops on a ``dont_touch`` register (ODB-0370). Its ``CLK`` goes on
+the level's clock net before the tree, so it hangs on the nearest leaf, its
+``D`` is tied low, ``SE`` is on ``scan_en``, and the stitch puts it into the
+chain of its location (in the tile among the free-running registers). The
+stage writes ``spare_groups.txt``, which the report and its negative test
+read.
+
+The same stage places the revision cells. The 16 tie cells
+``u_registers.u_revision.g_bit[i].u_high`` and ``u_low`` are found by that
+pattern, and each pair goes side by side on the sites next to the loads of
+the cell that drives the bit, ``dont_touch`` and ``FIRM`` so that
+legalization keeps the pair together. Global placement holds the cells
+and their nets from its start. Its repair had removed two of them and
+served those bits from a neighbouring cell (RSZ-9910).
+
+``make spare-report`` runs ``scripts/spare_report.py`` on both routed DEFs
+and fails on a missing or incomplete group, a revision bit without both
+cells, or a standard cell farther than 15 um (tile) or 25 um (top band)
+from a complete group. ``make test-spare-report`` passes only if the report
+fails on the tile's DEF with group 12 taken out
+(``tests/cases/spare_group_removed.sed``). On the build of 0cd0e45 in
+``/var/cache/alpheratz/b_spare`` it gave:
+
+=====  ===============================  ===========  ========  ===========
+Level  Groups by region                 Spare cells  Share     Largest
+                                                     (final)   distance
+=====  ===============================  ===========  ========  ===========
+tile   2 to 4 in each eighth of the     350          1.45%     12.5 um
+       core (4 by 2)
+top    band 40, east strips 8,          700          1.26%     20.7 um
+       west strips 2
+=====  ===============================  ===========  ========  ===========
+
+The share falls after placement because the repairs, the clock tree and
+the hold cells add area that the spares do not follow. The largest
+distance at the top is measured over the band only.
 
 Hold repair
 ~~~~~~~~~~~
