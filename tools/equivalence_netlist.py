@@ -65,8 +65,10 @@ def drop_spares(text):
 
     def drop(match):
         master, name, pins = match.groups()
-        names.append(f"{name} {master}")
-        kinds[name.split("_")[2]] += 1
+        kind = name.split("_")[2]
+        # The flops are not held, so the repair may size them.
+        names.append(f"{name} {'SDFH' if kind == 'flop' else master}")
+        kinds[kind] += 1
         if master.startswith("SDFH"):
             found = re.search(r"\.QN\(\s*(\\?\S+?)\s*\)", pins)
             if found:
@@ -78,7 +80,7 @@ def drop_spares(text):
     text = re.sub(r"^endmodule", lambda _: ties + "endmodule", text, count=1, flags=re.M)
     digest = hashlib.sha256("\n".join(sorted(names)).encode()).hexdigest()[:16]
     summary = ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items()))
-    return text, f"spare cells {len(names)} ({summary or 'none'}), names and masters sha256 {digest}"
+    return text, f"spare cells {len(names)} ({summary or 'none'}), names and masters (flops by kind) sha256 {digest}"
 
 
 def main():
