@@ -22,7 +22,8 @@ BENCH_RTL := $(shell $(PYTHON) flow/design_files.py designs/alpheratz_cfo.json)
 else
 BENCH_RTL := $(wildcard rtl/*.sv)
 endif
-BENCH_SOURCES = $(wildcard tb/models/*.sv) $(BENCH_RTL)
+# the kit cells that the RTL instantiates, beside the locked models
+BENCH_SOURCES = $(wildcard tb/models/*.sv) $(wildcard tb/cells/*.sv) $(BENCH_RTL)
 
 run_test = $(word 1,$(subst /, ,$(1)))
 run_seed = $(or $(word 2,$(subst /, ,$(1))),1)
