@@ -120,8 +120,9 @@ control logic draws most of the groups. In the tile 25 groups on 4,143 um2
 of core leave 166 um2 per group, a square of 12.9 um whose corners lie
 9.1 um from its centre, which is inside the 15 um we aim for.
 
-Gates and ties are ``dont_touch``. The flop is not, because the tree
-builder stops on a ``dont_touch`` register (ODB-0370). Its ``CLK`` goes on
+Gates and ties are ``dont_touch``. The flop is not, so that the tree
+builder can take its clock pin, and the repair may size it (4 of the top's
+50 became ``SDFHx2``). Its ``CLK`` goes on
 the level's clock net before the tree, so it hangs on the nearest leaf, its
 ``D`` is tied low, ``SE`` is on ``scan_en``, and the stitch puts it into the
 chain of its location (in the tile among the free-running registers). The
