@@ -457,6 +457,9 @@ report_stage cts_trimmed
 # every net of the leaf's way up to its root and, on the free clock, on the
 # gates' tap, each at every size, and keeps the feed and size that bring the
 # SRAM's pin nearest the mean arrival of its leaf's registers at SS.
+# Behind another gate the way stops below that gate's own output: on it, two
+# SRAM gates loaded the spectrum engine's ICGx1 with 66 um of wire, and its
+# 1,464 registers came 56 ps after the mean once routed.
 proc leaf_registers {net} {
     lsearch -all -inline -not [lmap pin [get_pins -of_objects [get_nets [$net getName]]] {
         expr {[get_property $pin direction] eq "input" &&
@@ -473,6 +476,7 @@ foreach item $sram_feeds {
     set net [[$buffer findITerm A] getNet]
     set level 1
     while {1} {
+        if {[$net getName] eq [$root getName] && $tap eq ""} break
         dict set feeds up$level $net
         if {[$net getName] eq [$root getName]} break
         set net [[[driver_of $net] findITerm A] getNet]
