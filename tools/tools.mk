@@ -25,3 +25,7 @@ PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit
 
 # parasitics of a routed DEF, as sign-off extracts them
 EXTRACT = $(OPENROAD) -no_init -no_splash -threads 1 -exit flow/extract.tcl
+
+# ECO synthesis: the same script with only the spare cells' logic kinds,
+# $(SYNTHESIZE_ECO) cells=CELL.. KEY=VALUE.. -- SOURCES..
+SYNTHESIZE_ECO = $(GATESYN) tools/synth_eco.tcl
