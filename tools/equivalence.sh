@@ -3,6 +3,8 @@
 #   equivalence.sh EQCHECK FOLDER JOB REFERENCE NETLIST STAGES
 # or a routed netlist against the stitched one:
 #   equivalence.sh EQCHECK routed FOLDER JOB GOLDEN CANDIDATE BOXES
+# or the ECO's patched base against the ECO synthesis:
+#   equivalence.sh EQCHECK eco FOLDER JOB NEW PATCHED BOXES
 # eqcheck refuses paths through links and inputs in its working folder, so
 # the inputs are copied one folder below the real path of FOLDER.
 set -e
@@ -10,6 +12,10 @@ eqcheck=$1
 if [ "$2" = routed ]; then
     shift 2
     exec "$(dirname "$0")/equivalence_routed.sh" "$eqcheck" "$@"
+fi
+if [ "$2" = eco ]; then
+    shift 2
+    exec "$(dirname "$0")/equivalence_eco.sh" "$eqcheck" "$@"
 fi
 folder=$2
 job=$3

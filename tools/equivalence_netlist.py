@@ -2,7 +2,7 @@
 """Copies a flat netlist for eqcheck: named output ports taken off and
 instances with no pin connected (fill and tap cells) left out.
 
-    equivalence_netlist.py SOURCE TARGET [--remove-port NAME].. [--drop-unconnected]
+    equivalence_netlist.py SOURCE TARGET [--remove-port NAME].. [--drop-unconnected] [--tie-pin PIN]..
 """
 
 import argparse
@@ -52,12 +52,21 @@ def drop_unconnected(text):
     return text, dropped
 
 
+def tie_pin(text, pin):
+    """Connects every instance pin of that name to 0."""
+    text, count = re.subn(rf"\.{re.escape(pin)}\(\s*[^()]*\)", f".{pin}(1'b0)", text)
+    if not count:
+        sys.exit(f"equivalence_netlist: no pin {pin} connected")
+    return text, count
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--drop-unconnected", action="store_true")
+    parser.add_argument("--tie-pin", action="append", default=[])
     args = parser.parse_args()
 
     text = open(args.source).read()
@@ -67,6 +76,9 @@ def main():
         text, dropped = drop_unconnected(text)
         for master, count in sorted(dropped.items()):
             print(f"dropped {count} unconnected {master}")
+    for pin in args.tie_pin:
+        text, count = tie_pin(text, pin)
+        print(f"tied {count} {pin} pins to 0")
     open(args.target, "w").write(text)
 
 
