@@ -436,3 +436,6 @@ test-equivalence-routed: tile-equivalence-routed top-equivalence-routed
 .PHONY: ci test
 ci test:
 	bash scripts/ci.sh
+
+# netlist half of the metal-only ECO
+include eco/eco_netlist.mk
