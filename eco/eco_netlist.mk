@@ -11,8 +11,12 @@ ECO_SPARE_CELLS := NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L XOR2x2_ASAP7_75t_L INV
     AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L AO21x1_ASAP7_75t_L BUFx2_ASAP7_75t_L
 ECO_LIBERTY = $(EQUIVALENCE_CELLS) $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/, \
     fakeram_256x64.lib fakeram7_128x64.lib fakeram7_256x32.lib) $(TILE)/cfo_tile_ss.lib
-# largest Manhattan distance from a patch gate's anchor to its spare (um)
-ECO_MAP_LIMIT ?= 30
+# Largest Manhattan distance from a patch gate's anchor to its spare (um):
+# the largest distance between a spare group and its nearest neighbour on
+# the first base with spares (59.2 um, along the edge columns outside the
+# band; 14.4 um is the median), so that a gate between two groups of a
+# column still reaches one.
+ECO_MAP_LIMIT ?= 60
 
 .PHONY: eco-synth eco-patch eco-map test-eco-map
 
@@ -32,7 +36,8 @@ $(ECO)/synth/alpheratz_cfo.v: $(ECO)/synth.stamp
 
 # The patch of the routed base, checked in Python on fresh words and by
 # SAT on the patched cones, then the patched base proved equal to the new
-# netlist (scan_en held low, scan outputs removed). Only exit 0 passes.
+# netlist (scan_en held low, scan outputs removed, and in the proof's copy
+# the scan inputs tied low and the spare cells left out). Only exit 0 passes.
 eco-patch: $(ECO)/patch/patch.json
 $(ECO)/patch/patch.json: $(ECO)/synth/alpheratz_cfo.v $(ECO_BASE)/final.v scripts/eco_patch.py scripts/eco_netlist.py \
     scripts/liberty_functions.py
@@ -40,7 +45,7 @@ $(ECO)/patch/patch.json: $(ECO)/synth/alpheratz_cfo.v $(ECO_BASE)/final.v script
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(PYTHON) scripts/eco_patch.py --base $(ECO_BASE)/final.v --new $< --liberty $(ECO_LIBERTY) --out $(@D)/work \
 	    > $(@D)/patch.log 2>&1 || { tail -n 5 $(@D)/patch.log; exit 1; }
-	$(EQUIVALENCE) eco $(@D)/equivalence tools/equivalence_eco.yaml $< $(@D)/work/patched.v $(ECO_BOXES) \
+	$(EQUIVALENCE) eco $(@D)/equivalence tools/equivalence_eco.yaml $< $(@D)/work/patched_proof.v $(ECO_BOXES) \
 	    > $(@D)/equivalence.log 2>&1 || { tail -n 3 $(@D)/equivalence.log; exit 1; }
 	cp $(@D)/work/patch.txt $(@D)/work/patched.v $(@D)/
 	cp $(@D)/work/patch.json $@

@@ -25,6 +25,14 @@ KINDS = {
 }
 
 
+KIND_MASTERS = {kind: master for master, kind in KINDS.items()}
+
+
+def family(master):
+    """A master without its drive strength: the layout may resize a spare."""
+    return re.sub(r"x\d+(p\d+)?(f|DC)?_ASAP7", "_ASAP7", master)
+
+
 def fail(message):
     print(f"FAIL: {message}")
     sys.exit(1)
@@ -111,17 +119,18 @@ def main():
         match = SPARE.match(name)
         if match:
             group, kind = match.group(1), match.group(2)
-            if KINDS.get(master) != kind:
+            if family(master) != family(KIND_MASTERS[kind]):
                 fail(f"spare {name} is a {master}, not a {kind}")
             spares[name] = {"kind": kind, "master": master, "group": group, "at": (x, y)}
             groups[group].append((x, y))
     if not spares:
         fail(f"no spare cells in {args.def_path}")
     group_at = {group: centroid(points) for group, points in groups.items()}
-    spacing = statistics.median(min(distance(a, b) for other, b in group_at.items() if other != group)
-                                for group, a in group_at.items()) if len(group_at) > 1 else 0.0
-    print(f"{len(spares)} spare cells in {len(group_at)} groups, median spacing of groups {spacing:.1f} um "
-          f"(Manhattan), limit {args.limit:.1f} um")
+    nearest = [min(distance(a, b) for other, b in group_at.items() if other != group)
+               for group, a in group_at.items()] if len(group_at) > 1 else [0.0]
+    spacing = statistics.median(nearest)
+    print(f"{len(spares)} spare cells in {len(group_at)} groups, spacing of neighbouring groups "
+          f"{spacing:.1f} um median and {max(nearest):.1f} um largest (Manhattan), limit {args.limit:.1f} um")
 
     # cut-out gates of a spare kind are free spares at their place
     free = {name: spare for name, spare in spares.items()}
@@ -190,7 +199,8 @@ def main():
     for name, gate in gates.items():
         kind = KINDS[gate["master"]]
         near = sorted((distance(anchor[name], spare["at"]), spare_name) for spare_name, spare in free.items()
-                      if spare["kind"] == kind and distance(anchor[name], spare["at"]) <= args.limit)
+                      if spare["kind"] == kind and family(spare["master"]) == family(gate["master"])
+                      and distance(anchor[name], spare["at"]) <= args.limit)
         candidates[name] = near
         print(f"{name} {kind}: {len(near)} free spares within {args.limit:.1f} um of "
               f"({anchor[name][0]:.2f}, {anchor[name][1]:.2f})")
@@ -230,7 +240,7 @@ def main():
         spare = free[mapped[name]["spare"]]
         connections = {pin: net_of(source, spare["at"]) for pin, source in gate["inputs"].items()}
         connections["Y"] = gate["output"]
-        used.append({"spare": mapped[name]["spare"], "master": gate["master"], "patch_gate": name,
+        used.append({"spare": mapped[name]["spare"], "master": spare["master"], "patch_gate": name,
                      "anchor": [round(v, 3) for v in anchor[name]], "at": [round(v, 3) for v in spare["at"]],
                      "distance": mapped[name]["distance"], "cut_out_reused": bool(spare.get("cut_out")),
                      "connections": connections})
@@ -255,6 +265,7 @@ def main():
     distances = [entry["distance"] for entry in used]
     result = {
         "def": args.def_path, "patch": args.patch, "limit_um": args.limit, "group_spacing_um": round(spacing, 3),
+        "largest_group_spacing_um": round(max(nearest), 3),
         "spares_used": used, "pins_reconnected": reconnect, "cut_out": cut_list,
         "summary": {"by_kind": summary, "gates": len(used),
                     "largest_distance_um": max(distances) if distances else 0.0,
