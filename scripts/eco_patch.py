@@ -517,7 +517,9 @@ class PatchFinder:
                                     (operator, current, ("new", new_nets[row], True))))
         if not options:
             return None
-        options.sort(key=lambda option: (option[0], repr(option[1])))
+        # at equal cost a tie beats a base net that only agrees on the care set
+        rank = {"const": 0, "base": 1, "new": 2, "and": 3, "or": 3}
+        options.sort(key=lambda option: (option[0], rank[option[1][0]], repr(option[1])))
         return options[:3]
 
     def option_gates(self, description, new_costs):
@@ -745,6 +747,8 @@ class Patch:
                     continue
                 instance = patched.instances[number]
                 cell = cells[instance.master]
+                if not cell.inputs:
+                    continue
                 outputs = [net for pin, nets in instance.pins.items() if pin in cell.outputs for net in nets]
                 if any(loads[net] or any(loads[a] for a in alias[net]) for net in outputs):
                     continue
