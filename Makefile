@@ -8,6 +8,7 @@ include model/model.mk
 include tools/checks.mk
 include scripts/clock_power.mk
 include scripts/power_split.mk
+include eco/eco.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -38,20 +39,20 @@ top-synth: $(TOP)/synth/alpheratz_cfo.v
 $(TILE)/synth.stamp: FORCE
 	@$(PYTHON) flow/design_files.py designs/cfo_tile.json > /dev/null
 	@$(stamp) $@ designs/cfo_tile.json $(call sources,cfo_tile) constraints/cfo_tile.func.sdc \
-	    tools/synth.tcl =threads$(THREADS)
+	    tools/synth.tcl =threads$(cfo_tile_THREADS)
 $(TILE)/synth/cfo_tile.v: $(TILE)/synth.stamp
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(SYNTHESIZE) top=cfo_tile sdc=constraints/cfo_tile.func.sdc out=$(@D) threads=$(THREADS) \
+	$(SYNTHESIZE) top=cfo_tile sdc=constraints/cfo_tile.func.sdc out=$(@D) threads=$(cfo_tile_THREADS) \
 	    -- $(call sources,cfo_tile) > $(@D)/synth.log 2>&1
 
 # The top is synthesized with the tile as a hardened block, timed by its view.
 $(TOP)/synth.stamp: $(TILE)/cfo_tile_ss.lib $(TILE)/cfo_tile_tt.lib $(TILE)/cfo_tile_ff.lib FORCE
 	@$(PYTHON) flow/design_files.py designs/alpheratz_cfo.json > /dev/null
 	@$(stamp) $@ designs/alpheratz_cfo.json $(call sources,alpheratz_cfo) constraints/alpheratz_cfo.func.sdc \
-	    tools/synth.tcl $(TILE)/cfo_tile_ss.lib =threads$(THREADS)
+	    tools/synth.tcl $(TILE)/cfo_tile_ss.lib =threads$(alpheratz_cfo_THREADS)
 $(TOP)/synth/alpheratz_cfo.v: $(TOP)/synth.stamp
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(SYNTHESIZE) top=alpheratz_cfo sdc=constraints/alpheratz_cfo.func.sdc out=$(@D) threads=$(THREADS) \
+	$(SYNTHESIZE) top=alpheratz_cfo sdc=constraints/alpheratz_cfo.func.sdc out=$(@D) threads=$(alpheratz_cfo_THREADS) \
 	    blackbox=cfo_tile macro_lib=$(TILE)/cfo_tile_ss.lib -- $(call sources,alpheratz_cfo) > $(@D)/synth.log 2>&1
 
 # Layout stages. Each stage reads the database of the one before and saves
@@ -64,11 +65,12 @@ $(1)-pins: $(3)/2_pins.tcl
 $(1)-grid: $(3)/2_grid.odb
 $(1)-swap: $(3)/3_swap.odb
 $(1)-gplace: $(3)/4_gplace.odb
+$(1)-spares: $(3)/4_spares.odb
 $(1)-stitch: $(3)/5_stitch.odb
 $(1)-dplace: $(3)/6_place.odb
 $(1)-place: $(3)/6_place.odb
 $(1)-report: $(3)/reports/summary.txt
-.PHONY: $(1)-floorplan $(1)-pins $(1)-grid $(1)-swap $(1)-gplace $(1)-stitch $(1)-dplace
+.PHONY: $(1)-floorplan $(1)-pins $(1)-grid $(1)-swap $(1)-gplace $(1)-spares $(1)-stitch $(1)-dplace
 
 $(3)/1_floorplan.stamp: $(3)/synth/$(2).v FORCE
 	@$$(stamp) $$@ $$< flow/setup.tcl $(LAYOUT_HOOKS) flow/floorplan_$(1).tcl constraints/$(2).func.sdc '=$(4)'
@@ -96,7 +98,17 @@ $(3)/4_gplace.stamp: $(3)/3_swap.odb FORCE
 $(3)/4_gplace.odb: $(3)/4_gplace.stamp
 	$(4) $$(LAYOUT) flow/global_place.tcl > $(3)/logs/4_gplace.log 2>&1
 
-$(3)/5_stitch.stamp: $(3)/4_gplace.odb FORCE
+# Spare groups and the revision cells between global placement and the
+# scan chains, so that the spare flops are stitched with the rest. Their
+# settings go to this stage alone.
+$(1)_spares = SPARE_SHARE=$($(2)_SPARE_SHARE) SPARE_BIN=$($(2)_SPARE_BIN) \
+    SPARE_RADIUS=$($(2)_SPARE_RADIUS) REVISION_CELLS=$($(2)_REVISION_CELLS)
+$(3)/4_spares.stamp: $(3)/4_gplace.odb FORCE
+	@$$(stamp) $$@ $$< flow/setup.tcl $(LAYOUT_HOOKS) flow/spares.tcl '=$(4) $$($(1)_spares)'
+$(3)/4_spares.odb: $(3)/4_spares.stamp
+	$(4) $$($(1)_spares) $$(LAYOUT) flow/spares.tcl > $(3)/logs/4_spares.log 2>&1
+
+$(3)/5_stitch.stamp: $(3)/4_spares.odb FORCE
 	@$$(stamp) $$@ $$< flow/setup.tcl $(LAYOUT_HOOKS) flow/scan_stitch.tcl '=$(4)'
 $(3)/5_stitch.odb: $(3)/5_stitch.stamp
 	$(4) $$(LAYOUT) flow/scan_stitch.tcl > $(3)/logs/5_stitch.log 2>&1
@@ -213,12 +225,12 @@ $(TOP)/9_trim.odb: $(TOP)/9_trim.stamp
 $(TOP)/9_trim.spef: $(TOP)/9_trim.odb flow/extract.tcl
 	DEF=$(TOP)/9_trim.def SPEF=$@ TILE_LEF=$(TILE)/cfo_tile.lef $(EXTRACT) > $(TOP)/logs/9_trim_extract.log 2>&1
 
-tile_settings = DESIGN=cfo_tile BUILD=$(TILE) LEVEL=tile FLOW_DIR=flow THREADS=$(THREADS) \
+tile_settings = DESIGN=cfo_tile BUILD=$(TILE) LEVEL=tile FLOW_DIR=flow THREADS=$(cfo_tile_THREADS) \
     NETLIST=$(TILE)/synth/cfo_tile.v SDC=constraints/cfo_tile.func.sdc BOTTOM_LAYER=$(cfo_tile_BOTTOM_LAYER) TOP_LAYER=$(cfo_tile_TOP_LAYER) PLACE_DENSITY=$(cfo_tile_PLACE_DENSITY) \
     HOLD_MARGIN_CTS=$(cfo_tile_HOLD_MARGIN_CTS) HOLD_MARGIN_GROUTE=$(cfo_tile_HOLD_MARGIN_GROUTE) HOLD_MARGIN_ECO=$(cfo_tile_HOLD_MARGIN_ECO) \
     SETUP_MARGIN_CTS=$(cfo_tile_SETUP_MARGIN_CTS) SETUP_MARGIN_GROUTE=$(cfo_tile_SETUP_MARGIN_GROUTE) RECOVER_POWER=$(cfo_tile_RECOVER_POWER) \
     SLACK_FOR_POWER=$(cfo_tile_SLACK_FOR_POWER)
-top_settings = DESIGN=alpheratz_cfo BUILD=$(TOP) LEVEL=top FLOW_DIR=flow THREADS=$(THREADS) \
+top_settings = DESIGN=alpheratz_cfo BUILD=$(TOP) LEVEL=top FLOW_DIR=flow THREADS=$(alpheratz_cfo_THREADS) \
     NETLIST=$(TOP)/synth/alpheratz_cfo.v SDC=constraints/alpheratz_cfo.func.sdc BOTTOM_LAYER=$(alpheratz_cfo_BOTTOM_LAYER) TOP_LAYER=$(alpheratz_cfo_TOP_LAYER) PLACE_DENSITY=$(alpheratz_cfo_PLACE_DENSITY) \
     HOLD_MARGIN_CTS=$(alpheratz_cfo_HOLD_MARGIN_CTS) HOLD_MARGIN_GROUTE=$(alpheratz_cfo_HOLD_MARGIN_GROUTE) HOLD_MARGIN_ECO=$(alpheratz_cfo_HOLD_MARGIN_ECO) \
     TILE_LEF=$(TILE)/cfo_tile.lef TILE_LIB=$(TILE)/cfo_tile_ss.lib PLACE_REPAIR=$(alpheratz_cfo_PLACE_REPAIR) \
@@ -365,6 +377,34 @@ test-floorplan-check:
 	! $(PYTHON) scripts/check_floorplan.py tile tests/cases/floorplan_bad_tile.def flow/cfo_tile.mk \
 	    > build/flowtest/floorplan_bad_tile.txt
 	grep -q 'FAIL: out_data\[1\] is 0.096 um from the height of in_data\[1\]' build/flowtest/floorplan_bad_tile.txt
+
+# Spare groups of both levels: regions, cells and area by kind, share of the
+# standard-cell area, and the largest distance from a standard cell to a
+# complete group (every cell of the tile, the top's band)
+SPARE_TILE_DEF ?= $(TILE)/final.def
+SPARE_TOP_DEF ?= $(TOP)/final.def
+.PHONY: spare-report spare-report-tile spare-report-top test-spare-report
+spare-report: spare-report-tile spare-report-top
+spare-report-tile:
+	@mkdir -p $(TILE)/reports
+	$(PYTHON) scripts/spare_report.py tile $(SPARE_TILE_DEF) $(TILE)/spare_groups.txt > $(TILE)/reports/spares.txt; \
+	    status=$$?; cat $(TILE)/reports/spares.txt; exit $$status
+spare-report-top:
+	@mkdir -p $(TOP)/reports
+	$(PYTHON) scripts/spare_report.py top $(SPARE_TOP_DEF) $(TOP)/spare_groups.txt --lef $(TILE)/cfo_tile.lef \
+	    > $(TOP)/reports/spares.txt; status=$$?; cat $(TOP)/reports/spares.txt; exit $$status
+
+# The report must fail on the tile's DEF with group 12 taken out.
+SPARE_TEST := build/flowtest/spares
+test-spare-report:
+	rm -rf $(SPARE_TEST) && mkdir -p $(SPARE_TEST)
+	sed -f tests/cases/spare_group_removed.sed $(SPARE_TILE_DEF) > $(SPARE_TEST)/group_removed.def
+	grep -q '^ *- spare_11_flop_0 ' $(SPARE_TEST)/group_removed.def
+	! grep -q '^ *- spare_12_[a-z0-9]*_[0-9]* ' $(SPARE_TEST)/group_removed.def
+	! $(PYTHON) scripts/spare_report.py tile $(SPARE_TEST)/group_removed.def $(TILE)/spare_groups.txt \
+	    > $(SPARE_TEST)/group_removed.txt
+	grep -q '^FAIL: group 12 is missing' $(SPARE_TEST)/group_removed.txt
+	grep -q '^spare report: FAIL' $(SPARE_TEST)/group_removed.txt
 
 # Equivalence of the tile's last netlist through global placement (scan
 # chains stitched) with its RTL, scan_en held low

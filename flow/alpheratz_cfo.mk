@@ -1,5 +1,10 @@
 # alpheratz_cfo layout settings
 
+# Synthesis and layout run at this thread count whatever make is given,
+# since placement and routing follow it and an ECO may only land on a base
+# rebuilt exactly as it was signed off.
+alpheratz_cfo_THREADS = 8
+
 # Routing: signals on M2 to M7, supply on M8 and M9. The router's wires
 # and patches on M1 at the cells' pins broke the kit's V0 width rule once.
 alpheratz_cfo_BOTTOM_LAYER = M2
@@ -25,3 +30,10 @@ alpheratz_cfo_HOLD_MARGIN_ECO = 1
 alpheratz_cfo_ECO = 1
 alpheratz_cfo_ECO_CORNERS = FF
 alpheratz_cfo_ECO_FROM = 9_trim
+
+# Spare groups as in the tile, over bins of 20 um, with none in the
+# channels between tiles. The register file holds 16 revision tie cells.
+alpheratz_cfo_SPARE_SHARE = 0.015
+alpheratz_cfo_SPARE_BIN = 20
+alpheratz_cfo_SPARE_RADIUS = 6
+alpheratz_cfo_REVISION_CELLS = 16

@@ -1,14 +1,19 @@
 #!/usr/bin/env python3
-"""Copies a flat netlist for eqcheck: named output ports taken off and
-instances with no pin connected (fill and tap cells) left out.
+"""Copies a flat netlist for eqcheck: named output ports taken off,
+instances with no pin connected (fill and tap cells) left out, and the
+spare cells (spare_<group>_<kind><n>) left out and counted.
 
-    equivalence_netlist.py SOURCE TARGET [--remove-port NAME].. [--drop-unconnected] [--tie-pin PIN]..
+    equivalence_netlist.py SOURCE TARGET [--remove-port NAME].. [--drop-unconnected] [--drop-spares]
+        [--tie-pin PIN]..
 """
 
 import argparse
 import collections
+import hashlib
 import re
 import sys
+
+SPARE = re.compile(r"^[ \t]*(\w+)[ \t]+(spare_\d+_[a-z0-9]+_\d+)[ \t]*\((.*?)\);[ \t]*\n", re.S | re.M)
 
 
 def remove_port(text, name):
@@ -52,6 +57,33 @@ def drop_unconnected(text):
     return text, dropped
 
 
+def drop_spares(text):
+    """Takes the spare cells out. A spare flop's QN fed the next SI of its
+    chain, which is then tied low: with scan_en held low no SI is observed."""
+    names = []
+    kinds = collections.Counter()
+    links = []
+
+    def drop(match):
+        master, name, pins = match.groups()
+        kind = name.split("_")[2]
+        # The flops are not held, so the repair may size them.
+        names.append(f"{name} {'SDFH' if kind == 'flop' else master}")
+        kinds[kind] += 1
+        if master.startswith("SDFH"):
+            found = re.search(r"\.QN\(\s*(\\?\S+?)\s*\)", pins)
+            if found:
+                links.append(found.group(1))
+        return ""
+
+    text = SPARE.sub(drop, text)
+    ties = "".join(f" assign {net} = 1'b0;\n" for net in links)
+    text = re.sub(r"^endmodule", lambda _: ties + "endmodule", text, count=1, flags=re.M)
+    digest = hashlib.sha256("\n".join(sorted(names)).encode()).hexdigest()[:16]
+    summary = ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items()))
+    return text, f"spare cells {len(names)} ({summary or 'none'}), names and masters (flops by kind) sha256 {digest}"
+
+
 def tie_pin(text, pin):
     """Connects every instance pin of that name to 0."""
     text, count = re.subn(rf"\.{re.escape(pin)}\(\s*[^()]*\)", f".{pin}(1'b0)", text)
@@ -66,6 +98,7 @@ def main():
     parser.add_argument("target")
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--drop-unconnected", action="store_true")
+    parser.add_argument("--drop-spares", action="store_true")
     parser.add_argument("--tie-pin", action="append", default=[])
     args = parser.parse_args()
 
@@ -76,6 +109,9 @@ def main():
         text, dropped = drop_unconnected(text)
         for master, count in sorted(dropped.items()):
             print(f"dropped {count} unconnected {master}")
+    if args.drop_spares:
+        text, summary = drop_spares(text)
+        print(summary)
     for pin in args.tie_pin:
         text, count = tie_pin(text, pin)
         print(f"tied {count} {pin} pins to 0")
