@@ -3,9 +3,10 @@
 # and the mapping of the patch gates onto the base's spare cells.
 
 ECO := build/alpheratz_cfo_eco
-ECO_RTL ?= build/eco/rtl
-ECO_SOURCES ?= $(patsubst rtl/%,$(ECO_RTL)/%,$(call sources,alpheratz_cfo))
+ECO_RTL_FILES ?= $(call sources,alpheratz_cfo_eco)
 ECO_BASE ?= $(TOP)
+# gatesyn gives the same netlist at any thread count
+ECO_THREADS ?= $(alpheratz_cfo_THREADS)
 ECO_BOXES ?= $(TOP)/reference/ref.v.boxes
 ECO_SPARE_CELLS := NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L XOR2x2_ASAP7_75t_L INVx1_ASAP7_75t_L \
     AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L AO21x1_ASAP7_75t_L BUFx2_ASAP7_75t_L
@@ -20,19 +21,19 @@ ECO_MAP_LIMIT ?= 60
 
 .PHONY: eco-synth eco-patch eco-map test-eco-map
 
-# The patched RTL with the base's script, constraints, register policy,
-# tile view and threads, and only the spare mix for the logic. The tile's
-# view is read from the base build as it stands, not remade from here.
+# The patched RTL (make eco-sources) with the base's script, constraints,
+# register policy and tile view, and only the spare mix for the logic. The
+# tile's view is read from the base build as it stands, not remade here.
 eco-synth: $(ECO)/synth/alpheratz_cfo.v
-$(ECO)/synth.stamp: $(ECO_SOURCES) FORCE
+$(ECO)/synth.stamp: eco-sources FORCE
 	@mkdir -p $(ECO)
-	@$(stamp) $@ $(ECO_SOURCES) constraints/alpheratz_cfo.func.sdc tools/synth.tcl tools/synth_eco.tcl \
-	    $(TILE)/cfo_tile_ss.lib =threads$(THREADS) '=$(ECO_SPARE_CELLS)'
+	@$(stamp) $@ $(ECO_RTL_FILES) constraints/alpheratz_cfo.func.sdc tools/synth.tcl tools/synth_eco.tcl \
+	    $(TILE)/cfo_tile_ss.lib '=$(ECO_SPARE_CELLS)'
 $(ECO)/synth/alpheratz_cfo.v: $(ECO)/synth.stamp
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(SYNTHESIZE_ECO) $(addprefix cells=,$(ECO_SPARE_CELLS)) top=alpheratz_cfo sdc=constraints/alpheratz_cfo.func.sdc \
-	    out=$(@D) threads=$(THREADS) blackbox=cfo_tile macro_lib=$(TILE)/cfo_tile_ss.lib \
-	    -- $(ECO_SOURCES) > $(@D)/synth.log 2>&1
+	    out=$(@D) threads=$(ECO_THREADS) blackbox=cfo_tile macro_lib=$(TILE)/cfo_tile_ss.lib \
+	    -- $(ECO_RTL_FILES) > $(@D)/synth.log 2>&1
 
 # The patch of the routed base, checked in Python on fresh words and by
 # SAT on the patched cones, then the patched base proved equal to the new
