@@ -12,12 +12,11 @@ ECO_SPARE_CELLS := NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L XOR2x2_ASAP7_75t_L INV
     AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L AO21x1_ASAP7_75t_L BUFx2_ASAP7_75t_L
 ECO_LIBERTY = $(EQUIVALENCE_CELLS) $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/, \
     fakeram_256x64.lib fakeram7_128x64.lib fakeram7_256x32.lib) $(TILE)/cfo_tile_ss.lib
-# Largest Manhattan distance from a patch gate's anchor to its spare (um):
-# the largest distance between a spare group and its nearest neighbour on
-# the first base with spares (59.2 um, along the edge columns outside the
-# band; 14.4 um is the median), so that a gate between two groups of a
-# column still reaches one.
-ECO_MAP_LIMIT ?= 60
+# Largest Manhattan distance from a patch gate's anchor to its spare (um).
+# auto takes the largest distance between a spare group and its nearest
+# neighbour in the base DEF, rounded up to 10 um, so that a gate between two
+# groups still reaches one (runs/eco_patch.rst).
+ECO_MAP_LIMIT ?= auto
 
 .PHONY: eco-synth eco-patch eco-map test-eco-map
 

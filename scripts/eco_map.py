@@ -12,6 +12,7 @@ the tie net for each input of a cut-out gate.
 import argparse
 import collections
 import json
+import math
 import re
 import statistics
 import sys
@@ -99,7 +100,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("--def", dest="def_path", required=True, help="base layout DEF")
     parser.add_argument("--patch", required=True, help="patch.json of eco_patch.py")
-    parser.add_argument("--limit", type=float, required=True, help="largest distance from anchor to spare (um)")
+    parser.add_argument("--limit", required=True,
+                        help="largest distance from anchor to spare (um), or auto: the largest spacing of "
+                             "neighbouring groups, rounded up to 10 um")
     parser.add_argument("--out", required=True, help="edit list (JSON)")
     args = parser.parse_args()
 
@@ -129,6 +132,10 @@ def main():
     nearest = [min(distance(a, b) for other, b in group_at.items() if other != group)
                for group, a in group_at.items()] if len(group_at) > 1 else [0.0]
     spacing = statistics.median(nearest)
+    if args.limit == "auto":
+        args.limit = 10.0 * math.ceil(max(nearest) / 10.0)
+    else:
+        args.limit = float(args.limit)
     print(f"{len(spares)} spare cells in {len(group_at)} groups, spacing of neighbouring groups "
           f"{spacing:.1f} um median and {max(nearest):.1f} um largest (Manhattan), limit {args.limit:.1f} um")
 

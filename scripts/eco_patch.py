@@ -791,6 +791,10 @@ def write_netlist(netlist, path, header):
                 name = netlist.net_names[net]
                 if name.startswith("eco_patch_net_") and name not in wires:
                     wires.append(name)
+    # an escaped name ends at white space, so it keeps one before the ';'
+    def as_read(statement):
+        return f" {statement} ;" if "\\" in statement else f" {statement};"
+
     # new wires go ahead of the first instance, since a name used before
     # its declaration is an implicit wire and then declared twice
     first = min(by_statement) if by_statement else len(netlist.statements)
@@ -799,14 +803,14 @@ def write_netlist(netlist, path, header):
             lines.extend(f" wire {name};" for name in wires)
         number = by_statement.get(index)
         if number is None:
-            lines.append(f" {statement};")
+            lines.append(as_read(statement))
             continue
         if number in netlist.removed:
             continue
         if number in netlist.edited:
             lines.append(instance_text(netlist.instances[number]))
         else:
-            lines.append(f" {statement};")
+            lines.append(as_read(statement))
     for instance in added:
         lines.append(instance_text(instance))
     lines.append("endmodule")
