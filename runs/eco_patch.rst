@@ -92,34 +92,125 @@ spares used and left by kind.
 The distance limit
 ------------------
 
-On the first base with spares (below) the 49 groups lie 14.4 um from their
-nearest neighbour at the median, in the band, and up to 59.2 um along the
-columns at the edges outside it (Manhattan, from the DEF). We set
-``ECO_MAP_LIMIT`` to 60 um, the largest of these spacings, so that a gate
-between two groups of a column still reaches one. With 30 um the mapping
-failed with ``FAIL: patch gate eco_patch_8 (INVx1_ASAP7_75t_L) has no
-free spare of its kind within 30.0 um, nor have 4 more``, and with 45 um
-``eco_patch_8`` still found none. These five gates are part of the header
-decode for ``packet_writable``, whose inputs are the packet node's input
-registers near the south pins, far from the band.
+``ECO_MAP_LIMIT`` is ``auto`` by default: the largest distance between a
+spare group and its nearest neighbour in the base DEF, rounded up to
+10 um, so that a gate between two groups still reaches one. A number can be
+given instead. On the base with revision cells (below) the 50 groups lie
+12.5 um from their nearest neighbour at the median, in the band, and
+127.5 um at the most, between the two groups at the west and east edges
+at y = 90 um, so the limit is 130 um. On the first base with spares the
+largest spacing was 59.2 um and the limit 60 um.
 
 Runs
 ----
 
-The RTL of the change is not on main yet, so every run used a patched copy
-made for testing in the build folder and not committed. In
-``cfo_packet_node.sv`` a signal ``clear_errors`` (``write_enable`` and
-``address == 8'h0D``) joins the synchronous reset of ``malformed_count``,
-``dropped_count`` and ``malformed_cause``. In ``cfo_regfile.sv``
-``header_writable`` also holds for 0x0D, and ``ID[15:8]`` comes from a
-``cfo_revision`` with ``REVISION`` 2 (tie cells ``u_high`` and ``u_low`` in
-``g_bit[i]``). The build folder is ``/var/cache/alpheratz/b_patch``, a copy
-of the 1.2 build, and the test inputs and the runs other than make's lie
-in its ``eco_try`` folder.
+The build folder is ``/var/cache/alpheratz/b_patch``, a copy of the 1.2
+build. The bases were copied into its ``eco_try`` folder, since the build
+that made them goes on, and ``ECO_BASE`` and ``ECO_BOXES`` point there.
+
+Change and base of the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This run reads the change as main has it (``eco/rtl.patch``, through
+``make eco-sources``, merged at eaad1f3) and the base with the revision
+cells: ``final.v`` and ``final.def`` written at 00:15 in
+``/var/cache/alpheratz/b_spare/alpheratz_cfo`` (700 spare cells in 50
+groups, all 16 revision cells), copied to ``eco_try/base_rev``. The
+command, with the scripts of bdd79dd, was::
+
+    make eco-map THREADS=3 ECO_THREADS=3 ECO_BASE=build/eco_try/base_rev \
+        ECO_BOXES=build/eco_try/base_rev/ref.v.boxes
+
+The ECO synthesis read the tile view of this build folder, which is 1.2's
+and not that of the base. The tile is a black box with the same pins, so
+only synthesis's timing estimate can differ. It gave 45,897 cells (area
+27,867.2 um2, the clock met by 0 ps on its estimate): AO21 10,827, NOR2
+8,428, INV 7,755, XOR2 4,470, NAND2 3,471, OAI21 2,046, AOI21 2,091, BUFx2
+895, 5,866 registers, 17 clock gates and the 16 revision tie cells with two
+more ties.
+
+========================================  =========================
+Item                                      Base with revision cells
+========================================  =========================
+base gates (spare cells left free)        36,272 (700)
+revision cells paired as cut points       16
+compare points                            8,760
+compare points that differ                38
+patch gates                               16
+pins moved                                38
+base gates cut out                        4
+new gates in the cones of those 38        368
+search rounds                             1
+points equal on fresh words               8,760
+points of the moves proved by SAT         38 of 38
+finder's run time                         105 s
+proof (equivalence tool)                  EQUIVALENT (exit 0)
+gates mapped, limit auto (130 um)         16 of 16
+largest and mean distance to the spare    119.7 um and 48.9 um
+========================================  =========================
+
+The 38 points are the 16 bits of ``malformed_count``, the 16 of
+``dropped_count``, the three of ``malformed_cause``, ``packet_writable``
+and the ID bits ``pkt_out_data[8]`` and ``[9]``. The patch has three
+parts:
+
+- Four gates (two inverters, an AO21 and its complement) form the
+  reset-or-clear of the error registers from the base's reset net and two
+  base nets of the write decode. The 35 pins that read the reset in the
+  cones of these registers move to it (15 to the AO21, 20 to its
+  complement). This is the move of the synchronous reset that the change
+  describes, and it also mends ``malformed_cause``, whose cause 5 follows
+  ``packet_writable``.
+- The ID bits take two pin moves and no gate. The reader of
+  ``revision[0]`` moves to the net of ``g_bit[0].u_low`` and that of
+  ``revision[1]`` to the net of ``g_bit[1].u_high``.
+- Twelve gates copied from the ECO netlist rebuild ``header_writable``
+  with 0x0D from the packet node's input register bits, for
+  ``packet_writable``.
+
+The cut-out gates are an AO32, an AO332, an AND5 and an inverter, which
+the mapper reuses in place for a patch gate. The proof is
+``build/alpheratz_cfo_eco/patch/equivalence.log``: ``EQUIVALENT (exit
+0)``, mode strict, registers paired, 13 boxes compared at their pins.
+
+The mapping (``build/alpheratz_cfo_eco/map/``) placed the 16 gates on 15
+spare cells and the cut-out inverter:
+
+=====================================  ====  ========  ===================
+Kind                                   Used  Left      Farthest (um)
+=====================================  ====  ========  ===================
+ao21                                   3     47        79.8 (``spare_01``)
+inv                                    4     97        33.9 (``spare_01``)
+nand2                                  5     95        119.7 (``spare_01``)
+nor2                                   3     47        85.0 (``spare_01``)
+xor2                                   1     49        37.0 (``spare_01``)
+aoi21, oai21, buf, hold, flop, ties    0     50 each
+=====================================  ====  ========  ===================
+
+The counts of free cells take in the cut-out gates of a spare kind. Seven
+gates of the header decode lie 80 to 120 um from their anchors, on groups
+01 to 03 at the east edge (y = 90 to 174 um): their anchors are near the
+packet node's input registers at the south pins (y = 13 to 103 um), and no
+group lies below y = 90 um. With a limit of 60 um the mapping failed with
+``FAIL: patch gate eco_patch_5 (AO21x1_ASAP7_75t_L) has no free spare of
+its kind within 60.0 um, nor have 3 more``, and with 90 um at
+``eco_patch_6``. These wires are long for a metal-only change, so the
+layout half should time them, or the spare stage place a group near the
+south pins.
+
+Earlier runs on a test copy of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the change was on main, the runs used a patched copy made for
+testing in the build folder and not committed. In ``cfo_packet_node.sv``
+a signal ``clear_errors`` (``write_enable`` and ``address == 8'h0D``)
+joins the synchronous reset of the three error registers. In
+``cfo_regfile.sv`` ``header_writable`` also holds for 0x0D, and
+``ID[15:8]`` comes from a ``cfo_revision`` with ``REVISION`` 2.
 
 The ECO synthesis of that copy took 15 s on 3 threads and gave 46,589
 cells (area 27,904.1 um2, the clock met by 1 ps on its estimate) against
-the base synthesis's 28,229 cells (26,607.2 um2):
+the 1.2 synthesis's 28,229 cells (26,607.2 um2):
 
 =================  ======
 Cell               Count
@@ -146,9 +237,9 @@ synthesized netlist, not laid out, of the patched copy with ``REVISION``
 out the tie cells that no net reads, so there only six ``u_low`` cells
 pair as cut points and the others count as constants.
 
-All three runs used the ECO netlist above and the scripts of edc2875
-(``make eco-map`` for the base with spares, the two scripts by hand for
-the others, since their bases are not build folders):
+All three runs used the ECO netlist of the test copy and the scripts of
+edc2875 (``make eco-map`` for the base with spares, the two scripts by
+hand for the others):
 
 =====================================  ============  ================  ================
 Item                                   1.2 base      Base with spares  1.3-like netlist
@@ -167,63 +258,22 @@ finder's run time                      88 s          79 s              97 s
 proof (equivalence tool, exit code)    0             0                 0
 =====================================  ============  ================  ================
 
-The 38 points are the 16 bits of ``malformed_count``, the 16 of
-``dropped_count``, the three of ``malformed_cause``, ``packet_writable``
-and the ID bits ``pkt_out_data[8]`` and ``[9]``. The patch is 20 gates
-where the fan-in cones of these registers in the ECO netlist hold 380.
-The proof of the base with spares is ``build/alpheratz_cfo_eco/patch/
-equivalence.log``: ``EQUIVALENT (exit 0)``, mode strict, registers
-paired, 13 boxes compared at their pins. The 1.3-like netlist has no scan
-chains, so its proof ran as a routed job without the tie of the scan
-inputs. The proof's copy of the patched base left out 1,106 cells on the
-base with spares (the 686 spares, then the hold buffers of their scan
-links and the other cells that only fed scan inputs) and 387 on the 1.2
-base.
-
-On the base with spares the patch has four parts:
-
-- Four gates (two inverters, an AO21 and its complement) form the
-  reset-or-clear of the error registers from the base's reset net and two
-  base nets of the write decode, and 34 pins that read the reset in the
-  counters' cones move to it. This is the move of the counters'
-  synchronous reset that the change describes.
-- ``pkt_out_data[8]`` and ``[9]``, the ID bits, are constants in this
-  base. One pin moves to the tie-high net of spare group 42, and one to an
-  AO21 that ANDs its own net with a base net.
-- ``malformed_cause[0]``, which no longer takes cause 5 for a write to
-  0x0D, takes the AND of its own data net with the complement of the
-  write decode (NOR2, inverter, AO21).
-- Twelve gates copied from the ECO netlist rebuild ``header_writable``
-  with 0x0D from the input register bits, for ``packet_writable``.
-
-The cut-out gates are an AO32, an XOR2, an AND5 and an inverter. The
-inverter is reused in place for the first patch gate.
-
-On the 1.3-like netlist the two ID bits are two pin moves to a tie-high
-net and no gate. The reset-or-clear takes four gates there, one counter
-bit three more (an AND of its own net), and ``header_writable`` twelve.
-The revision cells are never cut out, though two of them lost their
-loads.
-
-The mapping on the base with spares (``build/alpheratz_cfo_eco/map/``,
-limit 60 um) placed all 20 gates: 19 on spare cells and one on the cut-out
-inverter. The largest distance from anchor to spare is 48.6 um and the
-mean 18.1 um. The five gates over 30 um are those of the header decode
-named above:
-
-=====================================  ====  ========  ===================
-Kind                                   Used  Left      Farthest (um)
-=====================================  ====  ========  ===================
-ao21                                   5     44        32.6 (``spare_03``)
-inv                                    6     93        48.6 (``spare_01``)
-nand2                                  4     94        38.7 (``spare_01``)
-nor2                                   4     45        14.0
-xor2                                   1     49        40.3 (``spare_04``)
-aoi21, oai21, buf, hold, flop, ties    0     49 each
-=====================================  ====  ========  ===================
-
-The counts of free cells take in the cut-out gates of a spare kind (one
-inverter and one XOR2 here).
+The same 38 points differed in each. On the base with spares the patch
+had the reset-or-clear (four gates, 34 pins), one ID bit moved to the
+tie-high net of group 42 and the other to an AND with its own net (the ID
+bits are constants there), an AND for ``malformed_cause[0]`` (three
+gates) and the twelve gates of ``header_writable``. Its mapping, with a
+limit of 60 um, placed all 20 gates (largest distance 48.6 um, mean
+18.1 um), which 30 um did not reach: ``FAIL: patch gate eco_patch_8
+(INVx1_ASAP7_75t_L) has no free spare of its kind within 30.0 um, nor
+have 4 more``. On the 1.3-like netlist the two ID bits were pin moves to a
+tie-high net, and no revision cell was cut out, though two lost their
+loads. The 1.3-like netlist has no scan chains, so its proof ran as a
+routed job without the tie of the scan inputs. The proof's copy of the
+patched base left out 1,106 cells on the base with spares (the 686
+spares, then the hold buffers of their scan links and the other cells
+that only fed scan inputs) and 387 on the 1.2 base. The outputs of these
+runs in ``build/alpheratz_cfo_eco`` were overwritten by the run above.
 
 ``make test-eco-map`` passed: on the prepared case the mapper fails with
 ``FAIL: patch gate eco_patch_2 (NAND2x1_ASAP7_75t_L): its 2 spares within
@@ -236,29 +286,28 @@ What failed and what was not checked
 
 The first proofs failed. On the 1.2 base the patch picked on the
 simulated words passed 8,760 of 8,760 compare points on fresh words and
-still failed
-the equivalence tool at ``u_packet.pkt_out_data[8]``: the moved pin had
+still failed the equivalence tool at ``u_packet.pkt_out_data[8]``: the moved pin had
 matched a base net on the few patterns that read the ID. The SAT check of
 the patched cones was added for that. In the runs before ties were
 preferred it found such a move in each of the first rounds, each time
 another base net, until the site was kept to sources built from the ECO
-netlist. With ties first, the final runs took one round on the laid-out
+netlist. With ties first, the later runs took one round on the laid-out
 bases and two on the synthesized one. The proof on the unstitched ECO
 netlist first ended INCONCLUSIVE at a register read only by the scan
 chain, and on the base with spares at the spare flops, which have no
 partner. Both are handled in the proof's copy of the patched base, as
-described above.
+described above. On the base with revision cells the first proof was
+``REJECTED (exit 3): candidate-unparsable``, because the written netlist
+had lost the space that ends an escaped name before its ``;``. The mapping
+on that base failed at 60 and 90 um, as told above.
 
 Not checked:
 
-- The RTL work's patch and ``make eco-sources``: the default
-  ``ECO_SOURCES`` assumes that ``build/eco/rtl`` holds every file of
-  ``designs/alpheratz_cfo.json``, with ``cfo_revision.sv`` listed there.
-- A base with all 16 revision cells kept. The finder pairs them by any
-  instance path that ends in ``u_revision.g_bit[i].u_high`` or ``u_low``,
-  since the register file's instance in the top is ``u_registers``.
-- ``signoff run signoff/alpheratz_cfo_eco.toml --only equiv``: that
-  configuration is not on main yet.
+- The sign-off's equivalence check. ``signoff run
+  signoff/alpheratz_cfo_eco.toml --only equiv -j 2 --out build/so_eco1``
+  on this ECO netlist stopped at ``error run: files.def: there is no file
+  build/alpheratz_cfo_eco/final.def``, which the layout half writes.
+- The tile view: the ECO synthesis read 1.2's, not that of the base.
 - Timing of the patch, which the layout half measures. Patch gates have
   no sizes of their own, and ANDs and ORs are AO21 cells with one input
   tied.
