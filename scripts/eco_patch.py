@@ -43,10 +43,6 @@ def log(message):
     print(message, flush=True)
 
 
-def popcount(words):
-    return int(np.unpackbits(words.view(np.uint8)).sum())
-
-
 class Side:
     """A netlist with its model, simulation and compare points."""
 

@@ -109,17 +109,6 @@ def parse_expression(text):
     return tree
 
 
-def variables(tree):
-    if tree[0] == "var":
-        return {tree[1]}
-    if tree[0] == "const":
-        return set()
-    found = set()
-    for child in tree[1:]:
-        found |= variables(child)
-    return found
-
-
 def python_source(tree, ones="ONES"):
     """numpy source of a tree over word arrays; names are looked up as given."""
     kind = tree[0]
