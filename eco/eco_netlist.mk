@@ -59,7 +59,7 @@ $(ECO)/map/edits.json: $(ECO)/patch/patch.json $(ECO_BASE)/final.def scripts/eco
 	@tail -n 1 $(@D)/map.log
 
 # The mapper must fail, naming the gate, on a patch whose three NAND2 gates
-# find two spares of their kind within the limit.
+# find two spares of their kind within the limit, and on a limit of 2 um.
 ECO_MAP_TEST := build/flowtest/eco_map
 test-eco-map:
 	rm -rf $(ECO_MAP_TEST) && mkdir -p $(ECO_MAP_TEST)
