@@ -116,7 +116,7 @@ This run reads the change as main has it (``eco/rtl.patch``, through
 cells: ``final.v`` and ``final.def`` written at 00:15 in
 ``/var/cache/alpheratz/b_spare/alpheratz_cfo`` (700 spare cells in 50
 groups, all 16 revision cells), copied to ``eco_try/base_rev``. The
-command, with the scripts of bdd79dd, was::
+command, with the scripts of c97f7a2, was::
 
     make eco-map THREADS=3 ECO_THREADS=3 ECO_BASE=build/eco_try/base_rev \
         ECO_BOXES=build/eco_try/base_rev/ref.v.boxes
@@ -143,7 +143,7 @@ new gates in the cones of those 38        368
 search rounds                             1
 points equal on fresh words               8,760
 points of the moves proved by SAT         38 of 38
-finder's run time                         105 s
+finder's run time                         89 s
 proof (equivalence tool)                  EQUIVALENT (exit 0)
 gates mapped, limit auto (130 um)         16 of 16
 largest and mean distance to the spare    119.7 um and 48.9 um
