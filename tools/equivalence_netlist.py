@@ -4,6 +4,7 @@ instances with no pin connected (fill and tap cells) left out, and the
 spare cells (spare_<group>_<kind><n>) left out and counted.
 
     equivalence_netlist.py SOURCE TARGET [--remove-port NAME].. [--drop-unconnected] [--drop-spares]
+        [--tie-pin PIN]..
 """
 
 import argparse
@@ -83,6 +84,14 @@ def drop_spares(text):
     return text, f"spare cells {len(names)} ({summary or 'none'}), names and masters (flops by kind) sha256 {digest}"
 
 
+def tie_pin(text, pin):
+    """Connects every instance pin of that name to 0."""
+    text, count = re.subn(rf"\.{re.escape(pin)}\(\s*[^()]*\)", f".{pin}(1'b0)", text)
+    if not count:
+        sys.exit(f"equivalence_netlist: no pin {pin} connected")
+    return text, count
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("source")
@@ -90,6 +99,7 @@ def main():
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--drop-unconnected", action="store_true")
     parser.add_argument("--drop-spares", action="store_true")
+    parser.add_argument("--tie-pin", action="append", default=[])
     args = parser.parse_args()
 
     text = open(args.source).read()
@@ -102,6 +112,9 @@ def main():
     if args.drop_spares:
         text, summary = drop_spares(text)
         print(summary)
+    for pin in args.tie_pin:
+        text, count = tie_pin(text, pin)
+        print(f"tied {count} {pin} pins to 0")
     open(args.target, "w").write(text)
 
 
