@@ -436,3 +436,6 @@ test-equivalence-routed: tile-equivalence-routed top-equivalence-routed
 .PHONY: ci test
 ci test:
 	bash scripts/ci.sh
+
+# metal-only ECO of the top and the digest of the base
+include eco/eco_layout.mk
