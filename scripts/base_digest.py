@@ -75,15 +75,18 @@ def instances(def_path):
     return {master: sorted(items) for master, items in places.items()}
 
 
-def gds_layers(gds_path):
-    """{layer name: digest} of the base layers, cell by cell up the hierarchy."""
-    layout = db.Layout()
-    layout.read(gds_path)
+def gds_layers(gds_path, every=False, layout=None):
+    """{layer name: digest} of the base layers, or of every layer, cell by
+    cell up the hierarchy, and the top cell's name."""
+    if layout is None:
+        layout = db.Layout()
+        layout.read(gds_path)
     base = {}
     for index in layout.layer_indexes():
         info = layout.get_info(index)
-        if info.layer in BASE_LAYERS:
-            base[index] = "%s %d/%d" % (BASE_LAYERS[info.layer], info.layer, info.datatype)
+        if info.layer in BASE_LAYERS or (every and info.layer in ROUTING_LAYERS):
+            name = BASE_LAYERS.get(info.layer) or ROUTING_LAYERS[info.layer]
+            base[index] = "%s %d/%d" % (name, info.layer, info.datatype)
         elif info.layer not in ROUTING_LAYERS:
             raise DigestError("%s has layer %d/%d, in neither list" % (gds_path, info.layer, info.datatype))
     tops = layout.top_cells()
