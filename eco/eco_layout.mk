@@ -2,7 +2,7 @@
 # the patch nets routed with every other net held, the final views, the
 # wiring check, timing, and the digest of the base
 
-ECO := build/alpheratz_cfo_eco
+ECO ?= build/alpheratz_cfo_eco
 ECO_EDITS ?= eco/edits.json
 ECO_KIT := $(FLOW_HOME)/platforms/asap7
 
@@ -22,7 +22,9 @@ $(ECO)/edits.tcl: $(ECO_EDITS) scripts/eco_route.py
 	@mkdir -p $(ECO)/logs $(ECO)/reports
 	$(PYTHON) scripts/eco_route.py edits $< $@
 
-$(ECO)/patched.def $(ECO)/patch_nets.txt &: $(TOP)/final.odb $(ECO)/edits.tcl flow/eco_apply.tcl
+# The base's final stage is a prerequisite, so that a changed base is
+# rebuilt (tile included) and the ECO redone on it.
+$(ECO)/patched.def $(ECO)/patch_nets.txt &: $(TOP)/final.gds $(ECO)/edits.tcl flow/eco_apply.tcl
 	BASE_DB=$(TOP)/final.odb EDITS_TCL=$(ECO)/edits.tcl PATCHED_DEF=$(ECO)/patched.def \
 	    PATCH_NETS=$(ECO)/patch_nets.txt THREADS=$(ECO_THREADS) $(LAYOUT) flow/eco_apply.tcl > $(ECO)/logs/eco_apply.log 2>&1 || \
 	    { grep FAIL $(ECO)/logs/eco_apply.log; rm -f $(ECO)/patched.def; exit 1; }
@@ -41,7 +43,7 @@ $(ECO)/9_splice.odb: $(ECO)/spliced.def flow/eco_final.tcl
 	$(eco_settings) SPLICED_DEF=$< $(LAYOUT) flow/eco_final.tcl > $(ECO)/logs/eco_final.log 2>&1
 
 # the base's final stage on the spliced database, the tile's GDS merged in
-$(ECO)/final.gds: $(ECO)/9_splice.odb flow/final.tcl flow/extract.tcl $(TILE)/final.gds
+$(ECO)/final.gds: $(ECO)/9_splice.odb flow/final.tcl flow/extract.tcl
 	$(eco_settings) ROUTED=9_splice $(LAYOUT) flow/final.tcl > $(ECO)/logs/final.log 2>&1
 	DEF=$(ECO)/final.def SPEF=$(ECO)/final.spef TILE_LEF=$(TILE)/cfo_tile.lef $(EXTRACT) > $(ECO)/logs/final_extract.log 2>&1
 	$(PYTHON) flow/merge_gds.py $(ECO)/own.gds $(TILE)/final.gds $@ >> $(ECO)/logs/final.log 2>&1
@@ -51,14 +53,14 @@ eco-wires: $(ECO)/final.gds
 	$(PYTHON) scripts/eco_wires.py $(TOP)/final.def $(ECO)/final.def $(ECO)/patch_nets.txt
 
 # The check must fail on the ECO's DEF with one held net's wire moved by a track.
-ECO_TEST := build/flowtest/eco_wires
+ECO_WIRES_TEST := build/flowtest/eco_wires
 test-eco-wires: $(ECO)/final.gds
-	@mkdir -p $(ECO_TEST)
-	$(PYTHON) tests/cases/eco_wire_moved.py $(ECO)/final.def $(ECO)/patch_nets.txt $(ECO_TEST)/moved.def
-	@if $(PYTHON) scripts/eco_wires.py $(TOP)/final.def $(ECO_TEST)/moved.def $(ECO)/patch_nets.txt \
-	        > $(ECO_TEST)/moved.log 2>&1; then \
+	@mkdir -p $(ECO_WIRES_TEST)
+	$(PYTHON) tests/cases/eco_wire_moved.py $(ECO)/final.def $(ECO)/patch_nets.txt $(ECO_WIRES_TEST)/moved.def
+	@if $(PYTHON) scripts/eco_wires.py $(TOP)/final.def $(ECO_WIRES_TEST)/moved.def $(ECO)/patch_nets.txt \
+	        > $(ECO_WIRES_TEST)/moved.log 2>&1; then \
 	    echo "FAIL  the wiring check passed a DEF with a held net's wire moved"; exit 1; fi
-	@grep FAIL $(ECO_TEST)/moved.log
+	@grep FAIL $(ECO_WIRES_TEST)/moved.log
 	@echo "PASS  the wiring check stops on a moved wire"
 
 # Timing of the base and the ECO at each corner in both modes, the tiles by
@@ -88,10 +90,10 @@ BASE_LEVELS := cfo_tile alpheratz_cfo
 base_digest = $(PYTHON) scripts/base_digest.py $(1) --def build/$(2)/final.def --gds build/$(2)/final.gds \
     --digest eco/base_digest_$(2).json
 
-base-digest:
+base-digest: $(TOP)/final.gds
 	@$(foreach level,$(BASE_LEVELS),$(call base_digest,write,$(level)) || exit 1;)
 
-check-base-digest:
+check-base-digest: $(TOP)/final.gds
 	@failed=0; $(foreach level,$(BASE_LEVELS),$(call base_digest,check,$(level)) || failed=1;) exit $$failed
 
 # The check must stop on the top's DEF with one cell moved by a site, against
