@@ -1,6 +1,4 @@
-# Metal-only ECO of the top on its routed base: the edit list's pin changes,
-# the patch nets routed with every other net held, the final views, the
-# wiring check, timing, and the digest of the base
+# Metal-only ECO of the top on its routed base, and the digest of the base
 
 ECO ?= build/alpheratz_cfo_eco
 ECO_EDITS ?= eco/edits.json
@@ -52,7 +50,7 @@ $(ECO)/final.gds: $(ECO)/9_splice.odb flow/final.tcl flow/extract.tcl
 eco-wires: $(ECO)/final.gds
 	$(PYTHON) scripts/eco_wires.py $(TOP)/final.def $(ECO)/final.def $(ECO)/patch_nets.txt
 
-# The check must fail on the ECO's DEF with one held net's wire moved by a track.
+# The check must fail on the ECO's DEF with one held net's wire moved by 36 nm.
 ECO_WIRES_TEST := build/flowtest/eco_wires
 test-eco-wires: $(ECO)/final.gds
 	@mkdir -p $(ECO_WIRES_TEST)

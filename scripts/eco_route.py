@@ -242,9 +242,33 @@ def tcl_list(items):
     return "[list %s]" % " ".join(tcl_word(item) for item in items)
 
 
+# output pins of the spare kinds, whose nets the patch creates
+SPARE_OUTPUTS = {"Y", "QN", "H", "L"}
+
+
+def mapper_edits(data):
+    """The mapper's own edit list in the plain form: spares_used with their
+    connections, pins_reconnected, and cut_out gates with their ties."""
+    plain = {"spares": [], "reconnect": [], "cut": [], "new_nets": []}
+    for spare in data["spares_used"]:
+        plain["spares"].append({"inst": spare["spare"], "pins": spare["connections"]})
+        for pin, net in spare["connections"].items():
+            if pin in SPARE_OUTPUTS and net not in plain["new_nets"]:
+                plain["new_nets"].append(net)
+    for item in data["pins_reconnected"]:
+        plain["reconnect"].append({key: item[key] for key in ("from", "to")}
+                                  | {"inst": item["instance"], "pin": item["pin"]})
+    for item in data["cut_out"]:
+        if item["inputs"]:
+            plain["cut"].append({"inst": item["instance"], "ties": item["inputs"]})
+    return plain
+
+
 def edits(args):
     with open(args.edits) as handle:
         data = json.load(handle)
+    if "spares_used" in data:
+        data = mapper_edits(data)
     unknown = set(data) - {"spares", "reconnect", "cut", "new_nets"}
     if unknown:
         raise DefError("edit list has unknown keys %s" % sorted(unknown))
