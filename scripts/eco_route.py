@@ -235,6 +235,8 @@ def layer_widths(lef_path):
 
 
 def tcl_word(text):
+    if str(text) == "":
+        return "{}"
     return re.sub(r'([\\\[\]${}"; ])', r"\\\1", str(text))
 
 
