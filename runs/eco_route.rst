@@ -140,9 +140,11 @@ M6         6         0.0091
 
 M1 hashes differently because the ECO's GDS places other via cells, but its
 XOR is empty, since the rerouted nets reach the same pins through the same
-V1 pads. Every other layer, the 16 base layers among them, has an empty XOR, and
-the base digest of the ECO's DEF and GDS equals that of the base for the
-synthetic and the rehearsal runs. The mapped base came without a GDS, so
+V1 pads. Every other layer, the 16 base layers among them, has an empty XOR. On
+the rehearsal (``build/alpheratz_cfo_eco/reports/layers_changed.tsv``, 5.5
+minutes) 12 layers changed, M2 to M7 and V1 to V6, with 10 to 301 polygons
+each and M1 again empty. The base digest of the ECO's DEF and GDS equals
+that of the base for the synthetic and the rehearsal runs. The mapped base came without a GDS, so
 its layers were read from the DEFs instead: the patch nets' old and new
 wiring lie on M2 to M7 and their vias run from V1 (``VIA12``, whose pads
 are on M1) to V6. New ``VIA12`` pads at the spare gates' pins change M1
