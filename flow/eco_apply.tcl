@@ -10,6 +10,24 @@ proc fail {message} {
     exit 1
 }
 
+# A netlist writes a flattened name's brackets bare, the database escapes
+# them, so a name that is not found is tried once more escaped.
+proc escaped {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
+proc find_inst {block name} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" && ![string match {*\\*} $name]} { set inst [$block findInst [escaped $name]] }
+    return $inst
+}
+
+proc find_net {block name} {
+    set net [$block findNet $name]
+    if {$net eq "NULL" && ![string match {*\\*} $name]} { set net [$block findNet [escaped $name]] }
+    return $net
+}
+
 proc cell_places {block} {
     lsort [lmap inst [$block getInsts] {
         list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]
@@ -26,7 +44,7 @@ set cells_before [cell_places $block]
 
 # new nets
 foreach name $new_nets {
-    if {[$block findNet $name] ne "NULL"} {
+    if {[find_net $block $name] ne "NULL"} {
         fail "new net $name is already in the base"
     }
     odb::dbNet_create $block $name
@@ -37,14 +55,14 @@ set touched [dict create]
 foreach name $new_nets { dict set touched $name {} }
 foreach edit $connections {
     lassign $edit inst_name pin_name from to
-    set inst [$block findInst $inst_name]
+    set inst [find_inst $block $inst_name]
     if {$inst eq "NULL"} { fail "no instance $inst_name" }
     set iterm [$inst findITerm $pin_name]
     if {$iterm eq "NULL"} { fail "no pin $pin_name on $inst_name" }
-    set net [$block findNet $to]
+    set net [find_net $block $to]
     if {$net eq "NULL"} { fail "no net $to for $inst_name/$pin_name" }
     set old [$iterm getNet]
-    if {$from ne "" && ($old eq "NULL" || [$old getName] ne $from)} {
+    if {$from ne "" && ($old eq "NULL" || [$old getName] ni [list $from [escaped $from]])} {
         fail "$inst_name/$pin_name is not on $from"
     }
     foreach each [list $net $old] {
@@ -57,9 +75,9 @@ foreach edit $connections {
 # reconnect
 foreach edit $connections {
     lassign $edit inst_name pin_name from to
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set iterm [[find_inst $block $inst_name] findITerm $pin_name]
     if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
-    $iterm connect [$block findNet $to]
+    $iterm connect [find_net $block $to]
 }
 
 # nothing but connections may change
