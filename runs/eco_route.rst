@@ -64,47 +64,55 @@ only try the machinery.
   of the packet node, each to the net it names or, where it names a patch
   gate's output, to a new net ``eco_rehearsal_K`` with no driver, since the
   1.2 base has no spare gate to drive it.
-* Mapped (``build/eco_mapped``): the mapper's edit list (``map/edits.json``
-  of its ECO build, 20 spare gates, 38 pins moved, 4 gates cut out) on the
-  spare base it was mapped to (its ``spare_base/final.def``, with 784 spare
-  cells and no revision cells). That base came as a DEF only, so it was
-  read into a database first (``flow/eco_final.tcl``), and its parasitics
-  were extracted for the timing. This run used 1 thread
-  (``ECO_THREADS=1``), since a sign-off run held the other three.
+* Mapped (``build/eco_mapped``): the mapper's edit list as it stood at
+  00:39 (``map/edits.json`` of its ECO build, 20 spare gates, 38 pins
+  moved, 4 gates cut out) on the spare base it was mapped to (its
+  ``spare_base/final.def``, with 784 spare cells and no revision cells).
+  This run used 1 thread (``ECO_THREADS=1``), since a sign-off run held
+  the other three.
+* Revision (``build/eco_rev``): the mapper's list of 00:58 (16 spare gates,
+  38 pins moved, 4 gates cut out, the revision bits 0 and 1 moved between
+  their tie cells) on its base with spare and revision cells
+  (``base_rev/final.def``), at the fixed 4 threads. This list names
+  flattened instances and nets with bare brackets, which the database
+  escapes, so ``flow/eco_apply.tcl`` now tries the escaped name as well
+  (44f5ef1).
 
-All three ran in this worktree's build (``/var/cache/alpheratz/b_route``),
-the mapped one with the scripts of 5fb0959.
+Both mapped bases came as DEFs only. Each was read into a database first
+(``flow/eco_final.tcl``) and its parasitics extracted for the timing. All
+four runs ran in this worktree's build (``/var/cache/alpheratz/b_route``).
 
-==================================  ============  ============  =============
-Figure                              Synthetic     Rehearsal     Mapped
-==================================  ============  ============  =============
-pin changes                         4             38            109
-patch nets (new)                    4 (1)         15 (6)        61 (20)
-nets held as special                47,036        47,030        47,666
-global route, wall                  0.97 s        1.31 s        3.18 s
-detailed route, wall                6.82 s        9.46 s        14.85 s
-router violations, last round       0             0 (2 first)   0 (6 first)
-patch nets' wire, base to ECO       n/a           93 to 111 um  504 to 1,865 um
-vias of the new wiring              32            266           1,366
-``check_drc`` of the final stage    0             0             0
-``eco-wires``                       PASS          PASS          PASS
-nets rerouted                       4             15            61
-cells moved or resized              0             0             0
-whole ECO, edit list to GDS         1.8 min       3.0 min       3.0 min
-==================================  ============  ============  =============
+==================================  ==========  ============  ===============  ===============
+Figure                              Synthetic   Rehearsal     Mapped           Revision
+==================================  ==========  ============  ===============  ===============
+pin changes                         4           38            109              103
+patch nets (new)                    4 (1)       15 (6)        61 (20)          58 (16)
+nets held as special                47,036      47,030        47,666           47,721
+global route, wall                  0.97 s      1.31 s        3.18 s           1.37 s
+detailed route, wall                6.82 s      9.46 s        14.85 s (1 th.)  8.03 s
+router violations, last round       0           0 (2 first)   0 (6 first)      0 (6 first)
+patch nets' wire, base to ECO       n/a         93 to 111 um  504 to 1,865 um  469 to 2,047 um
+vias of the new wiring              32          266           1,366            1,128
+``check_drc`` of the final stage    0           0             0                0
+``eco-wires``                       PASS        PASS          PASS             PASS
+nets rerouted                       4           15            61               58
+cells moved or resized              0           0             0                0
+whole ECO, edit list to GDS         1.8 min     3.0 min       3.0 min          2.3 min
+==================================  ==========  ============  ===============  ===============
 
-The mapped ECO's new wiring lies mostly on M5 (1,167 um) and M4 to M7,
-because 6 of its 20 gates sit 27 to 49 um from the logic they serve (the
-mapper's distances). Its patch nets include the 11 tie nets (one of them
-a tie-high) of the 10 spare groups whose gates it takes, each rerouted
-whole. A net that loses all its pins (``_31540_``) keeps its name with no
+The mapped ECOs' new wiring lies mostly on M5 and M7 (1,085 and 523 um in
+the revision run), because half of that run's 16 gates sit 33 to 120 um
+from the logic they serve (the mapper's distances). The patch nets include
+the tie nets of each spare group whose gates are taken (6 in the revision
+run), each rerouted whole, and there the two revision nets. A net that
+loses all its pins (``_31540_`` in the mapped run) keeps its name with no
 wiring.
 
-The mapped run's wiring check printed::
+The revision run's wiring check printed::
 
-    cells: 704823 in the base, 704823 in the ECO, 0 moved or resized
-    held nets compared: 47664
-    nets rerouted: 61
+    cells: 705643 in the base, 705643 in the ECO, 0 moved or resized
+    held nets compared: 47719
+    nets rerouted: 58
     PASS  only the patch nets' wiring differs from the base
 
 and the negative case on the rehearsal::
@@ -144,10 +152,10 @@ V1 pads. Every other layer, the 16 base layers among them, has an empty XOR. On
 the rehearsal (``build/alpheratz_cfo_eco/reports/layers_changed.tsv``, 5.5
 minutes) 12 layers changed, M2 to M7 and V1 to V6, with 10 to 301 polygons
 each and M1 again empty. The base digest of the ECO's DEF and GDS equals
-that of the base for the synthetic and the rehearsal runs. The mapped base came without a GDS, so
-its layers were read from the DEFs instead: the patch nets' old and new
-wiring lie on M2 to M7 and their vias run from V1 (``VIA12``, whose pads
-are on M1) to V6. New ``VIA12`` pads at the spare gates' pins change M1
+that of the base for the synthetic and the rehearsal runs. The mapped bases came without a GDS, so
+their layers were read from the DEFs instead: in both runs the patch nets'
+old and new wiring lie on M2 to M7 and their vias run from V1
+(``VIA12``, whose pads are on M1) to V6. New ``VIA12`` pads at the spare gates' pins change M1
 too, so the ECO's ``[frozen] layers`` must name M1 to M7 and V1 to V6.
 
 Timing
@@ -186,8 +194,34 @@ FF      +447.2 ps, same path                                         +16.6 ps, s
 ======  ===========================================================  ============================================================
 
 The worst hold through a patch net is a scan link (SI) in both modes, so
-shift gives the same figures. Sign-off's own slack check was not run on
-any of these layouts.
+shift gives the same figures.
+
+The revision run misses setup at SS. Against its base
+(``build/eco_rev/timing``):
+
+=====  ======  ===============  ===============  ===============  ===============
+Mode   Corner  Setup WNS, base  Setup WNS, ECO   Hold WNS, base   Hold WNS, ECO
+=====  ======  ===============  ===============  ===============  ===============
+func   SS      +24.5            -5.2 (TNS -5.2)  +24.5            +24.5
+func   TT      +163.5           +163.5           +11.9            +11.9
+func   FF      +237.3           +237.2           +1.6             +1.5
+shift  SS      +5,987.6         +5,987.6         +29.3            +29.3
+shift  TT      +6,113.2         +6,113.1         +15.3            +15.3
+shift  FF      +6,178.7         +6,178.7         +2.4             +2.4
+=====  ======  ===============  ===============  ===============  ===============
+
+The one failing end is ``u_packet.pkt_out_data[17]``, from
+``u_packet.input_data[17]`` through ``_00368_``, which fell from +160.5 to
+-5.2 ps. That net is the register's ``QN`` ahead of a chain of ten
+buffers, and the list hangs two spare gates on it, ``spare_01_ao21_0`` and
+``spare_03_nand2_0``, 80 and 97 um from their anchors. Its wire grew from
+0.3 to 221 um, and the ``SDFHx1`` now drives it. The router only follows
+the list here: the cure lies in the mapping, a nearer spare, a tap behind
+the buffer chain, or a spare ``BUFx2`` ahead of the far gates. Hold loses
+0.1 ps at FF, and the worst hold through a patch net is +14.2 ps at FF
+(``_05791_`` to ``u_packet.input_valid``).
+
+Sign-off's own slack check was not run on any of these layouts.
 
 Sign-off of the rehearsal
 -------------------------
@@ -244,15 +278,17 @@ Not checked
 -----------
 
 * None of these layouts is the release's ECO. The base of 1.3 was not
-  built here, and the mapped run's base came from the mapper's trial build
-  as a DEF, without revision cells or GDS.
+  built here, and the mapped runs' bases came from the mapper's trial
+  build as DEFs, without GDS.
 * The scratch session holds the clock nets by the LEF's spacing. Their
   non-default rule (72 nm spacing on M7) does not bind the new wires.
 * A net whose pins all move keeps its name with no wiring. Neither the
   checks here nor sign-off's frozen check flagged one.
 * Sign-off ran only frozen, lvs and drc, on the rehearsal, and drc on a
-  sample of windows. The mapped ECO had no sign-off run, and no GDS XOR
-  against its base.
+  sample of windows. The mapped and revision ECOs had no sign-off run,
+  and no GDS XOR against their bases.
+* The revision run's SS miss was not repaired, since the layout stages
+  change no cell.
 * The base side of the synthetic and rehearsal timing is the release
   build's own, timed once with the synthetic run's patch nets.
 * No digest is committed, so ``make check-base-digest`` fails until
