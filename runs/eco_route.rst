@@ -215,7 +215,7 @@ The one failing end is ``u_packet.pkt_out_data[17]``, from
 -5.2 ps. That net is the register's ``QN`` ahead of a chain of ten
 buffers, and the list hangs two spare gates on it, ``spare_01_ao21_0`` and
 ``spare_03_nand2_0``, 80 and 97 um from their anchors. Its wire grew from
-0.3 to 221 um, and the ``SDFHx1`` now drives it. The router only follows
+0.3 to 221 um, all of it driven by the ``SDFHx1`` itself. The router only follows
 the list here: the cure lies in the mapping, a nearer spare, a tap behind
 the buffer chain, or a spare ``BUFx2`` ahead of the far gates. Hold loses
 0.1 ps at FF, and the worst hold through a patch net is +14.2 ps at FF
