@@ -477,5 +477,7 @@ test-equivalence-routed: tile-equivalence-routed top-equivalence-routed
 ci test:
 	bash scripts/ci.sh
 
-# netlist half of the metal-only ECO
+# metal-only ECO of the top: the patch and its spares, then the layout,
+# and the digest of the base
 include eco/eco_netlist.mk
+include eco/eco_layout.mk
