@@ -102,7 +102,8 @@ $(3)/4_gplace.odb: $(3)/4_gplace.stamp
 # scan chains, so that the spare flops are stitched with the rest. Their
 # settings go to this stage alone.
 $(1)_spares = SPARE_SHARE=$($(2)_SPARE_SHARE) SPARE_BIN=$($(2)_SPARE_BIN) \
-    SPARE_RADIUS=$($(2)_SPARE_RADIUS) REVISION_CELLS=$($(2)_REVISION_CELLS)
+    SPARE_RADIUS=$($(2)_SPARE_RADIUS) REVISION_CELLS=$($(2)_REVISION_CELLS) \
+    $(if $($(2)_SPARE_REACH),SPARE_REACH=$($(2)_SPARE_REACH))
 $(3)/4_spares.stamp: $(3)/4_gplace.odb FORCE
 	@$$(stamp) $$@ $$< flow/setup.tcl $(LAYOUT_HOOKS) flow/spares.tcl '=$(4) $$($(1)_spares)'
 $(3)/4_spares.odb: $(3)/4_spares.stamp

@@ -36,4 +36,6 @@ alpheratz_cfo_ECO_FROM = 9_trim
 alpheratz_cfo_SPARE_SHARE = 0.015
 alpheratz_cfo_SPARE_BIN = 20
 alpheratz_cfo_SPARE_RADIUS = 6
+# every standard cell within this many um of a group, margins included
+alpheratz_cfo_SPARE_REACH = 40
 alpheratz_cfo_REVISION_CELLS = 16

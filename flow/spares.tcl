@@ -177,6 +177,68 @@ foreach key [lsort -dictionary [array names groups]] {
     }
 }
 
+# Reach: where a standard cell lies farther than SPARE_REACH from every
+# target, another group goes to the cell nearest the centroid of the cells
+# left out near it, since the centroid itself may fall on a tile.
+# By area alone the top's south margin, with the packet node's input
+# registers and header decode, got no group, and an ECO there had to take
+# spares 80 to 120 um away.
+if {[info exists ::env(SPARE_REACH)] && $::env(SPARE_REACH) ne ""} {
+    set reach [um $::env(SPARE_REACH)]
+    set all_cells [concat {*}[lmap key [array names bin_cells] { set bin_cells($key) }]]
+    set added 0
+    while {1} {
+        set far ""
+        set far_distance 0
+        set distances {}
+        foreach cell $all_cells {
+            lassign $cell x y
+            set nearest Inf
+            foreach target $targets {
+                set d [expr {hypot($x - [lindex $target 0], $y - [lindex $target 1])}]
+                if {$d < $nearest} { set nearest $d }
+            }
+            lappend distances $nearest
+            if {$nearest > $far_distance} {
+                set far $cell
+                set far_distance $nearest
+            }
+        }
+        if {$far_distance <= $reach} break
+        lassign $far fx fy
+        set sx 0.0
+        set sy 0.0
+        set sa 0.0
+        foreach cell $all_cells d $distances {
+            lassign $cell x y area
+            if {$d > $reach && hypot($x - $fx, $y - $fy) <= $reach} {
+                set sx [expr {$sx + $x * double($area)}]
+                set sy [expr {$sy + $y * double($area)}]
+                set sa [expr {$sa + $area}]
+            }
+        }
+        set cx [expr {$sx / $sa}]
+        set cy [expr {$sy / $sa}]
+        set best Inf
+        foreach cell $all_cells d $distances {
+            lassign $cell x y
+            set e [expr {hypot($x - $cx, $y - $cy)}]
+            if {$d > $reach && hypot($x - $fx, $y - $fy) <= $reach && $e < $best} {
+                set best $e
+                set tx $x
+                set ty $y
+            }
+        }
+        set i [expr {min($columns - 1, max(0, ($tx - [$core xMin]) / $bin))}]
+        set j [expr {min($rows - 1, max(0, ($ty - [$core yMin]) / $bin))}]
+        lappend targets [list $tx $ty $i,$j]
+        incr added
+        puts [format "reach: a cell %.1f um from every group at (%.1f, %.1f), one group more at (%.1f, %.1f)" \
+            [microns $far_distance] [microns $fx] [microns $fy] [microns $tx] [microns $ty]]
+    }
+    puts "reach: $added groups added for a reach of $::env(SPARE_REACH) um"
+}
+
 # Occupancy on a grid of one site row by a micron: placed area per slot
 # against the slot's area, and macros with a halo as full. Slots off the
 # rows stay unusable.
@@ -327,7 +389,14 @@ foreach target $targets {
         if {$inst ne $flop} { $inst setDoNotTouch 1 }
     }
 
-    lassign [best_spot $x $y $rows_used $slots [um $::env(SPARE_RADIUS)]] i j
+    # A group added for reach may stand by a full channel: it looks up to
+    # three times as far before the stage gives up.
+    set radius [um $::env(SPARE_RADIUS)]
+    while {[catch {best_spot $x $y $rows_used $slots $radius} spot]} {
+        if {$radius >= 3 * [um $::env(SPARE_RADIUS)]} { error $spot }
+        set radius [expr {$radius + [um $::env(SPARE_RADIUS)]}]
+    }
+    lassign $spot i j
     pack $insts $i $j $rows_used
     puts $record [format "%s %s %.2f %.2f" $group [lindex $target 2] [microns $x] [microns $y]]
     lappend centres [list [expr {[$core xMin] + $i * $slot_x + $slots * $slot_x / 2}] \
