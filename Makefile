@@ -482,3 +482,4 @@ ci test:
 # and the digest of the base
 include eco/eco_netlist.mk
 include eco/eco_layout.mk
+include eco/eco_rehearsal.mk

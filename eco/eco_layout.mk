@@ -1,11 +1,16 @@
 # Metal-only ECO of the top on its routed base, and the digest of the base
 
 ECO ?= build/alpheratz_cfo_eco
-ECO_EDITS ?= eco/edits.json
+ECO_EDITS ?= $(ECO)/map/edits.json
 ECO_KIT := $(FLOW_HOME)/platforms/asap7
+BASE_LEVELS := cfo_tile alpheratz_cfo
 
 # The scratch routing depends on the thread count, so it is fixed here.
 ECO_THREADS = 4
+
+# Patch nets are routed on M2 to M5, which leaves M6 to M9 and their vias as
+# the base's masks.
+ECO_TOP_LAYER := M5
 
 eco_settings = $(top_late) BUILD=$(ECO) THREADS=$(ECO_THREADS)
 
@@ -20,9 +25,16 @@ $(ECO)/edits.tcl: $(ECO_EDITS) scripts/eco_route.py
 	@mkdir -p $(ECO)/logs $(ECO)/reports
 	$(PYTHON) scripts/eco_route.py edits $< $@
 
+# The ECO lands only on a base whose cells and base layers equal the
+# committed digests of both levels.
+$(ECO)/base_digest.ok: $(TOP)/final.gds $(foreach level,$(BASE_LEVELS),eco/base_digest_$(level).json) scripts/base_digest.py
+	@mkdir -p $(ECO)
+	rm -f $@
+	$(foreach level,$(BASE_LEVELS),$(call base_digest,check,$(level)) &&) touch $@
+
 # The base's final stage is a prerequisite, so that a changed base is
 # rebuilt (tile included) and the ECO redone on it.
-$(ECO)/patched.def $(ECO)/patch_nets.txt &: $(TOP)/final.gds $(ECO)/edits.tcl flow/eco_apply.tcl
+$(ECO)/patched.def $(ECO)/patch_nets.txt &: $(TOP)/final.gds $(ECO)/base_digest.ok $(ECO)/edits.tcl flow/eco_apply.tcl
 	BASE_DB=$(TOP)/final.odb EDITS_TCL=$(ECO)/edits.tcl PATCHED_DEF=$(ECO)/patched.def \
 	    PATCH_NETS=$(ECO)/patch_nets.txt THREADS=$(ECO_THREADS) $(LAYOUT) flow/eco_apply.tcl > $(ECO)/logs/eco_apply.log 2>&1 || \
 	    { grep FAIL $(ECO)/logs/eco_apply.log; rm -f $(ECO)/patched.def; exit 1; }
@@ -32,7 +44,8 @@ $(ECO)/scratch.def: $(ECO)/patched.def $(ECO)/patch_nets.txt scripts/eco_route.p
 	    --lef $(ECO_KIT)/lef/asap7_tech_1x_201209.lef
 
 $(ECO)/scratch_routed.def: $(ECO)/scratch.def flow/eco_route.tcl
-	$(eco_settings) SCRATCH_DEF=$< ROUTED_DEF=$@ $(LAYOUT) flow/eco_route.tcl > $(ECO)/logs/eco_route.log 2>&1
+	$(eco_settings) ECO_TOP_LAYER=$(ECO_TOP_LAYER) SCRATCH_DEF=$< ROUTED_DEF=$@ $(LAYOUT) flow/eco_route.tcl \
+	    > $(ECO)/logs/eco_route.log 2>&1
 
 $(ECO)/spliced.def: $(ECO)/patched.def $(ECO)/scratch_routed.def $(ECO)/patch_nets.txt
 	$(PYTHON) scripts/eco_route.py splice $(ECO)/patched.def $(ECO)/scratch_routed.def $(ECO)/patch_nets.txt $@
@@ -84,7 +97,6 @@ eco-timing: $(ECO)/final.gds
 # Digest of each level's base: cell places from the final DEF and the
 # layers below M1 from the final GDS. base-digest writes the committed
 # files, check-base-digest compares the rebuilt base with them.
-BASE_LEVELS := cfo_tile alpheratz_cfo
 base_digest = $(PYTHON) scripts/base_digest.py $(1) --def build/$(2)/final.def --gds build/$(2)/final.gds \
     --digest eco/base_digest_$(2).json
 

@@ -5,8 +5,8 @@
 ECO := build/alpheratz_cfo_eco
 ECO_RTL_FILES ?= $(call sources,alpheratz_cfo_eco)
 ECO_BASE ?= $(TOP)
-# gatesyn gives the same netlist at any thread count
-ECO_THREADS ?= $(alpheratz_cfo_THREADS)
+# synthesis at the base's thread count
+ECO_SYNTH_THREADS := $(alpheratz_cfo_THREADS)
 ECO_BOXES ?= $(TOP)/reference/ref.v.boxes
 ECO_SPARE_CELLS := NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L XOR2x2_ASAP7_75t_L INVx1_ASAP7_75t_L \
     AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L AO21x1_ASAP7_75t_L BUFx2_ASAP7_75t_L
@@ -31,7 +31,7 @@ $(ECO)/synth.stamp: eco-sources FORCE
 $(ECO)/synth/alpheratz_cfo.v: $(ECO)/synth.stamp
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(SYNTHESIZE_ECO) $(addprefix cells=,$(ECO_SPARE_CELLS)) top=alpheratz_cfo sdc=constraints/alpheratz_cfo.func.sdc \
-	    out=$(@D) threads=$(ECO_THREADS) blackbox=cfo_tile macro_lib=$(TILE)/cfo_tile_ss.lib \
+	    out=$(@D) threads=$(ECO_SYNTH_THREADS) blackbox=cfo_tile macro_lib=$(TILE)/cfo_tile_ss.lib \
 	    -- $(ECO_RTL_FILES) > $(@D)/synth.log 2>&1
 
 # The patch of the routed base, checked in Python on fresh words and by

@@ -72,12 +72,17 @@ foreach edit $connections {
     }
 }
 
-# reconnect
+# Reconnect. Spare gates and tie cells are held against the repairs, and
+# are let go only while their own pins move.
 foreach edit $connections {
     lassign $edit inst_name pin_name from to
-    set iterm [[find_inst $block $inst_name] findITerm $pin_name]
+    set inst [find_inst $block $inst_name]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set iterm [$inst findITerm $pin_name]
     if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
     $iterm connect [find_net $block $to]
+    $inst setDoNotTouch $held
 }
 
 # nothing but connections may change

@@ -11,9 +11,11 @@ foreach net [$block getNets] {
 }
 puts "scratch: $open nets to route"
 
-set_routing_layers -signal $::env(BOTTOM_LAYER)-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+# Patch nets stay below ECO_TOP_LAYER, so the masks above it remain the base's.
+set top_layer [expr {[info exists ::env(ECO_TOP_LAYER)] ? $::env(ECO_TOP_LAYER) : $::env(TOP_LAYER)}]
+set_routing_layers -signal $::env(BOTTOM_LAYER)-$top_layer -clock M4-$top_layer
 global_route -verbose
 detailed_route -output_drc $build/reports/eco_route_drc.rpt -bottom_routing_layer $::env(BOTTOM_LAYER) \
-    -top_routing_layer $::env(TOP_LAYER) -verbose 1
+    -top_routing_layer $top_layer -verbose 1
 
 write_def $::env(ROUTED_DEF)

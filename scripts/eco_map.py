@@ -104,6 +104,8 @@ def main():
                         help="largest distance from anchor to spare (um), or auto: the largest spacing of "
                              "neighbouring groups, rounded up to 10 um")
     parser.add_argument("--out", required=True, help="edit list (JSON)")
+    parser.add_argument("--spares-only", action="store_true",
+                        help="map onto spare cells alone, as a rehearsal that must show them usable")
     args = parser.parse_args()
 
     patch = json.load(open(args.patch))
@@ -143,7 +145,7 @@ def main():
     free = {name: spare for name, spare in spares.items()}
     for gate in cut:
         kind = KINDS.get(gate["master"])
-        if kind and gate["instance"] in components and kind not in ("tiehi", "tielo", "flop"):
+        if kind and not args.spares_only and gate["instance"] in components and kind not in ("tiehi", "tielo", "flop"):
             master, x, y = components[gate["instance"]]
             free[gate["instance"]] = {"kind": kind, "master": gate["master"], "group": None, "at": (x, y),
                                       "cut_out": True}

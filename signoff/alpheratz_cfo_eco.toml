@@ -12,7 +12,7 @@ gds = "build/alpheratz_cfo_eco/final.gds"
 # that it may rewire follow from the ECO stage's record, which adds them here.
 [frozen]
 start = "build/alpheratz_cfo/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 
 # Supply through bumps of about 16 um on the crossings of M9 and M8 straps,
 # a checkerboard of the two rails with each rail's bumps 43.2 um apart
