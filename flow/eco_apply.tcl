@@ -72,17 +72,23 @@ foreach edit $connections {
     }
 }
 
-# Reconnect. Spare gates and tie cells are held against the repairs, and
-# are let go only while their own pins move.
+# Reconnect. Spare gates, tie cells and the revision nets are held against
+# the repairs, and are let go only while their own pins move.
 foreach edit $connections {
     lassign $edit inst_name pin_name from to
     set inst [find_inst $block $inst_name]
-    set held [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
     set iterm [$inst findITerm $pin_name]
+    set net [find_net $block $to]
+    set held {}
+    foreach object [list $inst [$iterm getNet] $net] {
+        if {$object ne "NULL" && [$object isDoNotTouch]} {
+            $object setDoNotTouch 0
+            lappend held $object
+        }
+    }
     if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
-    $iterm connect [find_net $block $to]
-    $inst setDoNotTouch $held
+    $iterm connect $net
+    foreach object $held { $object setDoNotTouch 1 }
 }
 
 # nothing but connections may change
