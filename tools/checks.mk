@@ -96,8 +96,9 @@ check-views:
 	@$(call check_views,cfo_tile,$(ROUTED_TILE)/final.v,$(ROUTED_TILE),$(ROUTED_TILE)/final.spef,$(CHECKS)/views/cfo_tile,$(ROUTED_TILE)/final.def)
 
 HANDOFF ?= build/handoff
+HANDOFF_TOP ?= $(ROUTED_TOP)
 check-handoff-views:
-	@$(call check_views,alpheratz_cfo,$(ROUTED_TOP)/final.v $(ROUTED_TILE)/final.v,$(HANDOFF),$(ROUTED_TOP)/final.spef cfo_tile=$(ROUTED_TILE)/final.spef,$(CHECKS)/views/alpheratz_cfo,$(ROUTED_TOP)/final.def)
+	@$(call check_views,alpheratz_cfo,$(HANDOFF_TOP)/final.v $(ROUTED_TILE)/final.v,$(HANDOFF),$(HANDOFF_TOP)/final.spef cfo_tile=$(ROUTED_TILE)/final.spef,$(CHECKS)/views/alpheratz_cfo,$(HANDOFF_TOP)/final.def)
 
 # Targets
 

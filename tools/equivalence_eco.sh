@@ -17,7 +17,7 @@ here=$(dirname "$0")
 python3 "$here/equivalence_netlist.py" "$new" "$folder/in/golden.v" --remove-port scan_out --drop-unconnected \
     > "$folder/in/golden.dropped"
 python3 "$here/equivalence_netlist.py" "$patched" "$folder/in/candidate.v" --remove-port scan_out --drop-unconnected \
-    --tie-pin SI > "$folder/in/candidate.dropped"
+    --drop-spares --keep-used-spares --tie-pin SI > "$folder/in/candidate.dropped"
 cp "$boxes" "$folder/in/boxes.v"
 
 libs=$FLOW_HOME/platforms/asap7/lib/NLDM

@@ -57,15 +57,35 @@ def drop_unconnected(text):
     return text, dropped
 
 
-def drop_spares(text):
+TIE_NET = re.compile(r"^\\?spare_\d+_tie_(low|high)$")
+INPUTS = {"A", "B", "A1", "A2", "B1", "B2", "C", "D"}
+
+
+def used(master, pins):
+    """A spare that an ECO took into use: a logic input or a flop's D is on
+    a net other than its group's tie nets. Tie cells count as used."""
+    if master.startswith("TIE"):
+        return True
+    for pin, net in re.findall(r"\.(\w+)\(\s*(\\?\S+?)\s*\)", pins):
+        if pin in INPUTS and not TIE_NET.match(net):
+            return True
+    return False
+
+
+def drop_spares(text, keep_used=False):
     """Takes the spare cells out. A spare flop's QN fed the next SI of its
-    chain, which is then tied low: with scan_en held low no SI is observed."""
+    chain, which is then tied low: with scan_en held low no SI is observed.
+    With keep_used, the spares that an ECO connected stay in."""
     names = []
+    kept = []
     kinds = collections.Counter()
     links = []
 
     def drop(match):
         master, name, pins = match.groups()
+        if keep_used and used(master, pins):
+            kept.append(name)
+            return match.group(0)
         kind = name.split("_")[2]
         # The flops are not held, so the repair may size them.
         names.append(f"{name} {'SDFH' if kind == 'flop' else master}")
@@ -81,7 +101,10 @@ def drop_spares(text):
     text = re.sub(r"^endmodule", lambda _: ties + "endmodule", text, count=1, flags=re.M)
     digest = hashlib.sha256("\n".join(sorted(names)).encode()).hexdigest()[:16]
     summary = ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items()))
-    return text, f"spare cells {len(names)} ({summary or 'none'}), names and masters (flops by kind) sha256 {digest}"
+    summary = f"spare cells {len(names)} ({summary or 'none'}), names and masters (flops by kind) sha256 {digest}"
+    if keep_used:
+        summary += f"; {len(kept)} in use or ties kept"
+    return text, summary
 
 
 def tie_pin(text, pin):
@@ -99,6 +122,7 @@ def main():
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--drop-unconnected", action="store_true")
     parser.add_argument("--drop-spares", action="store_true")
+    parser.add_argument("--keep-used-spares", action="store_true")
     parser.add_argument("--tie-pin", action="append", default=[])
     args = parser.parse_args()
 
@@ -110,7 +134,7 @@ def main():
         for master, count in sorted(dropped.items()):
             print(f"dropped {count} unconnected {master}")
     if args.drop_spares:
-        text, summary = drop_spares(text)
+        text, summary = drop_spares(text, args.keep_used_spares)
         print(summary)
     for pin in args.tie_pin:
         text, count = tie_pin(text, pin)
