@@ -259,15 +259,21 @@ $(TILE)/cfo_tile_tt.lib $(TILE)/cfo_tile_ff.lib: $(TILE)/cfo_tile_%.lib: $(TILE)
 # and the pin order for the neighbours
 HANDOFF := build/handoff
 .PHONY: handoff handoff-files top-views pin-order check-pin-order test-pin-order-check check-handoff-sdc
-top-views: $(TOP)/alpheratz_cfo_ss.lib $(TOP)/alpheratz_cfo_tt.lib $(TOP)/alpheratz_cfo_ff.lib
-$(TOP)/views.stamp: $(TOP)/final.gds FORCE
-	@$(stamp) $@ $(TOP)/final.odb $(TOP)/final.spef constraints/alpheratz_cfo.func.sdc flow/setup.tcl $(LAYOUT_HOOKS) flow/views.tcl
-$(TOP)/alpheratz_cfo_ss.lib $(TOP)/alpheratz_cfo.lef &: $(TOP)/views.stamp
-	grep -v set_driving_cell constraints/alpheratz_cfo.func.sdc > $(TOP)/view.sdc
-	$(top_settings) VIEW_SDC=$(TOP)/view.sdc CORNER=SS $(LAYOUT) flow/views.tcl > $(TOP)/logs/views_ss.log 2>&1
-$(TOP)/alpheratz_cfo_tt.lib $(TOP)/alpheratz_cfo_ff.lib: $(TOP)/alpheratz_cfo_%.lib: $(TOP)/alpheratz_cfo_ss.lib
-	$(top_settings) VIEW_SDC=$(TOP)/view.sdc CORNER=$(shell echo $* | tr a-z A-Z) $(LAYOUT) flow/views.tcl \
-	    > $(TOP)/logs/views_$*.log 2>&1
+# Release 1.3 hands over the layout of its metal-only ECO.
+HANDOFF_LAYOUT = build/alpheratz_cfo_eco
+HANDOFF_TOP = $(HANDOFF_LAYOUT)
+top-views: $(HANDOFF_LAYOUT)/alpheratz_cfo_ss.lib $(HANDOFF_LAYOUT)/alpheratz_cfo_tt.lib $(HANDOFF_LAYOUT)/alpheratz_cfo_ff.lib
+$(HANDOFF_LAYOUT)/views.stamp: $(HANDOFF_LAYOUT)/final.gds FORCE
+	@$(stamp) $@ $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_LAYOUT)/final.spef constraints/alpheratz_cfo.func.sdc flow/setup.tcl \
+	    $(LAYOUT_HOOKS) flow/views.tcl
+$(HANDOFF_LAYOUT)/alpheratz_cfo_ss.lib $(HANDOFF_LAYOUT)/alpheratz_cfo.lef &: $(HANDOFF_LAYOUT)/views.stamp
+	grep -v set_driving_cell constraints/alpheratz_cfo.func.sdc > $(HANDOFF_LAYOUT)/view.sdc
+	$(top_settings) BUILD=$(HANDOFF_LAYOUT) VIEW_SDC=$(HANDOFF_LAYOUT)/view.sdc CORNER=SS $(LAYOUT) flow/views.tcl \
+	    > $(HANDOFF_LAYOUT)/logs/views_ss.log 2>&1
+$(HANDOFF_LAYOUT)/alpheratz_cfo_tt.lib $(HANDOFF_LAYOUT)/alpheratz_cfo_ff.lib: $(HANDOFF_LAYOUT)/alpheratz_cfo_%.lib: \
+    $(HANDOFF_LAYOUT)/alpheratz_cfo_ss.lib
+	$(top_settings) BUILD=$(HANDOFF_LAYOUT) VIEW_SDC=$(HANDOFF_LAYOUT)/view.sdc CORNER=$(shell echo $* | tr a-z A-Z) \
+	    $(LAYOUT) flow/views.tcl > $(HANDOFF_LAYOUT)/logs/views_$*.log 2>&1
 
 handoff: top-views
 	$(handoff_files)
@@ -278,13 +284,14 @@ handoff-files:
 
 HANDOFF_TIMING = $(STA) -threads $(THREADS) -no_init -exit
 define handoff_files
-$(PYTHON) scripts/check_pin_order.py $(TOP)/final.def $(PIN_ORDER) > $(TOP)/logs/handoff_pins.log || \
-    { tail -n 20 $(TOP)/logs/handoff_pins.log; exit 1; }
+$(PYTHON) scripts/check_pin_order.py $(HANDOFF_LAYOUT)/final.def $(PIN_ORDER) > $(HANDOFF_LAYOUT)/logs/handoff_pins.log || \
+    { tail -n 20 $(HANDOFF_LAYOUT)/logs/handoff_pins.log; exit 1; }
 rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-cp $(TOP)/final.gds $(HANDOFF)/alpheratz_cfo.gds
-cp $(TOP)/alpheratz_cfo.lef $(TOP)/alpheratz_cfo_ss.lib $(TOP)/alpheratz_cfo_tt.lib $(TOP)/alpheratz_cfo_ff.lib $(HANDOFF)/
-cp $(TOP)/final.v $(HANDOFF)/alpheratz_cfo.v
-cp $(TOP)/final.spef $(HANDOFF)/alpheratz_cfo.spef
+cp $(HANDOFF_LAYOUT)/final.gds $(HANDOFF)/alpheratz_cfo.gds
+cp $(HANDOFF_LAYOUT)/alpheratz_cfo.lef $(HANDOFF_LAYOUT)/alpheratz_cfo_ss.lib $(HANDOFF_LAYOUT)/alpheratz_cfo_tt.lib \
+    $(HANDOFF_LAYOUT)/alpheratz_cfo_ff.lib $(HANDOFF)/
+cp $(HANDOFF_LAYOUT)/final.v $(HANDOFF)/alpheratz_cfo.v
+cp $(HANDOFF_LAYOUT)/final.spef $(HANDOFF)/alpheratz_cfo.spef
 cp $(TILE)/cfo_tile.lef $(TILE)/cfo_tile_ss.lib $(TILE)/cfo_tile_tt.lib $(TILE)/cfo_tile_ff.lib $(HANDOFF)/
 cp $(TILE)/final.v $(HANDOFF)/cfo_tile.v
 cp $(TILE)/final.spef $(HANDOFF)/cfo_tile.spef
@@ -292,7 +299,7 @@ cp $(PIN_ORDER)/alpheratz_cfo_west.csv $(PIN_ORDER)/alpheratz_cfo_east.csv $(PIN
 for mode in func shift; do \
     CORNERS=SS,TT,FF NETLIST=$(HANDOFF)/alpheratz_cfo.v SPEF=$(HANDOFF)/alpheratz_cfo.spef TILE_LIB=$(HANDOFF)/cfo_tile_ss.lib \
     SDC=constraints/alpheratz_cfo.$$mode.sdc OUT_SDC=$(HANDOFF)/alpheratz_cfo.$$mode.sdc \
-        $(HANDOFF_TIMING) flow/handoff_sdc.tcl > $(TOP)/logs/handoff_$$mode.log 2>&1 || exit 1; \
+        $(HANDOFF_TIMING) flow/handoff_sdc.tcl > $(HANDOFF_LAYOUT)/logs/handoff_$$mode.log 2>&1 || exit 1; \
 done
 endef
 
@@ -341,7 +348,8 @@ check-handoff-sdc:
 	    --sdc $(HANDOFF)/alpheratz_cfo.func.sdc $(HANDOFF)/alpheratz_cfo.shift.sdc
 
 # Every level from its sources to GDS and through sign-off, the tile first,
-# since the top's check of levels reads the tile's run. A release is
+# since the top's check of levels reads the tile's run, then the ECO on the
+# top's base, which must match the committed digests, and its sign-off. A release is
 # signed off with SIGNOFF_FLAGS=--release. A failing level does
 # not stop the next one; the target fails at the end if any did.
 .PHONY: signoff
@@ -349,12 +357,16 @@ signoff:
 	$(MAKE) tile-final tile-views tile-image-routed
 	$(SIGNOFF) run signoff/cfo_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(TILE)/signoff > $(TILE)/signoff.txt 2>&1; \
 	    echo $$? > $(TILE)/signoff.status; tail -n 3 $(TILE)/signoff.txt
-	$(MAKE) top-final top-image-routed handoff
+	$(MAKE) top-final top-image-routed
 	$(SIGNOFF) run signoff/alpheratz_cfo.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(TOP)/signoff > $(TOP)/signoff.txt 2>&1; \
 	    echo $$? > $(TOP)/signoff.status; tail -n 3 $(TOP)/signoff.txt
+	rm -f $(ECO)/signoff.status
+	$(MAKE) eco-final handoff && \
+	    { $(SIGNOFF) run signoff/alpheratz_cfo_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO)/signoff > $(ECO)/signoff.txt 2>&1; \
+	      echo $$? > $(ECO)/signoff.status; tail -n 3 $(ECO)/signoff.txt; } || echo 1 > $(ECO)/signoff.status
 	$(MAKE) -k own-checks; echo $$? > build/own-checks.status
 	test "$$(cat $(TILE)/signoff.status)" = 0 && test "$$(cat $(TOP)/signoff.status)" = 0 && \
-	    test "$$(cat build/own-checks.status)" = 0
+	    test "$$(cat $(ECO)/signoff.status)" = 0 && test "$$(cat build/own-checks.status)" = 0
 
 # The project's own checks of the final layouts, beside the sign-off command:
 # scan shift through every chain, flat timing across the hierarchy, the
@@ -363,7 +375,8 @@ signoff:
 # equal to their RTL and their routed netlists to the stitched ones.
 .PHONY: own-checks own-scan-shift
 own-checks: own-scan-shift flat-timing check-views check-handoff-views check-handoff-sdc check-pin-order check-targets xprop \
-    tile-equivalence top-equivalence tile-equivalence-routed top-equivalence-routed
+    tile-equivalence top-equivalence tile-equivalence-routed top-equivalence-routed \
+    spare-report check-base-digest eco-wires eco-equivalence
 own-scan-shift:
 	$(MAKE) scan-shift-tile scan-shift-top SCAN_TILE_NETLIST=$(TILE)/final.v SCAN_TOP_NETLIST=$(TOP)/final.v
 

@@ -73,3 +73,19 @@ test-eco-map:
 	    --limit 2 --out $(ECO_MAP_TEST)/near.json > $(ECO_MAP_TEST)/near.txt
 	grep -q '^FAIL: patch gate eco_patch_[0-9]* ([A-Z0-9a-z_]*) has no free spare of its kind within 2.0 um' \
 	    $(ECO_MAP_TEST)/near.txt
+
+# The ECO's routed netlist against the patched RTL, scan_en held low: the
+# RTL against the ECO synthesis, then that netlist against the routed one,
+# whose unused spares and scan inputs are taken out as in the patch's proof.
+# Before stitching the tiles' scan outputs drive the top's, which both sides
+# leave out, so the synthesis netlist's copy has those tile pins open.
+.PHONY: eco-equivalence
+eco-equivalence: $(ECO)/final.gds
+	@mkdir -p $(ECO)/reference $(ECO)/logs
+	$(REFERENCE) alpheratz_cfo $(ECO)/reference/ref.v blackbox=cfo_tile $(ECO_RTL_FILES) > $(ECO)/logs/reference.log 2>&1
+	sed -E 's/\.scan_out\(\{[^}]*\}\)/.scan_out()/' $(ECO)/synth/alpheratz_cfo.v > $(ECO)/reference/synth_scan_off.v
+	$(EQUIVALENCE) $(ECO)/equivalence tools/equivalence_top.yaml $(ECO)/reference/ref.v $(ECO)/reference/synth_scan_off.v \
+	    $(ECO)/synth/stages > $(ECO)/logs/equivalence.log 2>&1 || { tail -n 3 $(ECO)/logs/equivalence.log; exit 1; }
+	$(EQUIVALENCE) eco $(ECO)/equivalence_routed tools/equivalence_eco.yaml $(ECO)/synth/alpheratz_cfo.v $(ECO)/final.v \
+	    $(ECO)/reference/ref.v.boxes > $(ECO)/logs/equivalence_routed.log 2>&1 || \
+	    { tail -n 3 $(ECO)/logs/equivalence_routed.log; exit 1; }

@@ -80,6 +80,12 @@ step top-early early_check alpheratz_cfo build/alpheratz_cfo/6_place.def
 step floorplan make check-floorplan
 step floorplan-negative make test-floorplan-check
 
+# spare groups of the placed levels, and the negative cases of the spare
+# report and the ECO's mapper
+step spares make spare-report SPARE_TILE_DEF=build/cfo_tile/6_place.def SPARE_TOP_DEF=build/alpheratz_cfo/6_place.def
+step spares-negative make test-spare-report SPARE_TILE_DEF=build/cfo_tile/6_place.def
+step eco-map-negative make test-eco-map
+
 # committed pin order against the placed pins, and its negative cases
 step pin-order make check-pin-order PIN_ORDER_DEF=build/alpheratz_cfo/6_place.def
 step pin-order-negative make test-pin-order-check PIN_ORDER_DEF=build/alpheratz_cfo/6_place.def
