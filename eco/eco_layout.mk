@@ -8,8 +8,8 @@ BASE_LEVELS := cfo_tile alpheratz_cfo
 # The scratch routing depends on the thread count, so it is fixed here.
 ECO_THREADS = 4
 
-# Patch nets are routed on M2 to M5, which leaves M6 to M9 and their vias as
-# the base's masks.
+# New wires of the patch nets stay on M2 to M5. Their old wires come off
+# wherever they ran, up to M7.
 ECO_TOP_LAYER := M5
 
 eco_settings = $(top_late) BUILD=$(ECO) THREADS=$(ECO_THREADS)
