@@ -155,7 +155,7 @@ the plan was changed:
      - Severity
      - Fix
      - Covered by
-   * - 13
+   * - A1
      - With 16-QAM the fourth powers of beat-spaced symbols alias every
        Rs/128 (266 MHz), not Rs/32. At a residual of a whole alias ``d`` has
        no angle and the spectrum no tone, so only ``a`` shows it, and one
@@ -184,6 +184,87 @@ were not defined, was already settled by the interface, which names edge
 ``r + 3`` (section Reset). The bench run ``test=reset`` now presents a beat
 and a packet header in the last ignored and in the first accepted cycle and
 checks each.
+
+Release 1.3 review
+------------------
+
+The plan's section on spare cells and the first metal-only ECO was read
+against the requirements and release 1.2 in the same way before work on
+release 1.3 began. Each finding showed a failing case, and the plan was
+changed for each. The runs named below are those of the 1.3 work
+(``runs/release13.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - The patch was taken as the whole fan-in cones of the changed
+       registers: for the counter clear and the revision about 250 gates,
+       some 44 of them XOR-type, against about 50 XOR spares along the
+       column, so the mapper stops.
+     - serious
+     - The patch is found by equivalence against the base netlist, every
+       equivalent base net kept as a cut point, and the change is specified
+       for its metal cost (clear through the counters' existing synchronous
+       reset, revision as wire moves).
+     - ECO record: 16 patch gates and 38 pins reconnected, against 365 gates
+       in the new netlist's fan-in cones of the 38 differing points; the
+       revision is two pin moves and no gate (``make eco-patch``).
+   * - 14
+     - Synthesis with the base's settings maps the patch to AND3, NAND3,
+       XNOR2, AO22 or MAJ cells, none in the spare mix, and a regular grid
+       put two thirds of the top's groups in the strips, far from the packet
+       node.
+     - serious
+     - The patch is synthesized with only the spare mix's kinds, groups are
+       spread by standard-cell area (and at the top within 40 um of every
+       standard cell), and the mapper counts the free spares of each kind
+       within its limit before it changes anything.
+     - ``make test-eco-map`` (a patch one NAND2 short fails naming
+       ``eco_patch_2``); ``make spare-report`` (groups by region, largest
+       distance 12.5 um in the tile and 20.7 um in the band) and
+       ``make test-spare-report`` (fails with group 12 removed).
+   * - 15
+     - An ECO route near the packet node moves neighbouring nets and the
+       clock legs, and the top meets hold at FF by 1.2 ps with thousands of
+       endpoints within 30 ps, so a leg moved by a few ps breaks hold.
+     - serious
+     - Only the patch's nets are routed, in a scratch session with every
+       other net held as special wiring (the clock among them), and spliced
+       back. Timing at FF is read before sign-off.
+     - ``make eco-wires`` (only the 59 patch nets differ) and its negative
+       case ``make test-eco-wires``; ``make eco-timing`` (hold at FF +2.3 ps
+       against the base's +2.7 ps); ECO sign-off ``frozen`` (nets rerouted
+       equal to the patch nets) and ``slack``.
+   * - 16
+     - ``[frozen]`` compares the ECO with the same rebuild of the base, so a
+       base placed differently by another thread count or tool version
+       still passes while the new metal no longer fits the committed base
+       layers.
+     - serious
+     - A digest of each base (cell masters, places and orientations, and a
+       hash of the base-layer GDS shapes) is committed when the base signs
+       off, the thread count is fixed in each level's settings, and the ECO
+       stops unless the rebuilt base matches.
+     - ``make check-base-digest`` before every ECO; ``make
+       test-base-digest`` (a base with one cell moved by a site stops,
+       naming its master).
+   * - 17
+     - A spare flop with SE and SI tied, once an ECO uses it, is loaded and
+       unloaded by no chain, so the block is no longer full scan while the
+       shift simulation still passes.
+     - serious
+     - Spare flops are stitched into the chains in the base with SE on
+       ``scan_en`` and only D tied.
+     - Scan shift simulation through every chain, spare flops included
+       (``make own-scan-shift``); the floorplan check counts 61 of 61 spare
+       flops chained at the top; chain lengths in ``runs/release13.rst``.
 
 Changes after the review
 ------------------------

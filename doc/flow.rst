@@ -137,13 +137,23 @@ legalization keeps the pair together. Global placement holds the cells
 and their nets from its start. Its repair had removed two of them and
 served those bits from a neighbouring cell (RSZ-9910).
 
+At the top, area alone left the margins without a group: the south margin,
+with the packet node's input registers and header decode, had none within
+100 um, and a change there had to reach across that distance. The top's
+stage therefore adds a group wherever a standard cell lies more than
+``NAME_SPARE_REACH`` (40 um) from every group, at the cell nearest the
+centroid of the cells left out around it, and looks up to three times its
+usual radius for room. That added 11 groups at the top (61 in all, 854
+cells). The tile has no reach setting, since all its cells were within
+12.5 um.
+
 ``make spare-report`` runs ``scripts/spare_report.py`` on both routed DEFs
 and fails on a missing or incomplete group, a revision bit without both
 cells, or a standard cell farther than 15 um (tile) or 25 um (top band)
 from a complete group. ``make test-spare-report`` passes only if the report
 fails on the tile's DEF with group 12 taken out
-(``tests/cases/spare_group_removed.sed``). On the build of 0cd0e45 in
-``/var/cache/alpheratz/b_spare`` it gave:
+(``tests/cases/spare_group_removed.sed``). On the signed-off base of
+fcf1779 it gave:
 
 =====  ===============================  ===========  ========  ===========
 Level  Groups by region                 Spare cells  Share     Largest
@@ -151,13 +161,58 @@ Level  Groups by region                 Spare cells  Share     Largest
 =====  ===============================  ===========  ========  ===========
 tile   2 to 4 in each eighth of the     350          1.45%     12.5 um
        core (4 by 2)
-top    band 40, east strips 8,          700          1.26%     20.7 um
-       west strips 2
+top    band 40, east strips 9, west     854          1.55%     20.7 um
+       strips 6, north margin 2, south
+       margin 1, channels 3
 =====  ===============================  ===========  ========  ===========
 
-The share falls after placement because the repairs, the clock tree and
-the hold cells add area that the spares do not follow. The largest
-distance at the top is measured over the band only.
+Three of the groups added for reach sit in channels between tiles, where the
+nearest free rows were. The share falls after placement because the
+repairs, the clock tree and the hold cells add area that the spares do not
+follow. The largest distance at the top is measured over the band only.
+
+Metal-only ECO
+--------------
+
+An ECO leaves the base's RTL and scripts alone, so ``make`` rebuilds the
+base first. Its RTL and testbench changes are the patches ``eco/rtl.patch``
+and ``eco/tb.patch``, which ``make eco-sources`` applies to a copy in
+``build/eco``. The stages, each a make target, are:
+
+==================  ===========================================================
+Target              Work
+==================  ===========================================================
+``eco-synth``       the patched RTL with the base's script and constraints, and
+                    only the spare mix's logic kinds
+``eco-patch``       ``scripts/eco_patch.py``: both netlists simulated on the
+                    same random words, registers and ports paired by name;
+                    every new net equal to a base net is a cut point, so the
+                    patch holds only logic whose function changed, and a
+                    move of a base net's sinks is taken where it is cheaper
+                    than gates; the patched base is then proved equal to the
+                    ECO synthesis
+``eco-map``         ``scripts/eco_map.py``: first counts the free spares of
+                    each kind within the limit of every patch gate and stops
+                    naming the gate when one is short, then takes the
+                    nearest free spare for each
+``eco-apply``       after ``eco/base_digest_*.json`` matched the rebuilt base,
+                    pin changes only on the routed base (``flow/eco_apply.tcl``),
+                    cut-out gates' inputs on their group's tie-low net
+``eco-route``       every other net made a special net with its wiring held,
+                    the patch nets routed on M2 to M5 in that scratch
+                    session, and their wiring spliced back
+                    (``scripts/eco_route.py``, ``flow/eco_route.tcl``)
+``eco-final``       the base's final stage on the spliced database
+==================  ===========================================================
+
+``make eco-wires`` checks that only the patch nets' wiring differs from the
+base and no cell moved, ``make eco-layers`` lists the layers on which the
+two GDS differ, ``make eco-timing`` reads both layouts at SS, TT and FF in
+both modes, and ``make eco-equivalence`` proves the routed ECO against the
+patched RTL. ``signoff/alpheratz_cfo_eco.toml`` signs the ECO off with the
+base's limits and a ``[frozen]`` table against the base. ``make rehearsal``
+runs the same stages on the tile with a patch that keeps the function. The
+figures of the 1.3 work are in ``runs/release13.rst``.
 
 Hold repair
 ~~~~~~~~~~~

@@ -9,12 +9,13 @@ def = "build/alpheratz_cfo_eco/final.def"
 gds = "build/alpheratz_cfo_eco/final.gds"
 
 # The ECO starts from the routed base and changes metal only. Its new wires
-# stay on M2 to M5, and the old wires of its nets come off M2 to M7, so the
-# masks of M1 and from V7 up are kept (make eco-layers).
+# stay on M2 to M5 and reach the pins by new VIA12s, and the old wires of
+# its nets come off M2 to M7, so the masks from V7 up are kept
+# (make eco-layers).
 [frozen]
 start = "build/alpheratz_cfo/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["M1", "V7", "M8", "V8", "M9"]
+layers = ["V7", "M8", "V8", "M9"]
 
 # Supply through bumps of about 16 um on the crossings of M9 and M8 straps,
 # a checkerboard of the two rails with each rail's bumps 43.2 um apart
