@@ -1025,6 +1025,16 @@ Run                                            Sources                       Res
 ``make test-eco-bench-base``                   base RTL, patched bench       run fails as required
 =============================================  ============================  ===================================
 
+The ECO's layout is proved against the patched RTL in two steps with
+``scan_en`` held at 0 (``make eco-equivalence``): the patched RTL against
+the ECO's synthesis, then that netlist against the routed ECO, register by
+register, with the unused spare cells and the scan inputs taken out and the
+15 spare cells in use kept. Both ended EQUIVALENT on the build of d808016,
+the second with all 14,656 compare points proved. The spare flops sit in the
+scan chains of the base, and the scan shift simulation shifts every chain
+of both levels with them (``make own-scan-shift`` on the same build: tile
+chains of 780, top chains of 370 and 371).
+
 What is not verified
 --------------------
 

@@ -38,6 +38,12 @@ three-level tile tree (``cfo_tile_tree``)   tile         sign-off slack   +66.2 
 hold to each stage's margin alone           top          GDS              +40.2    0       +0.9              0      5,891.8      work
 tile, hold to each stage's margin alone     tile         sign-off slack   +65.6 s  0       +6.8 s            0      2,600.4      9c8d806
 clock trim on extracted wires               top          sign-off slack   +35.8 s  0       +1.9 s   8 edges  0      5,827.2      e06af88
+spare groups, first base with spares       top          sign-off FAIL    +24.5 s  0       +1.6 s                     n/a          0cd0e45
+SRAM gates off the spectrum gate's output   top          GDS              +34.8 f  0       +4.0 f                     n/a          af48c17
+1.3 base, spares within 40 um (record)      tile         sign-off PASS    +51.6 s  0       +7.0 s                     2,554.6      fcf1779
+1.3 base, spares within 40 um (record)      top          sign-off PASS    +36.1 s  0       +2.6 s                     5,857.2      fcf1779
+metal-only ECO on the 1.3 base              top          GDS              +36.1    0       +2.3              0      5,857.2      d808016
+rehearsal on the tile's spares              tile         sign-off --only  +51.6 s  0       +7.0 s            0      2,554.6      d5909b2
 release 1.1                                 both         make signoff     +35.8 s  0       +1.9 s   8 edges  0      5,827.2      0e1139d
 tile sizing run 3 (``power_sizing.rst``)    tile         sign-off slack   +53.5 s  0       +9.0 s            0      2,570.8      987f4e9
 SRAM clocks gated (``sram_clock_gating``)   top          sign-off slack   +27.5 s  0       +3.0 s            0      n/a          2d17f6c
@@ -59,12 +65,13 @@ commit holds; the top's rows up to the first routed top give the figures
 at global route. ``†`` one gcell edge was over before the router's extra
 rounds, whose final report was not kept. ``work`` the working tree
 between commits (``alpheratz_cfo_tree.rst`` runs d and h). ``n/a`` not
-taken from that run.
+taken from that run. ``f`` from ``make flat-timing``.
 
 Records: ``placement_trial.rst``, ``cfo_tile_route.rst``,
 ``alpheratz_cfo_route.rst``, ``hold_closure.rst``, ``clock_power.rst``,
 ``cfo_tile_tree.rst``, ``alpheratz_cfo_tree.rst``, ``release.rst``,
 ``power_split.rst``, ``power_sizing.rst``, ``sram_clock_gating.rst``,
-``tile_activity.rst``, ``equivalence.rst``. Short excerpts of the sign-off reports are in
+``tile_activity.rst``, ``equivalence.rst``, ``release13.rst``,
+``eco_patch.rst``, ``eco_route.rst``. Short excerpts of the sign-off reports are in
 ``signoff_cfo_tile.txt`` and ``signoff_alpheratz_cfo.txt``, and the routed
 layouts in ``cfo_tile_routed.png`` and ``alpheratz_cfo_routed.png``.
