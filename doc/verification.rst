@@ -1032,8 +1032,9 @@ register, with the unused spare cells and the scan inputs taken out and the
 15 spare cells in use kept. Both ended EQUIVALENT on the build of d808016,
 the second with all 14,656 compare points proved. The spare flops sit in the
 scan chains of the base, and the scan shift simulation shifts every chain
-of both levels with them (``make own-scan-shift`` on the same build: tile
-chains of 780, top chains of 370 and 371).
+of both levels with them (``make own-scan-shift`` on the same build: the
+tile's two chains of 780 registers, and the top's 16 chains of 1,150 and
+1,151 through the tiles, with no mismatch).
 
 What is not verified
 --------------------
