@@ -618,6 +618,18 @@ MY beside ``u_cap1`` R0 (16.72 + 8 + 16.72 um wide), and the stacked
 Macro pins on the west and east edges are on M4, on the south and north edges
 on M5. Top signals use M2 to M7 and cross the tiles on M6 and M7.
 
+Both levels carry spare cells in their base layers for metal-only changes.
+A group holds 14 cells of the kinds synthesis uses most in the LVT library
+(two NAND2, a NOR2, an XOR2, two inverters, AOI21, OAI21, AO21, a buffer, a
+hold buffer, a scan flop, and a tie-high and a tie-low that hold every
+spare input), and the groups take about 1.5% of each level's standard-cell
+area. They are spread by standard-cell area, so the band's control logic
+holds most of the top's and the channels few, and at the top every
+standard cell lies within 40 um of a group. A spare flop sits in its scan
+chain with ``SE`` on ``scan_en`` and only ``D`` tied, so an ECO that takes it
+moves its ``D`` alone. The revision's 16 tie cells stand in pairs beside the
+register file's read logic.
+
 Power grid
 ----------
 
