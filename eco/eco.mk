@@ -8,12 +8,21 @@ ECO_TEST := errors_clear
 
 # A copy of rtl/ and tb/ with the patches applied. A hunk that does not apply
 # exactly stops the target, so the patches never land on a moved base.
+# The copy is made aside and moved in only when it differs, since runs of
+# the sign-off command may be reading the one in place.
 eco-sources:
-	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
-	cp -r rtl tb $(ECO_SOURCES)/
+	rm -rf $(ECO_SOURCES).new && mkdir -p $(ECO_SOURCES).new
+	cp -r rtl tb $(ECO_SOURCES).new/
 	for file in $(ECO_PATCHES); do \
-	    patch -d $(ECO_SOURCES) -p1 --fuzz=0 --no-backup-if-mismatch --forward < $$file || exit 1; \
+	    patch -d $(ECO_SOURCES).new -p1 --fuzz=0 --no-backup-if-mismatch --forward < $$file || exit 1; \
 	done
+	if diff -r -q $(ECO_SOURCES).new/rtl $(ECO_SOURCES)/rtl > /dev/null 2>&1 && \
+	        diff -r -q $(ECO_SOURCES).new/tb $(ECO_SOURCES)/tb > /dev/null 2>&1; then \
+	    rm -rf $(ECO_SOURCES).new; \
+	else \
+	    rm -rf $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb && mkdir -p $(ECO_SOURCES) && \
+	    mv $(ECO_SOURCES).new/rtl $(ECO_SOURCES).new/tb $(ECO_SOURCES)/ && rm -rf $(ECO_SOURCES).new; \
+	fi
 	$(PYTHON) flow/design_files.py designs/alpheratz_cfo_eco.json > /dev/null
 
 # The new run on the base RTL must fail at the clear, and must have been
