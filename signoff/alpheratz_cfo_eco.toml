@@ -2,11 +2,6 @@
 include = "signoff/alpheratz_cfo.limits.toml"
 design = "designs/alpheratz_cfo_eco.json"
 
-# The ECO's synthesis builds the multipliers from the spare kinds alone, so
-# equivalence with the routed netlist, whose multipliers are the base's,
-# needs more time than the base's own check.
-patience = 4
-
 # synth is the patched RTL synthesized with the spare kinds only
 [files]
 synth = "build/alpheratz_cfo_eco/synth/alpheratz_cfo.v"

@@ -19,11 +19,50 @@ passed, and `make handoff` wrote the views for integration
 (`runs/release.rst`, Release 1.2). SRAM timing rests on their typical-only
 views with a 10% derate, so it is an estimate.
 
+Release 1.3 is in work and not declared yet (`runs/release13.rst`). Its
+base, which adds spare groups and revision cells to both levels, signed off
+in full at both levels, and its committed digests are in `eco/`. The first
+functional change, a write to `PKT_ERRORS` that clears the error counts and
+revision 2, is made as a metal-only ECO on that base by `make eco-final`.
+The clean-clone release run of 1.3 has not been made.
+
 Release 1.1 is commit 0e1139d and release 1.0 is commit 92012e8, both
 signed off the same way (`runs/release.rst`). To rebuild one, clone the
 repository beside the checkout that holds the locked files, check out its
 commit and run `make signoff SIGNOFF_FLAGS=--release` there with an empty
 `build/`.
+
+## Release 1.3 work against 1.2
+
+The 1.3 base keeps 1.2's function, outline, pins, clock and constraints,
+and adds 61 spare groups at the top and 25 in each tile (14 cells each:
+NAND2, NOR2, XOR2, inverters, AOI21, OAI21, AO21, a buffer, a hold buffer, a
+scan flop in its chain, and a tie pair) and 16 revision tie cells. The ECO
+changes the top's metal only. Figures are from the working build of the
+commits named in `runs/release13.rst`, not from a release run.
+
+| Figure | Release 1.2 (72dd314) | 1.3 base | 1.3 ECO | Target |
+| --- | --- | --- | --- | --- |
+| Sign-off | PASS, both levels | PASS, both levels (27 and 29 passed) | FAIL on `equiv` alone: 29 passed, 352 multiplier registers undecided (`tool:`, own proof stands in) | PASS, `frozen` among the ECO's checks |
+| Setup at SS | top +35.7, tile +48.5 ps | top +36.1, tile +51.6 ps | +36.1 ps | at least +20 ps |
+| Hold at FF (SS, TT) | top +1.2, tile +5.0 ps | top +2.6 (+18.6, +10.0), tile +7.0 (+24.1, +13.5) ps | +2.2 ps (+18.5, +10.0), both modes | met, both modes |
+| Hold cells, top and tile | 2,811 and 302 | 2,746 and 327 | no cell added | base not above 2,976 and 389 |
+| Power at TT | 112.37 and 9.838 mW | 112.72 and 9.870 mW | 112.74 mW | at most 121.6 and 10.07 mW |
+| Insertion at SS, flat | 417.4 ps, skew 40.1 ps | 427.6 ps, skew 37.0 ps | 427.7 ps, skew 37.0 ps | base not above 429.4 ps; ECO within 2 ps of the base |
+| Spares | none | 1.45% of cell area in the tile, 1.55% at the top; every cell within 12.5 um of a group in the tile and 20.7 um in the band | 15 spares used (AO21 3, INV 3, NAND2 5, NOR2 3, XOR2 1), one cut-out inverter taken back | about 1.5%; 15 um tile, 25 um band |
+| Metal only | | | no cell added, removed, moved or resized; 59 nets rerouted, all of them the patch's; M2 to M7 and V1 to V6 changed; the tile's GDS is the base's | as stated |
+| Function | locked bench, 12 runs | locked bench unchanged, `ID` 0xCF0A0108 | patched bench with `test=errors_clear`; RTL to routed netlist proved | as stated |
+| Cells without and with spares | 194,854 | 195,207 and 198,861 | as the base | |
+| CI | 24.7 min, 17 steps | 25.2 min, 21 steps, clean clone of 0f722a8 | | |
+
+The ECO record: 38 of 8,760 compare points differ, and the patch is 16 gates
+and 38 pins reconnected against 365 gates in the new netlist's cones of
+those points, with 4 base gates cut out. The revision takes two pin moves
+and no gate. The ECO applies 103 pin changes on 59 nets, and their routing
+took 5 s in the scratch session, with every other net held. A rehearsal on
+the tile rebuilt one register's three-gate cone on spare cells and passed
+sign-off's `frozen`, `equiv`, `rtl`, `lvs`, `drc` and `slack` (not
+released).
 
 ## Release 1.2 against 1.1 and 1.0
 
@@ -264,14 +303,45 @@ settings to the planned 227,000 (`runs/cell_counts.rst`).
 
 None of these is a failed check.
 
+- Release 1.3: the base and the ECO are signed off from the working build
+  only. The clean-clone release run (`make signoff SIGNOFF_FLAGS=--release`,
+  which rebuilds the base, matches its digests, runs the ECO and signs off
+  the base tile, the base top and the ECO), `make clock-power`,
+  `make power-split` and CI beside it have not been run for 1.3.
+- `tool:` ECO sign-off: sign-off's `equiv` leaves 352 of 5,920 registers
+  of the routed ECO undecided against the ECO's synthesis (the pair
+  products, the window sums and the FFT butterfly's multipliers, which that
+  synthesis builds from the spare kinds alone while the routed ECO keeps the
+  base's full adders), also at `patience = 4`, so the ECO's verdict is FAIL.
+  The command keeps one list of open items, the locked `tb/pending`, so the
+  item is listed here and not in a pending file. The project's own proof of the
+  same two netlists, `make eco-equivalence`, ends EQUIVALENT at all 14,656
+  compare points with `scan_en` held low and stands in. The other 29 checks
+  pass, `frozen` among them.
+- ECO bench: at the copy that takes the write, no dropped word or malformed
+  packet can be counted at the clear's own edge, because the write's last
+  word holds the input register then. The patched bench meets the nearest
+  case, an error right behind the write, counted one edge later. That a
+  count due at the clear's edge is lost rests on the RTL's priority and on
+  the proofs, not on a run.
+- ECO mapping: the patch gates near the south pins still reach 50 to 71 um
+  to their spares (limit 80 um, the largest spacing of neighbouring
+  groups). Three of the 11 groups added for reach sit in channels between
+  tiles. The patch's cut points come from simulation and are made sound by
+  the proofs alone.
+- ECO layers: the new wires stay on M2 to M5, but the old wires of the
+  patch nets come off up to M7, so M6, M7, V5 and V6 change too, and the
+  new VIA12s at the spare pins count as M1 changes in sign-off.
+
 - Insertion: the target of 360 ps set for 1.1 is still missed (417.4 ps
   in flat timing at SS), for the reasons given under Release 1.1 against
   1.0.
 - Carry chains: repair buffers between full adders on the worst paths at
   SS, missed in 1.1 (330 on the 100 worst paths), were not counted again.
-- Hold margins are thin at FF: the top meets hold by 1.2 ps at an SRAM data
-  input (`u_est.u_cap0.u_ram/wd_in[27]`) and the tile by 5.0 ps at a lane's
-  port register, since each stage repairs to its own margin alone. The
+- Hold margins are thin at FF: in 1.2 the top met hold by 1.2 ps at an SRAM
+  data input (`u_est.u_cap0.u_ram/wd_in[27]`) and the tile by 5.0 ps at a
+  lane's port register (2.6 and 7.0 ps on the 1.3 base, 2.3 ps at the top
+  after the ECO before sign-off), since each stage repairs to its own margin alone. The
   top's count moves in steps with each tile view (3,188 cells on the slot
   tile with chains by location, 2,811 with chains by gate) because the
   inputs of a tile section need nearly the same delay, and the tree stage's
