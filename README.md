@@ -403,7 +403,10 @@ None of these is a failed check.
 - `doc/design_review.rst`: the review findings and what covers each
 - `doc/flow.rst`: the layout flow, its sizes and margins
 - `doc/verification.rst`: the testbench, the model and the checks
-- `runs/`: the run table (`runs/README.rst`) and records
+- `eco/`: the ECO's patches of the RTL and the testbench, its make
+  includes and the committed digests of both bases
+- `runs/`: the run table (`runs/README.rst`) and records, the 1.3 work in
+  `runs/release13.rst`
 - `tools/README.rst`: the tools, their versions and which runs each step
 
 ## Tools
