@@ -361,7 +361,7 @@ signoff:
 	$(SIGNOFF) run signoff/alpheratz_cfo.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(TOP)/signoff > $(TOP)/signoff.txt 2>&1; \
 	    echo $$? > $(TOP)/signoff.status; tail -n 3 $(TOP)/signoff.txt
 	rm -f $(ECO)/signoff.status
-	$(MAKE) eco-final handoff && \
+	$(MAKE) eco-final eco-synth-full handoff && \
 	    { $(SIGNOFF) run signoff/alpheratz_cfo_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO)/signoff > $(ECO)/signoff.txt 2>&1; \
 	      echo $$? > $(ECO)/signoff.status; tail -n 3 $(ECO)/signoff.txt; } || echo 1 > $(ECO)/signoff.status
 	$(MAKE) -k own-checks; echo $$? > build/own-checks.status

@@ -18,7 +18,7 @@ ECO_LIBERTY = $(EQUIVALENCE_CELLS) $(addprefix $(FLOW_HOME)/platforms/asap7/lib/
 # groups still reaches one (runs/eco_patch.rst).
 ECO_MAP_LIMIT ?= auto
 
-.PHONY: eco-synth eco-patch eco-map test-eco-map
+.PHONY: eco-synth eco-synth-full eco-patch eco-map test-eco-map
 
 # The patched RTL (make eco-sources) with the base's script, constraints,
 # register policy and tile view, and only the spare mix for the logic. The
@@ -33,6 +33,18 @@ $(ECO)/synth/alpheratz_cfo.v: $(ECO)/synth.stamp
 	$(SYNTHESIZE_ECO) $(addprefix cells=,$(ECO_SPARE_CELLS)) top=alpheratz_cfo sdc=constraints/alpheratz_cfo.func.sdc \
 	    out=$(@D) threads=$(ECO_SYNTH_THREADS) blackbox=cfo_tile macro_lib=$(TILE)/cfo_tile_ss.lib \
 	    -- $(ECO_RTL_FILES) > $(@D)/synth.log 2>&1
+
+# The same RTL with the base's cells too, as sign-off's equiv reference.
+# Against the spare-kind netlist the routed ECO, which keeps the base's
+# full adders, left 352 multiplier registers undecided in equiv.
+eco-synth-full: $(ECO)/synth_full/alpheratz_cfo.v
+$(ECO)/synth_full.stamp: eco-sources FORCE
+	@mkdir -p $(ECO)
+	@$(stamp) $@ $(ECO_RTL_FILES) constraints/alpheratz_cfo.func.sdc tools/synth.tcl $(TILE)/cfo_tile_ss.lib
+$(ECO)/synth_full/alpheratz_cfo.v: $(ECO)/synth_full.stamp
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(SYNTHESIZE) top=alpheratz_cfo sdc=constraints/alpheratz_cfo.func.sdc out=$(@D) threads=$(ECO_SYNTH_THREADS) \
+	    blackbox=cfo_tile macro_lib=$(TILE)/cfo_tile_ss.lib -- $(ECO_RTL_FILES) > $(@D)/synth.log 2>&1
 
 # The patch of the routed base, checked in Python on fresh words and by
 # SAT on the patched cones, then the patched base proved equal to the new

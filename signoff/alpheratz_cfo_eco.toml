@@ -2,9 +2,11 @@
 include = "signoff/alpheratz_cfo.limits.toml"
 design = "designs/alpheratz_cfo_eco.json"
 
-# synth is the patched RTL synthesized with the spare kinds only
+# synth is the patched RTL synthesized again with the base's settings and
+# cells. The patch itself comes from the synthesis in the spare kinds only,
+# against which equiv left 352 multiplier registers undecided.
 [files]
-synth = "build/alpheratz_cfo_eco/synth/alpheratz_cfo.v"
+synth = "build/alpheratz_cfo_eco/synth_full/alpheratz_cfo.v"
 def = "build/alpheratz_cfo_eco/final.def"
 gds = "build/alpheratz_cfo_eco/final.gds"
 
