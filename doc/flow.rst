@@ -184,6 +184,8 @@ Target              Work
 ==================  ===========================================================
 ``eco-synth``       the patched RTL with the base's script and constraints, and
                     only the spare mix's logic kinds
+``eco-synth-full``  the patched RTL with the base's cells too, the reference
+                    of sign-off's ``equiv``
 ``eco-patch``       ``scripts/eco_patch.py``: both netlists simulated on the
                     same random words, registers and ports paired by name;
                     every new net equal to a base net is a cut point, so the
