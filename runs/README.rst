@@ -43,6 +43,8 @@ SRAM gates off the spectrum gate's output   top          GDS              +34.8 
 1.3 base, spares within 40 um (record)      tile         sign-off PASS    +51.6 s  0       +7.0 s                     2,554.6      fcf1779
 1.3 base, spares within 40 um (record)      top          sign-off PASS    +36.1 s  0       +2.6 s                     5,857.2      fcf1779
 metal-only ECO on the 1.3 base              top          GDS              +36.1    0       +2.3              0      5,857.2      d808016
+ECO sign-off, spare-kind reference          top          sign-off FAIL    +36.1 s  0       +2.2 s            0      5,857.2      6351984
+ECO sign-off, full-cell reference (record)  top          sign-off PASS    +36.1 s  0       +2.2 s            0      5,857.2      334199a
 rehearsal on the tile's spares              tile         sign-off --only  +51.6 s  0       +7.0 s            0      2,554.6      d5909b2
 release 1.1                                 both         make signoff     +35.8 s  0       +1.9 s   8 edges  0      5,827.2      0e1139d
 tile sizing run 3 (``power_sizing.rst``)    tile         sign-off slack   +53.5 s  0       +9.0 s            0      2,570.8      987f4e9

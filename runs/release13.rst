@@ -148,10 +148,9 @@ The own proofs (``make eco-equivalence``, ``scan_en`` held at 0):
   scan inputs.
 
 The ECO configuration (``signoff/alpheratz_cfo_eco.toml``: the base's
-locked limits, the patched RTL and bench, ``files.synth`` the ECO's
-synthesis, and ``[frozen]`` against the base's final DEF) was signed off in
-full with ``--record`` on the working build of 6351984
-(``runs/signoff_alpheratz_cfo_eco.txt``)::
+locked limits, the patched RTL and bench, and ``[frozen]`` against the base's
+final DEF) was first signed off with ``files.synth`` set to the ECO's
+synthesis in the spare kinds::
 
     PASS  frozen       10 of 10 items passed, 510 s
     ERROR equiv        5 of 6 items passed, 1114 s
@@ -159,21 +158,31 @@ full with ``--record`` on the working build of 6351984
             u_est.u_capture.u_pair.product_ii[10], ... and 347 more
     SIGNOFF FAIL alpheratz_cfo_eco (not signed off): 29 passed; failed: equiv
 
+The undecided points were the pair products (132), the window sums (40),
+four capture words and the FFT butterfly's multipliers (176), which that
+synthesis builds from NAND2, NOR2, XOR2 and AO21 alone, while the routed ECO
+keeps the base's full adders. A run of ``equiv`` alone with ``patience = 4``
+took 2,612 s and left the same 352 points undecided. The patched RTL was
+therefore synthesized a second time with the base's settings and cells
+(``make eco-synth-full``), and ``files.synth`` names that netlist. Against
+it, ``equiv`` alone passed all 6 items in 58 s. The patch still comes from
+the spare-kind synthesis, and the own proofs cover that one.
+
+The full sign-off with ``--record`` then gave
+(``runs/signoff_alpheratz_cfo_eco.txt``)::
+
+    PASS  frozen       10 of 10 items passed
+    PASS  equiv        6 of 6 items passed, 226 s
+    SIGNOFF PASS alpheratz_cfo_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
 ``frozen`` counted no cell added, removed, resized or moved and 59 nets
-rerouted, which are exactly the patch nets, with ports, pins, pin order,
-outline, base layers, clock tree and V7 to M9 unchanged. Setup at SS was
+rerouted, which are exactly the patch nets. Ports, pins, pin order, outline,
+base layers, clock tree and V7 to M9 are unchanged. Setup at SS was
 +36.1 ps, hold +18.5, +10.0 and +2.2 ps at SS, TT and FF in both modes, and
-power 112.74 mW. The undecided points are the pair products (132), the
-window sums (40), four capture words and the FFT butterfly's multipliers
-(176). The ECO's synthesis builds these from NAND2, NOR2, XOR2 and AO21
-alone, while the routed ECO keeps the base's full adders. ``equiv`` stops
-its search at a fixed effort, and gives them no answer. A run of ``equiv`` alone with ``patience = 4`` took 2,612 s against 1,114 s and left the same 352 points undecided.
-The project's own proof of the same two netlists (``make eco-equivalence``,
-second step) ends EQUIVALENT at all 14,656 compare points, and stands in. The
-item cannot go into ``signoff/pending``, because the command keeps one
-list of open items and the locked ``tb/pending`` is that list. It is
-therefore listed as a ``tool:`` item in the README, and the ECO's verdict
-stays FAIL.
+power 112.74 mW. Flat timing of the ECO at SS gave 427.7 ps of insertion
+(base 427.6 ps) and 37.0 ps of skew. The hand-off views, written from the
+ECO's layout, matched it within 10 ps at every port and corner
+(``make check-handoff-views``).
 
 Rehearsal on the tile
 ---------------------

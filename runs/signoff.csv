@@ -24,7 +24,7 @@ alpheratz_cfo_eco,hold_slack_ns,0.002183
 alpheratz_cfo_eco,period_ns,0.941
 alpheratz_cfo_eco,power_mw,112.737
 alpheratz_cfo_eco,setup_slack_ns,0.036111
-alpheratz_cfo_eco,synth_cells,46429
+alpheratz_cfo_eco,synth_cells,28491
 alpheratz_cfo_eco,timed_endpoints,29340
 alpheratz_cfo_eco,wire_length_um,366234
 cfo_tile,bench_latency_cycles,9

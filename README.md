@@ -43,7 +43,7 @@ commits named in `runs/release13.rst`, not from a release run.
 
 | Figure | Release 1.2 (72dd314) | 1.3 base | 1.3 ECO | Target |
 | --- | --- | --- | --- | --- |
-| Sign-off | PASS, both levels | PASS, both levels (27 and 29 passed) | FAIL on `equiv` alone: 29 passed, 352 multiplier registers undecided (`tool:`, own proof stands in) | PASS, `frozen` among the ECO's checks |
+| Sign-off | PASS, both levels | PASS, both levels (27 and 29 passed) | PASS, 30 passed, `frozen` among them | PASS, `frozen` among the ECO's checks |
 | Setup at SS | top +35.7, tile +48.5 ps | top +36.1, tile +51.6 ps | +36.1 ps | at least +20 ps |
 | Hold at FF (SS, TT) | top +1.2, tile +5.0 ps | top +2.6 (+18.6, +10.0), tile +7.0 (+24.1, +13.5) ps | +2.2 ps (+18.5, +10.0), both modes | met, both modes |
 | Hold cells, top and tile | 2,811 and 302 | 2,746 and 327 | no cell added | base not above 2,976 and 389 |
@@ -308,16 +308,11 @@ None of these is a failed check.
   which rebuilds the base, matches its digests, runs the ECO and signs off
   the base tile, the base top and the ECO), `make clock-power`,
   `make power-split` and CI beside it have not been run for 1.3.
-- `tool:` ECO sign-off: sign-off's `equiv` leaves 352 of 5,920 registers
-  of the routed ECO undecided against the ECO's synthesis (the pair
-  products, the window sums and the FFT butterfly's multipliers, which that
-  synthesis builds from the spare kinds alone while the routed ECO keeps the
-  base's full adders), also at `patience = 4`, so the ECO's verdict is FAIL.
-  The command keeps one list of open items, the locked `tb/pending`, so the
-  item is listed here and not in a pending file. The project's own proof of the
-  same two netlists, `make eco-equivalence`, ends EQUIVALENT at all 14,656
-  compare points with `scan_en` held low and stands in. The other 29 checks
-  pass, `frozen` among them.
+- ECO sign-off reference: sign-off's `equiv` compares the routed ECO with
+  the patched RTL synthesized again with the base's cells
+  (`make eco-synth-full`). Against the synthesis in the spare kinds, from
+  which the patch comes, it left 352 multiplier registers undecided, also
+  at `patience = 4`. The own proofs cover the spare-kind synthesis.
 - ECO bench: at the copy that takes the write, no dropped word or malformed
   packet can be counted at the clear's own edge, because the write's last
   word holds the input register then. The patched bench meets the nearest
