@@ -23,8 +23,10 @@ Release 1.3 is in work and not declared yet (`runs/release13.rst`). Its
 base, which adds spare groups and revision cells to both levels, signed off
 in full at both levels, and its committed digests are in `eco/`. The first
 functional change, a write to `PKT_ERRORS` that clears the error counts and
-revision 2, is made as a metal-only ECO on that base by `make eco-final`.
-The clean-clone release run of 1.3 has not been made.
+revision 2, is made as a metal-only ECO on that base by `make eco-final`,
+and its own configuration gave `SIGNOFF PASS` on the working build, with
+`frozen` among its checks. The clean-clone release run of 1.3 has not been
+made.
 
 Release 1.1 is commit 0e1139d and release 1.0 is commit 92012e8, both
 signed off the same way (`runs/release.rst`). To rebuild one, clone the
