@@ -32,7 +32,7 @@ release, acquisition check                  both         make signoff     +53.2 
 hold closure, chains by clock leaf          top          sign-off slack   +43.2 s  0       +14.7 s  n/a       0      6,041.0      f6d9fd4
 hold closure, ECO on sign-off's extraction  top          sign-off slack   +35.0 s  0       +8.2 s   2 edges   0      5,985.8      33e77b2
 release candidate of 1.0                    both         make signoff     +33.5 s  0       +9.9 s   2 edges   0      5,977.0      1582a3b
-release 1.0, split of the insertion        both         make signoff     +33.5 s  0       +9.9 s   2 edges   0      5,977.0      92012e8
+release 1.0, split of the insertion         both         make signoff     +33.5 s  0       +9.9 s   2 edges   0      5,977.0      92012e8
 split trunk, gates' tap, far legs repeated  top          GDS              +33.6    0       +10.2             0      6,034.6      work
 three-level tile tree (``cfo_tile_tree``)   tile         sign-off slack   +66.2 s  0       +8.7 s            0      2,605.7      91fd808
 hold to each stage's margin alone           top          GDS              +40.2    0       +0.9              0      5,891.8      work

@@ -46,7 +46,7 @@ Top base                            0cd0e45          af48c17          ec2b121 (s
 ==================================  ===============  ===============  ===============
 Spectrum gate at the trim           +56.4 ps         +4.4 ps          +6.3 ps
 Hold cells                          3,135            2,939            2,746
-Flat insertion at SS                475.9 ps         409.1 ps         see below
+Flat insertion at SS                475.9 ps         409.1 ps         427.6 ps
 Sign-off ``clocks``                 FAIL (port skew  not run          PASS
                                     55.8 of 47.05)
 Spare groups, share at final        50, 1.26%        50               61, 1.55%
