@@ -431,10 +431,15 @@ tile-equivalence: $(TILE)/5_stitch.odb
 # The same for the top, synthesized around the tile as a black box. The tiles
 # and the SRAMs are compared at their pins.
 .PHONY: top-equivalence test-equivalence
-top-equivalence: $(TOP)/5_stitch.odb
-	@mkdir -p $(TOP)/reference
+# The RTL reference and its black-box declarations are a stage of their own,
+# since the ECO's patch proof reads the same declarations.
+$(TOP)/reference.stamp: FORCE
+	@mkdir -p $(TOP)/reference $(TOP)/logs
+	@$(stamp) $@ $(call sources,alpheratz_cfo) tools/reference.sh
+$(TOP)/reference/ref.v $(TOP)/reference/ref.v.boxes &: $(TOP)/reference.stamp
 	$(REFERENCE) alpheratz_cfo $(TOP)/reference/ref.v blackbox=cfo_tile $(call sources,alpheratz_cfo) \
 	    > $(TOP)/logs/reference.log 2>&1
+top-equivalence: $(TOP)/5_stitch.odb $(TOP)/reference/ref.v
 	$(EQUIVALENCE) $(TOP)/equivalence tools/equivalence_top.yaml $(TOP)/reference/ref.v $(TOP)/5_stitch.v \
 	    $(TOP)/synth/stages > $(TOP)/logs/equivalence.log 2>&1 || { tail -n 3 $(TOP)/logs/equivalence.log; exit 1; }
 

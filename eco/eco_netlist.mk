@@ -52,8 +52,8 @@ $(ECO)/synth_full/alpheratz_cfo.v: $(ECO)/synth_full.stamp
 # the scan inputs tied low and the spare cells left out). Only exit 0 passes.
 eco-patch: $(ECO)/patch/patch.json
 $(ECO)/patch/patch.json: $(ECO)/synth/alpheratz_cfo.v $(ECO_BASE)/final.v scripts/eco_patch.py scripts/eco_netlist.py \
-    scripts/liberty_functions.py
-	@test -s $(ECO_BOXES) || { echo "no $(ECO_BOXES): make top-equivalence writes it"; exit 1; }
+    scripts/liberty_functions.py $(ECO_BOXES)
+	@test -s $(ECO_BOXES) || { echo "no $(ECO_BOXES): its black-box declarations are empty"; exit 1; }
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(PYTHON) scripts/eco_patch.py --base $(ECO_BASE)/final.v --new $< --liberty $(ECO_LIBERTY) --out $(@D)/work \
 	    > $(@D)/patch.log 2>&1 || { tail -n 5 $(@D)/patch.log; exit 1; }
