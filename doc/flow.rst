@@ -309,7 +309,7 @@ Setup is repaired at two stages of the tile, after the tree on placement
 parasitics and after global route on its routes, and each repair keeps a
 margin over the flow's own reading. A margin must cover the most that the
 stage reads above sign-off at any endpoint, so that sign-off keeps +20 ps.
-We measured that gap on the routed tile of release 1.1 against its sign-off
+That gap was measured on the routed tile of release 1.1 against its sign-off
 run at SS, endpoint by endpoint, with each stage's database timed on that
 stage's parasitics (``flow/setup_slacks.tcl``, ``scripts/setup_margin.py``).
 The gap is the flow's slack less sign-off's, over all 4,018 endpoints:

@@ -47,7 +47,7 @@ serves every corner. The SRAM derates sit on the five SRAM instances.
 The kit's SRAM models are typical only. The constraints derate them by 10%
 early and late at every corner, so every path into or out of the five SRAMs is
 an estimate. These paths all lie inside the estimator. No arc at the macro's
-ports passes through an SRAM, which we confirmed in the RTL. ``in_data`` and
+ports passes through an SRAM, as the RTL shows. ``in_data`` and
 ``in_valid`` go straight into the west strip registers (``in_data_q``,
 ``in_valid_q``), ``out_data`` and ``out_valid`` come straight from the east
 strip registers (``out_data_q``, ``out_valid_q``), the packet node registers
@@ -73,8 +73,8 @@ The routed DEF gives a die of 138.348 x 477.090 um (``DIEAREA`` of
 138348 x 477090 at 1000 units per um), and the LEF gives the same size. The
 other documents round it to 138.35 x 477.09 um. The four copies are placed
 R0 at the same x, each 477.09 um above the one below, so that they abut and
-the column is 4 x 477.09 = 1,908.36 um tall. We have not built or checked a
-mirrored placement.
+the column is 4 x 477.09 = 1,908.36 um tall. No mirrored placement was
+built or checked.
 
 =====  =====  =====================================================================
 Edge   Layer  Pins
@@ -288,8 +288,8 @@ The bumps form a checkerboard of the two rails, so that each rail's bumps are
 43.2 um apart in x and in y, and each bump feeds its M9 strap at points 2 um
 apart over its width. The tile's analysis feeds its M5 pins only at the
 crossings of the top's M6 straps. The chip must feed every copy's M9 straps
-at least as densely as these bumps do, since we have not analysed any other
-feed.
+at least as densely as these bumps do, since no other feed has been
+analysed.
 
 The static drop limit is 2% of the supply per rail, shared as 1.7% at the
 macro's top level and 0.3% in the tile. Each of the five SRAMs is counted at
@@ -323,7 +323,7 @@ LVTN and LVTP layers) over the whole outline, so a router that reads it routes
 nothing over the macro, and the chip's signals must go around the column.
 Routing across it on M8 or M9 between the supply straps, where the chip's own
 grid allows, would need an abstract with those layers opened and a check of
-its coupling into the macro. We have done neither.
+its coupling into the macro. Neither has been done.
 
 What the views leave out
 ------------------------

@@ -288,8 +288,8 @@ of them until the reset has reached every register. The bench therefore
 turns them off at time 0 and back on once ``rst_n`` has
 been sampled low at four edges in a row (the pin register, two tree levels
 and the register itself), that is from the fifth edge of the first reset. In
-every run they are live for several cycles before the reset ends. We checked
-this with a copy of the estimator that carries an assertion that always
+every run they are live for several cycles before the reset ends. This was
+checked with a copy of the estimator that carries an assertion that always
 fails. It fired first at edge 24, the first edge after the 20-cycle start
 reset, in both simulators, and an assertion that fails only in reset fired
 first at edge 5.
@@ -378,10 +378,10 @@ Survivors
 
 Seven mutants survive, three at the top and four in the tile, and none of
 them can be seen at the macro's ports within the specification. For each of
-the six that survived before the acquisition check was added, we ran a
-mutated copy of the RTL through the twelve runs of that bench in the
-simulator and compared, cycle by cycle, the signals through which the mutated
-logic reaches the rest of the design. The seventh, in the check, was run
+the six that survived before the acquisition check was added, a mutated
+copy of the RTL was run through the twelve runs of that bench in the
+simulator, and the signals through which the mutated logic reaches the rest
+of the design were compared cycle by cycle. The seventh, in the check, was run
 the same way through the twelve runs of the bench as it stands (table after
 the survivors). The copy for the SRAM wrapper changes both FFT banks, which
 covers the drawn mutant in ``u_fft0``.
@@ -469,7 +469,7 @@ tile's ports, since sign-off's bench may not reach inside ``dut``, and a
 reset shorter than 16 cycles, which might leave a tag set, is outside the
 specification.
 
-For the check mutant we compared 44 signals cycle by cycle with the design:
+For the check mutant 44 signals were compared cycle by cycle with the design:
 ``window_check_use``, ``lag_add``, the check sum and ``check_done``, the
 check's count, ready and end flags, the period sums' handover, the CORDIC and
 its angles, the loop filter's alias, error and step, the estimate registers,
@@ -707,7 +707,7 @@ passed in both runs, and so did it with the same two gates forced through
 judged edge, ``the tiles write slot 0 at this edge, not slot 1``, on 7,993
 edges, and there the bench failed too, with 11,128 mismatches, since that
 slot then takes every symbol. A stuck CORDIC enable,
-which we also tried, is seen by the bench as well (1,239 mismatches): after
+which was also tried, is seen by the bench as well (1,239 mismatches): after
 its 16 iterations the iteration count wraps to 0, and a running clock keeps
 turning the angle that the loop filter reads later. With a second top beside
 the test that forced an enable to a nearly right expression (not committed),

@@ -41,8 +41,8 @@ four feeds, the last about 7 um below the end of the strap::
     fail drop/VDD: 0.43 % (at most 0.3), 3.01 mV at clkbuf_leaf_20_clk (6.264, 36.99)
     fail drop/VSS: 0.45571 % (at most 0.3), 3.19 mV at clkbuf_leaf_20_clk (6.264, 37.26)
 
-The worst points were clock leaf buffers in that last stretch. We halved
-the top's M6 pitch to 4.32 um (8.64 um was already within the plan's
+The worst points were clock leaf buffers in that last stretch. The top's M6
+pitch was halved to 4.32 um (8.64 um was already within the plan's
 10 um), which gives 208 VDD and 234 VSS feeds and a feed within 4.2 um of
 every strap end. ``flow/tile_feeds.py`` takes the feeds from the top's
 grid with tile 0 as placed. A run of the drop check alone then gave

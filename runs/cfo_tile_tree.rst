@@ -2,9 +2,9 @@ Tile clock tree, release 1.1
 ============================
 
 The tile's tree of release 1.0 was a balanced tree of four buffer levels,
-with the six clock gates a level deeper. We rebuilt it in three levels,
-resized its root, repaired setup to a margin after the tree and re-derived
-the tile's hold margins. Routed at SS, the registers now sit 115.9 to
+with the six clock gates a level deeper. It was rebuilt in three levels,
+its root resized, setup repaired to a margin after the tree and the tile's
+hold margins re-derived. Routed at SS, the registers now sit 115.9 to
 126.3 ps from the pin, against 126.9 to 138.2 ps in 1.0, and sign-off reads
 setup at SS at +66.2 ps. The hold cells fell from 528 to 436, short of the
 aim of 400, for the reason given under Hold cells.
@@ -68,17 +68,18 @@ same at 60 ps                                           125.6-133.3     3
 50 ps, clusters of at most 56 registers                 138.8-146.4     4
 50 ps, clusters of at most 40 um                        138.3-144.8     4
 50 ps, ``BUFx16f`` root in the builder                  134.8-141.9     4
-root, six branches and leaves of our own                111.8-147.8     3
+root, six branches and leaves built by hand             111.8-147.8     3
 leaves over 32 registers split in two                   120.5-141.9     3
 50 ps, root resized to ``BUFx16f`` afterwards           123.3-132.1     3
 ======================================================  ==============  ======
 
 The builder's level count hangs on the leaf slew and the cell list, and
 only the 50 to 60 ps settings with cells up to ``BUFx24`` gave three
-levels. We kept 50 ps, which leaves 36.7 ps of clock slew at TT against
-sign-off's 60 ps. Inverters in the cell list were not used by the builder.
+levels. The 50 ps setting was kept, which leaves 36.7 ps of clock slew at
+TT against sign-off's 60 ps. Inverters in the cell list were not used by
+the builder.
 
-A tree of our own did worse. With the root driving six branch buffers and
+A hand-built tree did worse. With the root driving six branch buffers and
 the six gates (5.7 fF each) across the whole tile, the root net read 15 to
 35 ps of wire at 56 ps of slew, and ``clock_tree_synthesis -clk_nets`` on
 the branch nets put a root buffer and two more levels under each of them.
@@ -115,7 +116,7 @@ Run 1 lost 3.1 ps of setup. Its worst path runs between two leaves of
     64   29.8059    0.0387    0.0380    1.0473 ^ clkbuf_leaf_17_clk/Y (BUFx12f_ASAP7_75t_L)
                                         0.0387   slack (MET)
 
-We repair setup to 50 ps on placement parasitics after the tree, which
+Setup is repaired to 50 ps on placement parasitics after the tree, which
 the routed tile reads at +56.6 ps and sign-off at +66.2 ps. The cell area
 rose from 2,571.7 to 2,605.7 um2 (19,086 cells).
 

@@ -1,12 +1,12 @@
 Clock power of releases 1.0 to 1.2
 ==================================
 
-Before release 1.1 changes the clock tree, we measured what the clock network,
-the hold cells and the timing repair cost in release 1.0. ``make clock-power``
-runs one OpenSTA session per level on the routed layout at TT with the
-activity of the sign-off workload, and writes a table per level and a summary
-for the tile, the top's own cells and the whole macro. The figures below come
-from the release run of 92012e8 (build folder
+Before release 1.1 changes the clock tree, the cost of the clock network, the
+hold cells and the timing repair in release 1.0 was measured.
+``make clock-power`` runs one OpenSTA session per level on the routed layout
+at TT with the activity of the sign-off workload, and writes a table per level
+and a summary for the tile, the top's own cells and the whole macro. The
+figures below come from the release run of 92012e8 (build folder
 ``/var/cache/alpheratz/release_92012e8_build``), measured with the scripts of
 c89d3fd::
 

@@ -34,13 +34,13 @@ Both netlists are simulated on the same 64-bit words. Each bus takes in
 each word a density of its own (uniform, sparse down to 1 in 32, or
 dense), so that wide decodes and saturations are reached. That is not
 enough for events such as a write to one address with five control
-registers set, so we add two kinds of patterns from the SAT solver (z3 on
+registers set, so two kinds of patterns are added from the SAT solver (z3 on
 DIMACS): an assignment for every net that no word toggled, and 16
 assignments for every compare point that differs, taken from a miter of
 both cones with some leaves held at random values.
 
-For each base pin in the cones of the differing points, we hold the pin at
-0 and at 1 and resimulate its fan-out to get the values it would need, on
+For each base pin in the cones of the differing points, the pin is held at
+0 and at 1 and its fan-out is resimulated to get the values it would need, on
 the patterns where one value is right and the other is not. The cheapest
 source of those values is then looked up among the base nets (free), the
 ties (free), the complement of a base net (one inverter), the new nets

@@ -2,8 +2,8 @@ Power split of release 1.1
 ==========================
 
 The macro takes 128.15 mW at TT on the sign-off workload, and two thirds of
-it is in the eight tiles. Before any change to the design, we split the power
-of each level by unit, by kind (internal, switching, leakage) and by cell
+it is in the eight tiles. Before any change to the design, the power of each
+level was split by unit, by kind (internal, switching, leakage) and by cell
 class, so that a change can be aimed at the largest items. ``make
 power-split`` does this for the tile and the top. The figures below come
 from the clean-clone release run of 0e1139d (build folder
@@ -38,8 +38,8 @@ tables and the spectrum engine's point and result registers, and the rest of
 ``u_spectrum`` (``u_pow``, ``u_peak_search``, the step control) is the
 spectrum and peak search.
 
-A combinational cell is charged to the units of the endpoints it reaches. We
-walk forward from the cell through other combinational cells until a
+A combinational cell is charged to the units of the endpoints it reaches. The
+script walks forward from the cell through other combinational cells until a
 register, a clock-gate enable, an SRAM input, a tile input pin or an output
 port is reached. SRAM inputs count for the unit that holds the SRAM's
 wrapper, tile pins and output ports by their names (for example ``in_data``
@@ -311,9 +311,9 @@ Limits
 - The activity comes from a run without cell delays, so glitch power is not
   included. It is likely largest in the multipliers (products and stage 8),
   so those units are likely understated.
-- Pin directions, clock pins and buffer functions come from our own reading
-  of the Liberty files, which is checked only in that every pin found a
-  direction and the clock network had no other load.
+- Pin directions, clock pins and buffer functions come from the script's
+  reading of the Liberty files, which is checked only in that every pin
+  found a direction and the clock network had no other load.
 - The savings above are estimates from the figures. None was tried, and
   none was timed.
 

@@ -5,7 +5,7 @@ The power split of the 1.2 work (``power_split.rst``, ``make power-split``
 on the build of 9a2adbf) put 1.391 mW of the tile's 10.437 mW in the lanes'
 symbol delay. That was 512 registers a tile, four stages of 16 bits in each
 lane, and every one of them was clocked on every edge to move the symbol one
-stage on. We replaced the middle stages by slots that are written in turn
+stage on. The middle stages were replaced by slots that are written in turn
 behind their own clock gates, so that each slot register is clocked on every
 other edge only.
 
@@ -41,7 +41,7 @@ synthesis also built the lane multipliers with 2,156 full adders in place of
 slots behind the kept port register need a 2-to-1 mux only, but still came
 out with the larger multipliers (2,422 um2 of synthesis area).
 
-We made the room in the sums of products. Edge 6 registered both 18-bit sums,
+The room was made in the sums of products. Edge 6 registered both 18-bit sums,
 and the low 8 bits of each were used only to decide the rounding at edge 7.
 Edge 6 now registers the whole part (10 bits) and the decision to round up
 (1 bit) of each sum, 14 registers fewer a lane and 112 a tile, and edge 7
@@ -130,10 +130,10 @@ The clock tree
 --------------
 
 The tile's tree rose from 0.873 mW in release 1.1 to 0.998 mW in the 1.2
-work, although the 1.2 netlist has 256 registers fewer. We read both builds'
-``final.v``, ``final.def`` and ``signoff/power/instances.tsv``: the cells
-reached from ``clk`` through buffers and gates, the registers they drive,
-the routed length of their nets and each cell's power.
+work, although the 1.2 netlist has 256 registers fewer. Both builds'
+``final.v``, ``final.def`` and ``signoff/power/instances.tsv`` were read:
+the cells reached from ``clk`` through buffers and gates, the registers they
+drive, the routed length of their nets and each cell's power.
 
 =======================  ====================  ====================  ====================
 Tree                     release 1.1           1.2 work              slots and tree
@@ -168,7 +168,7 @@ script and the builder's settings were the same for both (leaves of up to 64
 at 50 ps of slew, ``tree_limits 20 50``), and so was the layout tool's
 version.
 
-We now give the builder ``-sink_clustering_size 64``
+The builder is now given ``-sink_clustering_size 64``
 (``flow/clock_tree_tile.tcl``). On the slot netlist the leaves fell from 63
 to 57 and the buffers from 74 to 66, and the tree from 0.905 to 0.809 mW at
 sign-off, with setup +50.8 ps and hold +6.5 ps. The leaves still hold about

@@ -17,8 +17,8 @@ Cause
 -----
 
 The budgets of the ports count from one register, the one nearest the
-mean clock arrival of every register when the constraints are read. We
-checked this on the 1.2 work's ``7_cts.odb``: read at FF alone, the pick
+mean clock arrival of every register when the constraints are read. This
+was checked on the 1.2 work's ``7_cts.odb``: read at FF alone, the pick
 (``out_data_q[710]``) sits at 258.86 ps against a mean of 258.84 ps for
 all 5,866 registers. The port registers' own mean is 264.57 ps, so they
 do not set it.
@@ -102,8 +102,8 @@ gives the pick and the sections::
     clock mean on placement estimates at FF: 258.9 ps, port registers +5.7 ps, tile0 +16.3, ...
     clock mean on estimates of the extraction at FF: 242.5 ps, port registers +0.9 ps, tile0 +4.4, ...
 
-We also measured whether the 7 ps margin of the tree stage still covers
-its new reading. The routed top of this branch was timed at FF on both
+It was also measured whether the 7 ps margin of the tree stage still
+covers its new reading. The routed top of this branch was timed at FF on both
 estimates with ``flow/hold_slacks.tcl`` (``PARASITICS=placement`` and
 ``foretold``) and compared with the sign-off run below. The gap is the
 flow's slack less sign-off's, over the 7,946 endpoints within 30 ps of a
