@@ -390,8 +390,9 @@ foreach pin [get_pins -hierarchical *] {
     if {[get_property $pin direction] eq "internal"} {
         continue
     }
+    # the spare gates' outputs are open, and their net is NULL
     set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net] && [dict exists $on_clock [get_full_name $net]]} {
+    if {[llength $net] && $net ne "NULL" && [dict exists $on_clock [get_full_name $net]]} {
         continue
     }
     set duty [expr {[dict exists $activity [flat_name $pin]] ? [lindex [dict get $activity [flat_name $pin]] 1] : 0.5}]
