@@ -11,6 +11,30 @@ four copies are joined south to north, with copy 0 at the south. The ports,
 packets and registers are described in the interface description
 (Alpheratz-CFO interface).
 
+Revision and spare cells
+------------------------
+
+Release 1.3 hands off revision 2 of the macro, whose ``ID`` register reads
+``0xCF0A0208``. Revision 2 is a metal-only change of the revision 1 base
+layout, so the two have the same cells in the same places, the same
+outline, pins and pin order, and differ only in the wiring of 59 nets of
+the packet node and the register file. The register behaviour of both
+revisions is given in the interface description (Alpheratz-CFO interface,
+section Revisions). The revision 1 base is not handed off.
+
+The base layers carry spare cells for later metal-only changes: 61 groups
+in the top's own area and 25 in each tile, of 14 cells each (two NAND2, a
+NOR2, an XOR2, two inverters, an AOI21, an OAI21, an AO21, a buffer, a hold
+buffer, a scan flop and a tie-high and tie-low pair). They are named
+``spare_<group>_<kind><n>`` (for example ``spare_07_nand2_0``), and their
+inputs are tied to the group's ties. Revision 2 uses 15 of the top's spare
+gates, so those carry logic. Every spare flop has ``D`` tied low and sits in
+a scan chain with its scan enable on ``scan_en``, which is why the chains
+are longer than in release 1.2. Scripts that count cells, registers or
+power at the chip should treat the cells by their names. The revision is
+set by 16 tie cells beside the register file, whose outputs the change
+rewires.
+
 Views
 -----
 
@@ -62,8 +86,8 @@ views.
 requires every port's setup, hold and clock-to-output at SS, TT and FF to be
 within 10 ps of the routed design in mode ``func``, and it compares the
 LEF's size, pins, layers and shapes with the routed DEF. The release run
-(commit 0e1139d, release 1.1) passed it with every port within 10 ps at all three
-corners. What the check does not cover is listed under What the views leave
+of f0fe302 (candidate of release 1.3) passed it on the views written from the
+ECO's layout, with every port within 10 ps at all three corners. What the check does not cover is listed under What the views leave
 out.
 
 Placement and abutment
@@ -134,18 +158,19 @@ The chip balances its tree against the mean clock arrival at the macro's
 registers, which is the insertion delay that it sees at the ``clk`` pin.
 Sign-off's arrivals include the delay of the ``BUFx4_ASAP7_75t_R`` that the
 constraints put on the pin as its driver. The figures below are from the
-release run of commit 72dd314 (release 1.2). The mean arrival is 9.6 ps
-earlier at SS than in release 1.1 (373.8 ps), so a chip tree balanced to
-1.1 must be balanced again.
+ECO's sign-off in the release run of f0fe302 (candidate of release 1.3). The
+mean arrival is 17.6 ps later at SS than in release 1.2 (364.2 ps), because
+the base's tree was built again around the spare flops and the revision
+cells, so a chip tree balanced to 1.2 must be balanced again.
 
 ==================================================  =====================
 Figure                                              Value
 ==================================================  =====================
-Mean clock arrival at the registers, SS             364.2 ps
-Mean clock arrival at the registers, TT             285.3 ps
-Mean clock arrival at the registers, FF             240.6 ps
-Clock skew (sign-off's figure)                      40.0 ps
-Port registers about their mean, SS / TT / FF       20.0 / 14.0 / 16.0 ps
+Mean clock arrival at the registers, SS             381.8 ps
+Mean clock arrival at the registers, TT             299.8 ps
+Mean clock arrival at the registers, FF             253.0 ps
+Clock skew (sign-off's figure)                      36.9 ps
+Port registers about their mean, SS / TT / FF       20.0 / 16.7 / 17.7 ps
 ==================================================  =====================
 
 The port budgets are the share of the period that belongs to the chip. They
@@ -216,22 +241,22 @@ chain's length.
 Shift runs at 10 ns (100 MHz) with ``scan_en`` high, and every port has 35%
 of the shift period on the chip's side. In mode ``func`` ``scan_en`` must be
 held low. Sign-off holds it constant in both modes, so its own paths into the
-5,891 cells on it are not timed. On the placed layout, with the pin's
+5,952 cells on it are not timed. On the placed layout, with the pin's
 376 ps budget, those paths missed the functional clock by 235 ps through the
 buffer tree (Top clock tree, routing and sign-off, section Clock tree), so
 ``scan_en`` should change only while the clock runs at the shift rate or is
 stopped.
 
-The lengths were traced by ``make scan-shift-top`` on the routed netlist of
-the release run of commit 72dd314 (release 1.2), which also shifted 4,540 cycles
-through all 16 chains with no mismatch.
+The lengths were traced by ``make scan-shift-top`` on the ECO's routed
+netlist in the release build of f0fe302, which also shifted 4,604 cycles
+through all 16 chains with no mismatch. The base's netlist gave the same
+chains.
 
 ============================  ======  ===============  ==============  ========================
 Chains                        Length  Tile registers   Top registers   At ``scan_out``
 ============================  ======  ===============  ==============  ========================
-0, 2, 4, 8, 10, 12            1,133   767              366             the data inverted
-6, 14                         1,134   767              367             the data as shifted in
-1, 3, 5, 7, 9, 11, 13, 15     1,135   768              367             the data inverted
+0, 1, 2, 4, 6, 8, 10, 12, 14   1,150   780              370             the data as shifted in
+3, 5, 7, 9, 11, 13, 15        1,151   780              371             the data inverted
 ============================  ======  ===============  ==============  ========================
 
 The top's share of every chain is linked in the order of the registers'
@@ -293,20 +318,23 @@ analysed.
 
 The static drop limit is 2% of the supply per rail, shared as 1.7% at the
 macro's top level and 0.3% in the tile. Each of the five SRAMs is counted at
-2 mW. The measured figures are from the release run of commit 72dd314 (release 1.2).
+2 mW. The measured figures are from the release run of f0fe302 (the ECO's
+sign-off for the top, the tile's own for the tile).
 
 ======================================  =========  ===================
 Figure                                  Limit      Release run
 ======================================  =========  ===================
-Static drop, top level, worst rail      1.7%       1.23%
+Static drop, top level, worst rail      1.7%       1.32%
 Static drop, tile, worst rail           0.3%       0.23%
-Power at TT, workload                              112.4 mW
-Power at TT, one tile                              9.84 mW
-Power at TT, five SRAMs (Liberty)                  4.51 mW
+Power at TT, workload                              112.7 mW
+Power at TT, one tile                              9.87 mW
+Power at TT, five SRAMs (Liberty)                  4.49 mW
 ======================================  =========  ===================
 
 The power counts each tile at the figure of its own run and each SRAM at
-2 mW on top of its Liberty power. In release 1.1 the macro took 128.1 mW.
+2 mW on top of its Liberty power. In release 1.1 the macro took 128.1 mW
+and in release 1.2 112.4 mW. The spare cells take 0.36 mW of the 1.3
+figure, nearly all of it in their flops, whose clocks run.
 Each SRAM's clock now runs behind a clock gate enabled by its access, and
 each tile's lanes hold their symbols in two gated slots, so the power
 follows the workload's access and symbol rates more closely than before.

@@ -38,14 +38,6 @@ three-level tile tree (``cfo_tile_tree``)   tile         sign-off slack   +66.2 
 hold to each stage's margin alone           top          GDS              +40.2    0       +0.9               0      5,891.8      work
 tile, hold to each stage's margin alone     tile         sign-off slack   +65.6 s  0       +6.8 s             0      2,600.4      9c8d806
 clock trim on extracted wires               top          sign-off slack   +35.8 s  0       +1.9 s   8 edges   0      5,827.2      e06af88
-spare groups, first base with spares        top          sign-off FAIL    +24.5 s  0       +1.6 s                    n/a          0cd0e45
-SRAM gates off the spectrum gate's output   top          GDS              +34.8 f  0       +4.0 f                    n/a          af48c17
-1.3 base, spares within 40 um (record)      tile         sign-off PASS    +51.6 s  0       +7.0 s                    2,554.6      fcf1779
-1.3 base, spares within 40 um (record)      top          sign-off PASS    +36.1 s  0       +2.6 s                    5,857.2      fcf1779
-metal-only ECO on the 1.3 base              top          GDS              +36.1    0       +2.3               0      5,857.2      d808016
-ECO sign-off, spare-kind reference          top          sign-off FAIL    +36.1 s  0       +2.2 s             0      5,857.2      6351984
-ECO sign-off, full-cell reference (record)  top          sign-off PASS    +36.1 s  0       +2.2 s             0      5,857.2      334199a
-rehearsal on the tile's spares              tile         sign-off --only  +51.6 s  0       +7.0 s             0      2,554.6      d5909b2
 release 1.1                                 both         make signoff     +35.8 s  0       +1.9 s   8 edges   0      5,827.2      0e1139d
 tile sizing run 3 (``power_sizing.rst``)    tile         sign-off slack   +53.5 s  0       +9.0 s             0      2,570.8      987f4e9
 SRAM clocks gated (``sram_clock_gating``)   top          sign-off slack   +27.5 s  0       +3.0 s             0      n/a          2d17f6c
@@ -59,6 +51,16 @@ symbol slots and tree (``symbol_delay``)    tile         sign-off FAIL    +50.8 
 tile chains by clock gate                   tile         sign-off PASS    +48.5 s  0       +5.0 s             0      2,518.7      b12d352
 release layout, record                      top          sign-off PASS    +35.7 s  0       +1.2 s             0      5,762.5      72dd314
 release 1.2                                 both         make signoff     +35.7 s  0       +1.2 s             0      5,762.5      72dd314
+spare groups, first base with spares        top          sign-off FAIL    +24.5 s  0       +1.6 s                    n/a          0cd0e45
+SRAM gates off the spectrum gate's output   top          GDS              +34.8 f  0       +4.0 f                    n/a          af48c17
+1.3 base, spares within 40 um (record)      tile         sign-off PASS    +51.6 s  0       +7.0 s                    2,554.6      fcf1779
+1.3 base, spares within 40 um (record)      top          sign-off PASS    +36.1 s  0       +2.6 s                    5,857.2      fcf1779
+metal-only ECO on the 1.3 base              top          GDS              +36.1    0       +2.3               0      5,857.2      d808016
+ECO sign-off, spare-kind reference          top          sign-off FAIL    +36.1 s  0       +2.2 s             0      5,857.2      6351984
+ECO sign-off, full-cell reference (record)  top          sign-off PASS    +36.1 s  0       +2.2 s             0      5,857.2      334199a
+rehearsal on the tile's spares              tile         sign-off --only  +51.6 s  0       +7.0 s             0      2,554.6      d5909b2
+release run of 5b70b8b, ECO not reached     both         make signoff     +36.1 s  0       +2.6 s             0      5,857.2      5b70b8b
+1.3 candidate, ECO signed off               both         make signoff     +36.1 s  0       +2.2 s             0      5,857.2      f0fe302
 ==========================================  ===========  ===============  =======  ======  =======  ========  =====  ===========  ==========
 
 ``*`` hold at SS without repair, before the tree. ``s`` from the sign-off
@@ -74,6 +76,9 @@ Records: ``placement_trial.rst``, ``cfo_tile_route.rst``,
 ``cfo_tile_tree.rst``, ``alpheratz_cfo_tree.rst``, ``release.rst``,
 ``power_split.rst``, ``power_sizing.rst``, ``sram_clock_gating.rst``,
 ``tile_activity.rst``, ``equivalence.rst``, ``top_hold_cells.rst``, ``release13.rst``,
-``eco_patch.rst``, ``eco_route.rst``. Short excerpts of the sign-off reports are in
-``signoff_cfo_tile.txt`` and ``signoff_alpheratz_cfo.txt``, and the routed
-layouts in ``cfo_tile_routed.png`` and ``alpheratz_cfo_routed.png``.
+``eco_patch.rst``, ``eco_route.rst``. Short excerpts of the sign-off reports of the
+release run of f0fe302 are in ``signoff_cfo_tile.txt``,
+``signoff_alpheratz_cfo.txt`` and ``signoff_alpheratz_cfo_eco.txt``, and the
+routed base layouts that it drew in ``cfo_tile_routed.png`` and
+``alpheratz_cfo_routed.png``. The ECO's 59 rewired nets do not show at the
+picture's scale.

@@ -275,3 +275,37 @@ Limits
   synthesis names and are not counted as repair.
 - The SRAMs are given only their Liberty power, and the tile's view carries no
   power, so the top's session total (32.782 mW) covers its own cells alone.
+
+Release 1.3 candidate
+---------------------
+
+On the build folder of the release run of f0fe302 (the 1.3 base),
+``make clock-power`` first stopped at both levels::
+
+    Error 2204: clock_power.tcl line 1, get_property NULL is not an object.
+
+The spare gates' outputs are open, and the timer gives such a pin's net as
+``NULL`` where the script expected an empty list. With that case handled
+(7c47f8b), the same command on the same folder passed at both levels
+(7 min 45 s, three threads). The tile equals sign-off's 9.870 mW, and the
+macro with the stated SRAM figure comes to 112.397 mW against 112.720 mW at
+sign-off (-0.29%), with 9,016 pins of the top fed from macro outputs left
+without activity.
+
+=========================  ========  ========  ========  ========  ========  ========
+Row, mW at TT              tile 1.2  tile 1.3  top 1.2   top 1.3   macro     macro
+                                                                   1.2       1.3
+=========================  ========  ========  ========  ========  ========  ========
+tree buffers, inverters    0.330     0.318     1.639     1.604     4.277     4.148
+clock gates                0.009     0.009     0.011     0.011     0.085     0.079
+registers' clock pins      1.452     1.480     5.436     5.517     17.051    17.360
+clock wires                0.133     0.138     0.753     0.757     1.821     1.861
+clock pin loads            0.380     0.380     1.450     1.470     4.486     4.508
+clock network              2.304     2.325     9.288     9.360     27.720    27.956
+level total                9.838     9.869     23.351    23.442    102.057   102.397
+clock share                23.4%     23.6%     39.8%     39.9%     27.2%     27.3%
+=========================  ========  ========  ========  ========  ========  ========
+
+The registers' clock pins rose by 0.31 mW in the macro, with 25 spare flops
+in each tile and 61 at the top on the tree. The hold cells are 327 in the
+tile and 2,746 at the top (0.084 and 0.647 mW), 5,362 in the macro.

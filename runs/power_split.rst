@@ -394,3 +394,27 @@ it now drives two more gates. The top's hold cells take 0.689 mW
 mix of cells that was not compared with 1.1's. What is left is the lanes' products and tables, 60% of
 the tile, and the top's feeder strips, whose 2,048 registers take the data
 on every cycle.
+
+Release 1.3 candidate
+---------------------
+
+``make power-split`` on the build folder of the release run of f0fe302
+(the 1.3 base, 1 min 8 s) passed at both levels, 15 and 17 items, with the
+macro at 112.722 mW as at sign-off. The spare cells are a unit of their
+own, found by their names:
+
+============================  =====  ====  ========  =========  =======
+Spare cells, mW at TT         cells  regs  internal  switching  total
+============================  =====  ====  ========  =========  =======
+one tile                      357    25    0.034     0.000      0.034
+top                           928    61    0.083     0.001      0.085
+macro (eight tiles and top)                                     0.357
+============================  =====  ====  ========  =========  =======
+
+The spare gates' inputs are tied, so the spares' power is the clock of
+their flops and a little leakage. Their 0.357 mW is about the whole rise of the
+macro, by 0.353 mW from 112.37 mW in 1.2 to 112.72 mW. None of the units listed for
+1.2 above moved by more than 0.03 mW (the feeders from 6.639 to 6.668 mW,
+the tile's symbol delay from 1.284 to 1.294 mW and its clock tree from
+0.852 to 0.844 mW). The ECO's own power (112.74 mW at sign-off) was not
+split.

@@ -1,6 +1,135 @@
 Release run
 ===========
 
+Release 1.3 is not declared yet. Its candidate f0fe302 signed off all three
+configurations and passed every own check in a clean-clone release run, but
+``make clock-power`` failed on that build, so the release run is repeated on
+7c47f8b, which holds the fix.
+
+Release 1.3 candidate f0fe302
+-----------------------------
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=8`` was run on a fresh clone
+of commit f0fe302 with an empty ``build/`` folder, beside the working
+checkout. The run synthesized and laid out both levels of the base from the
+committed files, signed off the tile and the top, matched both bases to the
+committed digests, ran the ECO on the top's base (``make eco-final``),
+synthesized the patched RTL again as ``equiv``'s reference, wrote the
+hand-off views from the ECO's layout, signed off the ECO and ran the own
+checks. It took 147 minutes and ended with exit status 0. The base layouts
+came out the same as on the working build, and the ECO's routed DEF too.
+
+Verdicts::
+
+    SIGNOFF PASS cfo_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS alpheratz_cfo: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS alpheratz_cfo_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+``lock``, ``goals`` and ``record`` passed in all three, and nothing was left
+open. The digest check read::
+
+    PASS  build/cfo_tile/final.def and build/cfo_tile/final.gds match eco/base_digest_cfo_tile.json (76913 cells, 16 base layers)
+    PASS  build/alpheratz_cfo/final.def and build/alpheratz_cfo/final.gds match eco/base_digest_alpheratz_cfo.json (705755 cells, 16 base layers)
+
+=====================================  ====================  ====================  ====================
+Sign-off figure                        ``cfo_tile``          ``alpheratz_cfo``     ``alpheratz_cfo_eco``
+=====================================  ====================  ====================  ====================
+Setup at SS                            +51.6 ps              +36.1 ps              +36.1 ps
+Hold at SS, TT, FF (func = shift)      +24.1, +13.5, +7.0    +18.6, +10.0, +2.6    +18.5, +10.0, +2.2
+                                       ps                    ps                    ps
+Mean clock arrival at SS, TT, FF       126.7, 95.0, 77.7 ps  381.8, 299.8, 253.0   381.8, 299.8, 253.0
+                                                             ps                    ps
+Clock skew, port registers at SS       7.8 ps, 4.5 ps        36.9 ps, 19.9 ps      36.9 ps, 20.0 ps
+Clock slew at TT                       30.8 ps               32.1 ps               32.1 ps
+Power at TT, workload                  9.870 mW              112.72 mW             112.74 mW
+Static drop, worst rail                0.23%                 1.32%                 1.32%
+Cells placed, cell area                19,537, 2,554.6 um2   42,565, 5,857.2 um2   42,565, 5,857.2 um2
+Coverage, lines and branches           100%, 100%            99.3%, 99.3%          99.4%, 99.4%
+Mutants, all and control               30 of 30, 18 of 20    30 of 30, 18 of 20    30 of 30, 18 of 20
+Frozen                                                                             no cell added,
+                                                                                   removed, resized or
+                                                                                   moved; 59 nets
+                                                                                   rerouted
+=====================================  ====================  ====================  ====================
+
+The ECO took 4 min 41 s from the top's sign-off to its GDS (times from the
+files' dates): the digest check 47 s, the patched copy and its synthesis
+11 s, the RTL reference under a second, the patch and its proof 126 s, the
+mapping 5 s, the pin changes 4 s, the scratch session's DEF and routing
+19 s, the splice 10 s and the final stage 57 s. The mapping gave::
+
+    16 gates mapped, largest distance 70.96 um, mean 24.49 um; 38 pins moved, 4 gates cut out
+
+Own checks (``make own-checks``, status 0):
+
+==========================  =========  ==============================================================
+Check                       Result     Figures
+==========================  =========  ==============================================================
+flat timing SS              39 of 39   base: setup +36.1 ps, hold +18.6 ps, insertion 427.6 ps of 595,
+                                       tile trees 122.3 to 126.6 ps of 200, the top's path to the
+                                       tile pins 245.9 to 261.0 ps of 350, skew 37.0 ps, port
+                                       registers 21.5 ps, boundary at most 9.0 ps
+flat timing TT, FF          22 each    base: hold +10.0 and +2.7 ps, skew 29.9 and 25.7 ps, port
+                                       registers 18.5 and 16.9 ps
+tile and hand-off views     passed     every port within 10 ps at SS, TT and FF, 12 of 12 each, the
+                                       hand-off views from the ECO's layout
+hand-off constraints        passed     14 of 14, worst slacks as with the project's constraints
+                                       within 1.9 ps, both modes at SS and FF
+pin order                   passed     13 of 13 against the routed DEF
+targets                     passed     20 of 20: SLVT 0%, tile 2.88:1 at 62.3%, channels 10.26 um,
+                                       195,207 cells without spares and 198,861 with them, latency 9
+scan shift, four-state run  passed     16 chains of 1,150 or 1,151 shifted with no mismatch,
+                                       7,853 cycles of the four-state run
+equivalence                 passed     EQUIVALENT: stitched and routed netlists of both levels, and
+                                       the ECO's synthesis against the patched RTL and the routed
+                                       ECO against that synthesis, ``scan_en`` held low
+spare report                passed     tile 1.45%, largest distance 12.5 um of 15; top 1.55%,
+                                       20.7 um of 25 in the band
+base digest, ECO wiring     passed     both bases match their digests; only the patch nets' wiring
+                                       differs from the base
+==========================  =========  ==============================================================
+
+CI (``.ci/run``) on a clean clone of f0fe302 passed 21 of 21 steps in
+24 min 32 s, beside the release run.
+
+The release clone's build folder was then read by the commands that follow
+the run. ``make handoff`` wrote the views into ``build/handoff/``.
+``make clock-power`` stopped at both levels on a script error::
+
+    Error 2204: clock_power.tcl line 1, get_property NULL is not an object.
+
+An open output pin's net reads as ``NULL`` in the timer, and the spare
+gates' outputs are open. With that case handled (commit 7c47f8b), the same
+command on the same build folder passed at both levels (7 min 45 s). The
+own scripts were also run there: ``make power-split`` passed (15 and 17
+items), ``make eco-layers`` found M2 to M7 and V1 to V6 changed and every
+other layer equal, ``make eco-timing`` read the ECO at FF with hold +2.3 ps
+(base +2.7 ps), and ``make flat-timing`` on the ECO's netlist and SPEF gave
+427.7 ps of insertion and 37.0 ps of skew at SS. Because ``make
+clock-power`` failed at f0fe302, release 1.3 was not declared from this run.
+
+Release run of 5b70b8b
+----------------------
+
+The first release run of 1.3 (clean clone of 5b70b8b) signed off the tile
+(28 passed) and the top's base (30 passed), and both bases matched their
+digests. It then stopped at the ECO's patch::
+
+    no build/alpheratz_cfo/reference/ref.v.boxes: make top-equivalence writes it
+
+The patch proof reads the black-box declarations of the top's RTL
+reference, which only the top's equivalence check wrote, and that check
+runs among the own checks after the ECO. On the working build the file was
+left from an earlier run. Since the ECO did not run, its sign-off and the
+hand-off views were missing, and the own checks of the hand-off failed.
+The run was stopped during the own checks. In f0fe302 the reference is a
+stage of its own, on which the patch depends. Continued on the same clone
+with that change, the ECO gave the same patch and the same routed DEF as on
+the working build in 9 min 54 s (with its second synthesis and the hand-off
+views), and an ECO sign-off with ``--release`` at ``-j 4`` passed the 20
+checks that it reached before it was stopped, ``frozen``, ``equiv`` and
+``slack`` among them, to leave the memory to the next release run.
+
 Release 1.2
 -----------
 

@@ -6,8 +6,9 @@ both levels, signs the base off, and then makes the first functional change
 (a write to ``PKT_ERRORS`` clears the error counts, revision 2) as a
 metal-only ECO on the routed top. Every figure below comes from the working
 build of the commits named, rebuilt from synthesis at each level with the
-thread count fixed in the settings (8). The clean-clone release run that
-would declare 1.3 has not been made yet.
+thread count fixed in the settings (8). The clean-clone release runs are
+in ``runs/release.rst``. The release run of f0fe302 rebuilt the same bases,
+and gave the same patch, the same ECO layout and the same sign-off figures.
 
 The base
 --------
@@ -216,8 +217,9 @@ proved it. The rehearsal is not released.
 What failed or was not checked
 ------------------------------
 
-- The clean-clone release run of 1.3 has not been made, so 1.3 is not
-  declared.
+- 1.3 is not declared yet: in the release build of f0fe302,
+  ``make clock-power`` failed on a script error, fixed in 7c47f8b
+  (``runs/release.rst``).
 - At the packet node's copy that takes a write, no dropped word or
   malformed packet can be counted at the clear's own edge, because the
   write's last word holds the input register then. The bench meets the

@@ -19,14 +19,16 @@ passed, and `make handoff` wrote the views for integration
 (`runs/release.rst`, Release 1.2). SRAM timing rests on their typical-only
 views with a 10% derate, so it is an estimate.
 
-Release 1.3 is in work and not declared yet (`runs/release13.rst`). Its
-base, which adds spare groups and revision cells to both levels, signed off
-in full at both levels, and its committed digests are in `eco/`. The first
-functional change, a write to `PKT_ERRORS` that clears the error counts and
-revision 2, is made as a metal-only ECO on that base by `make eco-final`,
-and its own configuration gave `SIGNOFF PASS` on the working build, with
-`frozen` among its checks. The clean-clone release run of 1.3 has not been
-made.
+Release 1.3 is not declared yet. Its base adds spare groups and revision
+cells to both levels, and its first functional change, a write to
+`PKT_ERRORS` that clears the error counts and revision 2, is made as a
+metal-only ECO on that base (`make eco-final`). A clean-clone release run of
+the candidate f0fe302 rebuilt both bases, matched them to the digests
+committed in `eco/`, ran the ECO and gave `SIGNOFF PASS` for `cfo_tile`,
+`alpheratz_cfo` and the ECO `alpheratz_cfo_eco`, with nothing open, and
+every own check passed (`runs/release.rst`, Release 1.3 candidate f0fe302).
+`make clock-power` then failed on that build on an error in its own script,
+which 7c47f8b fixes, so the release run is repeated on 7c47f8b.
 
 Release 1.1 is commit 0e1139d and release 1.0 is commit 92012e8, both
 signed off the same way (`runs/release.rst`). To rebuild one, clone the
@@ -34,37 +36,46 @@ repository beside the checkout that holds the locked files, check out its
 commit and run `make signoff SIGNOFF_FLAGS=--release` there with an empty
 `build/`.
 
-## Release 1.3 work against 1.2
+## Release 1.3 candidate against 1.2
 
 The 1.3 base keeps 1.2's function, outline, pins, clock and constraints,
 and adds 61 spare groups at the top and 25 in each tile (14 cells each:
 NAND2, NOR2, XOR2, inverters, AOI21, OAI21, AO21, a buffer, a hold buffer, a
 scan flop in its chain, and a tie pair) and 16 revision tie cells. The ECO
-changes the top's metal only. Figures are from the working build of the
-commits named in `runs/release13.rst`, not from a release run.
+changes the top's metal only. The 1.3 figures are from the release run of
+f0fe302 and CI on a clean clone of f0fe302 beside it, except the flat
+timing of the ECO, `make eco-timing` and `make eco-layers`, which were run
+on that run's build folder afterwards.
 
-| Figure | Release 1.2 (72dd314) | 1.3 base | 1.3 ECO | Target |
+| Figure | Release 1.2 (72dd314) | 1.3 base (f0fe302) | 1.3 ECO (f0fe302) | Target |
 | --- | --- | --- | --- | --- |
-| Sign-off | PASS, both levels | PASS, both levels (27 and 29 passed) | PASS, 30 passed, `frozen` among them | PASS, `frozen` among the ECO's checks |
-| Setup at SS | top +35.7, tile +48.5 ps | top +36.1, tile +51.6 ps | +36.1 ps | at least +20 ps |
-| Hold at FF (SS, TT) | top +1.2, tile +5.0 ps | top +2.6 (+18.6, +10.0), tile +7.0 (+24.1, +13.5) ps | +2.2 ps (+18.5, +10.0), both modes | met, both modes |
-| Hold cells, top and tile | 2,811 and 302 | 2,746 and 327 | no cell added | base not above 2,976 and 389 |
-| Power at TT | 112.37 and 9.838 mW | 112.72 and 9.870 mW | 112.74 mW | at most 121.6 and 10.07 mW |
-| Insertion at SS, flat | 417.4 ps, skew 40.1 ps | 427.6 ps, skew 37.0 ps | 427.7 ps, skew 37.0 ps | base not above 429.4 ps; ECO within 2 ps of the base |
-| Spares | none | 1.45% of cell area in the tile, 1.55% at the top; every cell within 12.5 um of a group in the tile and 20.7 um in the band | 15 spares used (AO21 3, INV 3, NAND2 5, NOR2 3, XOR2 1), one cut-out inverter taken back | about 1.5%; 15 um tile, 25 um band |
-| Metal only | | | no cell added, removed, moved or resized; 59 nets rerouted, all of them the patch's; M2 to M7 and V1 to V6 changed; the tile's GDS is the base's | as stated |
-| Function | locked bench, 12 runs | locked bench unchanged, `ID` 0xCF0A0108 | patched bench with `test=errors_clear`; RTL to routed netlist proved | as stated |
+| Sign-off | PASS, both levels | PASS, tile 28 and top 30 passed | PASS, 31 passed, `frozen` among them | PASS, `frozen` among the ECO's checks: met |
+| Setup at SS | top +35.7, tile +48.5 ps | top +36.1, tile +51.6 ps | +36.1 ps | at least +20 ps: met |
+| Hold at FF (SS, TT) | top +1.2, tile +5.0 ps | top +2.6 (+18.6, +10.0), tile +7.0 (+24.1, +13.5) ps | +2.2 ps (+18.5, +10.0), both modes | met, both modes: met |
+| Hold cells, top and tile | 2,811 and 302 | 2,746 and 327 | no cell added | base not above 2,976 and 389: met |
+| Power at TT | 112.37 and 9.838 mW | 112.72 and 9.870 mW | 112.74 mW | at most 121.6 and 10.07 mW: met |
+| Insertion at SS, flat | 417.4 ps, skew 40.1 ps | 427.6 ps, skew 37.0 ps | 427.7 ps, skew 37.0 ps | base not above 429.4 ps; ECO within 2 ps of the base: met |
+| Spares | none | 1.45% of cell area in the tile, 1.55% at the top; every cell within 12.5 um of a group in the tile and 20.7 um in the band | 15 spares used (AO21 3, INV 3, NAND2 5, NOR2 3, XOR2 1) and one cut-out inverter taken back; left: NAND2 117, NOR2 58, XOR2 60, INV 119, AOI21 61, OAI21 61, AO21 58, buffer, hold buffer and flop 61 each | about 1.5%; 15 um tile, 25 um band: met |
+| Metal only | | | no cell added, removed, moved or resized; 59 nets rerouted, all of them the patch's; M2 to M7 and V1 to V6 changed; the tile's GDS is the base's | as stated: met |
+| Function | locked bench, 12 runs | locked bench unchanged, `ID` 0xCF0A0108 | patched bench with `test=errors_clear`; RTL to routed netlist proved | as stated: met |
+| Views | within 10 ps | tile views within 10 ps | hand-off views from the ECO's layout within 10 ps | within 10 ps: met |
 | Cells without and with spares | 194,854 | 195,207 and 198,861 | as the base | |
-| CI | 24.7 min, 17 steps | 25.2 min, 21 steps, clean clone of 0f722a8 | | |
+| CI | 24.7 min, 17 steps | 24.5 min, 21 steps, clean clone of f0fe302 | | |
 
 The ECO record: 38 of 8,760 compare points differ, and the patch is 16 gates
 and 38 pins reconnected against 365 gates in the new netlist's cones of
 those points, with 4 base gates cut out. The revision takes two pin moves
-and no gate. The ECO applies 103 pin changes on 59 nets, and their routing
-took 5 s in the scratch session, with every other net held. A rehearsal on
-the tile rebuilt one register's three-gate cone on spare cells and passed
-sign-off's `frozen`, `equiv`, `rtl`, `lvs`, `drc` and `slack` (not
-released).
+and no gate. The mapping's largest distance is 71.0 um (limit 80 um, mean
+24.5 um). The ECO applies 103 pin changes on 59 nets, routed on M2 to M5 in
+a scratch session with every other net held. In the release run it took
+4 min 41 s from the top's sign-off to the ECO's GDS, 126 s of it for the
+patch and its proof and 19 s for the scratch routing. Timing before and
+after, from the router's timer on each layout's extraction at FF: hold
++2.7 ps on the base and +2.3 ps on the ECO, setup at SS +36.1 ps on both;
+at sign-off hold at FF went from +2.6 to +2.2 ps and setup stayed at
++36.1 ps. A rehearsal on the tile rebuilt one register's three-gate cone
+on spare cells and passed sign-off's `frozen`, `equiv`, `rtl`, `lvs`, `drc`
+and `slack` on the working build (`runs/release13.rst`, not released).
 
 ## Release 1.2 against 1.1 and 1.0
 
@@ -303,13 +314,15 @@ settings to the planned 227,000 (`runs/cell_counts.rst`).
 
 ## Open
 
-None of these is a failed check.
+Apart from the first item, none of these is a failed check.
 
-- Release 1.3: the base and the ECO are signed off from the working build
-  only. The clean-clone release run (`make signoff SIGNOFF_FLAGS=--release`,
-  which rebuilds the base, matches its digests, runs the ECO and signs off
-  the base tile, the base top and the ECO), `make clock-power`,
-  `make power-split` and CI beside it have not been run for 1.3.
+- Release 1.3 is not declared. In the release build of f0fe302,
+  `make clock-power` stopped on the spare gates' open outputs (an open
+  pin's net reads as `NULL` in the timer). Fixed in 7c47f8b, it passed on
+  the same build folder, but at the candidate's commit it failed, so the
+  release run is repeated on 7c47f8b. The first release run, of 5b70b8b,
+  stopped at the ECO's patch, whose RTL reference was written only by a
+  later check; f0fe302 makes it a stage of its own.
 - ECO sign-off reference: sign-off's `equiv` compares the routed ECO with
   the patched RTL synthesized again with the base's cells
   (`make eco-synth-full`). Against the synthesis in the spare kinds, from
@@ -330,9 +343,10 @@ None of these is a failed check.
   patch nets come off up to M7, so M6, M7, V5 and V6 change too, and the
   new VIA12s at the spare pins count as M1 changes in sign-off.
 
-- Insertion: the target of 360 ps set for 1.1 is still missed (417.4 ps
-  in flat timing at SS), for the reasons given under Release 1.1 against
-  1.0.
+- Insertion: the target of 360 ps set for 1.1 is still missed (427.6 ps
+  on the 1.3 base and 427.7 ps on the ECO in flat timing at SS, 417.4 ps in
+  1.2), for the reasons given under Release 1.1 against 1.0. The 1.3 base
+  is 1.8 ps inside the 429.4 ps bound.
 - Carry chains: repair buffers between full adders on the worst paths at
   SS, missed in 1.1 (330 on the 100 worst paths), were not counted again.
 - Hold margins are thin at FF: in 1.2 the top met hold by 1.2 ps at an SRAM
@@ -421,18 +435,22 @@ bash .ci/run
 ```
 
 It installs what it uses and runs `make ci`: the sign-off command's lock,
-design, bench, coverage and mutant checks at both levels, the clock gating
-test and the bench's audit on changed copies of the RTL, each with its
-negative cases, the reference model's checks, the tile and the top through placement, equivalence of the
-tile's stitched netlist with its RTL, early sign-off at both levels, the
-scan shift simulation, the floorplan check and the pin order check with
-their negative cases.
+design, bench, coverage and mutant checks at both levels, the ECO
+configuration's lock, design and bench on the patched copy, the clock
+gating test and the bench's audit on changed copies of the RTL, each with
+its negative cases, the reference model's checks, the tile and the top
+through placement, equivalence of the tile's stitched netlist with its RTL,
+early sign-off at both levels, the scan shift simulation, the spare report,
+the floorplan check and the pin order check, and the negative cases of the
+spare report, the ECO mapper, the scan shift, the floorplan and the pin
+order checks.
 
 Every result is rebuilt from committed files. `make` places both levels,
-`make signoff` builds both levels from a clean checkout to GDS, runs the
-sign-off command on each and then the own checks (`make own-checks`), and
-`make handoff` writes the views for integration into `build/handoff/`. The
-CI run took 24.7 minutes on this machine (clean clone of 72dd314, 17 steps
-as in 1.1) beside the release run, and `make signoff` 113 minutes. `make clock-power` measures
-the clock network's power on a routed build whose sign-off run holds its
-activity (`runs/clock_power.rst`).
+`make signoff` builds both bases from a clean checkout to GDS and signs
+each off, matches them to the committed digests, runs the ECO and signs it
+off, and then runs the own checks (`make own-checks`). `make handoff` writes
+the views for integration, from the ECO's layout, into `build/handoff/`.
+The CI run took 24.5 minutes on this machine (clean clone of f0fe302, 21
+steps) beside the release run, and `make signoff` 147 minutes.
+`make clock-power` measures the clock network's power on a routed build
+whose sign-off run holds its activity (`runs/clock_power.rst`).
