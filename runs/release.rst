@@ -1,10 +1,48 @@
 Release run
 ===========
 
-Release 1.3 is not declared yet. Its candidate f0fe302 signed off all three
-configurations and passed every own check in a clean-clone release run, but
-``make clock-power`` failed on that build, so the release run is repeated on
-7c47f8b, which holds the fix.
+Release 1.3
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=8`` was run on a fresh clone
+of commit 7c47f8b with an empty ``build/`` folder, beside the working
+checkout, so the sign-off command compared the locked limits and the locked
+testbench in the same run. As for the candidate f0fe302 below, the run
+built both bases from the committed files, signed off the tile and the
+top's base, matched both bases to the committed digests, ran the ECO, wrote
+the hand-off views from the ECO's layout, signed off the ECO and ran the own
+checks. It took 161 minutes and ended with exit status 0, with CI
+running beside it for the first 29 minutes. 7c47f8b differs from f0fe302
+only in the clock power script and the documents.
+
+Verdicts::
+
+    SIGNOFF PASS cfo_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS alpheratz_cfo: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS alpheratz_cfo_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+``lock``, ``goals`` and ``record`` passed in all three, and nothing was left
+open. Both bases matched their digests (76,913 cells in the tile's DEF and
+705,755 in the top's, 16 base layers each). Every figure of the three
+sign-off reports came out equal to the candidate's table below, except the
+bench's run time (45.5 s, 41.9 s and 41.4 s on a loaded machine), so the
+table is not repeated. The ECO's ``frozen`` again counted no cell added,
+removed, resized or moved, and 59 nets rerouted, all of them the patch's.
+
+The own checks (``make own-checks``) passed, status 0, with the results
+given for the candidate: flat timing 39, 22 and 22 of each at SS, TT and
+FF, the tile and hand-off views 12 of 12 each, the hand-off constraints
+14 of 14, the pin order 13 of 13, the targets 20 of 20, every chain
+shifted with no mismatch, 7,853 cycles of the four-state run, all six
+proofs EQUIVALENT, both spare reports, both digests and the ECO's wiring
+check. CI (``.ci/run``) on a
+clean clone of 7c47f8b passed 21 of 21 steps in 28 min 54 s, beside the
+release run. On the release build folder, ``make clock-power`` passed at
+both levels (12 and 12 items, 7 min 39 s) and ``make power-split`` too
+(15 and 17 items), both with the figures given for the candidate in
+``runs/clock_power.rst`` and ``runs/power_split.rst``. The routed pictures
+``runs/cfo_tile_routed.png`` and ``runs/alpheratz_cfo_routed.png`` are the
+ones this run drew, equal to those committed before.
 
 Release 1.3 candidate f0fe302
 -----------------------------
@@ -106,7 +144,8 @@ items), ``make eco-layers`` found M2 to M7 and V1 to V6 changed and every
 other layer equal, ``make eco-timing`` read the ECO at FF with hold +2.3 ps
 (base +2.7 ps), and ``make flat-timing`` on the ECO's netlist and SPEF gave
 427.7 ps of insertion and 37.0 ps of skew at SS. Because ``make
-clock-power`` failed at f0fe302, release 1.3 was not declared from this run.
+clock-power`` failed at f0fe302, release 1.3 was not declared from this run
+but from the run of 7c47f8b above.
 
 Release run of 5b70b8b
 ----------------------

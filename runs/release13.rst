@@ -217,9 +217,9 @@ proved it. The rehearsal is not released.
 What failed or was not checked
 ------------------------------
 
-- 1.3 is not declared yet: in the release build of f0fe302,
-  ``make clock-power`` failed on a script error, fixed in 7c47f8b
-  (``runs/release.rst``).
+- The release run of f0fe302 could not declare 1.3: on its build
+  ``make clock-power`` failed on a script error, fixed in 7c47f8b, whose
+  release run declared it (``runs/release.rst``).
 - At the packet node's copy that takes a write, no dropped word or
   malformed packet can be counted at the clear's own edge, because the
   write's last word holds the input register then. The bench meets the

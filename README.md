@@ -11,24 +11,21 @@ its five SRAMs and the configuration packet node.
 
 <img src="runs/alpheratz_cfo_routed.png" alt="routed macro, south at the bottom" width="160">
 
-Release 1.2 is commit 72dd314. `make signoff SIGNOFF_FLAGS=--release` on a
+Release 1.3 is commit 7c47f8b. `make signoff SIGNOFF_FLAGS=--release` on a
 clean clone of it, beside the working checkout so that the locked limits
-and the locked testbench were compared in the same run, gave `SIGNOFF PASS`
-for `cfo_tile` and for `alpheratz_cfo` with nothing open, every own check
-passed, and `make handoff` wrote the views for integration
-(`runs/release.rst`, Release 1.2). SRAM timing rests on their typical-only
-views with a 10% derate, so it is an estimate.
+and the locked testbench were compared in the same run, rebuilt the base of
+both levels, matched both to the digests committed in `eco/`, ran the
+metal-only ECO on the top's base and gave `SIGNOFF PASS` for `cfo_tile`,
+`alpheratz_cfo` (the base) and `alpheratz_cfo_eco` (the ECO) with nothing
+open. Every own check passed, `make handoff` wrote the views for
+integration from the ECO's layout, and `make clock-power` and
+`make power-split` passed on that build (`runs/release.rst`, Release 1.3).
+The macro handed off is revision 2: a write to `PKT_ERRORS` clears the
+error counts, and `ID` reads `0xCF0A0208`. SRAM timing rests on their
+typical-only views with a 10% derate, so it is an estimate.
 
-Release 1.3 is not declared yet. Its base adds spare groups and revision
-cells to both levels, and its first functional change, a write to
-`PKT_ERRORS` that clears the error counts and revision 2, is made as a
-metal-only ECO on that base (`make eco-final`). A clean-clone release run of
-the candidate f0fe302 rebuilt both bases, matched them to the digests
-committed in `eco/`, ran the ECO and gave `SIGNOFF PASS` for `cfo_tile`,
-`alpheratz_cfo` and the ECO `alpheratz_cfo_eco`, with nothing open, and
-every own check passed (`runs/release.rst`, Release 1.3 candidate f0fe302).
-`make clock-power` then failed on that build on an error in its own script,
-which 7c47f8b fixes, so the release run is repeated on 7c47f8b.
+Release 1.2 is commit 72dd314, signed off the same way without an ECO
+(`runs/release.rst`, Release 1.2).
 
 Release 1.1 is commit 0e1139d and release 1.0 is commit 92012e8, both
 signed off the same way (`runs/release.rst`). To rebuild one, clone the
@@ -36,18 +33,19 @@ repository beside the checkout that holds the locked files, check out its
 commit and run `make signoff SIGNOFF_FLAGS=--release` there with an empty
 `build/`.
 
-## Release 1.3 candidate against 1.2
+## Release 1.3 against 1.2
 
 The 1.3 base keeps 1.2's function, outline, pins, clock and constraints,
 and adds 61 spare groups at the top and 25 in each tile (14 cells each:
 NAND2, NOR2, XOR2, inverters, AOI21, OAI21, AO21, a buffer, a hold buffer, a
 scan flop in its chain, and a tie pair) and 16 revision tie cells. The ECO
 changes the top's metal only. The 1.3 figures are from the release run of
-f0fe302 and CI on a clean clone of f0fe302 beside it, except the flat
+7c47f8b and CI on a clean clone of 7c47f8b beside it, except the flat
 timing of the ECO, `make eco-timing` and `make eco-layers`, which were run
-on that run's build folder afterwards.
+on the build folder of the release run of f0fe302, whose layouts are the
+same (`runs/release.rst`).
 
-| Figure | Release 1.2 (72dd314) | 1.3 base (f0fe302) | 1.3 ECO (f0fe302) | Target |
+| Figure | Release 1.2 (72dd314) | 1.3 base (7c47f8b) | 1.3 ECO (7c47f8b) | Target |
 | --- | --- | --- | --- | --- |
 | Sign-off | PASS, both levels | PASS, tile 28 and top 30 passed | PASS, 31 passed, `frozen` among them | PASS, `frozen` among the ECO's checks: met |
 | Setup at SS | top +35.7, tile +48.5 ps | top +36.1, tile +51.6 ps | +36.1 ps | at least +20 ps: met |
@@ -60,7 +58,7 @@ on that run's build folder afterwards.
 | Function | locked bench, 12 runs | locked bench unchanged, `ID` 0xCF0A0108 | patched bench with `test=errors_clear`; RTL to routed netlist proved | as stated: met |
 | Views | within 10 ps | tile views within 10 ps | hand-off views from the ECO's layout within 10 ps | within 10 ps: met |
 | Cells without and with spares | 194,854 | 195,207 and 198,861 | as the base | |
-| CI | 24.7 min, 17 steps | 24.5 min, 21 steps, clean clone of f0fe302 | | |
+| CI | 24.7 min, 17 steps | 28.9 min, 21 steps, clean clone of 7c47f8b | | |
 
 The ECO record: 38 of 8,760 compare points differ, and the patch is 16 gates
 and 38 pins reconnected against 365 gates in the new netlist's cones of
@@ -194,34 +192,58 @@ The misses and what limits them:
 
 ## Targets and results
 
-All figures are from the release run of 72dd314 (`runs/release.rst`).
+All figures are from the release run of 7c47f8b (`runs/release.rst`, Release 1.3). The macro is the ECO's layout and the tile is the base's, which the ECO keeps; flat timing of the ECO was run on the build of f0fe302, whose layouts are the same.
 
 | Target | Specification | Measured | From |
 | --- | --- | --- | --- |
-| Clock, setup | 941 ps at SS 0.63 V 100 C, 28 ps uncertainty, 5% derates | tile +48.5 ps, top +35.7 ps; flat +35.7 ps | sign-off `slack`; `make flat-timing` |
-| Hold | SS, TT and FF, 8 ps uncertainty | tile +5.0 ps, top +1.2 ps (FF); flat +1.2 ps (FF) | sign-off `slack`; `make flat-timing` |
+| Clock, setup | 941 ps at SS 0.63 V 100 C, 28 ps uncertainty, 5% derates | tile +51.6 ps, macro +36.1 ps; flat +36.1 ps | sign-off `slack`; `make flat-timing` |
+| Hold | SS, TT and FF, 8 ps uncertainty | tile +7.0 ps, macro +2.2 ps (FF); flat +2.7 ps (FF) | sign-off `slack`; `make flat-timing` |
 | Throughput | 64 symbols per cycle at full rate | 64 | bench `test=workload` |
 | Latency | at most 10 cycles, equal on every lane | 9 on every lane and beat | bench `test=workload` |
-| Clock latency | at most 595 ps: tile 200, top to the tile pin 350 | 417.4 ps; tile trees 121.9 to 128.7 ps, top to the tile pins 231.2 to 248.9 ps | `make flat-timing` at SS |
-| Clock skew | 100 ps over all registers | 40.1 ps | `make flat-timing` at SS |
-| Port registers | within 30 ps of their mean | 20.0 ps at SS and 16.0 ps at FF (sign-off), 21.9 ps (flat, SS) | sign-off `clocks`; `make flat-timing` |
-| Tile boundary | boundary and strip registers within 20 ps | 14.8 ps at most | `make flat-timing` |
+| Clock latency | at most 595 ps: tile 200, top to the tile pin 350 | 427.7 ps; tile trees 122.3 to 126.6 ps, top to the tile pins 245.9 to 261.0 ps | `make flat-timing` at SS |
+| Clock skew | 100 ps over all registers | 37.0 ps | `make flat-timing` at SS |
+| Port registers | within 30 ps of their mean | 20.0 ps at SS and 17.7 ps at FF (sign-off), 21.4 ps (flat, SS) | sign-off `clocks`; `make flat-timing` |
+| Tile boundary | boundary and strip registers within 20 ps | 10.1 ps at most | `make flat-timing` |
 | I/O budgets | 330 ps data, 376 ps packets, from the mean arrival | met in both modes at every corner | sign-off `sdc`, `slack` |
 | Vt mix | SLVT at most 32% of cells | 0% at both levels | `make check-targets` |
-| Tile | about 3:1, 60% utilization, M1 to M5 | 113.35 x 39.42 um (2.88:1), 61.5%, 4,468 um2 of at most 4,700 | `make check-targets`, sign-off `routing`, `goals` |
+| Tile | about 3:1, 60% utilization, M1 to M5 | 113.35 x 39.42 um (2.88:1), 62.3%, 4,468 um2 of at most 4,700 | `make check-targets`, sign-off `routing`, `goals` |
 | Macro outline | tall rectangle, channels within 12 um | 138.35 x 477.09 um, channels 10.26 um, 66,004 um2 of at most 68,200 | `make check-targets`, sign-off `goals` |
 | Macro routing | signals to M7, M8 and M9 for power | met | sign-off `routing` |
-| Static IR drop | 2% per rail: tile 0.3%, top 1.7%, 2 mW a SRAM | tile 0.23%, top 1.23% | sign-off `ir` |
-| Power at TT | at most 121.6 mW for the macro and 10.07 mW for the tile (release 1.2) | macro 112.37 mW, tile 9.838 mW | sign-off `power` |
+| Static IR drop | 2% per rail: tile 0.3%, top 1.7%, 2 mW a SRAM | tile 0.23%, top 1.32% | sign-off `ir` |
+| Power at TT | at most 121.6 mW for the macro and 10.07 mW for the tile (release 1.2) | macro 112.74 mW, tile 9.870 mW | sign-off `power` |
 | Timing models | within 10 ps of the routed design | every port within 10 ps at SS, TT and FF | `make check-views`, `make check-handoff-views` |
-| Cells | about 227,000 placed | 194,854 (`LANES` = 8) | `make check-targets` |
-| Function | bench, coverage, mutants, gate-level runs | 12 of 12 runs; lines and branches 99.3% at the top and 100% in the tile; mutants 30 of 30 and 18 of 20 at both levels | sign-off at both levels |
-| Clock gating | on the estimator, full scan | 81 gates (twelve in the estimator, five at the SRAMs, eight in each tile), each enabled only within its schedule; over `test=acquire` the spectrum engine's clock runs on 83.5% of edges, the CORDIC's on 1.4%, the window-beat gates on 12.5% and each symbol slot gate on 50.0% (CI on 72dd314) | `make gating` |
+| Cells | about 227,000 placed | 195,207 without spares and 198,861 with them (`LANES` = 8) | `make check-targets` |
+| Function | bench, coverage, mutants, gate-level runs | 12 of 12 runs of the locked bench on the base, 12 of 12 of the patched bench (with `test=errors_clear`) on the ECO; lines and branches 99.4% on the ECO, 99.3% on the top's base and 100% in the tile; mutants 30 of 30 and 18 of 20 in all three | sign-off of all three configurations |
+| Clock gating | on the estimator, full scan | 81 gates (twelve in the estimator, five at the SRAMs, eight in each tile), each enabled only within its schedule; over `test=acquire` the spectrum engine's clock runs on 83.5% of edges, the CORDIC's on 1.4%, the window-beat gates on 12.5% and each symbol slot gate on 50.0% (CI on 7c47f8b) | `make gating` |
 | Estimator | no false lock at multiples of Rs/128 | 16-QAM and QPSK lock from all 31, and leave a lock one alias off at the next check | model `false_lock`, `settling`; bench `test=acquire` |
 
 `LANES` was set to 8 from the first synthesis of both levels: eight tiles
 plus the top came to 172,412 synthesized cells, the nearest of the legal
 settings to the planned 227,000 (`runs/cell_counts.rst`).
+
+## Closed for release 1.3
+
+- Spare cells in the base layers of both levels: 25 groups in the tile and
+  61 at the top, 1.45% and 1.55% of the cell area, every cell within
+  12.5 um of a complete group in the tile and 20.7 um in the band, the
+  flops on the tree and in the chains. `make spare-report` gives them by
+  region and kind, and `make test-spare-report` sees it fail with one group
+  taken out.
+- Revision cells: `ID[15:8]` comes from 16 tie cells kept by synthesis, so
+  the revision changes in metal alone.
+- The base signed off and its digests committed (`eco/`). The ECO stops on
+  a base that differs, and `make test-base-digest` sees it stop on a cell
+  moved by one site.
+- The first functional change as a metal-only ECO by scripted stages
+  (`make eco-final`): the patch found against the routed base, mapped onto
+  free spares, only the patch nets routed in a scratch session and spliced
+  back. Its sign-off configuration passes with `frozen` (no cell changed,
+  the rerouted nets are the patch's), and the own proofs show the routed
+  ECO equal to the patched RTL with `scan_en` held low.
+- A rehearsal on the tile's spares (`make rehearsal`) passed sign-off's
+  `frozen`, `equiv`, `rtl`, `lvs`, `drc` and `slack`, not released.
+- The review findings 13 to 17 each have their run or test
+  (`doc/design_review.rst`).
 
 ## Closed for release 1.2
 
@@ -314,15 +336,13 @@ settings to the planned 227,000 (`runs/cell_counts.rst`).
 
 ## Open
 
-Apart from the first item, none of these is a failed check.
+None of these is a failed check.
 
-- Release 1.3 is not declared. In the release build of f0fe302,
-  `make clock-power` stopped on the spare gates' open outputs (an open
-  pin's net reads as `NULL` in the timer). Fixed in 7c47f8b, it passed on
-  the same build folder, but at the candidate's commit it failed, so the
-  release run is repeated on 7c47f8b. The first release run, of 5b70b8b,
-  stopped at the ECO's patch, whose RTL reference was written only by a
-  later check; f0fe302 makes it a stage of its own.
+- Release runs of 1.3: the first, of 5b70b8b, stopped at the ECO's patch,
+  whose RTL reference was written only by a later check (f0fe302 makes it
+  a stage of its own). The second, of f0fe302, passed everything but
+  `make clock-power`, which stopped on the spare gates' open outputs
+  (fixed in 7c47f8b). Both are recorded in `runs/release.rst`.
 - ECO sign-off reference: sign-off's `equiv` compares the routed ECO with
   the patched RTL synthesized again with the base's cells
   (`make eco-synth-full`). Against the synthesis in the spare kinds, from
@@ -450,7 +470,7 @@ Every result is rebuilt from committed files. `make` places both levels,
 each off, matches them to the committed digests, runs the ECO and signs it
 off, and then runs the own checks (`make own-checks`). `make handoff` writes
 the views for integration, from the ECO's layout, into `build/handoff/`.
-The CI run took 24.5 minutes on this machine (clean clone of f0fe302, 21
-steps) beside the release run, and `make signoff` 147 minutes.
+The CI run took 28.9 minutes on this machine (clean clone of 7c47f8b, 21
+steps) beside the release run, and `make signoff` 161 minutes.
 `make clock-power` measures the clock network's power on a routed build
 whose sign-off run holds its activity (`runs/clock_power.rst`).
