@@ -1,6 +1,7 @@
 {
   "top": "alpheratz_cfo",
   "files": [
+    "rtl/cfo_config.sv",
     "rtl/cfo_clock_gate.sv",
     "rtl/cfo_sincos_table.sv",
     "rtl/cfo_lane.sv",

@@ -1,6 +1,7 @@
 {
   "top": "alpheratz_cfo",
   "files": [
+    "build/eco/rtl/cfo_config.sv",
     "build/eco/rtl/cfo_clock_gate.sv",
     "build/eco/rtl/cfo_sincos_table.sv",
     "build/eco/rtl/cfo_lane.sv",

@@ -6,7 +6,7 @@
 // its configuration and status.
 
 module alpheratz_cfo #(
-  parameter int LANES = 8,
+  parameter int LANES = cfo_config::LANES,
   parameter int S = 8 * LANES
 ) (
   input  logic            clk,
@@ -35,6 +35,13 @@ module alpheratz_cfo #(
 );
 
   localparam int TILE_BITS = 16 * LANES;
+
+  // The tiles are built at cfo_config::LANES, since their instances carry no
+  // parameter override. Another LANES here would leave them at that width.
+  if (LANES != cfo_config::LANES) begin : g_lanes_check
+    $fatal(1, "alpheratz_cfo: LANES is %0d, but the tiles take cfo_config::LANES = %0d (set CFO_LANES)",
+           LANES, cfo_config::LANES);
+  end
 
   // reset tree
   logic [7:0] tile_rst_n;

@@ -5,7 +5,7 @@
 // as tags alongside the data.
 
 module cfo_tile #(
-  parameter int LANES = 8
+  parameter int LANES = cfo_config::LANES
 ) (
   input  logic                clk,
   input  logic                rst_n,
