@@ -10,3 +10,6 @@ SIMULATE = $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) 
 # the design module starts from random register values drawn with seed N:
 # $(call RANDOM_START,N,MODULE)
 RANDOM_START = --two-state=random:$(1) --two-state-module $(2)
+
+# a macro for every source: $(call DEFINE,NAME=VALUE)
+DEFINE = +define+$(1)
