@@ -533,6 +533,45 @@ checked 440 words in 813 cycles and passed. This bench is not among the
 design description's runs, so sign-off's coverage and mutants do not count
 it.
 
+Six lanes
+---------
+
+``make lanes`` runs ``tests/lanes_tb.sv``, which builds the macro at
+``LANES = 6`` with ``CFO_LANES`` also set to 6, so that the tiles take the
+top's lane count. After a reset of 16 cycles every beat is valid, and a
+write of 0 to ``ACCUM`` in frame 0 makes every complete window a period and a
+check of its own. ``freq`` stays 0, so every output beat must equal its input,
+and the bench compares each one. ``PEAK_POWER``, ``EST_ACQUIRE``, ``STATUS``
+and ``FRAMES`` are read at frame cycle 1,700 of frames 2, 3 and 4, and the
+expected values are worked out in the bench from the plan's arithmetic. The
+symbols that are lit carry (100, 0) and the others 0.
+
+=============  =======================================  ==============  ===============  =======
+Run            Symbols lit                              ``PEAK_POWER``  ``EST_ACQUIRE``  Stage
+=============  =======================================  ==============  ===============  =======
+``uniform``    all 48                                   2,325,625       0                TRACK
+``last_lane``  5, 17, 29 and 41 (even tiles, lane 5)    580,644         1,163,648        ACQUIRE
+=============  =======================================  ==============  ===============  =======
+
+The peak is bin 0 in both runs. In ``last_lane`` only the even tiles'
+estimator lane carries a signal, so ``PEAK_POWER`` reads 0 if those tiles take
+any other lane. The odd tiles give 0, so the lag-1 sum is 0, and its CORDIC
+angle times 64 is the 1,163,648 of the zero window in ``test=arithmetic``.
+
+``make test-lanes`` passes only if the bench fails on two bad inputs. With the
+tile's ``LANES`` default set back to 8 (``tests/cases/tile_lanes_default.patch``)
+both runs must end in ``BENCH FAIL`` with a ``PEAK_POWER`` error at the first
+read. They failed with ``PEAK_POWER 580644, expected 2325625`` and
+``PEAK_POWER 0, expected 580644``, and ``uniform`` also read an
+``EST_ACQUIRE`` of 1,163,648 and the stage ACQUIRE. Without ``CFO_LANES`` the
+top's own check must stop the build at elaboration with ``LANES is 6, but the
+tiles take cfo_config::LANES = 8``, before the bench prints anything. Both
+targets take under a second. The
+runs also pass at ``LANES = 7`` (the bench's parameter and ``CFO_LANES`` both
+set to 7), but that build was run by hand and is not a make target. This
+bench is not among the design description's runs, so sign-off's coverage and
+mutants do not count it.
+
 Clock gating
 ------------
 

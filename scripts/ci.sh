@@ -61,6 +61,8 @@ step eco-function eco_function
 step gating make gating
 step gating-negative make test-gating
 step bench-audit make test-bench-audit
+step lanes make lanes
+step lanes-negative make test-lanes
 
 # reference model and its analyses
 step model make model-check

@@ -162,3 +162,44 @@ test-bench-audit:
 	$(call bench_audit,integrator_held_decision,in a period with no update,acquire period_m7 reset) \
 	$(call bench_audit,peak_power_zero,PEAK_POWER 0 at a decision,acquire track period_m7 reset) \
 	exit $$failed
+
+# The macro at LANES = 6, with the package at the same count, in two runs:
+# every symbol lit, and only the estimator's lane of the even tiles
+LANES_BUILD := $(BENCH_BUILD)/lanes
+LANES_MUTANT := $(LANES_BUILD)/tile_lanes_default
+LANES_RUNS := uniform last_lane
+lanes_run = $(SIMULATE) lanes_tb $(2) -f $(1)/files.f tests/lanes_tb.sv +test=$(3) +period_ns=$(BENCH_PERIOD) \
+	> $(1)/logs/$(3)$(4).log 2>&1
+
+.PHONY: lanes test-lanes
+
+$(LANES_BUILD)/files.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(BENCH_SOURCES) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+lanes: $(LANES_BUILD)/files.f
+	@mkdir -p $(LANES_BUILD)/logs
+	-$(call lanes_run,$(LANES_BUILD),$(call DEFINE,CFO_LANES=6),uniform)
+	-$(call lanes_run,$(LANES_BUILD),$(call DEFINE,CFO_LANES=6),last_lane)
+	@$(call summary,$(foreach run,$(LANES_RUNS),$(LANES_BUILD)/logs/$(run).log))
+
+# Both runs must fail on PEAK_POWER with the tile's LANES default back at 8,
+# and the bench must stop at elaboration without CFO_LANES
+test-lanes: $(LANES_BUILD)/files.f
+	rm -rf $(LANES_MUTANT)
+	mkdir -p $(LANES_MUTANT)/logs $(LANES_BUILD)/logs
+	cp -r rtl $(LANES_MUTANT)/rtl
+	patch -s -p0 -d $(LANES_MUTANT) < tests/cases/tile_lanes_default.patch
+	! diff -rq rtl $(LANES_MUTANT)/rtl > /dev/null
+	printf '%s\n' $(patsubst rtl/%,$(LANES_MUTANT)/rtl/%,$(BENCH_SOURCES)) > $(LANES_MUTANT)/files.f
+	-$(call lanes_run,$(LANES_MUTANT),$(call DEFINE,CFO_LANES=6),uniform)
+	-$(call lanes_run,$(LANES_MUTANT),$(call DEFINE,CFO_LANES=6),last_lane)
+	for run in $(LANES_RUNS); do \
+	    log=$(LANES_MUTANT)/logs/$$run.log; \
+	    tail -n 1 $$log | grep '^BENCH FAIL' && \
+	    grep -m 1 -E '^(ERROR|%Error).* frame 2: PEAK_POWER [0-9]+, expected [0-9]+$$' $$log || exit 1; \
+	done
+	! $(call lanes_run,$(LANES_BUILD),,uniform,_no_define)
+	grep -F 'LANES is 6, but the tiles take cfo_config::LANES = 8' $(LANES_BUILD)/logs/uniform_no_define.log
+	! grep -E '^(expected|BENCH)' $(LANES_BUILD)/logs/uniform_no_define.log
