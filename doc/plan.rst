@@ -21,8 +21,11 @@ Sizes
 ``LANES`` is the number of lanes in one tile. The symbols per clock are
 ``S = 8 * LANES``, half per polarization, and the data buses are ``16 * S``
 bits wide. ``LANES`` is a parameter of both levels with the legal range 6 to 8.
-It is set once from the first synthesis of both levels (runs/cell_counts.rst),
-to the value at which eight tiles plus the top come nearest the planned
+The top instantiates its hardened tiles with no parameter override, so both
+levels take the value from the package ``cfo_config`` (8 unless the macro
+``CFO_LANES`` is defined), and the top stops at elaboration when its own
+``LANES`` differs from it. It is set once from the first synthesis of both
+levels (runs/cell_counts.rst), to the value at which eight tiles plus the top come nearest the planned
 227,000 cells. With ``LANES = 8`` the block carries 64 symbols per clock, 32 per
 polarization, which is 34 GBd per polarization at 1.0625 GHz.
 
