@@ -83,11 +83,14 @@ high.
 
 The estimator restart (``CONTROL.RESTART``) is a second, narrower reset: it
 stops the spectrum engine and clears the period and window sums, the
-acquisition check, the integrator, the stage and the estimate registers (``EST_*``, ``PEAK_POWER``,
-``STATUS``). ``freq``, the configuration registers, ``FRAMES``, ``DISCARDS``,
-the packet counters and the data stream are untouched. It acts at the edge at
-which the write is applied, and the first window after it is that of the next
-frame start. A restart while ``rst_n`` is low has no effect beyond the reset.
+acquisition check, the integrator, the stage and the estimate registers
+(``EST_*``, ``PEAK_POWER``, and ``STATUS`` apart from bit 10). A pending
+manual word stays pending and is applied at the next frame start (``STATUS``
+reads ``0x00000400`` right after the restart). ``freq``, the configuration
+registers, ``FRAMES``, ``DISCARDS``, the packet counters and the data stream
+are untouched. Its clears take effect at the edge after the one at which the
+write is applied, and the first window after it is that of the next frame
+start. A restart while ``rst_n`` is low has no effect beyond the reset.
 
 Packets
 -------
@@ -219,6 +222,11 @@ copy leaves this copy's counts alone.
 Where requests meet
 -------------------
 
+A frame starts at the edge after which the frame counter reads 0, and
+``freq`` and ``FREQ`` change at that edge. A write applied at an earlier edge
+is taken by that frame start (a manual word is applied, ``MODE`` or ``ACCUM``
+is read), and a write applied at that edge waits for the next one.
+
 ====================================================  ==========================================================
 Case                                                  Outcome
 ====================================================  ==========================================================
@@ -226,10 +234,10 @@ Case                                                  Outcome
 same frame start                                      dropped. The period and the check restart, the integrator clears and the stage is set to 0.
 ``FREQ_MANUAL`` written twice before a frame start    The last value is applied.
 ``MODE`` written during a period                      Read when the period's last window completes (the frame start after it); a later write acts from the next period.
-``GAINS`` written during a period                     Read when the update is computed.
-``ACCUM.M`` written during a period                   Read at the start of each period; the running period keeps its ``M``.
-``ACCUM.CHECK`` written during a check                Read at the check's first window; the running check keeps its length.
-``RESTART`` written in the cycle of a frame start     The restart wins; the first window is the next frame's.
+``GAINS`` written during a period                     Read once, when the decision is made, at frame cycles 94 to 111 of the second frame after the period's last window (94 to 107 at ``LANES = 6``, 94 to 109 at ``LANES = 7``). A write applied within those cycles may or may not reach that decision.
+``ACCUM.M`` written during a period                   Read at the frame start that opens the period, which is also the start of its first window unless that window is discarded. After a restart this is the next frame start, not the restart's edge. The running period keeps its ``M``.
+``ACCUM.CHECK`` written during a check                Read at the frame start that ends the check's first window. The running check keeps its length.
+``RESTART`` written in the cycle of a frame start     A restart applied before the frame start edge drops a loop update due there, and one applied at that edge leaves it applied. The first window is that of the next frame start after the restart.
 ``RESTART`` while the spectrum engine runs            The engine stops; SRAM contents are left and never used.
 read of ``FREQ`` in the cycle the word changes        The value at the edge named above (before or after is exact by that rule).
 a packet through a copy in reset                      Cut short; the next copy sees a gap and counts the packet malformed if taken.

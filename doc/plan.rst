@@ -345,16 +345,16 @@ Acquisition check
 ~~~~~~~~~~~~~~~~~
 
 ``ACCUM.CHECK`` (``N``, 0 to 7, 6 after reset) sets the check to ``2^N``
-complete windows, ``N`` being read at the check's first window. Every complete
-window counts, whether or not it joins a period, so that in TRACK the two
-windows in flight to each update are not lost. A check starts again, and a
-complete check not yet taken is dropped, at reset, at a restart (without the
-window of the frame in which it is written), at a frame start that applies a
-manual word or a loop update from an ACQUIRE or COARSE decision (without the
-window that ends there), and after each complete check. A TRACK update moves
-the angle of ``a`` by less than one unit of 2^16, so it does not restart the
-check. At ``M = 0`` and ``N = 6`` the loop thus sees a check every 64 frames
-(60 us at 1.0625 GHz) while it tracks.
+complete windows, ``N`` being read at the frame start that ends the check's
+first window. Every complete window counts, whether or not it joins a period,
+so that in TRACK the two windows in flight to each update are not lost. A
+check starts again, and a complete check not yet taken is dropped, at reset,
+at a restart (without the window of the frame in which it is written), at a
+frame start that applies a manual word or a loop update from an ACQUIRE or
+COARSE decision (without the window that ends there), and after each complete
+check. A TRACK update moves the angle of ``a`` by less than one unit of 2^16,
+so it does not restart the check. At ``M = 0`` and ``N = 6`` the loop thus
+sees a check every 64 frames (60 us at 1.0625 GHz) while it tracks.
 
 When a period's last window ends, the period takes the last complete check if
 one has ended since the previous period took one (``checked``), and notes

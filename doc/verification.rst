@@ -1095,8 +1095,7 @@ What is not verified
   ``M`` = 0, 1 and 2 with the default gains and with ``GAINS = 0x120``, and
   ``M = 7`` in manual mode.
 * A write of ``RESTART``, ``MODE`` or ``FREQ_MANUAL`` near the decision in
-  frame ``L + 2`` is not checked cycle by cycle, since the specification does
-  not fix the cycle of that decision. The bench keeps ``FREQ_MANUAL`` writes
+  frame ``L + 2`` is not checked cycle by cycle. The bench keeps ``FREQ_MANUAL`` writes
   out of the last four and the first three cycles of a frame, and fails its
   own schedule otherwise.
 * No run makes a manual-mode decision that takes the stage out of TRACK, so
