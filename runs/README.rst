@@ -62,6 +62,7 @@ rehearsal on the tile's spares              tile         sign-off --only  +51.6 
 release run of 5b70b8b, ECO not reached     both         make signoff     +36.1 s  0       +2.6 s             0      5,857.2      5b70b8b
 1.3 candidate, ECO signed off               both         make signoff     +36.1 s  0       +2.2 s             0      5,857.2      f0fe302
 release 1.3                                 both         make signoff     +36.1 s  0       +2.2 s             0      5,857.2      7c47f8b
+release 1.3.1, one LANES package            both         make signoff     +36.1 s  0       +2.2 s             0      5,857.2      4c9137a
 ==========================================  ===========  ===============  =======  ======  =======  ========  =====  ===========  ==========
 
 ``*`` hold at SS without repair, before the tree. ``s`` from the sign-off
@@ -78,7 +79,7 @@ Records: ``placement_trial.rst``, ``cfo_tile_route.rst``,
 ``power_split.rst``, ``power_sizing.rst``, ``sram_clock_gating.rst``,
 ``tile_activity.rst``, ``equivalence.rst``, ``top_hold_cells.rst``, ``release13.rst``,
 ``eco_patch.rst``, ``eco_route.rst``. Short excerpts of the sign-off reports of the
-release run of 7c47f8b (release 1.3) are in ``signoff_cfo_tile.txt``,
+release run of 4c9137a (release 1.3.1) are in ``signoff_cfo_tile.txt``,
 ``signoff_alpheratz_cfo.txt`` and ``signoff_alpheratz_cfo_eco.txt``, and the
 routed base layouts that it drew in ``cfo_tile_routed.png`` and
 ``alpheratz_cfo_routed.png``. The ECO's 59 rewired nets do not show at the

@@ -1,6 +1,67 @@
 Release run
 ===========
 
+Release 1.3.1
+-------------
+
+Release 1.3 instantiated its eight tiles without passing ``LANES``, so at
+``LANES`` = 6 or 7 every tile kept its own default of 8. The top connected
+narrower slices to the tiles' 128-bit ports, and the even tiles gave the
+estimator lane 7, which carried no symbol, in place of lane ``LANES-1``.
+At ``LANES`` = 6 with every symbol (100, 0) the macro read ``PEAK_POWER``
+580,644 for 2,325,625, ``EST_ACQUIRE`` 1,163,648 (the CORDIC angle of a zero
+vector) for 0 and stayed in ACQUIRE. The hardened tile's instances carry no
+parameter override, so 4c9137a gives both levels one lane count, the package
+``cfo_config`` in ``rtl/cfo_config.sv``, and the top stops at elaboration when
+its own ``LANES`` differs. ``make lanes`` (``tests/lanes_tb.sv``) failed on
+the RTL of 0bc4079 and passes on 4c9137a:
+
+=================================  ==================  ==================  =========
+``make lanes`` at ``LANES`` = 6    ``PEAK_POWER``      ``EST_ACQUIRE``     Stage
+=================================  ==================  ==================  =========
+``uniform``, 0bc4079               580,644             1,163,648           ACQUIRE
+``uniform``, 4c9137a               2,325,625           0                   TRACK
+``last_lane``, 0bc4079             0                   1,163,648           ACQUIRE
+``last_lane``, 4c9137a             580,644             1,163,648           ACQUIRE
+=================================  ==================  ==================  =========
+
+At ``LANES`` = 8 both levels' synthesized netlists of 4c9137a are equal,
+byte for byte, to those of 0bc4079, whose RTL is release 1.3's (sha256
+``1064ad7155687b31`` for the tile and ``aa7f67925d53345f`` for the top,
+compared on a working build and again on the release build below).
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=8`` was then run on a fresh
+clone of 4c9137a with an empty ``build/`` folder, beside the working
+checkout, with CI running beside it for its first 14 minutes. It took 72
+minutes and ended with exit status 0::
+
+    SIGNOFF PASS cfo_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS alpheratz_cfo: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS alpheratz_cfo_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Both bases matched the digests committed for release 1.3 (76,913 and
+705,755 cells, 16 base layers each), the ECO mapped the same 16 gates
+(largest distance 70.96 um) and took 2 min 36 s from the top's sign-off to
+its GDS, and ``frozen`` again counted 59 rerouted nets and no cell changed.
+The figures lines of all three sign-off reports are equal to those of the
+release run of 7c47f8b below, item by item. The own checks passed (status
+0) with the figures of the table under the candidate f0fe302: flat timing
+39, 22 and 22 items (setup +36.1 ps, hold +18.6, +10.0 and +2.7 ps,
+insertion 427.6 ps, skew 37.0 ps), both levels' views 12 of 12, the hand-off
+constraints 14 of 14, the pin order 13 of 13, the targets 20 of 20
+(195,207 and 198,861 cells), every chain shifted with no mismatch, 7,853
+cycles of the four-state run, both spare reports, both digests, the ECO's
+wiring, and all six proofs EQUIVALENT against the RTL of 4c9137a with
+``scan_en`` held low. On that build ``make handoff``, ``make clock-power``
+(12 and 12 items) and ``make power-split`` (15 and 17 items, macro
+112.722 mW) passed. CI (``.ci/run``) on a clean clone of ccce1fb, which
+adds the bench at ``LANES`` = 6 and its negative cases to 4c9137a, passed
+23 of 23 steps in 14 minutes beside the release run.
+
+Not run: synthesis or layout at ``LANES`` = 6 or 7, which the macro is not
+hardened for, and the bench at ``LANES`` = 7 in make (it passed in a build
+by hand).
+
 Release 1.3
 -----------
 

@@ -11,20 +11,26 @@ its five SRAMs and the configuration packet node.
 
 <img src="runs/alpheratz_cfo_routed.png" alt="routed macro, south at the bottom" width="160">
 
-Release 1.3 is commit 7c47f8b. `make signoff SIGNOFF_FLAGS=--release` on a
-clean clone of it, beside the working checkout so that the locked limits
-and the locked testbench were compared in the same run, rebuilt the base of
-both levels, matched both to the digests committed in `eco/`, ran the
-metal-only ECO on the top's base and gave `SIGNOFF PASS` for `cfo_tile`,
-`alpheratz_cfo` (the base) and `alpheratz_cfo_eco` (the ECO) with nothing
-open. Every own check passed, `make handoff` wrote the views for
-integration from the ECO's layout, and `make clock-power` and
-`make power-split` passed on that build (`runs/release.rst`, Release 1.3).
-The macro handed off is revision 2: a write to `PKT_ERRORS` clears the
-error counts, and `ID` reads `0xCF0A0208`. SRAM timing rests on their
-typical-only views with a 10% derate, so it is an estimate.
+Release 1.3.1 is commit 4c9137a. Both levels take their lane count from
+one package (`rtl/cfo_config.sv`). At `LANES` = 8 its synthesized netlists
+are those of release 1.3, byte for byte, and both bases match the digests
+committed for 1.3.
+`make signoff SIGNOFF_FLAGS=--release` on a clean clone of it, beside the
+working checkout so that the locked limits and the locked testbench were
+compared in the same run, rebuilt the base of both levels, matched both to
+the digests committed in `eco/`, ran the metal-only ECO on the top's base
+and gave `SIGNOFF PASS` for `cfo_tile`, `alpheratz_cfo` (the base) and
+`alpheratz_cfo_eco` (the ECO) with nothing open. Every own check passed,
+`make handoff` wrote the views for integration from the ECO's layout, and
+`make clock-power` and `make power-split` passed on that build
+(`runs/release.rst`, Release 1.3.1). The macro handed off is revision 2: a
+write to `PKT_ERRORS` clears the error counts, and `ID` reads
+`0xCF0A0208`. SRAM timing rests on their typical-only views with a 10%
+derate, so it is an estimate.
 
-Release 1.2 is commit 72dd314, signed off the same way without an ECO
+Release 1.3 is commit 7c47f8b, signed off the same way, with the same
+sign-off figures (`runs/release.rst`, Release 1.3). Release 1.2 is commit
+72dd314, signed off the same way without an ECO
 (`runs/release.rst`, Release 1.2).
 
 Release 1.1 is commit 0e1139d and release 1.0 is commit 92012e8, both
@@ -192,7 +198,7 @@ The misses and what limits them:
 
 ## Targets and results
 
-All figures are from the release run of 7c47f8b (`runs/release.rst`, Release 1.3). The macro is the ECO's layout and the tile is the base's, which the ECO keeps; flat timing of the ECO was run on the build of f0fe302, whose layouts are the same.
+All figures are from the release run of 7c47f8b (`runs/release.rst`, Release 1.3), and the release run of 4c9137a (release 1.3.1) gave the same sign-off and own-check figures. The macro is the ECO's layout and the tile is the base's, which the ECO keeps; flat timing of the ECO was run on the build of f0fe302, whose layouts are the same.
 
 | Target | Specification | Measured | From |
 | --- | --- | --- | --- |
@@ -220,6 +226,20 @@ All figures are from the release run of 7c47f8b (`runs/release.rst`, Release 1.3
 `LANES` was set to 8 from the first synthesis of both levels: eight tiles
 plus the top came to 172,412 synthesized cells, the nearest of the legal
 settings to the planned 227,000 (`runs/cell_counts.rst`).
+
+## Closed for release 1.3.1
+
+- Lane count: both levels take `LANES` from the package `cfo_config`, and
+  the top stops at elaboration when its own `LANES` differs, since the
+  hardened tiles' instances carry no parameter override. `make lanes` runs
+  the macro at `LANES` = 6 with all symbols lit and with only the even
+  tiles' estimator lane lit, and checks `PEAK_POWER`, `EST_ACQUIRE`,
+  `STATUS` and every output beat. `make test-lanes` sees it fail with the
+  tile's default back at 8, and sees the top stop without `CFO_LANES`.
+- Interface timing: the frame start edge, a restart at a frame start, a
+  pending manual word across a restart, and the cycles at which `ACCUM`
+  and `GAINS` are read are stated in `doc/interface.rst`, and the plan and
+  the model's README agree with them.
 
 ## Closed for release 1.3
 
@@ -338,6 +358,15 @@ settings to the planned 227,000 (`runs/cell_counts.rst`).
 
 None of these is a failed check.
 
+- Other lane counts: the macro is hardened at `LANES` = 8 only. At 6 and 7
+  the RTL has been simulated, not synthesized or laid out. `make lanes`
+  runs `LANES` = 6, and `LANES` = 7 passed the same bench in a build by
+  hand that is not a make target. That bench is not among the design
+  description's runs, so sign-off's coverage and mutants do not count it.
+- `GAINS` read: the ends of the span of frame cycles in which the decision
+  reads `GAINS` (`doc/interface.rst`, Where requests meet) follow from the
+  RTL's value ranges, and simulation reached them only with the loop
+  filter's inputs forced. Random data gave cycles 94 to 97.
 - Release runs of 1.3: the first, of 5b70b8b, stopped at the ECO's patch,
   whose RTL reference was written only by a later check (f0fe302 makes it
   a stage of its own). The second, of f0fe302, passed everything but
@@ -457,9 +486,9 @@ bash .ci/run
 It installs what it uses and runs `make ci`: the sign-off command's lock,
 design, bench, coverage and mutant checks at both levels, the ECO
 configuration's lock, design and bench on the patched copy, the clock
-gating test and the bench's audit on changed copies of the RTL, each with
-its negative cases, the reference model's checks, the tile and the top
-through placement, equivalence of the tile's stitched netlist with its RTL,
+gating test, the bench's audit on changed copies of the RTL and the bench
+at `LANES` = 6, each with its negative cases, the reference model's checks,
+the tile and the top through placement, equivalence of the tile's stitched netlist with its RTL,
 early sign-off at both levels, the scan shift simulation, the spare report,
 the floorplan check and the pin order check, and the negative cases of the
 spare report, the ECO mapper, the scan shift, the floorplan and the pin
@@ -470,7 +499,8 @@ Every result is rebuilt from committed files. `make` places both levels,
 each off, matches them to the committed digests, runs the ECO and signs it
 off, and then runs the own checks (`make own-checks`). `make handoff` writes
 the views for integration, from the ECO's layout, into `build/handoff/`.
-The CI run took 28.9 minutes on this machine (clean clone of 7c47f8b, 21
-steps) beside the release run, and `make signoff` 161 minutes.
+The CI run took 14 minutes on this machine (clean clone of ccce1fb, 23
+steps) beside the release run of 4c9137a, and `make signoff` on 4c9137a
+72 minutes.
 `make clock-power` measures the clock network's power on a routed build
 whose sign-off run holds its activity (`runs/clock_power.rst`).
